@@ -1,0 +1,519 @@
+Ansan-SJF plan
+==============
+
+Ansan-SJF is one semi-join filter cascade of the analytics accelerator. It
+takes fact-table rows on a 320-bit AXI4-Stream, two per beat, filters each row
+against up to four dimension tables in four filter slices, and returns the
+survivors in fact-table order on a 128-bit AXI4-Stream, two per beat. It is
+built in ASAP7 at 1.1 GHz (909 ps). The ports and registers are in the
+interface note. This plan is the specification of everything behind them, down
+to the cycle of every event, and the reference model follows it.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - own cells (estimate)
+     - macros
+   * - top
+     - ``sjf_top``
+     - 1
+     - 12,000
+     - none
+   * - filter slice
+     - ``sjf_slice``
+     - 4 (``u_slice0`` to ``u_slice3``), one hardened master
+     - 22,000
+     - 8 x fakeram7_64x256, 2 x fakeram7_256x32
+   * - reorder partition
+     - ``sjf_reorder``
+     - 1 (``u_reorder``)
+     - 18,000
+     - 4 x fakeregfile_64x64
+
+The slice master is instantiated four times with no parameter override, so it
+holds no instance number. Its ring node needs none because the ring addresses
+nodes by hop count.
+
+Data flow
+---------
+
+::
+
+  s_axis -> port reg -> skid -> tag -> Q0 -> slice0 -> Q1 -> slice1 -> Q2 -> slice2 -> Q3 -> slice3 -> Q4 -> reorder -> EQ -> m_axis
+                                              |drop         |drop         |drop         |drop              ^
+  north channel  =============================+=============+=============+=============+==> drop tags ===+
+                 <========================================= release pointer ==============================+
+
+A row in flight is 207 bits (``ROW_W``), plus its valid. Field positions are in
+``sjf_pkg``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [0]
+     - build
+   * - [1]
+     - last
+   * - [10:2]
+     - seq
+   * - [42:11]
+     - row ID
+   * - [170:43]
+     - keys 0 to 3
+   * - [174:171]
+     - key_valid[3:0]
+   * - [206:175]
+     - slots 0 to 3
+
+An end marker is a row with build = 1, last = 1 and key_valid = 0. It needs no
+bank and no key-set access, survives every slice and retires without output,
+so it is treated as a build row that inserts nothing. After slice 3 the keys
+are dropped and a row is 75 bits (``OUT_W``): build, last, seq, row ID, slots.
+
+Sequence numbers are 9 bits. At most 256 are in flight, so any two rows in
+flight can be ordered by age from their numbers alone, which the functional
+ECO needs. A row keeps its lane (seq[0]) through every slice.
+
+Cycle conventions
+-----------------
+
+Every rule below is stated per cycle. A value "at cycle t" is the value of a
+register during cycle t. An event "at cycle t" (a push, a pop, a grant) is
+decided during cycle t and changes registers at the edge that ends it, so its
+effect is seen at cycle t+1.
+
+Queues
+~~~~~~
+
+Every queue in the data path is a FIFO with bubble-free push and pop at full
+and empty (Zero-Waste FIFO for GPU pipelines, sections 3.1 and 4.4). A row
+pushed at cycle t is at the head at t+1 if the queue was empty. A push at full
+is taken when a pop happens in the same cycle. Data leaves a queue from a
+register.
+
+Links across a partition boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Partition ports are registered on both sides. Two kinds of link follow.
+
+- Into a partition (Q0 to Q3 into a slice, Q4 into the reorder partition). The
+  queue in the top presents its head. The receiving partition drives a ready
+  from its own register. A row moves at cycle t when the head is valid and
+  ready is high, and the receiver's input register holds it at t+1.
+- Out of a partition (a slice into Q1 to Q4, the reorder partition into EQ).
+  The sender's output register drives valid and data, and every cycle in which
+  valid is high is a push. The queue drives ``space`` from a register in the
+  top, and the sender registers it again before use. So the loop from the
+  queue's count back to the queue is four registers long (count, space, the
+  sender's copy, the sender's output register) and up to three pushes are
+  already on their way when space falls. The queue sets
+  ``space(t+1) = count(t+1) <= D - 3``, and with D = 4 it carries one row per
+  cycle. With two entries it would carry at most one row every two cycles.
+  EQ has one more stage on the way (the record read), so it uses
+  ``space(t+1) = count(t+1) <= D - 4`` with D = 6.
+
+Ingress
+-------
+
+The ingress sits in the west strip of the top.
+
+1. Port register. A beat moves into it at cycle t when ``s_axis_tvalid`` and
+   ``s_axis_tready`` are high at t.
+2. Skid buffer, 2 entries. The port register pushes into it in every cycle in
+   which it holds a beat. ``s_axis_tready(t+1) = count(t+1) + v(t+1) <= 1``,
+   where v is the port register's valid, and it is 0 while ingress is in
+   reset.
+3. Tag stage, on the head beat of the skid buffer. The beat has ``n`` rows:
+   the present rows of a probe beat, 1 for a probe beat with tlast and no row,
+   2 for a build beat. A probe beat with no row and no tlast is popped at once.
+   Otherwise the beat is taken at cycle t when all of these hold:
+
+   - ``in_flight + n <= 256``, with ``in_flight = (next_seq - release_ptr) mod 512``
+   - the beat's kind (tuser) equals the current mode, or ``in_flight = 0``
+   - each lane that receives a row has room in Q0, which is a count below 4
+     or a pop from that lane of Q0 at t
+
+   When it is taken, its rows get ``next_seq``, ``next_seq + 1`` in row order,
+   each goes to lane seq[0] of Q0, ``next_seq`` grows by n, the mode becomes
+   the beat's kind, and the skid buffer pops. Build rows take their keys and
+   key valid flags from row 0, their row ID from row 0 as well, and the last
+   flag only on the second row. Probe rows take last only on the beat's
+   highest sequence number. Slots start at 0.
+4. Q0, one 4-entry queue per lane, feeding slice 0.
+
+``release_ptr`` is the reorder partition's release pointer after five
+registers in the north channel (``release_ptr(t) = P(t-5)``), so ingress sees
+retirement late, which only makes the window check stricter. The mode starts as
+probe after reset and ``next_seq`` starts at 0.
+
+Filter slice
+------------
+
+Each slice has two identical lanes and one bank arbiter. A lane's pipeline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - S1
+     - input register
+   * - S2
+     - select key[dim], first hash round for the three seeds
+   * - S3
+     - second hash round, bank, block row, eight bit positions, slot = base_slot ^ disp[bucket]
+   * - CQ
+     - conflict queue; its head is granted by the arbiter and drives the bank pins
+   * - S5
+     - bank and key-set macros read
+   * - S6
+     - bit test, key compare, verdict
+   * - out
+     - survivor output register (R7) or drop-tag register (D7)
+
+With no conflict and no stall a row is in S1 at cycle t, heads the conflict
+queue at t+3, and leaves in R7 or D7 at t+6. Counting the cycle at which it
+was taken from the queue in front of the slice, that is 7 cycles, within the 8
+that the reorder window is sized for.
+
+Hash
+~~~~
+
+All rotations are left rotations of 32-bit words.
+
+::
+
+  round1(x, s): a = x ^ s
+                b = a ^ (~rotl(a, 5) & rotl(a, 13))
+                c = b ^ rotl(b, 7) ^ rotl(b, 19)
+  round2(c):    d = c ^ (~rotl(c, 11) & rotl(c, 23))
+                e = d ^ rotl(d, 3) ^ rotl(d, 17)
+  H(k, s) = round2(round1(k, s))
+
+  h1 = H(key, BLOOM_SEED0)   h2 = H(key, BLOOM_SEED1)   h3 = H(key, KEYSET_SEED)
+  bank = h1[2:0]   row = h1[8:3]
+  bitpos[0..3] = h1[13:9], h1[18:14], h1[23:19], h1[28:24]
+  bitpos[4..7] = h2[4:0], h2[9:5], h2[14:10], h2[19:15]
+  bucket = h3[5:0]   base_slot = h3[13:6]   slot = base_slot ^ disp[bucket]
+
+A hash of XORs and rotations alone is affine, and two keys that collide under
+one seed would collide under every seed. The AND-NOT step of each round makes
+the hash nonlinear, so a new seed separates such a pair. round1 runs in S2 and
+round2 in S3.
+
+A Bloom block is 256 bits, word w in bits [32w+31:32w] of bank ``bank`` at
+address ``row``. ``bloom_hit`` is the AND over w of bit ``bitpos[w]`` of word w.
+An insert sets those eight bits.
+
+Flow control into a slice
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+S1 to S3 cannot stall. Let O(t) be the number of rows in S1, S2, S3 and the
+conflict queue, and acc(t) and grant(t) the rows taken and granted at t. Then
+``in_ready(t+1) = (O(t) + acc(t) - grant(t) < CQ_DEPTH) & !clear_pending(t+1) & !clearing(t+1)``,
+so the conflict queue, which holds CQ_DEPTH rows, never overflows.
+
+Arbiter
+~~~~~~~
+
+A row needs a bank when key_valid[dim] is set and either it is a probe row and
+bloom_en is set, or it is a build row in lane 0. A lane-1 build row and every
+row without a valid key needs none. An insert (a lane-0 build row with a valid
+key) granted at cycle t reads its block at t, ORs the mask at t+1 and writes
+the block back at t+2. Its bank is busy at t+1 and t+2, and no request is
+granted to a busy bank.
+
+Each lane has a verdict buffer of two entries. With n5 and n6 the rows in S5
+and S6 of a lane, B its buffer count and S its registered copy of the queue's
+space, ``launch_est = S & (B > 0 | n6)``, and the lane has room when
+``n5 + n6 + B - launch_est <= 1``. So the buffer never overflows, yet a lane
+with space granted every cycle flows at one row a cycle.
+
+At each cycle t:
+
+1. Lane L's candidate is its head entry. In lane 0, when the head is a build
+   row, the candidate is instead the oldest of the first four entries that is
+   a build row and either needs no bank or wants a bank that is not busy.
+2. A candidate is eligible when the lane has room and it needs no bank or its
+   bank is not busy.
+3. A conflict is both candidates eligible, both needing a bank, with the same
+   bank. On a conflict the lane named by the priority bit (0: lane 0) is
+   granted and the other is not. The bit starts at 0 and flips after every
+   conflict. CONFLICT_CYCLES counts conflicts.
+4. Every other eligible candidate is granted. A granted row leaves the
+   conflict queue, drives its bank's ce and address (read) at t, reads its
+   key-set copy at ``slot`` (probe with a valid key), or writes its key to its
+   key-set copy at ``slot`` (build with a valid key, lane 0 also setting valid
+   flag ``slot``), and enters S5 at t+1.
+
+Bank pins at cycle t, in order of precedence: the clear (write 0), an insert
+write-back, a grant (read). Grant to a bank also being written is excluded by
+the busy rule.
+
+Verdict and output
+~~~~~~~~~~~~~~~~~~
+
+At S6 a probe row survives by the rule in the interface note. A survivor of a
+slice with keyset_en set gets slot[dim] = slot. ROWS_PROBED counts probe rows
+in S6 and ROWS_DROPPED the drops. A dropped row goes to D7 (valid, seq, last)
+at once. A survivor goes to R7 if S is high and the buffer is empty, and
+otherwise into the buffer. R7 takes the buffer's head when S is high. So
+``R7.valid(t+1) = S(t) & (B(t) > 0 | survivor in S6 at t)``. Rows can leave a
+lane out of order (a drop passes buffered survivors, inserts in build mode),
+which the reorder partition undoes.
+
+Clear
+~~~~~
+
+``clear_pending`` is set by a ring write of 1 to MODE.clear and by reset. The
+cycle after a cycle with clear_pending set, no row in S1 to S6, the conflict
+queue or the verdict buffer, no bank busy and no row taken, ``clearing`` is
+set for 64 cycles and clear_pending is cleared. In those cycles the slice
+writes zero to row 0, 1 and so on of all eight banks at once. The valid flags
+are cleared in the first of them. After reset, clearing runs at cycles 1 to 64
+and in_ready can first be high at cycle 65.
+
+Top after the slices
+--------------------
+
+- Q1 to Q3: per lane, 4 entries, push from a slice's R7, pop into the next
+  slice. Q4: per lane, 4 entries, 75 bits, into the reorder partition, whose
+  ready is high from the first cycle after reset.
+- Drop tags: the tag of slice k passes ``4 - k`` registers in the north
+  channel before the reorder partition's input register, so slice 0's drop
+  tags pass four and slice 3's one.
+- EQ: 6 entries, between the reorder partition's beat register and the
+  ``m_axis`` port register. The port register loads from EQ when it is empty
+  or ``m_axis_tready`` is high.
+
+Reorder partition
+-----------------
+
+The 256 records of 64 bits (row ID and four slots, as on ``m_axis``) sit in four
+64x64 register files: the record of seq s is in file s[1:0] at address s[7:2].
+Lane 0 carries even numbers and writes files 0 and 2, lane 1 writes files 1
+and 3, so the two writes of a cycle never meet. A status table of 256 entries
+(done, survivor, last) sits in flops.
+
+- Input. A survivor row or drop tag is held in the input register at cycle w.
+  At w a survivor's record is written and its entry set to done and survivor
+  (a build row or end marker: done only), and a drop tag's entry set to done.
+  last is set from the row or tag. The entry reads as done from w+1, when the
+  record can be read.
+- Release. At cycle t, with pointer P and egress space S_e (registered copy
+  of EQ's space), retire the largest n in 0 to 4 such that entries P to P+n-1
+  are all done, none before the last of them is marked last, and they hold at
+  most two survivors. n is 0 when S_e is low. P(t+1) = P(t) + n, and the
+  retired entries are cleared.
+- Records. At each cycle t every file is read at the address of the one of
+  P to P+3 that it holds, so the records of any retired survivors are there at
+  t+1.
+- Beat. At t+1 the survivors retired at t are packed in order, and the beat
+  register is loaded when there is at least one survivor or the last retired
+  entry is marked last. tlast is that mark. The beat is on the partition's
+  output at t+2.
+- Release pointer out: P itself, to the north channel.
+
+The partition never back-pressures the slices; only the release pointer limits
+ingress.
+
+
+Partition ports
+---------------
+
+Every output of a partition comes from a register and every input goes to
+one, except the ready of a link into a partition, which the top uses
+directly. The synchronous reset ``rst_n`` comes from the top's reset pipeline
+and is registered once more inside.
+
+.. list-table:: sjf_slice
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock, synchronous reset (active low)
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 1, 8
+     - scan
+   * - ``scan_out``
+     - out
+     - 8
+     - scan, tied low in the RTL
+   * - ``in0_valid``, ``in0_row``
+     - in
+     - 1, 207
+     - lane 0 from the queue in front
+   * - ``in0_ready``
+     - out
+     - 1
+     - registered
+   * - ``in1_valid``, ``in1_row``, ``in1_ready``
+     -
+     -
+     - lane 1, the same
+   * - ``out0_valid``, ``out0_row``
+     - out
+     - 1, 207
+     - lane 0 survivors, one push per valid cycle
+   * - ``out0_space``
+     - in
+     - 1
+     - space of the queue behind
+   * - ``out1_valid``, ``out1_row``, ``out1_space``
+     -
+     -
+     - lane 1, the same
+   * - ``drop0_valid``, ``drop0_tag``
+     - out
+     - 1, 10
+     - lane 0 drop tag {last, seq}
+   * - ``drop1_valid``, ``drop1_tag``
+     - out
+     - 1, 10
+     - lane 1 drop tag
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 48
+     - ring words in
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 48
+     - ring words out
+
+.. list-table:: sjf_reorder
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``
+     - in
+     - 1, 1, 1, 8
+     - as for the slice
+   * - ``scan_out``
+     - out
+     - 8
+     - tied low in the RTL
+   * - ``in0_valid``, ``in0_row``
+     - in
+     - 1, 75
+     - lane 0 survivors from Q4
+   * - ``in0_ready``
+     - out
+     - 1
+     - registered
+   * - ``in1_valid``, ``in1_row``, ``in1_ready``
+     -
+     -
+     - lane 1, the same
+   * - ``drop_valid``, ``drop_tag``
+     - in
+     - 8, 80
+     - drop tags, slice k lane L at index 2k+L, tag bits [10i+9:10i]
+   * - ``beat_valid``, ``beat_data``, ``beat_keep``, ``beat_last``
+     - out
+     - 1, 128, 16, 1
+     - output beats, one push per valid cycle
+   * - ``beat_space``
+     - in
+     - 1
+     - space of EQ
+   * - ``release_ptr``
+     - out
+     - 9
+     - release pointer P
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 48
+     - ring words in
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 48
+     - ring words out
+
+Register ring
+-------------
+
+In the core domain the ring is a plain pipeline with no back-pressure. The
+input async FIFO (north-west, 8 words) is read whenever it is not empty. Each
+node has an input register and an output register, so it adds two cycles. The
+output async FIFO (north-east, 8 words) is written with every word that leaves
+the reorder node, and its ring side sends one word per ring cycle whenever it
+holds one. Since one word at most enters per ring cycle, it never overflows.
+Both FIFOs use Gray-coded pointers with two-flop synchronizers (Design and
+Verification of Asynchronous FIFO for Clock Domain Crossing Error Detection
+using UVM, sections 2.2 and 2.3).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - reaches
+   * - ``clk_core``
+     - 0.909 ns
+     - 10 ns
+     - everything but the ring sides of the ring FIFOs
+   * - ``clk_ring``
+     - 10 ns
+     - 10 ns
+     - ring sides of both ring FIFOs and the ring reset logic
+
+Core reset. ``rst_core_n`` is synchronized by two core flops. The request goes
+to the ring domain through two ring flops, the ring sides of both FIFOs enter
+reset and ``ring_in_ready`` falls, and the acknowledgement returns through two
+core flops. Only then is the internal core reset asserted. It passes three
+registers in the north channel and one input register in each partition (and
+the same four in the top's own logic), so every level leaves reset in the same
+cycle. Cycle 0 below is the first cycle after that.
+
+The minimum low time covers that sequence. Two core flops and up to one core
+cycle of sampling (2.7 ns), three ring cycles to see the request (30 ns), one
+ring cycle to register the acknowledgement (10 ns), three core cycles to see it
+(2.7 ns) and four core cycles of pipeline (3.6 ns) give 49 ns, so
+``rst_core_n`` must stay low for at least 60 ns.
+
+Ring reset. ``rst_ring_n`` is synchronized by two ring flops and holds both
+ring FIFOs in reset on both sides. Each FIFO leaves reset by handshake: the
+ring side first, then the core side once it has seen that through two core
+flops, and ``ring_in_ready`` only after the ring side has seen the core side
+leave. Three ring cycles to see the request and one to register it, plus three
+core cycles for the core side, give 43 ns, so ``rst_ring_n`` must stay low for
+at least 50 ns.
+
+``scan_mode`` selects the raw reset pins in place of the synchronizers and
+handshakes, because ASAP7 scan flops have no asynchronous reset and every
+reset in the design is synchronous.
+
+After a core reset the first cycle at which ``s_axis_tready`` is high is
+cycle 1, the slices clear at cycles 1 to 64, and the top counts as empty.
+
+Scan
+----
+
+Full mux-D scan, inserted by the flow. Eight core chains run west to east
+through the top's west segment, slices 0 to 3, the channels and the reorder
+partition to ``scan_out``. One ring chain runs through the top's ring-clock
+flops. Every partition has the ports ``scan_en``, ``scan_in[7:0]`` and
+``scan_out[7:0]`` in its RTL, outputs tied low until the flow stitches them.
+Clock gates (``sjf_clock_gate``) take ``scan_en`` on their test enable. No chain
+ends on a synchronizer's first stage.

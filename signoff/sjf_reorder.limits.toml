@@ -1,0 +1,25 @@
+kind = "block"
+kit = "asap7"
+cells = 36000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M7"
+
+[power.macro_mw]
+fakeregfile_64x64 = 4.0
+
+[[timing.clock]]
+name = "*"
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
