@@ -225,9 +225,11 @@ one in ``m_axis_tdata[63:0]``. A record is 64 bits.
 ``m_axis_tkeep[7:0]`` is all ones when the first record is present and
 ``m_axis_tkeep[15:8]`` when the second one is. A beat with one record uses the
 low half. Exactly one beat with ``m_axis_tlast`` = 1 leaves for each frame that
-ended at the input, build frames included. When the end of a frame is a row
-that was dropped, a build row or an end marker, that tlast is carried by an
-empty beat (``m_axis_tkeep`` = 0). Rows of two frames never share a beat.
+ended at the input, build frames included. tlast is set on the beat that
+retires the end of the frame. When that retirement holds no survivor (the end
+of the frame and the rows just before it were dropped, or were build rows or
+an end marker), the beat is empty (``m_axis_tkeep`` = 0). Rows of two frames
+never share a beat.
 
 A slot field is 0 at ingress. A slice whose key set is enabled writes the
 matched slot into the field of its own dimension. Every other slice passes the
@@ -360,6 +362,11 @@ until the slice holds no row and no pending write, stops taking rows from
 that moment, writes zero to every Bloom filter row (64 cycles) and clears every
 key-set valid flag. Rows waiting in front of the slice stay there and are
 filtered after the clear. A clear also runs after every core reset.
+
+STATUS.idle is set when no row is in the slice's pipeline, conflict queues
+or verdict buffers and no bank is busy with a write-back, which is the
+condition for a clear to start. A clear written while a clear runs starts the
+64 rows again.
 
 MODE.older_first is reserved. It reads 0 and writes to it are ignored.
 

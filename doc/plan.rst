@@ -114,7 +114,8 @@ Partition ports are registered on both sides. Two kinds of link follow.
   top, and the sender registers it again before use. So the loop from the
   queue's count back to the queue is four registers long (count, space, the
   sender's copy, the sender's output register) and up to three pushes are
-  already on their way when space falls. The queue sets
+  already on their way when space falls. Space registers reset to 1 and the
+  senders' copies to 0. The queue sets
   ``space(t+1) = count(t+1) <= D - 3``, and with D = 4 it carries one row per
   cycle. With two entries it would carry at most one row every two cycles.
   EQ has one more stage on the way (the record read), so it uses
@@ -127,10 +128,12 @@ The ingress sits in the west strip of the top.
 
 1. Port register. A beat moves into it at cycle t when ``s_axis_tvalid`` and
    ``s_axis_tready`` are high at t.
-2. Skid buffer, 2 entries. The port register pushes into it in every cycle in
-   which it holds a beat. ``s_axis_tready(t+1) = count(t+1) + v(t+1) <= 1``,
+2. Skid buffer, 3 entries. The port register pushes into it in every cycle in
+   which it holds a beat. ``s_axis_tready(t+1) = count(t+1) + v(t+1) <= 2``,
    where v is the port register's valid, and it is 0 while ingress is in
-   reset.
+   reset. A beat spends at least one cycle in the buffer, so with back-to-back
+   beats count plus v is 2, and a two-entry buffer (a limit of 1) would let
+   only two beats through in three cycles.
 3. Tag stage, on the head beat of the skid buffer. The beat has ``n`` rows:
    the present rows of a probe beat, 1 for a probe beat with tlast and no row,
    2 for a build beat. A probe beat with no row and no tlast is popped at once.

@@ -1,0 +1,97 @@
+{
+  "top": "sjf_top",
+  "files": [
+    "rtl/common/sjf_pkg.sv",
+    "rtl/common/sjf_sync.sv",
+    "rtl/common/sjf_clock_gate.sv",
+    "rtl/common/sjf_bank_ram.sv",
+    "rtl/common/sjf_keyset_ram.sv",
+    "rtl/common/sjf_record_ram.sv",
+    "rtl/common/sjf_fifo.sv",
+    "rtl/common/sjf_async_fifo.sv",
+    "rtl/slice/*.sv",
+    "rtl/reorder/*.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sjf_top_tb",
+    "files": [
+      "model/sjf_model_pkg.sv",
+      "model/sjf_model_slice.sv",
+      "model/sjf_model_reorder.sv",
+      "model/sjf_model.sv",
+      "tb/sjf_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/keyset256.hex"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=filter +seed=2",
+      "+test=window +seed=3",
+      "+test=frames +seed=4",
+      "+test=build +seed=5",
+      "+test=keyset +seed=6",
+      "+test=clear +seed=7",
+      "+test=reset +seed=8",
+      "+test=reset_sweep +seed=9",
+      "+test=ring +seed=10",
+      "+test=slots +seed=11"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/sjf_model.sv",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_256x32",
+    "fakeregfile_64x64",
+    "sjf_slice",
+    "sjf_reorder"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/sjf_top/settings.tcl",
+    "sdc": [
+      "constraints/sjf_top.func.sdc",
+      "constraints/sjf_top.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rows_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Zero-Waste FIFO for GPU pipelines",
+      "Design and Verification of Asynchronous FIFO for Clock Domain Crossing Error Detection using UVM"
+    ]
+  }
+}

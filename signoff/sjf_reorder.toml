@@ -1,0 +1,56 @@
+include = "signoff/sjf_reorder.limits.toml"
+design = "designs/sjf_reorder.json"
+
+[files]
+synth = "build/sjf_reorder/synth.v"
+odb = "build/sjf_reorder/final.odb"
+gds = "build/sjf_reorder/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sjf_reorder.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sjf_reorder.shift.sdc"]
+
+# Port budgets of the partition, derived in the constraints note from the flat paths
+[[timing.port]]
+name = "in*_ready"
+modes = ["func"]
+output_ns = [0.0, 0.682]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.591]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "in*_ready"
+modes = ["shift"]
+output_ns = [0.0, 7.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 6.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["model/macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"

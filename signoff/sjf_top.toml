@@ -1,0 +1,67 @@
+include = "signoff/sjf_top.limits.toml"
+design = "designs/sjf_top.json"
+
+[files]
+synth = "build/sjf_top/synth.v"
+odb = "build/sjf_top/final.odb"
+gds = "build/sjf_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sjf_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sjf_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["model/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["model/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["model/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "sjf_slice"
+
+[[macro]]
+name = "sjf_reorder"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into a two-flop synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "scan_mode passes the raw reset pins around the synchronizers and handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_*_fifo.*_gray*", "u_ring_*_fifo.*_bin[3]"]
+reason = "Gray-coded ring FIFO pointers, whose top bit synthesis may merge with the binary pointer's"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_ctrl.u_core_pin_sync.q", "u_reset_ctrl.core_cleared", "u_reset_ctrl.ring_down"]
+reason = "reset handshake between the core and ring sides of the ring FIFOs"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_in_fifo.memory_entry*", "u_ring_out_fifo.memory_entry*"]
+reason = "ring FIFO words, read only behind the synchronized write pointer"

@@ -1,0 +1,2230 @@
+`timescale 1ns/1ps
+
+module sjf_top_tb;
+
+  import sjf_pkg::*;
+
+  // RUN SETTINGS
+  string test_name   = "workload";
+  int    seed        = 1;
+  real   period_ns   = 0.909;
+  real   watchdog_ns = 20000.0;
+
+  // Core reset reaches the ports within 49 ns of the pin (ring handshake and reset pipeline),
+  // ring reset within three ring cycles. Port checks start after these margins.
+  localparam real CORE_RESET_REACH_NS = 50.0;
+  localparam real RING_RESET_REACH_NS = 40.0;
+  localparam real CORE_RESET_MIN_NS   = 60.0;
+  localparam real RING_RESET_MIN_NS   = 50.0;
+  localparam int  READY_AFTER_CORE    = 20;    // core cycles from rst_core_n rising to s_axis_tready
+  localparam int  READY_AFTER_RING    = 8;     // ring cycles from the last reset rising to ring_in_ready
+
+  // RING EXPECTATION KINDS
+  localparam int RING_EXACT = 0;
+  localparam int RING_MODEL = 1;
+  localparam int RING_RANGE = 2;
+  localparam int RING_FRAME = 3;
+
+  // EGRESS READY PATTERNS
+  localparam int EGRESS_OPEN   = 0;
+  localparam int EGRESS_HOLD   = 1;
+  localparam int EGRESS_RANDOM = 2;
+
+  // SLICE REGISTER ADDRESSES
+  localparam int MODE            = 'h000;
+  localparam int STATUS          = 'h001;
+  localparam int BLOOM_SEED0     = 'h002;
+  localparam int BLOOM_SEED1     = 'h003;
+  localparam int KEYSET_SEED     = 'h004;
+  localparam int ROWS_PROBED     = 'h008;
+  localparam int ROWS_DROPPED    = 'h009;
+  localparam int CONFLICT_CYCLES = 'h00A;
+  localparam int DISP0           = 'h010;
+
+  // TOP AND REORDER REGISTER ADDRESSES
+  localparam int NODE_STATUS     = 'h000;
+  localparam int ROWS_ACCEPTED   = 'h001;
+  localparam int BEATS_ACCEPTED  = 'h002;
+  localparam int ROWS_EMITTED    = 'h001;
+  localparam int BEATS_EMITTED   = 'h002;
+  localparam int ROWS_RETIRED    = 'h003;
+
+  localparam int NODE_TOP     = 0;
+  localparam int NODE_REORDER = 5;
+
+  localparam logic [3:0] BLOOM_EN  = 4'b0100;
+  localparam logic [3:0] KEYSET_EN = 4'b1000;
+
+  // TYPES
+  typedef struct {
+    logic [319:0] data;
+    logic [39:0]  keep;
+    logic         user;
+    logic         last;
+    int           gap;        // idle cycles before the beat
+  } beat_t;
+
+  typedef struct packed {
+    logic         present;
+    logic [31:0]  id;
+    logic [127:0] keys;       // key k in [32k +: 32]
+    logic [3:0]   key_valid;
+  } row_t;
+
+  typedef struct {
+    logic [47:0] word;
+    bit          fixed;       // expected data given by the caller
+    logic [31:0] value;
+    logic [31:0] mask;
+    bit          keep_result;
+    int          id;
+  } ring_request_t;
+
+  typedef struct {
+    logic [47:0] word;
+    logic [47:0] expected;
+    logic [31:0] mask;
+    int          kind;
+    logic [31:0] low;
+    bit          lossy;
+    bit          keep_result;
+    int          id;
+  } ring_pending_t;
+
+  // PORTS
+  logic         clk_core      = 1'b0;
+  logic         clk_ring      = 1'b0;
+  logic         rst_core_n    = 1'b0;
+  logic         rst_ring_n    = 1'b0;
+  logic [319:0] s_axis_tdata  = '0;
+  logic [39:0]  s_axis_tkeep  = '0;
+  logic         s_axis_tuser  = 1'b0;
+  logic         s_axis_tlast  = 1'b0;
+  logic         s_axis_tvalid = 1'b0;
+  logic         s_axis_tready;
+  logic [127:0] m_axis_tdata;
+  logic [15:0]  m_axis_tkeep;
+  logic         m_axis_tlast;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready = 1'b0;
+  logic         ring_in_valid = 1'b0;
+  logic         ring_in_ready;
+  logic [47:0]  ring_in_data  = '0;
+  logic         ring_out_valid;
+  logic [47:0]  ring_out_data;
+  logic [7:0]   scan_out;
+  logic         scan_ring_out;
+
+  // DESIGN UNDER TEST
+  sjf_top dut (
+    .clk_core       (clk_core),
+    .clk_ring       (clk_ring),
+    .rst_core_n     (rst_core_n),
+    .rst_ring_n     (rst_ring_n),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tkeep   (s_axis_tkeep),
+    .s_axis_tuser   (s_axis_tuser),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tkeep   (m_axis_tkeep),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_ready  (ring_in_ready),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (1'b0),
+    .scan_mode      (1'b0),
+    .scan_in        (8'b0),
+    .scan_out       (scan_out),
+    .scan_ring_in   (1'b0),
+    .scan_ring_out  (scan_ring_out)
+  );
+
+  // REFERENCE MODEL
+  // The model runs one core cycle behind the design. Its reset is released in the cycle in which the
+  // design first raises s_axis_tready (design cycle 1), so model cycle n falls in design cycle n+1.
+  // In cycle mode it sees the design's inputs one cycle late and is compared with the design's outputs
+  // registered once. In content mode it is fed the beats that the design took, at its own pace, and
+  // only the stream of records and frame ends is compared.
+  logic         model_rst = 1'b1;
+  logic [319:0] late_s_tdata  = '0;
+  logic [39:0]  late_s_tkeep  = '0;
+  logic         late_s_tuser  = 1'b0;
+  logic         late_s_tlast  = 1'b0;
+  logic         late_s_tvalid = 1'b0;
+  logic         late_m_tready = 1'b0;
+  logic [319:0] feed_tdata    = '0;
+  logic [39:0]  feed_tkeep    = '0;
+  logic         feed_tuser    = 1'b0;
+  logic         feed_tlast    = 1'b0;
+  logic         feed_tvalid   = 1'b0;
+  bit           content_mode  = 1'b0;
+  logic         model_s_tready;
+  logic [127:0] model_m_tdata;
+  logic [15:0]  model_m_tkeep;
+  logic         model_m_tlast;
+  logic         model_m_tvalid;
+
+  sjf_model model (
+    .clk           (clk_core),
+    .rst           (model_rst),
+    .s_axis_tdata  (content_mode ? feed_tdata  : late_s_tdata),
+    .s_axis_tkeep  (content_mode ? feed_tkeep  : late_s_tkeep),
+    .s_axis_tuser  (content_mode ? feed_tuser  : late_s_tuser),
+    .s_axis_tlast  (content_mode ? feed_tlast  : late_s_tlast),
+    .s_axis_tvalid (content_mode ? feed_tvalid : late_s_tvalid),
+    .s_axis_tready (model_s_tready),
+    .m_axis_tdata  (model_m_tdata),
+    .m_axis_tkeep  (model_m_tkeep),
+    .m_axis_tlast  (model_m_tlast),
+    .m_axis_tvalid (model_m_tvalid),
+    .m_axis_tready (content_mode ? 1'b1 : late_m_tready)
+  );
+
+  logic         late_d_tready = 1'b0;
+  logic         late_d_tvalid = 1'b0;
+  logic [127:0] late_d_tdata  = '0;
+  logic [15:0]  late_d_tkeep  = '0;
+  logic         late_d_tlast  = 1'b0;
+
+  always @(posedge clk_core) begin
+    late_s_tdata  <= s_axis_tdata;
+    late_s_tkeep  <= s_axis_tkeep;
+    late_s_tuser  <= s_axis_tuser;
+    late_s_tlast  <= s_axis_tlast;
+    late_s_tvalid <= s_axis_tvalid;
+    late_m_tready <= m_axis_tready;
+    late_d_tready <= s_axis_tready;
+    late_d_tvalid <= m_axis_tvalid;
+    late_d_tdata  <= m_axis_tdata;
+    late_d_tkeep  <= m_axis_tkeep;
+    late_d_tlast  <= m_axis_tlast;
+  end
+
+  // BENCH STATE
+  int          errors = 0;
+  longint      cycle = 0;             // core cycles since time 0
+  longint      model_cycle = 0;
+  bit          aligned = 1'b0;
+  int          wait_ready_cycles = 0;
+  bit          first_beat_pending = 1'b0;
+  bit          first_beat_taken = 1'b0;
+
+  // ingress
+  beat_t       in_queue [$];
+  beat_t       in_beat;
+  bit          in_taken = 1'b0;
+  longint      beats_accepted = 0;
+  longint      seqs_accepted = 0;
+  longint      probe_rows_accepted = 0;
+  longint      build_beats_accepted = 0;
+  longint      frames_sent = 0;
+  logic [31:0] next_row_id = 32'h0100_0000;
+
+  // egress
+  int          egress_mode = EGRESS_OPEN;
+  int          egress_percent = 100;
+  longint      frames_out = 0;
+  longint      records_out = 0;
+  longint      beats_out = 0;
+  longint      row_frame [logic [31:0]];      // rows sent and not yet seen, with their frame
+  logic [31:0] slot_expect [logic [31:0]];
+  bit          must_drop [logic [31:0]];
+  bit          all_survive = 1'b0;
+  bit          last_id_valid = 1'b0;
+  logic [31:0] last_id = '0;
+  bit          hold_valid = 1'b0;
+  logic [144:0] hold_beat = '0;
+
+  // content mode
+  beat_t       feed_queue [$];
+  bit          feed_taken = 1'b0;
+  logic [64:0] design_tokens [$];             // {frame end, record}
+  logic [64:0] model_tokens [$];
+  longint      tokens_matched = 0;
+
+  // ring
+  ring_request_t ring_send_queue [$];
+  ring_pending_t ring_wait_queue [$];
+  bit            ring_taken = 1'b0;
+  ring_request_t ring_current;
+  int            ring_next_id = 1;
+  logic [31:0]   ring_result [int];
+  longint        ring_words_out = 0;
+  longint        ring_words_lost = 0;
+  bit            core_quiet = 1'b1;
+  logic [31:0]   image [1:4][0:31];
+  bit            clear_busy [1:4];
+  ring_request_t model_writes [$];
+  int            ring_ready_wait = 0;
+  bit            ring_ready_seen = 1'b0;
+  bit            ring_first_pending = 1'b0;
+  bit            ring_first_taken = 1'b0;
+
+  // resets
+  realtime     core_fall_time = 0.0;
+  realtime     ring_fall_time = 0.0;
+  bit          powered_up = 1'b0;
+
+  // ERRORS
+  function automatic void fail(input string message);
+    errors++;
+    $display("ERROR %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0 && model.total_violations() == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors, %0d model violations", errors, model.total_violations());
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // HASH OF THE SLICES
+  function automatic logic [31:0] rotl(input logic [31:0] x, input int amount);
+    return (x << amount) | (x >> (32 - amount));
+  endfunction
+
+  function automatic logic [31:0] key_hash(input logic [31:0] key, input logic [31:0] seed);
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
+    logic [31:0] d;
+    a = key ^ seed;
+    b = a ^ (~rotl(a, 5) & rotl(a, 13));
+    c = b ^ rotl(b, 7) ^ rotl(b, 19);
+    d = c ^ (~rotl(c, 11) & rotl(c, 23));
+    return d ^ rotl(d, 3) ^ rotl(d, 17);
+  endfunction
+
+  function automatic logic [7:0] disp_entry(input int slice, input int bucket);
+    return image[slice + 1][DISP0 + bucket / 4][8 * (bucket % 4) +: 8];
+  endfunction
+
+  function automatic logic [7:0] keyset_slot(input int slice, input logic [31:0] key);
+    logic [31:0] h3;
+    h3 = key_hash(key, image[slice + 1][KEYSET_SEED]);
+    return h3[13:6] ^ disp_entry(slice, int'(h3[5:0]));
+  endfunction
+
+  // Hash-and-displace: the largest buckets first, each at the first displacement whose slots are free.
+  // Returns 0 when two keys share bucket and base slot, so the caller must take another seed.
+  function automatic bit place_keys(input logic [31:0] keys [$], input logic [31:0] keyset_seed,
+                                    output logic [7:0] disp [64]);
+    bit          used [256];
+    bit          trial [256];
+    int          count [64];
+    int          bucket_of [$];
+    logic [7:0]  base_of [$];
+    logic [31:0] h3;
+    int          best;
+    bit          done [64];
+    bit          fits;
+    int          offset;
+
+    for (int slot = 0; slot < 256; slot++)
+      used[slot] = 1'b0;
+    for (int bucket = 0; bucket < 64; bucket++) begin
+      count[bucket] = 0;
+      done[bucket]  = 1'b0;
+      disp[bucket]  = 8'd0;
+    end
+    foreach (keys[index]) begin
+      h3 = key_hash(keys[index], keyset_seed);
+      bucket_of.push_back(int'(h3[5:0]));
+      base_of.push_back(h3[13:6]);
+      count[h3[5:0]]++;
+    end
+
+    offset = $urandom_range(255);
+    for (int round = 0; round < 64; round++) begin
+      best = -1;
+      for (int bucket = 0; bucket < 64; bucket++)
+        if (!done[bucket] && count[bucket] > 0 && (best < 0 || count[bucket] > count[best]))
+          best = bucket;
+      if (best < 0)
+        break;
+      done[best] = 1'b1;
+      fits = 1'b0;
+      for (int step = 0; step < 256 && !fits; step++) begin
+        logic [7:0] candidate;
+        candidate = 8'(step + offset);
+        fits = 1'b1;
+        for (int slot = 0; slot < 256; slot++)
+          trial[slot] = 1'b0;
+        foreach (keys[index]) begin
+          if (bucket_of[index] == best) begin
+            if (used[base_of[index] ^ candidate] || trial[base_of[index] ^ candidate])
+              fits = 1'b0;
+            trial[base_of[index] ^ candidate] = 1'b1;
+          end
+        end
+        if (fits) begin
+          disp[best] = candidate;
+          for (int slot = 0; slot < 256; slot++)
+            if (trial[slot])
+              used[slot] = 1'b1;
+        end
+      end
+      if (!fits)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // BEATS
+  function automatic logic [3:0] absent_keep();
+    logic [3:0] pattern;
+    pattern = 4'($urandom_range(14));
+    return pattern;
+  endfunction
+
+  function automatic row_t probe_row(input logic [127:0] keys, input logic [3:0] key_valid);
+    row_t row;
+    row.present   = 1'b1;
+    row.id        = next_row_id;
+    row.keys      = keys;
+    row.key_valid = key_valid;
+    next_row_id   = next_row_id + 32'd1;
+    return row;
+  endfunction
+
+  function automatic row_t no_row();
+    row_t row;
+    row.present   = 1'b0;
+    row.id        = $urandom();
+    row.keys      = {$urandom(), $urandom(), $urandom(), $urandom()};
+    row.key_valid = 4'($urandom_range(15));
+    return row;
+  endfunction
+
+  function automatic beat_t probe_beat(input row_t row0, input row_t row1, input bit last, input int gap);
+    beat_t beat;
+    row_t  rows [2];
+    rows[0]   = row0;
+    rows[1]   = row1;
+    // argument order is free, so the older ID goes to row 0
+    if (row0.present && row1.present && row0.id > row1.id) begin
+      rows[0].id = row1.id;
+      rows[1].id = row0.id;
+    end
+    beat.user = 1'b0;
+    beat.last = last;
+    beat.gap  = gap;
+    for (int index = 0; index < 2; index++) begin
+      beat.data[160 * index +: 160] = {rows[index].keys, rows[index].id};
+      beat.keep[20 * index +: 4]    = rows[index].present ? 4'hF : absent_keep();
+      for (int key = 0; key < 4; key++)
+        beat.keep[20 * index + 4 + 4 * key +: 4] = rows[index].key_valid[key] ? 4'hF : absent_keep();
+    end
+    return beat;
+  endfunction
+
+  function automatic beat_t build_beat(input logic [127:0] keys, input logic [3:0] present, input bit last,
+                                       input int gap);
+    beat_t beat;
+    beat.user = 1'b1;
+    beat.last = last;
+    beat.gap  = gap;
+    beat.data = {160'b0, keys, $urandom()};
+    beat.keep = {20'b0, 16'b0, 4'hF};
+    for (int key = 0; key < 4; key++)
+      beat.keep[4 + 4 * key +: 4] = present[key] ? 4'hF : absent_keep();
+    return beat;
+  endfunction
+
+  function automatic beat_t end_marker(input int gap);
+    return probe_beat(no_row(), no_row(), 1'b1, gap);
+  endfunction
+
+  function automatic beat_t null_beat(input int gap);
+    return probe_beat(no_row(), no_row(), 1'b0, gap);
+  endfunction
+
+  function automatic void send(input beat_t beat);
+    in_queue.push_back(beat);
+  endfunction
+
+  // INGRESS BOOKKEEPING
+  function automatic void note_accept(input beat_t beat);
+    logic [1:0] present;
+    int         rows;
+    beats_accepted++;
+    present[0] = &beat.keep[3:0];
+    present[1] = &beat.keep[23:20];
+    if (beat.user) begin
+      rows = 2;
+      build_beats_accepted++;
+    end else begin
+      rows = int'(present[0]) + int'(present[1]);
+      probe_rows_accepted += rows;
+      for (int index = 0; index < 2; index++)
+        if (present[index])
+          row_frame[beat.data[160 * index +: 32]] = frames_sent;
+      if (rows == 0 && beat.last)
+        rows = 1;
+    end
+    seqs_accepted += rows;
+    if (beat.last)
+      frames_sent++;
+    if (content_mode)
+      feed_queue.push_back(beat);
+  endfunction
+
+  // OWN EGRESS CHECKS
+  function automatic void note_record(input logic [63:0] record);
+    logic [31:0] id;
+    logic [31:0] oldest;
+    id = record[31:0];
+    records_out++;
+    if (!row_frame.exists(id)) begin
+      fail($sformatf("record of row %08x that was never sent or was sent already", id));
+      return;
+    end
+    if (row_frame[id] != frames_out)
+      fail($sformatf("row %08x of frame %0d leaves in frame %0d", id, row_frame[id], frames_out));
+    if (last_id_valid && id <= last_id)
+      fail($sformatf("row %08x leaves after row %08x", id, last_id));
+    if (all_survive) begin
+      void'(row_frame.first(oldest));
+      if (oldest != id)
+        fail($sformatf("row %08x is missing before row %08x", oldest, id));
+    end
+    if (must_drop.exists(id))
+      fail($sformatf("row %08x should have been dropped", id));
+    if (slot_expect.exists(id) && slot_expect[id] != record[63:32])
+      fail($sformatf("row %08x slots %08x, expected %08x", id, record[63:32], slot_expect[id]));
+    last_id_valid = 1'b1;
+    last_id = id;
+    row_frame.delete(id);
+  endfunction
+
+  function automatic void note_output(input logic [127:0] data, input logic [15:0] keep, input logic last);
+    beats_out++;
+    if (keep != 16'h0000 && keep != 16'h00FF && keep != 16'hFFFF)
+      fail($sformatf("m_axis_tkeep %04x", keep));
+    if (keep == 16'h0000 && !last)
+      fail("empty beat without tlast");
+    for (int index = 0; index < 2; index++) begin
+      if (keep[8 * index]) begin
+        note_record(data[64 * index +: 64]);
+        if (content_mode)
+          design_tokens.push_back({1'b0, data[64 * index +: 64]});
+      end
+    end
+    if (last) begin
+      frames_out++;
+      if (frames_out > frames_sent)
+        fail("tlast of a frame that has not ended at the input");
+      if (content_mode)
+        design_tokens.push_back({1'b1, 64'b0});
+    end
+  endfunction
+
+  function automatic void match_tokens();
+    while (design_tokens.size() > 0 && model_tokens.size() > 0) begin
+      if (design_tokens[0] != model_tokens[0])
+        fail($sformatf("output %0d: design %s %016x, model %s %016x", tokens_matched,
+                       design_tokens[0][64] ? "frame end" : "record", design_tokens[0][63:0],
+                       model_tokens[0][64] ? "frame end" : "record", model_tokens[0][63:0]));
+      void'(design_tokens.pop_front());
+      void'(model_tokens.pop_front());
+      tokens_matched++;
+    end
+  endfunction
+
+  // ALIGNMENT AFTER A CORE RESET
+  task automatic apply_model_writes();
+    while (model_writes.size() > 0) begin
+      model.write_reg(int'(model_writes[0].word[45:43]), int'(model_writes[0].word[42:32]),
+                      model_writes[0].word[31:0]);
+      void'(model_writes.pop_front());
+    end
+  endtask
+
+  task automatic track_core_reset();
+    if (!rst_core_n) begin
+      model_rst = 1'b1;
+      aligned = 1'b0;
+      wait_ready_cycles = 0;
+      if ($realtime - core_fall_time >= CORE_RESET_REACH_NS) begin
+        if (s_axis_tready)
+          fail("s_axis_tready high during core reset");
+        if (m_axis_tvalid)
+          fail("m_axis_tvalid high during core reset");
+      end
+    end else if (!aligned) begin
+      if (m_axis_tvalid)
+        fail("m_axis_tvalid high before the core has left reset");
+      if (s_axis_tready) begin
+        aligned = 1'b1;
+        model_rst = 1'b0;
+        model_cycle = 0;
+        frames_out = frames_sent;
+        row_frame.delete();
+        hold_valid = 1'b0;
+        feed_queue.delete();
+        feed_tvalid = 1'b0;
+        feed_taken = 1'b0;
+        design_tokens.delete();
+        model_tokens.delete();
+        apply_model_writes();
+      end else begin
+        wait_ready_cycles++;
+        if (wait_ready_cycles == READY_AFTER_CORE + 1)
+          fail($sformatf("s_axis_tready still low %0d core cycles after reset", READY_AFTER_CORE));
+      end
+    end else begin
+      model_cycle++;
+    end
+  endtask
+
+  // CYCLE COMPARISON
+  function automatic void compare_model();
+    if (!aligned || content_mode || model_cycle < 1)
+      return;
+    if (late_d_tready !== model_s_tready)
+      fail($sformatf("s_axis_tready %b, model %b", late_d_tready, model_s_tready));
+    if (late_d_tvalid !== model_m_tvalid)
+      fail($sformatf("m_axis_tvalid %b, model %b", late_d_tvalid, model_m_tvalid));
+    else if (late_d_tvalid &&
+             {late_d_tdata, late_d_tkeep, late_d_tlast} !== {model_m_tdata, model_m_tkeep, model_m_tlast})
+      fail($sformatf("m_axis beat %032x keep %04x last %b, model %032x keep %04x last %b",
+                     late_d_tdata, late_d_tkeep, late_d_tlast, model_m_tdata, model_m_tkeep, model_m_tlast));
+  endfunction
+
+  // EGRESS DRIVER
+  function automatic void drive_egress();
+    case (egress_mode)
+      EGRESS_OPEN: m_axis_tready = 1'b1;
+      EGRESS_HOLD: m_axis_tready = 1'b0;
+      default:     m_axis_tready = $urandom_range(99) < egress_percent;
+    endcase
+    if (!aligned) begin
+      hold_valid = 1'b0;
+      return;
+    end
+    if (hold_valid && (!m_axis_tvalid || {m_axis_tdata, m_axis_tkeep, m_axis_tlast} != hold_beat))
+      fail("m_axis beat changed before its transfer");
+    hold_valid = m_axis_tvalid && !m_axis_tready;
+    hold_beat  = {m_axis_tdata, m_axis_tkeep, m_axis_tlast};
+    if (m_axis_tvalid && m_axis_tready)
+      note_output(m_axis_tdata, m_axis_tkeep, m_axis_tlast);
+    if (content_mode && model_m_tvalid && !model_rst) begin
+      for (int index = 0; index < 2; index++)
+        if (model_m_tkeep[8 * index])
+          model_tokens.push_back({1'b0, model_m_tdata[64 * index +: 64]});
+      if (model_m_tlast)
+        model_tokens.push_back({1'b1, 64'b0});
+    end
+    if (content_mode)
+      match_tokens();
+  endfunction
+
+  // INGRESS DRIVER
+  function automatic void drive_ingress();
+    if (in_taken) begin
+      s_axis_tvalid = 1'b0;
+      in_taken = 1'b0;
+    end
+    if (!s_axis_tvalid && in_queue.size() > 0) begin
+      if (in_queue[0].gap > 0) begin
+        in_queue[0].gap--;
+      end else begin
+        in_beat = in_queue.pop_front();
+        s_axis_tdata  = in_beat.data;
+        s_axis_tkeep  = in_beat.keep;
+        s_axis_tuser  = in_beat.user;
+        s_axis_tlast  = in_beat.last;
+        s_axis_tvalid = 1'b1;
+      end
+    end
+    in_taken = s_axis_tvalid && s_axis_tready;
+    if (in_taken)
+      note_accept(in_beat);
+  endfunction
+
+  function automatic void flush_ingress();
+    in_queue.delete();
+    s_axis_tvalid = 1'b0;
+    in_taken = 1'b0;
+  endfunction
+
+  // MODEL FEED IN CONTENT MODE
+  function automatic void drive_feed();
+    if (!content_mode)
+      return;
+    if (feed_taken) begin
+      feed_tvalid = 1'b0;
+      feed_taken = 1'b0;
+    end
+    if (!feed_tvalid && feed_queue.size() > 0) begin
+      feed_tdata  = feed_queue[0].data;
+      feed_tkeep  = feed_queue[0].keep;
+      feed_tuser  = feed_queue[0].user;
+      feed_tlast  = feed_queue[0].last;
+      feed_tvalid = 1'b1;
+      void'(feed_queue.pop_front());
+    end
+    feed_taken = feed_tvalid && model_s_tready && !model_rst;
+  endfunction
+
+  // CORE CYCLE
+  // Inputs change and outputs are sampled at the falling edge, half a cycle from the design's edge.
+  always @(negedge clk_core) begin
+    cycle++;
+    compare_model();
+    track_core_reset();
+    drive_egress();
+    drive_ingress();
+    drive_feed();
+    if (first_beat_pending && aligned) begin
+      first_beat_pending = 1'b0;
+      first_beat_taken = in_taken;
+    end
+  end
+
+  // RING EXPECTATIONS
+  function automatic void image_reset();
+    for (int node = 1; node <= 4; node++) begin
+      for (int address = 0; address < 32; address++)
+        image[node][address] = 32'b0;
+      clear_busy[node] = 1'b1;
+    end
+  endfunction
+
+  function automatic bit is_counter(input int node, input int address);
+    if (node == NODE_TOP)
+      return address == ROWS_ACCEPTED || address == BEATS_ACCEPTED;
+    if (node == NODE_REORDER)
+      return address >= ROWS_EMITTED && address <= ROWS_RETIRED;
+    return address >= ROWS_PROBED && address <= CONFLICT_CYCLES;
+  endfunction
+
+  function automatic bit is_setting(input int node, input int address);
+    return node >= 1 && node <= 4 &&
+           (address == MODE || (address >= BLOOM_SEED0 && address <= KEYSET_SEED) ||
+            (address >= DISP0 && address < DISP0 + 16));
+  endfunction
+
+  task automatic read_expectation(input int node, input int address, input bit lossy,
+                                  inout ring_pending_t pending);
+    pending.kind  = RING_EXACT;
+    pending.mask  = 32'hFFFF_FFFF;
+    pending.low   = 32'b0;
+    pending.expected[31:0] = 32'b0;
+    if (is_setting(node, address)) begin
+      pending.expected[31:0] = image[node][address];
+      if (address == MODE && clear_busy[node])
+        pending.mask = 32'hFFFF_FFEF;
+    end else if (is_counter(node, address)) begin
+      pending.kind = lossy ? RING_FRAME : RING_RANGE;
+      pending.low  = aligned ? model.read_reg(node, address) : 32'b0;
+    end else if (address == STATUS && node >= 1 && node <= 4) begin
+      pending.kind = (core_quiet && !clear_busy[node] && !lossy) ? RING_MODEL : RING_FRAME;
+    end else if (address == NODE_STATUS && (node == NODE_TOP || node == NODE_REORDER)) begin
+      pending.kind = (core_quiet && !lossy) ? RING_MODEL : RING_FRAME;
+    end
+  endtask
+
+  task automatic model_write(input int node, input int address, input logic [31:0] data);
+    ring_request_t request;
+    if (aligned) begin
+      model.write_reg(node, address, data);
+    end else begin
+      request.word = {1'b1, 1'b0, 3'(node), 11'(address), data};
+      model_writes.push_back(request);
+    end
+  endtask
+
+  // A word taken while either reset pin is low can be lost, so its effect is not recorded and its data
+  // is checked only when the bench knows it exactly.
+  task automatic ring_launch(input ring_request_t request);
+    ring_pending_t pending;
+    logic          write;
+    logic          done;
+    int            hop;
+    int            address;
+    logic [31:0]   data;
+
+    write   = request.word[RING_WRITE];
+    done    = request.word[RING_DONE];
+    hop     = int'(request.word[RING_HOP +: 3]);
+    address = int'(request.word[RING_ADDR +: 11]);
+    data    = request.word[RING_DATA +: 32];
+
+    pending.word        = request.word;
+    pending.lossy       = !rst_core_n || !rst_ring_n;
+    pending.keep_result = request.keep_result;
+    pending.id          = request.id;
+    pending.kind        = RING_EXACT;
+    pending.mask        = 32'hFFFF_FFFF;
+    pending.low         = 32'b0;
+
+    if (done) begin
+      pending.expected = request.word;
+    end else if (hop > 5) begin
+      pending.expected = request.word;
+      pending.expected[RING_HOP +: 3] = 3'(hop - 6);
+    end else begin
+      pending.expected = {write, 1'b1, 3'b000, 11'(address), data};
+      if (write) begin
+        if (!pending.lossy) begin
+          if (is_setting(hop, address)) begin
+            if (address == MODE) begin
+              image[hop][MODE] = {28'b0, data[3:0]};
+              if (data[4])
+                clear_busy[hop] = 1'b1;
+            end else begin
+              image[hop][address] = data;
+            end
+          end
+          model_write(hop, address, data);
+        end
+      end else begin
+        read_expectation(hop, address, pending.lossy, pending);
+      end
+    end
+
+    if (request.fixed) begin
+      pending.kind = RING_EXACT;
+      pending.expected[31:0] = request.value;
+      pending.mask = request.mask;
+    end
+    ring_wait_queue.push_back(pending);
+  endtask
+
+  function automatic bit ring_frame_matches(input ring_pending_t pending, input logic [47:0] word);
+    if (word[47:32] != pending.expected[47:32])
+      return 1'b0;
+    if (pending.kind == RING_EXACT && (word[31:0] & pending.mask) != (pending.expected[31:0] & pending.mask))
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic ring_receive(input logic [47:0] word);
+    ring_pending_t pending;
+    logic [31:0]   value;
+    logic [31:0]   high;
+    ring_words_out++;
+    while (ring_wait_queue.size() > 0 && ring_wait_queue[0].lossy &&
+           !ring_frame_matches(ring_wait_queue[0], word)) begin
+      void'(ring_wait_queue.pop_front());
+      ring_words_lost++;
+    end
+    if (ring_wait_queue.size() == 0) begin
+      fail($sformatf("ring_out word %012x that nothing explains", word));
+      return;
+    end
+    pending = ring_wait_queue.pop_front();
+    if (word[47:32] != pending.expected[47:32]) begin
+      fail($sformatf("ring_out word %012x, expected %012x (sent %012x)", word, pending.expected, pending.word));
+      return;
+    end
+    value = word[31:0];
+    case (pending.kind)
+      RING_EXACT: begin
+        if ((value & pending.mask) != (pending.expected[31:0] & pending.mask))
+          fail($sformatf("ring read node %0d address %03x: %08x, expected %08x (mask %08x)",
+                         pending.word[45:43], pending.word[42:32], value, pending.expected[31:0], pending.mask));
+      end
+      RING_MODEL: begin
+        high = model.read_reg(int'(pending.word[45:43]), int'(pending.word[42:32]));
+        if (value != high)
+          fail($sformatf("ring read node %0d address %03x: %08x, model %08x",
+                         pending.word[45:43], pending.word[42:32], value, high));
+      end
+      RING_RANGE: begin
+        high = model.read_reg(int'(pending.word[45:43]), int'(pending.word[42:32]));
+        if (value - pending.low > high - pending.low)
+          fail($sformatf("ring read node %0d address %03x: %08x, model %08x to %08x",
+                         pending.word[45:43], pending.word[42:32], value, pending.low, high));
+      end
+      default: ;
+    endcase
+    if (pending.keep_result)
+      ring_result[pending.id] = value;
+  endtask
+
+  function automatic void ring_mark_lossy();
+    foreach (ring_wait_queue[index]) begin
+      ring_wait_queue[index].lossy = 1'b1;
+      if (ring_wait_queue[index].kind != RING_EXACT)
+        ring_wait_queue[index].kind = RING_FRAME;
+    end
+  endfunction
+
+  // RING CYCLE
+  always @(negedge clk_ring) begin
+    realtime since_core;
+    realtime since_ring;
+    bit      blocked;
+
+    since_core = $realtime - core_fall_time;
+    since_ring = $realtime - ring_fall_time;
+    blocked = (!rst_core_n && since_core >= CORE_RESET_REACH_NS) ||
+              (!rst_ring_n && since_ring >= RING_RESET_REACH_NS);
+    if (blocked && ring_in_ready)
+      fail("ring_in_ready high during reset");
+    if (blocked && ring_out_valid)
+      fail("ring_out_valid high during reset");
+
+    // nothing is judged before the power-up reset has acted
+    if (ring_out_valid && powered_up)
+      ring_receive(ring_out_data);
+
+    if (ring_taken) begin
+      ring_in_valid = 1'b0;
+      ring_taken = 1'b0;
+    end
+    if (!ring_in_valid && ring_send_queue.size() > 0) begin
+      ring_current = ring_send_queue.pop_front();
+      ring_in_data = ring_current.word;
+      ring_in_valid = 1'b1;
+    end
+    ring_taken = ring_in_valid && ring_in_ready;
+
+    if (rst_core_n && rst_ring_n && !ring_ready_seen) begin
+      ring_ready_wait++;
+      if (ring_in_ready) begin
+        ring_ready_seen = 1'b1;
+        if (ring_first_pending) begin
+          ring_first_pending = 1'b0;
+          ring_first_taken = ring_taken;
+        end
+      end else if (ring_ready_wait == READY_AFTER_RING + 1) begin
+        fail($sformatf("ring_in_ready still low %0d ring cycles after reset", READY_AFTER_RING));
+      end
+    end
+
+    if (ring_taken)
+      ring_launch(ring_current);
+  end
+
+  // RESET EVENTS
+  always @(negedge rst_core_n) begin
+    core_fall_time = $realtime;
+    ring_ready_seen = 1'b0;
+    ring_ready_wait = 0;
+    ring_mark_lossy();
+    image_reset();
+  end
+
+  always @(negedge rst_ring_n) begin
+    ring_fall_time = $realtime;
+    ring_ready_seen = 1'b0;
+    ring_ready_wait = 0;
+    ring_mark_lossy();
+  end
+
+  always @(posedge rst_core_n) ring_ready_wait = 0;
+  always @(posedge rst_ring_n) ring_ready_wait = 0;
+
+  // RING REQUESTS
+  task automatic ring_request(input logic [47:0] word, input bit fixed, input logic [31:0] value,
+                              input logic [31:0] mask, input bit keep_result, output int id);
+    ring_request_t request;
+    request.word        = word;
+    request.fixed       = fixed;
+    request.value       = value;
+    request.mask        = mask;
+    request.keep_result = keep_result;
+    request.id          = ring_next_id;
+    id = ring_next_id;
+    ring_next_id++;
+    ring_send_queue.push_back(request);
+  endtask
+
+  task automatic reg_write(input int node, input int address, input logic [31:0] data);
+    int id;
+    ring_request({1'b1, 1'b0, 3'(node), 11'(address), data}, 1'b0, 32'b0, 32'b0, 1'b0, id);
+  endtask
+
+  task automatic reg_read(input int node, input int address);
+    int id;
+    ring_request({1'b0, 1'b0, 3'(node), 11'(address), 32'b0}, 1'b0, 32'b0, 32'b0, 1'b0, id);
+  endtask
+
+  task automatic reg_read_expect(input int node, input int address, input logic [31:0] value,
+                                 input logic [31:0] mask);
+    int id;
+    ring_request({1'b0, 1'b0, 3'(node), 11'(address), 32'b0}, 1'b1, value, mask, 1'b0, id);
+  endtask
+
+  task automatic ring_word(input logic [47:0] word);
+    int id;
+    ring_request(word, 1'b0, 32'b0, 32'b0, 1'b0, id);
+  endtask
+
+  task automatic ring_drain(input int limit_ring_cycles = 400);
+    int waited;
+    waited = 0;
+    while ((ring_send_queue.size() > 0 || ring_in_valid || ring_wait_queue.size() > 0) &&
+           waited < limit_ring_cycles) begin
+      @(negedge clk_ring);
+      waited++;
+    end
+    if (waited >= limit_ring_cycles) begin
+      fail($sformatf("ring words still outstanding after %0d ring cycles (%0d to send, %0d on the way)",
+                     limit_ring_cycles, ring_send_queue.size(), ring_wait_queue.size()));
+      ring_send_queue.delete();
+      ring_wait_queue.delete();
+    end
+  endtask
+
+  task automatic reg_read_value(input int node, input int address, output logic [31:0] value);
+    int id;
+    int waited;
+    ring_request({1'b0, 1'b0, 3'(node), 11'(address), 32'b0}, 1'b0, 32'b0, 32'b0, 1'b1, id);
+    waited = 0;
+    while (!ring_result.exists(id) && waited < 400) begin
+      @(negedge clk_ring);
+      waited++;
+    end
+    if (ring_result.exists(id)) begin
+      value = ring_result[id];
+      ring_result.delete(id);
+    end else begin
+      fail($sformatf("no answer to the read of node %0d address %03x", node, address));
+      value = 32'b0;
+    end
+  endtask
+
+  // SLICE SETTINGS
+  task automatic set_mode(input int slice, input logic [1:0] dim, input logic [3:0] enables);
+    reg_write(slice + 1, MODE, {28'b0, enables | {2'b00, dim}});
+  endtask
+
+  task automatic set_seeds(input int slice, input logic [31:0] seed0, input logic [31:0] seed1,
+                           input logic [31:0] keyset_seed);
+    reg_write(slice + 1, BLOOM_SEED0, seed0);
+    reg_write(slice + 1, BLOOM_SEED1, seed1);
+    reg_write(slice + 1, KEYSET_SEED, keyset_seed);
+  endtask
+
+  task automatic set_disp(input int slice, input logic [7:0] disp [64]);
+    for (int word = 0; word < 16; word++)
+      reg_write(slice + 1, DISP0 + word,
+                {disp[4 * word + 3], disp[4 * word + 2], disp[4 * word + 1], disp[4 * word]});
+  endtask
+
+  // Waits for the end of every clear that the bench has started, in the design and in the model.
+  task automatic wait_clears();
+    logic [31:0] status;
+    int          polls;
+    for (int node = 1; node <= 4; node++) begin
+      if (!clear_busy[node])
+        continue;
+      polls = 0;
+      do begin
+        reg_read_value(node, STATUS, status);
+        polls++;
+      end while (status[1:0] != 2'b00 && polls < 40);
+      if (status[1:0] != 2'b00)
+        fail($sformatf("slice %0d still clearing", node - 1));
+      polls = 0;
+      while (model.read_reg(node, STATUS) & 32'h3) begin
+        @(negedge clk_core);
+        polls++;
+        if (polls > 2000) begin
+          fail($sformatf("model slice %0d still clearing", node - 1));
+          break;
+        end
+      end
+      clear_busy[node] = 1'b0;
+      reg_read(node, MODE);
+    end
+    ring_drain();
+  endtask
+
+  // TRAFFIC CONTROL
+  task automatic core_cycles(input int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  // Every beat sent, every frame closed at the output, and nothing moving for a while.
+  task automatic wait_quiet(input int limit = 6000);
+    int waited;
+    int still;
+    logic [31:0] oldest;
+    waited = 0;
+    still  = 0;
+    while (still < 24 && waited < limit) begin
+      @(negedge clk_core);
+      waited++;
+      if (in_queue.size() == 0 && !s_axis_tvalid && frames_out == frames_sent && !m_axis_tvalid &&
+          aligned && (!content_mode || (feed_queue.size() == 0 && !feed_tvalid && !model_m_tvalid)))
+        still++;
+      else
+        still = 0;
+    end
+    if (waited >= limit)
+      fail($sformatf("traffic did not drain: %0d beats to send, frames %0d in and %0d out",
+                     in_queue.size(), frames_sent, frames_out));
+    if (content_mode && (design_tokens.size() != 0 || model_tokens.size() != 0))
+      fail($sformatf("outputs left over: design %0d, model %0d", design_tokens.size(), model_tokens.size()));
+    if (all_survive && row_frame.size() > 0) begin
+      void'(row_frame.first(oldest));
+      fail($sformatf("%0d rows lost, the first %08x", row_frame.size(), oldest));
+    end
+    row_frame.delete();
+    core_quiet = 1'b1;
+  endtask
+
+  task automatic start_traffic();
+    core_quiet = 1'b0;
+  endtask
+
+  // KEY POOLS
+  logic [31:0] pool [4][$];
+
+  function automatic void fill_pool(input int dim, input int count);
+    pool[dim].delete();
+    repeat (count)
+      pool[dim].push_back($urandom());
+  endfunction
+
+  function automatic logic [127:0] pool_keys();
+    logic [127:0] keys;
+    for (int dim = 0; dim < 4; dim++)
+      keys[32 * dim +: 32] = pool[dim][$urandom_range(pool[dim].size() - 1)];
+    return keys;
+  endfunction
+
+  function automatic logic [127:0] random_keys();
+    return {$urandom(), $urandom(), $urandom(), $urandom()};
+  endfunction
+
+  // One build beat for every pool entry, all four keys present.
+  task automatic build_pools(input int gap_max);
+    int count;
+    logic [127:0] keys;
+    count = pool[0].size();
+    for (int index = 0; index < count; index++) begin
+      for (int dim = 0; dim < 4; dim++)
+        keys[32 * dim +: 32] = pool[dim][index];
+      send(build_beat(keys, 4'hF, index == count - 1, $urandom_range(gap_max)));
+    end
+  endtask
+
+  // Key-set seed and displacements for the keys, searched with the bench's own hash.
+  task automatic load_keyset(input int slice, input logic [31:0] keys [$]);
+    logic [7:0]  disp [64];
+    logic [31:0] keyset_seed;
+    int          attempts;
+    attempts = 0;
+    do begin
+      keyset_seed = $urandom();
+      attempts++;
+    end while (!place_keys(keys, keyset_seed, disp) && attempts < 200);
+    if (attempts >= 200)
+      fail($sformatf("no key-set seed found for slice %0d", slice));
+    reg_write(slice + 1, KEYSET_SEED, keyset_seed);
+    set_disp(slice, disp);
+  endtask
+
+  // RESETS
+  // Pulls one or both reset pins low at a random point of a core cycle, and loads a beat and a ring
+  // write once the ports have closed, so both are taken in the first cycle that their port is ready.
+  task automatic pulse_reset(input bit core, input bit ring, input real length_ns, input int slice_for_write,
+                             input bit jitter);
+    logic [31:0] data;
+    bit          first_beat;
+    if (jitter)
+      #($urandom_range(900) / 1000.0);
+    if (core)
+      rst_core_n = 1'b0;
+    if (ring)
+      rst_ring_n = 1'b0;
+    #((core ? CORE_RESET_REACH_NS : RING_RESET_REACH_NS) + 1.0);
+    ring_send_queue.delete();
+    if (!ring_taken)
+      ring_in_valid = 1'b0;
+    first_beat = core;
+    if (core) begin
+      flush_ingress();
+      send(probe_beat(probe_row(random_keys(), 4'hF), probe_row(random_keys(), 4'hF), 1'b1, 0));
+      first_beat_pending = 1'b1;
+      first_beat_taken = 1'b0;
+    end
+    data = $urandom();
+    reg_write(slice_for_write + 1, BLOOM_SEED1, data);
+    reg_read(slice_for_write + 1, BLOOM_SEED1);
+    ring_first_pending = 1'b1;
+    ring_first_taken = 1'b0;
+    #(length_ns - (core ? CORE_RESET_REACH_NS : RING_RESET_REACH_NS) - 1.0);
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
+
+    fork
+      begin
+        int waited = 0;
+        while (first_beat && first_beat_pending && waited < 4 * READY_AFTER_CORE) begin
+          @(negedge clk_core);
+          waited++;
+        end
+      end
+      begin
+        int waited = 0;
+        while (ring_first_pending && waited < 4 * READY_AFTER_RING) begin
+          @(negedge clk_ring);
+          waited++;
+        end
+      end
+    join
+    if (first_beat && !first_beat_taken)
+      fail("the beat waiting at s_axis was not taken in the first ready cycle");
+    if (!ring_first_taken)
+      fail("the ring write waiting at ring_in was not taken in the first ready cycle");
+  endtask
+
+  // WORKLOAD
+  // Every slice filters its own dimension through its Bloom filter, and every probe key was inserted,
+  // so every row survives while the banks still conflict.
+  task automatic test_workload();
+    longint rows_start;
+    longint cycle_start;
+    int     beats;
+    logic [31:0] value;
+
+    for (int slice = 0; slice < 4; slice++) begin
+      set_seeds(slice, $urandom(), $urandom(), $urandom());
+      set_mode(slice, 2'(slice), BLOOM_EN);
+    end
+    ring_drain();
+    for (int dim = 0; dim < 4; dim++)
+      fill_pool(dim, 256);
+    start_traffic();
+    build_pools(0);
+    wait_quiet();
+    $display("built %0d keys in each slice", pool[0].size());
+
+    all_survive = 1'b1;
+    egress_mode = EGRESS_OPEN;
+    start_traffic();
+    beats = 2600;
+    for (int index = 0; index < beats; index++)
+      send(probe_beat(probe_row(pool_keys(), 4'hF), probe_row(pool_keys(), 4'hF),
+                      index % 64 == 63 || index == beats - 1, 0));
+    while (probe_rows_accepted < 400)
+      @(negedge clk_core);
+    rows_start  = probe_rows_accepted;
+    cycle_start = cycle;
+    core_cycles(2000);
+    if (in_queue.size() == 0)
+      fail("the input ran dry inside the measuring window");
+    $display("rows accepted %0d in %0d cycles", probe_rows_accepted - rows_start, cycle - cycle_start);
+    $display("FIGURE rows_per_kcycle %0d", (probe_rows_accepted - rows_start) * 1000 / (cycle - cycle_start));
+    wait_quiet();
+    all_survive = 1'b0;
+
+    for (int slice = 0; slice < 4; slice++) begin
+      reg_read_value(slice + 1, CONFLICT_CYCLES, value);
+      $display("slice %0d conflict cycles %0d", slice, value);
+      reg_read(slice + 1, ROWS_PROBED);
+      reg_read_expect(slice + 1, ROWS_DROPPED, 32'b0, 32'hFFFF_FFFF);
+    end
+    reg_read(NODE_TOP, ROWS_ACCEPTED);
+    reg_read(NODE_REORDER, ROWS_EMITTED);
+    ring_drain();
+    $display("rows %0d in, records %0d out, frames %0d", probe_rows_accepted, records_out, frames_out);
+  endtask
+
+  // FILTER
+  task automatic test_filter();
+    int          dims [4];
+    logic [3:0]  enables [4];
+    logic [3:0]  pattern [4];
+    int          other;
+    int          swap;
+    int          rows_left;
+    int          frame_beats;
+    int          pick;
+    row_t        rows [2];
+    logic [127:0] keys;
+    logic [3:0]  key_valid;
+    logic [3:0]  present;
+    int          half;
+
+    for (int slice = 0; slice < 4; slice++)
+      dims[slice] = slice;
+    for (int slice = 3; slice > 0; slice--) begin
+      other = $urandom_range(slice);
+      swap = dims[slice];
+      dims[slice] = dims[other];
+      dims[other] = swap;
+    end
+    enables[0] = BLOOM_EN | KEYSET_EN;
+    enables[1] = BLOOM_EN;
+    enables[2] = KEYSET_EN;
+    enables[3] = 4'b0000;
+    pattern = enables;
+    swap = $urandom_range(3);
+    for (int slice = 0; slice < 4; slice++)
+      enables[slice] = pattern[(slice + swap) % 4];
+
+    for (int dim = 0; dim < 4; dim++)
+      fill_pool(dim, 48);
+    for (int slice = 0; slice < 4; slice++) begin
+      reg_write(slice + 1, BLOOM_SEED0, $urandom());
+      reg_write(slice + 1, BLOOM_SEED1, $urandom());
+      load_keyset(slice, pool[dims[slice]]);
+      set_mode(slice, 2'(dims[slice]), enables[slice]);
+      $display("slice %0d: dimension %0d, bloom %0d, key set %0d", slice, dims[slice],
+               enables[slice][2], enables[slice][3]);
+    end
+    ring_drain();
+
+    // build in two frames, a few keys left out
+    start_traffic();
+    half = pool[0].size() / 2;
+    for (int index = 0; index < pool[0].size(); index++) begin
+      for (int dim = 0; dim < 4; dim++)
+        keys[32 * dim +: 32] = pool[dim][index];
+      for (int dim = 0; dim < 4; dim++)
+        present[dim] = $urandom_range(9) != 0;
+      send(build_beat(keys, present, index == half - 1 || index == pool[0].size() - 1,
+                      $urandom_range(3) == 0 ? $urandom_range(2) : 0));
+    end
+    wait_quiet();
+
+    // probe frames of every shape
+    egress_mode = EGRESS_RANDOM;
+    egress_percent = 70;
+    start_traffic();
+    rows_left = 600;
+    while (rows_left > 0) begin
+      frame_beats = $urandom_range(1, 12);
+      for (int beat = 0; beat < frame_beats; beat++) begin
+        for (int index = 0; index < 2; index++) begin
+          for (int dim = 0; dim < 4; dim++) begin
+            pick = $urandom_range(99);
+            keys[32 * dim +: 32] = pick < 75 ? pool[dim][$urandom_range(pool[dim].size() - 1)] : $urandom();
+            key_valid[dim] = pick < 92;
+          end
+          rows[index] = probe_row(keys, key_valid);
+        end
+        pick = $urandom_range(99);
+        if (pick < 5 && beat != frame_beats - 1) begin
+          send(null_beat($urandom_range(1)));
+          beat--;
+          continue;
+        end
+        if (pick < 12)
+          rows[0] = no_row();
+        else if (pick < 19)
+          rows[1] = no_row();
+        else if (pick < 23 && beat == frame_beats - 1) begin
+          rows[0] = no_row();
+          rows[1] = no_row();
+        end
+        rows_left -= int'(rows[0].present) + int'(rows[1].present);
+        send(probe_beat(rows[0], rows[1], beat == frame_beats - 1, $urandom_range(3) == 0 ? $urandom_range(3) : 0));
+      end
+    end
+    wait_quiet();
+
+    for (int slice = 0; slice < 4; slice++) begin
+      reg_read(slice + 1, ROWS_PROBED);
+      reg_read(slice + 1, ROWS_DROPPED);
+      reg_read(slice + 1, CONFLICT_CYCLES);
+    end
+    reg_read(NODE_TOP, ROWS_ACCEPTED);
+    reg_read(NODE_TOP, BEATS_ACCEPTED);
+    reg_read(NODE_REORDER, ROWS_EMITTED);
+    reg_read(NODE_REORDER, ROWS_RETIRED);
+    ring_drain();
+    $display("rows %0d in, records %0d out, frames %0d in and %0d out",
+             probe_rows_accepted, records_out, frames_sent, frames_out);
+  endtask
+
+  // WINDOW
+  // The egress is held until ingress stops taking beats. The pointer parity is set by the rows sent
+  // before. Survivors leave the reorder partition in pairs, so the window ends at 256 in flight, and
+  // one one-row beat sent after the egress queue has filled makes it end at 255 with a two-row beat
+  // waiting.
+  task automatic test_window();
+    bit          seen_odd;
+    bit          seen_even;
+    bit          seen_255;
+    bit          seen_256;
+    int          low;
+    int          waited;
+    logic [31:0] top_status;
+    logic [31:0] reorder_status;
+    int          in_flight;
+    int          in_flight_seen;
+    bit          want_odd;
+    bit          single;
+
+    seen_odd  = 1'b0;
+    seen_even = 1'b0;
+    seen_255  = 1'b0;
+    seen_256  = 1'b0;
+    all_survive = 1'b1;
+    for (int phase = 0; phase < 4; phase++) begin
+      want_odd = phase[0];
+      single   = phase[1];
+      egress_mode = EGRESS_OPEN;
+      start_traffic();
+      if (seqs_accepted % 2 != longint'(want_odd)) begin
+        send(probe_beat(probe_row(random_keys(), 4'hF), no_row(), 1'b1, 0));
+        wait_quiet();
+        start_traffic();
+      end
+
+      egress_mode = EGRESS_HOLD;
+      for (int index = 0; index < 160; index++) begin
+        if (single && index == 80)
+          send(probe_beat(no_row(), probe_row(random_keys(), 4'hF), 1'b0, 0));
+        send(probe_beat(probe_row(random_keys(), 4'hF), probe_row(random_keys(), 4'hF), index % 32 == 31, 0));
+      end
+      low = 0;
+      waited = 0;
+      while (low < 40 && waited < 3000) begin
+        @(negedge clk_core);
+        waited++;
+        low = s_axis_tready ? 0 : low + 1;
+      end
+
+      reg_read_value(NODE_TOP, NODE_STATUS, top_status);
+      reg_read_value(NODE_REORDER, NODE_STATUS, reorder_status);
+      if (top_status != model.read_reg(NODE_TOP, NODE_STATUS))
+        fail($sformatf("top STATUS %08x, model %08x", top_status, model.read_reg(NODE_TOP, NODE_STATUS)));
+      if (reorder_status != model.read_reg(NODE_REORDER, NODE_STATUS))
+        fail($sformatf("reorder STATUS %08x, model %08x", reorder_status, model.read_reg(NODE_REORDER, NODE_STATUS)));
+      in_flight      = int'(9'(top_status[8:0] - reorder_status[8:0]));
+      in_flight_seen = int'(9'(top_status[8:0] - top_status[17:9]));
+      $display("phase %0d: next seq %0d, release pointer %0d (seen at ingress %0d), %0d in flight",
+               phase, top_status[8:0], reorder_status[8:0], top_status[17:9], in_flight);
+      if (in_flight > 256 || in_flight_seen > 256)
+        fail("more than 256 sequence numbers in flight");
+      if (in_flight_seen < 255)
+        fail("the window did not fill");
+      if (top_status[9])
+        seen_odd = 1'b1;
+      else
+        seen_even = 1'b1;
+      if (in_flight_seen == 255)
+        seen_255 = 1'b1;
+      if (in_flight_seen == 256)
+        seen_256 = 1'b1;
+
+      egress_mode = EGRESS_RANDOM;
+      egress_percent = 80;
+      wait_quiet();
+    end
+    all_survive = 1'b0;
+    if (!seen_odd || !seen_even)
+      fail("the window was not filled with the release pointer at both parities");
+    if (!seen_255 || !seen_256)
+      fail("the window did not end at both 255 and 256 in flight");
+  endtask
+
+  // FRAMES
+  // Slice 0 keeps rows whose key 0 was inserted and drops rows whose key 0 is not valid.
+  function automatic row_t frames_row(input bit survive);
+    logic [127:0] keys;
+    keys = random_keys();
+    keys[31:0] = pool[0][$urandom_range(pool[0].size() - 1)];
+    return probe_row(keys, survive ? 4'hF : 4'hE);
+  endfunction
+
+  task automatic test_frames();
+    int   recipe;
+    int   beats;
+    logic [127:0] keys;
+    int   counts [8];
+
+    for (int dim = 0; dim < 4; dim++)
+      fill_pool(dim, 32);
+    set_seeds(0, $urandom(), $urandom(), $urandom());
+    set_mode(0, 2'd0, BLOOM_EN);
+    ring_drain();
+    start_traffic();
+    build_pools(0);
+    wait_quiet();
+
+    for (int index = 0; index < 8; index++)
+      counts[index] = 0;
+    egress_mode = EGRESS_RANDOM;
+    egress_percent = 60;
+    start_traffic();
+    for (int frame = 0; frame < 64; frame++) begin
+      recipe = $urandom_range(7);
+      counts[recipe]++;
+      beats = $urandom_range(1, 3);
+      case (recipe)
+        0: begin   // last row survives
+          for (int beat = 0; beat < beats; beat++)
+            send(probe_beat(frames_row($urandom_range(1)), frames_row(beat == beats - 1 || $urandom_range(1)),
+                            beat == beats - 1, 0));
+        end
+        1: begin   // last row dropped, the row before it survives
+          for (int beat = 0; beat < beats; beat++)
+            send(probe_beat(frames_row(beat == beats - 1 || $urandom_range(1)),
+                            frames_row(beat != beats - 1 && $urandom_range(1)), beat == beats - 1, 0));
+        end
+        2: begin   // last beat with one row, in either position
+          for (int beat = 0; beat < beats - 1; beat++)
+            send(probe_beat(frames_row(1'b1), frames_row($urandom_range(1)), 1'b0, 0));
+          if ($urandom_range(1))
+            send(probe_beat(frames_row($urandom_range(1)), no_row(), 1'b1, 0));
+          else
+            send(probe_beat(no_row(), frames_row($urandom_range(1)), 1'b1, 0));
+        end
+        3: begin   // build frame, new keys joining the pool
+          for (int beat = 0; beat < beats; beat++) begin
+            keys = random_keys();
+            pool[0].push_back(keys[31:0]);
+            send(build_beat(keys, 4'hF, beat == beats - 1, 0));
+          end
+        end
+        4: begin   // rows, then an end marker
+          for (int beat = 0; beat < beats; beat++)
+            send(probe_beat(frames_row($urandom_range(1)), frames_row($urandom_range(1)), 1'b0, 0));
+          send(end_marker(0));
+        end
+        5: begin   // end marker alone
+          send(end_marker(0));
+        end
+        6: begin   // one-row frames
+          for (int beat = 0; beat < beats; beat++)
+            send(probe_beat(frames_row($urandom_range(3) != 0), no_row(), 1'b1, 0));
+        end
+        default: begin   // every row dropped, null beats inside
+          for (int beat = 0; beat < beats; beat++) begin
+            send(probe_beat(frames_row(1'b0), frames_row(1'b0), beat == beats - 1, 0));
+            if (beat != beats - 1)
+              send(null_beat(0));
+          end
+        end
+      endcase
+    end
+    wait_quiet();
+    $display("frames ending in a survivor %0d, a dropped row %0d, a one-row beat %0d, a build row %0d",
+             counts[0], counts[1], counts[2], counts[3]);
+    $display("frames ending in an end marker after rows %0d, alone %0d, one-row frames %0d, all rows dropped %0d",
+             counts[4], counts[5], counts[6], counts[7]);
+    $display("frames %0d in and %0d out, records %0d", frames_sent, frames_out, records_out);
+  endtask
+
+  // BUILD
+  function automatic logic [31:0] bloom_hash(input int slice, input logic [31:0] key);
+    return key_hash(key, image[slice + 1][BLOOM_SEED0]);
+  endfunction
+
+  task automatic test_build();
+    longint      beats_start;
+    longint      cycle_start;
+    longint      base;
+    logic [31:0] first;
+    logic [31:0] candidate;
+    logic [31:0] same_block [4][$];
+    logic [31:0] same_bank [4][$];
+    logic [127:0] keys;
+    logic [31:0] built [4][$];
+
+    for (int slice = 0; slice < 4; slice++) begin
+      set_seeds(slice, $urandom(), $urandom(), $urandom());
+      set_mode(slice, 2'(slice), BLOOM_EN);
+    end
+    ring_drain();
+
+    // sustained build rate
+    for (int dim = 0; dim < 4; dim++)
+      fill_pool(dim, 600);
+    start_traffic();
+    base = build_beats_accepted;
+    build_pools(0);
+    while (build_beats_accepted - base < 100)
+      @(negedge clk_core);
+    beats_start = build_beats_accepted;
+    cycle_start = cycle;
+    while (build_beats_accepted - base < 500)
+      @(negedge clk_core);
+    $display("build beats %0d in %0d cycles", build_beats_accepted - beats_start, cycle - cycle_start);
+    $display("FIGURE build_keys_per_kcycle %0d", (build_beats_accepted - beats_start) * 1000 / (cycle - cycle_start));
+    wait_quiet();
+
+    // every inserted key hits
+    all_survive = 1'b1;
+    start_traffic();
+    for (int index = 0; index < 100; index++)
+      send(probe_beat(probe_row(pool_keys(), 4'hF), probe_row(pool_keys(), 4'hF), index % 25 == 24, 0));
+    wait_quiet();
+
+    // back-to-back inserts into one block, then into one bank
+    for (int slice = 0; slice < 4; slice++) begin
+      first = $urandom();
+      same_block[slice].push_back(first);
+      same_block[slice].push_back(first);
+      while (same_block[slice].size() < 6) begin
+        candidate = $urandom();
+        if (bloom_hash(slice, candidate) % 512 == bloom_hash(slice, first) % 512)
+          same_block[slice].push_back(candidate);
+      end
+      while (same_bank[slice].size() < 6) begin
+        candidate = $urandom();
+        if (bloom_hash(slice, candidate) % 8 == bloom_hash(slice, first) % 8)
+          same_bank[slice].push_back(candidate);
+      end
+      for (int index = 0; index < 6; index++) begin
+        built[slice].push_back(same_block[slice][index]);
+        built[slice].push_back(same_bank[slice][index]);
+      end
+    end
+    start_traffic();
+    for (int index = 0; index < 6; index++) begin
+      for (int slice = 0; slice < 4; slice++)
+        keys[32 * slice +: 32] = same_block[slice][index];
+      send(build_beat(keys, 4'hF, 1'b0, 0));
+    end
+    for (int index = 0; index < 6; index++) begin
+      for (int slice = 0; slice < 4; slice++)
+        keys[32 * slice +: 32] = same_bank[slice][index];
+      send(build_beat(keys, 4'hF, index == 5, 0));
+    end
+    wait_quiet();
+    start_traffic();
+    for (int index = 0; index < 12; index += 2) begin
+      row_t rows [2];
+      for (int half = 0; half < 2; half++) begin
+        for (int slice = 0; slice < 4; slice++)
+          keys[32 * slice +: 32] = built[slice][index + half];
+        rows[half] = probe_row(keys, 4'hF);
+      end
+      send(probe_beat(rows[0], rows[1], index == 10, 0));
+    end
+    wait_quiet();
+    all_survive = 1'b0;
+    $display("inserts into one block and one bank found again in every slice");
+  endtask
+
+  // KEYSET
+  task automatic test_keyset();
+    logic [31:0] words [0:528];
+    logic [31:0] keys [256];
+    logic [7:0]  slots [256];
+    logic [7:0]  disp [64];
+    logic [31:0] keyset_seed;
+    logic [31:0] h3;
+    bit          used [256];
+    int          order [256];
+    int          swap;
+    int          other;
+    row_t        rows [2];
+    logic [127:0] probe_keys;
+
+    for (int index = 0; index <= 528; index++)
+      words[index] = 32'hFFFF_FFFF;
+    $readmemh("tests/cases/keyset256.hex", words);
+    keyset_seed = words[0];
+    for (int word = 0; word < 16; word++)
+      for (int part = 0; part < 4; part++)
+        disp[4 * word + part] = words[1 + word][8 * part +: 8];
+    for (int slot = 0; slot < 256; slot++)
+      used[slot] = 1'b0;
+    for (int index = 0; index < 256; index++) begin
+      keys[index] = words[17 + index];
+      if (words[273 + index] > 32'd255) begin
+        fail("tests/cases/keyset256.hex is missing or short");
+        return;
+      end
+      slots[index] = words[273 + index][7:0];
+      if (used[slots[index]])
+        fail($sformatf("slot %0d given twice in the key-set file", slots[index]));
+      used[slots[index]] = 1'b1;
+      h3 = key_hash(keys[index], keyset_seed);
+      if ((h3[13:6] ^ disp[h3[5:0]]) != slots[index])
+        fail($sformatf("key %08x: file slot %0d, hash gives %0d", keys[index], slots[index],
+                       h3[13:6] ^ disp[h3[5:0]]));
+    end
+
+    for (int slice = 0; slice < 4; slice++) begin
+      reg_write(slice + 1, BLOOM_SEED0, $urandom());
+      reg_write(slice + 1, KEYSET_SEED, keyset_seed);
+      set_disp(slice, disp);
+      set_mode(slice, 2'(slice), KEYSET_EN);
+    end
+    ring_drain();
+
+    start_traffic();
+    for (int index = 0; index < 256; index++)
+      send(build_beat({4{keys[index]}}, 4'hF, index == 255, 0));
+    wait_quiet();
+
+    for (int index = 0; index < 256; index++)
+      order[index] = index;
+    for (int index = 255; index > 0; index--) begin
+      other = $urandom_range(index);
+      swap = order[index];
+      order[index] = order[other];
+      order[other] = swap;
+    end
+    all_survive = 1'b1;
+    egress_mode = EGRESS_RANDOM;
+    egress_percent = 80;
+    start_traffic();
+    for (int index = 0; index < 256; index += 2) begin
+      for (int half = 0; half < 2; half++) begin
+        rows[half] = probe_row({4{keys[order[index + half]]}}, 4'hF);
+        slot_expect[rows[half].id] = {4{slots[order[index + half]]}};
+      end
+      send(probe_beat(rows[0], rows[1], index % 64 == 62, 0));
+    end
+    wait_quiet();
+    all_survive = 1'b0;
+
+    start_traffic();
+    for (int index = 0; index < 16; index++) begin
+      probe_keys = {4{$urandom()}};
+      rows[0] = probe_row(probe_keys, 4'hF);
+      must_drop[rows[0].id] = 1'b1;
+      send(probe_beat(rows[0], no_row(), index == 15, 0));
+    end
+    wait_quiet();
+    for (int slice = 0; slice < 4; slice++) begin
+      reg_read(slice + 1, ROWS_PROBED);
+      reg_read(slice + 1, ROWS_DROPPED);
+    end
+    ring_drain();
+    $display("256 keys probed in four slices, %0d records, %0d slots checked", records_out, slot_expect.size());
+  endtask
+
+  // CLEAR
+  // Slices 1 and 2 have both filters off, so a clear changes when rows pass but never whether they
+  // pass. Outputs are compared with the model by content and order, because the clear starts at a
+  // cycle that depends on the ring crossing.
+  task automatic test_clear();
+    int beats;
+    bit traffic_done;
+
+    $display("outputs are compared with the model by content and order");
+    for (int dim = 0; dim < 4; dim++)
+      fill_pool(dim, 64);
+    set_seeds(0, $urandom(), $urandom(), $urandom());
+    set_seeds(2, $urandom(), $urandom(), $urandom());
+    set_seeds(3, $urandom(), $urandom(), $urandom());
+    set_mode(0, 2'd0, BLOOM_EN);
+    set_mode(1, 2'd1, 4'b0000);
+    set_mode(2, 2'd2, 4'b0000);
+    set_mode(3, 2'd3, BLOOM_EN);
+    ring_drain();
+    start_traffic();
+    build_pools(0);
+    wait_quiet();
+
+    all_survive = 1'b1;
+    egress_mode = EGRESS_RANDOM;
+    egress_percent = 60;
+    start_traffic();
+    beats = 500;
+    for (int index = 0; index < beats; index++)
+      send(probe_beat(probe_row(pool_keys(), 4'hF), probe_row(pool_keys(), 4'hF),
+                      index % 16 == 15 || index == beats - 1, $urandom_range(4) == 0 ? 1 : 0));
+    traffic_done = 1'b0;
+    fork
+      begin
+        while (!traffic_done) begin
+          core_cycles(150);
+          egress_mode = EGRESS_HOLD;
+          core_cycles(60);
+          egress_mode = EGRESS_RANDOM;
+        end
+      end
+      begin
+        while (probe_rows_accepted < 2 * 64 + 200)
+          @(negedge clk_core);
+        reg_write(3, MODE, 32'h12);
+        reg_read_expect(3, MODE, 32'h12, 32'hFFFF_FFFF);
+        while (egress_mode != EGRESS_HOLD)
+          @(negedge clk_core);
+        reg_write(2, MODE, 32'h11);
+        reg_read_expect(2, MODE, 32'h11, 32'hFFFF_FFFF);
+        wait_clears();
+        $display("clears of slices 1 and 2 ended at cycle %0d, %0d rows accepted", cycle, probe_rows_accepted);
+        wait_quiet(8000);
+        traffic_done = 1'b1;
+      end
+    join
+    egress_mode = EGRESS_OPEN;
+    all_survive = 1'b0;
+    $display("%0d records and frame ends compared with the model", tokens_matched);
+
+    // the cleared Bloom filter of slice 2 has no key left
+    set_mode(2, 2'd2, BLOOM_EN);
+    ring_drain();
+    start_traffic();
+    for (int index = 0; index < 20; index++) begin
+      row_t row;
+      row = probe_row(pool_keys(), 4'hF);
+      must_drop[row.id] = 1'b1;
+      send(probe_beat(row, no_row(), index == 19, 0));
+    end
+    wait_quiet();
+    reg_read(3, ROWS_DROPPED);
+    ring_drain();
+  endtask
+
+  // RESETS
+  bit background_on = 1'b0;
+
+  // Random probe beats and ring reads, with writes that store what the register already holds.
+  task automatic background_traffic();
+    int   frame_length;
+    int   index;
+    logic [127:0] keys;
+    frame_length = $urandom_range(1, 16);
+    index = 0;
+    while (background_on) begin
+      if (in_queue.size() < 8) begin
+        keys = pool_keys();
+        send(probe_beat(probe_row(keys, 4'hF), $urandom_range(3) == 0 ? no_row() : probe_row(pool_keys(), 4'hF),
+                        index == frame_length - 1, $urandom_range(3) == 0 ? 1 : 0));
+        index++;
+        if (index == frame_length) begin
+          index = 0;
+          frame_length = $urandom_range(1, 16);
+        end
+      end
+      if (ring_send_queue.size() == 0 && $urandom_range(15) == 0) begin
+        case ($urandom_range(3))
+          0: reg_read(2, ROWS_PROBED);
+          1: reg_read(NODE_REORDER, ROWS_RETIRED);
+          2: reg_read(2, BLOOM_SEED0);
+          default: reg_write(2, BLOOM_SEED0, image[2][BLOOM_SEED0]);
+        endcase
+      end
+      @(negedge clk_core);
+    end
+    // close the open frame
+    send(end_marker(0));
+  endtask
+
+  task automatic test_reset();
+    for (int dim = 0; dim < 4; dim++)
+      fill_pool(dim, 32);
+    set_seeds(1, $urandom(), $urandom(), $urandom());
+    set_mode(1, 2'd1, BLOOM_EN);
+    ring_drain();
+    start_traffic();
+    build_pools(0);
+    wait_quiet();
+
+    egress_mode = EGRESS_RANDOM;
+    egress_percent = 70;
+    start_traffic();
+    background_on = 1'b1;
+    fork
+      background_traffic();
+      begin
+        core_cycles($urandom_range(200, 400));
+        $display("core reset alone at cycle %0d", cycle);
+        pulse_reset(1'b1, 1'b0, CORE_RESET_MIN_NS, 3, 1'b1);
+        core_cycles($urandom_range(200, 400));
+        $display("ring reset alone at cycle %0d", cycle);
+        pulse_reset(1'b0, 1'b1, RING_RESET_MIN_NS, 3, 1'b1);
+        core_cycles($urandom_range(200, 400));
+        $display("both resets at cycle %0d", cycle);
+        pulse_reset(1'b1, 1'b1, CORE_RESET_MIN_NS, 3, 1'b1);
+        core_cycles($urandom_range(100, 200));
+        egress_mode = EGRESS_HOLD;
+        core_cycles(300);
+        $display("core reset with the egress held at cycle %0d", cycle);
+        pulse_reset(1'b1, 1'b0, CORE_RESET_MIN_NS, 3, 1'b1);
+        egress_mode = EGRESS_RANDOM;
+        core_cycles($urandom_range(200, 300));
+        background_on = 1'b0;
+      end
+    join
+    wait_quiet();
+    ring_drain();
+    for (int slice = 0; slice < 4; slice++) begin
+      reg_read(slice + 1, MODE);
+      reg_read(slice + 1, BLOOM_SEED1);
+      reg_read(slice + 1, ROWS_PROBED);
+    end
+    reg_read(NODE_TOP, ROWS_ACCEPTED);
+    reg_read(NODE_REORDER, ROWS_RETIRED);
+    ring_drain();
+    $display("ring words %0d out, %0d lost in resets", ring_words_out, ring_words_lost);
+  endtask
+
+  // A core reset whose pin falls in each core cycle of a ring read's journey, from before the word is
+  // taken until it has left the design three times in a row. The sweep starts 40 cycles early because
+  // ring_in_ready falls about 33 ns after the pin.
+  task automatic test_reset_sweep();
+    int     offset;
+    longint lost_before;
+    bit     lost_seen;
+    int     returned_after;
+    int     first_lost;
+    int     last_lost;
+    int     resets;
+
+    lost_seen = 1'b0;
+    returned_after = 0;
+    first_lost = 0;
+    last_lost = 0;
+    resets = 0;
+    offset = -40;
+    while (returned_after < 3 && offset <= 100) begin
+      ring_drain();
+      start_traffic();
+      repeat (4)
+        send(probe_beat(probe_row(random_keys(), 4'hF), probe_row(random_keys(), 4'hF), 1'b0, 0));
+      lost_before = ring_words_lost;
+
+      // the read is loaded mid ring cycle, so it is taken at the rising edge 45 ns after this one
+      @(negedge clk_ring);
+      fork
+        begin
+          #32.0;
+          reg_read(3, BLOOM_SEED1);
+        end
+        begin
+          #(45.0 + offset * period_ns);
+          pulse_reset(1'b1, 1'b0, CORE_RESET_MIN_NS, 2, 1'b0);
+        end
+      join
+      ring_drain();
+      resets++;
+
+      if (ring_words_lost != lost_before) begin
+        if (!lost_seen)
+          first_lost = offset;
+        last_lost = offset;
+        lost_seen = 1'b1;
+        returned_after = 0;
+      end else if (lost_seen) begin
+        returned_after++;
+      end
+      offset++;
+    end
+    ring_drain();
+    send(end_marker(0));
+    wait_quiet();
+    $display("%0d core resets, the pin falling %0d to %0d core cycles after the ring read is taken",
+             resets, -40, offset - 1);
+    if (lost_seen)
+      $display("the read was lost when the pin fell %0d to %0d cycles after it was taken", first_lost, last_lost);
+    else
+      $display("the read was never lost");
+  endtask
+
+  // RING
+  task automatic ring_addresses(input int node, output int addresses [$]);
+    addresses.delete();
+    if (node == NODE_TOP || node == NODE_REORDER) begin
+      for (int address = 0; address < 4; address++)
+        addresses.push_back(address);
+      addresses.push_back(8);
+      addresses.push_back('h7FF);
+    end else begin
+      for (int address = 0; address < 'h20; address++)
+        addresses.push_back(address);
+      addresses.push_back('h020);
+      addresses.push_back('h400);
+      addresses.push_back('h7FF);
+    end
+  endtask
+
+  task automatic test_ring();
+    int          addresses [$];
+    logic [31:0] data;
+    logic [31:0] start [string];
+    logic [31:0] value;
+    longint      seqs_before;
+    longint      beats_before;
+    longint      records_before;
+    longint      beats_out_before;
+    longint      probes_before;
+    logic [31:0] dropped;
+    logic [47:0] word;
+
+    // every register of every node, written upwards and then downwards so that a write landing on a
+    // second address is seen in one of the two passes
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int node = 0; node <= 5; node++) begin
+        ring_addresses(node, addresses);
+        if (pass == 1)
+          addresses.reverse();
+        foreach (addresses[index]) begin
+          data = $urandom();
+          if (node >= 1 && node <= 4 && addresses[index] == MODE)
+            data[4] = 1'b0;
+          reg_write(node, addresses[index], data);
+        end
+        foreach (addresses[index])
+          reg_read(node, addresses[index]);
+      end
+      ring_drain();
+    end
+    $display("%0d ring words, every register written and read back", ring_words_out);
+
+    // reserved MODE bits, clear through MODE
+    reg_write(1, MODE, 32'hFFFF_FFEF);
+    reg_read_expect(1, MODE, 32'h0000_000F, 32'hFFFF_FFFF);
+    reg_write(4, MODE, 32'h0000_0033);
+    reg_read_expect(4, MODE, 32'h0000_0013, 32'hFFFF_FFFF);
+    ring_drain();
+    wait_clears();
+
+    // counters near the wrap, then traffic through a Bloom filter on slice 2
+    for (int dim = 0; dim < 4; dim++)
+      fill_pool(dim, 16);
+    for (int slice = 0; slice < 4; slice++)
+      set_mode(slice, 2'(slice), 4'b0000);
+    set_seeds(2, $urandom(), $urandom(), $urandom());
+    set_mode(2, 2'd2, BLOOM_EN);
+    ring_drain();
+    start_traffic();
+    build_pools(0);
+    wait_quiet();
+    reg_write(1, ROWS_PROBED, 32'hFFFF_FFD0);
+    reg_write(NODE_TOP, ROWS_ACCEPTED, 32'hFFFF_FFE0);
+    reg_write(NODE_REORDER, ROWS_RETIRED, 32'hFFFF_FFF0);
+    ring_drain();
+    for (int node = 0; node <= 5; node++) begin
+      ring_addresses(node, addresses);
+      foreach (addresses[index])
+        if (is_counter(node, addresses[index])) begin
+          reg_read_value(node, addresses[index], value);
+          start[$sformatf("%0d.%0d", node, addresses[index])] = value;
+        end
+    end
+    seqs_before      = seqs_accepted;
+    beats_before     = beats_accepted;
+    records_before   = records_out;
+    beats_out_before = beats_out;
+    probes_before    = probe_rows_accepted;
+
+    egress_mode = EGRESS_RANDOM;
+    egress_percent = 70;
+    start_traffic();
+    for (int index = 0; index < 120; index++) begin
+      logic [127:0] keys [2];
+      for (int half = 0; half < 2; half++) begin
+        keys[half] = pool_keys();
+        if ($urandom_range(1))
+          keys[half][95:64] = $urandom();
+      end
+      send(probe_beat(probe_row(keys[0], 4'hF), probe_row(keys[1], 4'hF), index % 20 == 19, 0));
+    end
+    repeat (4) begin
+      core_cycles(40);
+      for (int slice = 0; slice < 4; slice++)
+        reg_read(slice + 1, ROWS_PROBED);
+      reg_read(NODE_TOP, ROWS_ACCEPTED);
+      reg_read(NODE_TOP, BEATS_ACCEPTED);
+      reg_read(NODE_REORDER, ROWS_EMITTED);
+      reg_read(NODE_REORDER, ROWS_RETIRED);
+    end
+    wait_quiet();
+    ring_drain();
+
+    // counts against the bench's own
+    reg_read_value(NODE_TOP, ROWS_ACCEPTED, value);
+    if (value - start["0.1"] != 32'(seqs_accepted - seqs_before))
+      fail($sformatf("ROWS_ACCEPTED grew by %0d for %0d rows", value - start["0.1"], seqs_accepted - seqs_before));
+    reg_read_value(NODE_TOP, BEATS_ACCEPTED, value);
+    if (value - start["0.2"] != 32'(beats_accepted - beats_before))
+      fail($sformatf("BEATS_ACCEPTED grew by %0d for %0d beats", value - start["0.2"],
+                     beats_accepted - beats_before));
+    reg_read_value(NODE_REORDER, ROWS_EMITTED, value);
+    if (value - start["5.1"] != 32'(records_out - records_before))
+      fail($sformatf("ROWS_EMITTED grew by %0d for %0d records", value - start["5.1"], records_out - records_before));
+    reg_read_value(NODE_REORDER, BEATS_EMITTED, value);
+    if (value - start["5.2"] != 32'(beats_out - beats_out_before))
+      fail($sformatf("BEATS_EMITTED grew by %0d for %0d beats", value - start["5.2"], beats_out - beats_out_before));
+    reg_read_value(NODE_REORDER, ROWS_RETIRED, value);
+    if (value - start["5.3"] != 32'(seqs_accepted - seqs_before))
+      fail($sformatf("ROWS_RETIRED grew by %0d for %0d rows", value - start["5.3"], seqs_accepted - seqs_before));
+    if (value > 32'h0000_1000)
+      fail("ROWS_RETIRED did not wrap");
+    reg_read_value(1, ROWS_PROBED, value);
+    if (value - start["1.8"] != 32'(probe_rows_accepted - probes_before))
+      fail($sformatf("slice 0 ROWS_PROBED grew by %0d for %0d rows", value - start["1.8"],
+                     probe_rows_accepted - probes_before));
+    dropped = 32'b0;
+    for (int slice = 0; slice < 4; slice++) begin
+      reg_read_value(slice + 1, ROWS_DROPPED, value);
+      dropped += value - start[$sformatf("%0d.9", slice + 1)];
+    end
+    if (dropped != 32'(probe_rows_accepted - probes_before - (records_out - records_before)))
+      fail($sformatf("%0d rows dropped by the slices, %0d missing at the output", dropped,
+                     probe_rows_accepted - probes_before - (records_out - records_before)));
+    reg_read_value(NODE_TOP, NODE_STATUS, value);
+    if (value[8:0] != 9'(seqs_accepted) || value[17:9] != 9'(seqs_accepted) || value[18])
+      fail($sformatf("top STATUS %08x after %0d sequence numbers in probe mode", value, seqs_accepted));
+    reg_read_value(NODE_REORDER, NODE_STATUS, value);
+    if (value[8:0] != 9'(seqs_accepted))
+      fail($sformatf("reorder STATUS %08x after %0d sequence numbers", value, seqs_accepted));
+    $display("counters agree: %0d rows, %0d beats in, %0d records, %0d beats out, %0d dropped",
+             seqs_accepted - seqs_before, beats_accepted - beats_before, records_out - records_before,
+             beats_out - beats_out_before, dropped);
+
+    // words that no node performs, and words already done
+    for (int index = 0; index < 8; index++) begin
+      word = {$urandom(), $urandom()};
+      word[RING_DONE] = 1'b0;
+      word[RING_HOP +: 3] = 3'(6 + index % 2);
+      ring_word(word);
+    end
+    for (int index = 0; index < 8; index++) begin
+      word = {$urandom(), $urandom()};
+      word[RING_DONE] = 1'b1;
+      if (index < 4) begin
+        word[RING_WRITE] = 1'b1;
+        word[RING_HOP +: 3] = 3'(1 + index);
+        word[RING_ADDR +: 11] = 11'(BLOOM_SEED0);
+      end
+      ring_word(word);
+    end
+    for (int slice = 0; slice < 4; slice++)
+      reg_read(slice + 1, BLOOM_SEED0);
+    ring_drain();
+    $display("%0d ring words in all", ring_words_out);
+  endtask
+
+  // SLOTS
+  // Slice 0 finds slot[0] and slices 1 to 3, at all-zero modes, must carry it on. Then slice 1 finds
+  // the slot of another dimension and slice 3 filters that dimension by its Bloom filter only.
+  task automatic test_slots();
+    int          other_dim;
+    row_t        row;
+    logic [127:0] keys;
+    logic [31:0] expect_slots;
+
+    other_dim = $urandom_range(1, 3);
+    for (int dim = 0; dim < 4; dim++)
+      fill_pool(dim, 24);
+    load_keyset(0, pool[0]);
+    load_keyset(1, pool[other_dim]);
+    set_seeds(3, $urandom(), $urandom(), image[4][KEYSET_SEED]);
+    set_mode(0, 2'd0, 4'b0000);
+    set_mode(1, 2'(other_dim), 4'b0000);
+    set_mode(2, 2'd0, 4'b0000);
+    set_mode(3, 2'(other_dim), 4'b0000);
+    ring_drain();
+    start_traffic();
+    build_pools(0);
+    wait_quiet();
+
+    // slot of dimension 0 through three passive slices
+    set_mode(0, 2'd0, KEYSET_EN);
+    set_mode(1, 2'd0, 4'b0000);
+    set_mode(3, 2'd0, 4'b0000);
+    ring_drain();
+    egress_mode = EGRESS_RANDOM;
+    egress_percent = 80;
+    start_traffic();
+    for (int index = 0; index < 32; index++) begin
+      keys = random_keys();
+      if (index < 24)
+        keys[31:0] = pool[0][index];
+      row = probe_row(keys, 4'hF);
+      if (index < 24)
+        slot_expect[row.id] = {24'b0, keyset_slot(0, keys[31:0])};
+      else
+        must_drop[row.id] = 1'b1;
+      send(probe_beat(no_row(), row, index % 8 == 7, 0));
+    end
+    wait_quiet();
+
+    // key set in slice 1, Bloom filter of the same dimension in slice 3
+    set_mode(0, 2'd0, 4'b0000);
+    set_mode(1, 2'(other_dim), KEYSET_EN);
+    set_mode(3, 2'(other_dim), BLOOM_EN);
+    ring_drain();
+    start_traffic();
+    for (int index = 0; index < 32; index++) begin
+      keys = random_keys();
+      if (index < 24)
+        keys[32 * other_dim +: 32] = pool[other_dim][index];
+      row = probe_row(keys, 4'hF);
+      expect_slots = 32'b0;
+      expect_slots[8 * other_dim +: 8] = keyset_slot(1, keys[32 * other_dim +: 32]);
+      if (index < 24)
+        slot_expect[row.id] = expect_slots;
+      else
+        must_drop[row.id] = 1'b1;
+      send(probe_beat(row, no_row(), index % 8 == 7, 0));
+    end
+    wait_quiet();
+    $display("dimension 0 slot through three passive slices, dimension %0d slot past a Bloom filter", other_dim);
+    $display("%0d records, %0d with checked slots", records_out, slot_expect.size());
+  endtask
+
+
+  // MAIN
+  initial begin
+    real core_high;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($urandom(seed));
+    content_mode = test_name == "clear";
+    if (test_name == "reset_sweep")
+      watchdog_ns = 60000.0;
+
+    core_high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    fork
+      forever begin
+        #(period_ns - core_high) clk_core = 1'b1;
+        #(core_high) clk_core = 1'b0;
+      end
+      begin
+        #(3.7 + 0.4 * (seed % 5));
+        forever #5.0 clk_ring = ~clk_ring;
+      end
+      begin
+        #(watchdog_ns);
+        fail("watchdog");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    image_reset();
+    $display("test %s, seed %0d, core clock %0.3f ns", test_name, seed, period_ns);
+
+    // power-up reset of both domains
+    #100.0;
+    rst_ring_n = 1'b1;
+    rst_core_n = 1'b1;
+    powered_up = 1'b1;
+    wait (aligned);
+    wait (ring_ready_seen);
+    wait_clears();
+
+    case (test_name)
+      "workload":    test_workload();
+      "filter":      test_filter();
+      "window":      test_window();
+      "frames":      test_frames();
+      "build":       test_build();
+      "keyset":      test_keyset();
+      "clear":       test_clear();
+      "reset":       test_reset();
+      "reset_sweep": test_reset_sweep();
+      "ring":        test_ring();
+      "slots":       test_slots();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    ring_drain();
+    finish_run();
+  end
+
+endmodule
