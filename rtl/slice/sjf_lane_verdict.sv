@@ -118,10 +118,14 @@ module sjf_lane_verdict
   assign dropped    = s6_valid & !pass;
   assign probed     = s6_valid & !build;
 
+  // One static slice per dimension, since a write through a variable part
+  // select elaborates to a constant in the Yosys front end.
   always_comb begin
     result_row = s6_row;
-    if (keyset_en)
-      result_row[ROW_SLOT + 8 * int'(dimension) +: 8] = s6_slot;
+    for (int field = 0; field < 4; field++) begin
+      if (keyset_en && dimension == 2'(field))
+        result_row[ROW_SLOT + 8 * field +: 8] = s6_slot;
+    end
   end
 
   // SURVIVOR BUFFER
