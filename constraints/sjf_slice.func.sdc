@@ -23,6 +23,8 @@ if {![info exists ::env(SJF_SCAN_FREE)] || !$::env(SJF_SCAN_FREE)} {
   # The flow leaves scan_en free so that shift paths get hold repair. It only
   # changes at the shift rate, so its own paths are bounded by the 5 ns shift
   # budget instead of the core period, with no hold check.
+  # An input delay gives the port a clock, so check_setup sees its paths as timed.
+  set_input_delay 0 -clock clk_core [get_ports scan_en]
   set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en]
   set_false_path -hold -from [get_ports scan_en]
 }

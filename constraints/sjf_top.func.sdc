@@ -20,6 +20,8 @@ if {![info exists ::env(SJF_SCAN_FREE)] || !$::env(SJF_SCAN_FREE)} {
   # The flow leaves the test inputs free so that shift paths get hold repair.
   # They only change at the shift rate, so their own paths are bounded by the
   # 5 ns shift budget instead of the core period, with no hold check.
+  # An input delay gives the ports a clock, so check_setup sees their paths as timed.
+  set_input_delay 0 -clock clk_core [get_ports {scan_en scan_mode}]
   set_max_delay 5000 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
   set_false_path -hold -from [get_ports {scan_en scan_mode}]
 }

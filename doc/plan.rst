@@ -510,6 +510,62 @@ reset in the design is synchronous.
 After a core reset the first cycle at which ``s_axis_tready`` is high is
 cycle 1, the slices clear at cycles 1 to 64, and the top counts as empty.
 
+Sizes and outlines
+------------------
+
+The estimates of the architecture were 22,000 cells a slice, 18,000 for the
+reorder partition and 12,000 for the top's own logic. The first synthesis
+(ASAP7 slow corner, CQ_DEPTH 8) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - synthesized cells
+     - flops
+     - macros
+   * - slice
+     - 22,000
+     - 36,468
+     - 9,551
+     - 10
+   * - reorder partition
+     - 18,000
+     - 10,611
+     - 1,431
+     - 4
+   * - top, own logic
+     - 12,000
+     - 24,790
+     - 10,821
+     - none
+
+Every ASAP7 scan flop has only an inverted output, so about one flop in two
+brings an inverter (about 5,900 in all), and 4-entry queues of 207-bit rows
+make the top's flop count. The slice count depends on CQ_DEPTH (30,662 cells
+at 4, 33,750 at 6, 36,468 at 8), but the queue model gives 1.448, 1.770 and
+1.841 rows per cycle at those depths, and only depths of 7 and above reach
+1.8. We keep CQ_DEPTH at 8, where the requirement states the throughput, and
+take the synthesized counts as the corrected estimates. Each count stays
+below its locked ceiling.
+
+Utilization is (standard cells + macros) / core area = 56% in both
+partitions.
+
+- Slice. The macros take 12,449 um2 (eight banks of 33.25 x 46.8 um) and
+  702 um2 (two key-set copies of 8.36 x 42 um). The first placement held
+  6,272 um2 of standard cells and taps after scan swap and repair, so the core
+  needs (6,272 + 13,151) / 0.56 = 34,680 um2, which is 157.4 x 220.4 um at
+  1:1.40 (allowed 1.35 to 1.65).
+- Reorder partition. Four record files take 936 um2. With its standard cells
+  the core is 65.8 x 65.8 um.
+- Top. The slice height plus a 10 um north channel and a small margin, and
+  10 um of west strip, 157.4 um per slice, 10 um channels and the reorder
+  partition, give about 755 x 235 um (3.2:1, allowed 3.15 to 3.85).
+
+These outlines are fixed at RTL freeze from the final synthesized areas.
+
 Scan
 ----
 

@@ -442,13 +442,17 @@ module sjf_top
 
   sjf_clock_gate u_egress_gate (
     .clk         (clk_core),
-    .enable      (eq_pop),
+    .enable      (eq_pop | !top_rst_n),
     .test_enable (scan_en),
     .gclk        (egress_clk)
   );
 
   always_ff @(posedge egress_clk) begin
-    {m_axis_tlast, m_axis_tkeep, m_axis_tdata} <= eq_beat;
+    m_axis_tdata <= eq_beat[127:0];
+    if (!top_rst_n)
+      {m_axis_tlast, m_axis_tkeep} <= '0;
+    else
+      {m_axis_tlast, m_axis_tkeep} <= eq_beat[BEAT_W-1:128];
   end
 
   // Valid drops in the first cycle of a reset as well, from the stage ahead of top_rst_n.

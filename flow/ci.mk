@@ -1,0 +1,55 @@
+# LANDING CHECKS
+# `make check` runs every landing check, goes on past a failure, and ends with
+# a count of passed and failed steps.
+SIGNOFF_JOBS ?= 3
+CI_OUT := build/signoff/ci
+
+ci-lock:
+	signoff lock
+
+ci-function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function_$*
+
+ci-early-sjf_slice: build/sjf_slice/gpl.odb
+	signoff run signoff/sjf_slice.toml --early build/sjf_slice/gpl.odb -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_sjf_slice
+
+ci-early-sjf_reorder: build/sjf_reorder/synth.v
+	signoff run signoff/sjf_reorder.toml --early build/sjf_reorder/synth.v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_sjf_reorder
+
+ci-early-sjf_top: build/sjf_top/synth.v
+	signoff run signoff/sjf_top.toml --early build/sjf_top/synth.v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_sjf_top
+
+# Each group runs its steps in order, and the groups run side by side.
+CI_GROUPS := "ci-lock" \
+             "ci-function-sjf_top" \
+             "ci-function-sjf_slice" \
+             "ci-function-sjf_reorder" \
+             "slice-gpl slice-check-floorplan-gpl ci-early-sjf_slice" \
+             "ci-early-sjf_reorder" \
+             "ci-early-sjf_top" \
+             "four-state"
+
+check:
+	@mkdir -p $(CI_OUT)
+	@rm -f $(CI_OUT)/*.status
+	@for group in $(CI_GROUPS); do \
+	  ( for step in $$group; do \
+	      if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then echo 0 > $(CI_OUT)/$$step.status; \
+	      else echo 1 > $(CI_OUT)/$$step.status; break; fi; \
+	    done ) & \
+	done; \
+	wait; \
+	passed=0; failed=0; \
+	for group in $(CI_GROUPS); do \
+	  for step in $$group; do \
+	    if [ "$$(cat $(CI_OUT)/$$step.status 2>/dev/null)" = 0 ]; then \
+	      passed=$$((passed + 1)); echo "PASS $$step"; \
+	    else \
+	      failed=$$((failed + 1)); echo "FAIL $$step"; tail -30 $(CI_OUT)/$$step.log 2>/dev/null || echo "not run"; \
+	    fi; \
+	  done; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: check ci-lock ci-early-sjf_slice ci-early-sjf_reorder ci-early-sjf_top

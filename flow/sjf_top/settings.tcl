@@ -1,0 +1,83 @@
+# SYNTHESIS
+set clock_period 909
+set black_boxes {sjf_slice sjf_reorder}
+
+# PARTITION VIEWS
+# Synthesis keeps the partitions as black boxes. Only the layout stages read
+# their views, and the top is timed through the slow ones.
+proc view_size {lef_file} {
+  set lef [open $lef_file]
+  set text [read $lef]
+  close $lef
+  if {![regexp {\n\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $text -> width height]} {
+    error "no SIZE in $lef_file"
+  }
+  return [list $width $height]
+}
+
+set layout_stage [namespace exists ::ord]
+if {$layout_stage} {
+  foreach partition $black_boxes {
+    lappend macro_lefs build/$partition/views/$partition.lef
+    lappend macro_libs build/$partition/views/${partition}_slow.lib
+  }
+}
+
+# FLOORPLAN
+set core_margin 1.08
+set channel_width 10.0                    ;# west strip, slice channels, east strip
+set north_channel 10.0
+set south_margin 2.0
+set macro_halo 1.0
+set tap_distance 25
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_horizontal M6
+set pin_layer_vertical M5
+set pin_spacing 8                         ;# tracks
+set scan_enable_name scan_en
+set site_width 0.054
+set row_height 0.270
+
+# Partition pins sit on the M5 tracks in x and the M6 tracks in y, so every
+# partition origin is a whole number of those pitches from the die origin.
+# Each step snaps down, which keeps every strip and channel at 10 um or less.
+set grid_x 0.048
+set grid_y 0.064
+proc snap_down {value pitch} {
+  return [expr {floor($value / $pitch + 1e-6) * $pitch}]
+}
+proc snap_up {value pitch} {
+  return [expr {ceil($value / $pitch - 1e-6) * $pitch}]
+}
+
+if {$layout_stage} {
+  lassign [view_size build/sjf_slice/views/sjf_slice.lef] slice_width slice_height
+  lassign [view_size build/sjf_reorder/views/sjf_reorder.lef] reorder_width reorder_height
+  set slice_pitch [snap_down [expr {$slice_width + $channel_width}] $grid_x]
+  set slice_left [snap_down [expr {$core_margin + $channel_width}] $grid_x]
+  set reorder_left [expr {$slice_left + 4 * $slice_pitch}]
+  set partition_bottom [snap_up [expr {$core_margin + $south_margin}] $grid_y]
+  set partition_top [expr {$partition_bottom + $slice_height}]
+  set reorder_bottom [snap_down [expr {$partition_top - $reorder_height}] $grid_y]
+  set core_width [snap_down [expr {$reorder_left + $reorder_width + $channel_width - $core_margin}] $site_width]
+  set core_height [snap_down [expr {$partition_top + $north_channel - $core_margin}] $row_height]
+}
+
+# POWER GRID
+set supply_pin_layer M9
+set m5_strap {0.12 0.072 5.4 0.300}      ;# width spacing pitch offset
+set m6_strap {0.288 0.096 5.4 0.513}
+set m7_strap {0.544 0.096 10.8 2.0}
+set m8_strap {1.6 1.2 10.8 3.0}
+set m9_strap {1.6 1.2 10.8 3.0}
+set m8_resistance 8.4e-3                 ;# ohm per square, from the extraction rules
+set m9_resistance 8.9e-3
+
+# PLACEMENT
+set place_density 0.60
+set cell_padding 1
+
+# REPAIR AND REPORTS
+set setup_margin 0
+set loop_pins {}
