@@ -4,8 +4,6 @@
     "rtl/common/sjf_pkg.sv",
     "rtl/common/sjf_sync.sv",
     "rtl/common/sjf_clock_gate.sv",
-    "rtl/common/sjf_bank_ram.sv",
-    "rtl/common/sjf_keyset_ram.sv",
     "rtl/common/sjf_record_ram.sv",
     "rtl/reorder/*.sv"
   ],
@@ -25,6 +23,8 @@
   "bench": {
     "top": "sjf_top_tb",
     "files": [
+      "rtl/common/sjf_bank_ram.sv",
+      "rtl/common/sjf_keyset_ram.sv",
       "rtl/common/sjf_fifo.sv",
       "rtl/common/sjf_async_fifo.sv",
       "rtl/slice/*.sv",

@@ -6,7 +6,6 @@
     "rtl/common/sjf_clock_gate.sv",
     "rtl/common/sjf_bank_ram.sv",
     "rtl/common/sjf_keyset_ram.sv",
-    "rtl/common/sjf_record_ram.sv",
     "rtl/slice/*.sv"
   ],
   "inc": [],
@@ -25,6 +24,7 @@
   "bench": {
     "top": "sjf_top_tb",
     "files": [
+      "rtl/common/sjf_record_ram.sv",
       "rtl/common/sjf_fifo.sv",
       "rtl/common/sjf_async_fifo.sv",
       "rtl/reorder/*.sv",

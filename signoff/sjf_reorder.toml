@@ -49,6 +49,15 @@ load_ff = 4.0
 name = "fakeregfile_64x64"
 model = ["model/macros/fakeregfile_64x64.v"]
 
+# The bench runs the whole top, so the slices' SRAMs need their models here too.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["model/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["model/macros/fakeram7_256x32.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -53,6 +53,11 @@ model = ["model/macros/fakeram7_64x256.v"]
 name = "fakeram7_256x32"
 model = ["model/macros/fakeram7_256x32.v"]
 
+# The bench runs the whole top, so the reorder partition's register files need their model here too.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["model/macros/fakeregfile_64x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
