@@ -1,4 +1,7 @@
-THREADS ?= 4
+# The thread count is fixed, because placement results depend on it. Only the
+# command line changes it (make THREADS=8), and every layout stage then runs
+# again.
+THREADS := 4
 SHELL := /bin/bash
 
 export TMPDIR := /tmp
@@ -7,6 +10,8 @@ export THREADS
 # The flow leaves scan_en free in the constraints, so shift paths get hold repair.
 export SJF_SCAN_FREE := 1
 
+.DELETE_ON_ERROR:
+
 # RTL PER LEVEL
 RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
 RTL_sjf_slice := $(RTL_COMMON) $(sort $(wildcard rtl/slice/*.sv))
@@ -14,48 +19,130 @@ RTL_sjf_reorder := $(RTL_COMMON) $(sort $(wildcard rtl/reorder/*.sv))
 RTL_sjf_top := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv rtl/slice/*.sv rtl/reorder/*.sv))
 
 FLOW_COMMON := flow/kit.tcl
+SIGNOFF_SDC := /opt/signoff/sdc.tcl
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 
-# Each stage logs to build/LEVEL/logs and appends its run time to the reports.
-# On a failure the end of the log is shown and make stops.
+# CONTENT STAMPS
+# A stage depends on one stamp file that holds the sha256 of each of its
+# inputs and the settings it runs with. The stamp is computed on every run but
+# rewritten only when it differs, so a stage runs again when the content of
+# an input changes and never for a new date alone, as after a fresh checkout
+# over an old build folder. $(1) stamp, $(2) input files, $(3) settings.
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) || echo "missing input"; echo "$(3)"; } > $(1).new 2>&1
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+FORCE:
+
+# Each stage logs to LOGS/logs and appends its run time to LOGS/reports, where
+# LOGS is build/LEVEL unless given. On a failure the end of the log is shown
+# and make stops. $(1) level, $(2) stage, $(3) command, $(4) LOGS.
 define run_stage
-	@mkdir -p build/$(1)/logs build/$(1)/reports
+	@mkdir -p $(or $(4),build/$(1))/logs $(or $(4),build/$(1))/reports
 	@start=$$(date +%s); \
-	if ! DESIGN=$(1) BUILD_DIR=build/$(1) $(3) > build/$(1)/logs/$(2).log 2>&1; then \
-	  grep -v 'STA-1212' build/$(1)/logs/$(2).log | tail -25; \
-	  echo "$(1) $(2) failed, see build/$(1)/logs/$(2).log"; exit 1; \
+	log=$(or $(4),build/$(1))/logs/$(2).log; \
+	if ! DESIGN=$(1) BUILD_DIR=build/$(1) $(3) > $$log 2>&1; then \
+	  grep -v 'STA-1212' $$log | tail -25; \
+	  echo "$(1) $(2) failed, see $$log"; exit 1; \
 	fi; \
 	seconds=$$(( $$(date +%s) - start )); \
-	grep -h -E '^(SYNTH|PLACE|Design area|\[INFO FLW|\[WARNING FLW)' build/$(1)/logs/$(2).log || true; \
-	echo "$(1) $(2): $$seconds s" | tee -a build/$(1)/reports/runtime.txt
+	grep -h -E '^(SYNTH|PLACE|TOP|Design area|\[INFO FLW|\[WARNING FLW)' $$log || true; \
+	echo "$(1) $(2): $$seconds s" | tee -a $(or $(4),build/$(1))/reports/runtime.txt
 endef
+
+# PARTITION VIEWS
+# An abstract and a timing view at each corner, from the placed partition.
+# Each corner has a session of its own, and SJF_VIEW keeps the clock port's
+# driving cell out of the arcs. $(1) design, $(2) corner.
+define view_corner_rules
+build/$(1)/views/stamps/$(2).sha256: build/$(1)/placed.odb FORCE
+	$$(call stamp,$$@,build/$(1)/placed.odb constraints/$(1).func.sdc $(SIGNOFF_SDC) \
+	  flow/abstract.tcl flow/$(1)/settings.tcl $(FLOW_COMMON),threads $(THREADS) scan_free $(SJF_SCAN_FREE))
+
+build/$(1)/views/$(1)_$(2).lib: build/$(1)/views/stamps/$(2).sha256
+	$$(call run_stage,$(1),view_$(2),VIEW=$(2) SJF_VIEW=1 SDC_FILE=constraints/$(1).func.sdc \
+	  $(OPENROAD) flow/abstract.tcl,build/$(1)/views)
+endef
+
+define view_rules
+VIEWS_$(2) := build/$(2)/views/$(2).lef build/$(2)/views/$(2)_slow.lib build/$(2)/views/$(2)_fast.lib
+
+build/$(2)/views/stamps/lef.sha256: build/$(2)/placed.odb FORCE
+	$$(call stamp,$$@,build/$(2)/placed.odb flow/abstract.tcl flow/$(2)/settings.tcl $(FLOW_COMMON))
+
+build/$(2)/views/$(2).lef: build/$(2)/views/stamps/lef.sha256
+	$$(call run_stage,$(2),view_lef,VIEW=lef $(OPENROAD) flow/abstract.tcl,build/$(2)/views)
+
+$(foreach corner,slow fast,$(eval $(call view_corner_rules,$(2),$(corner))))
+
+$(1)-views: $$(VIEWS_$(2))
+
+.PHONY: $(1)-views
+endef
+
+$(eval $(call view_rules,slice,sjf_slice))
+$(eval $(call view_rules,reorder,sjf_reorder))
+
+views: slice-views reorder-views
+
+# TOP SETTINGS
+# The top reads both partitions through their views in every layout stage,
+# and runs its own power grid. Its flow SDC adds two settings for the flow
+# alone to the top constraints.
+LAYOUT_INPUTS_sjf_top := build/sjf_slice/views/sjf_slice.lef build/sjf_slice/views/sjf_slice_slow.lib \
+  build/sjf_reorder/views/sjf_reorder.lef build/sjf_reorder/views/sjf_reorder_slow.lib
+PDN_SCRIPT_sjf_top := flow/sjf_top/pdn.tcl
+SDC_sjf_top := flow/sjf_top/flow.sdc
+SDC_INPUTS_sjf_top := flow/sjf_top/flow.sdc constraints/sjf_top.func.sdc
+REPORT_SCRIPT_sjf_top := flow/sjf_top/reports.tcl
 
 # STAGES PER LEVEL
 # $(1) short name, $(2) design. The SDC is the real one once it exists, or a
 # scratch clock in the build folder until then.
 define level_rules
-SDC_$(2) = $$(or $$(wildcard constraints/$(2).func.sdc),build/$(2)/scratch.sdc)
+SDC_$(2) ?= $$(or $$(wildcard constraints/$(2).func.sdc),build/$(2)/scratch.sdc)
+SDC_INPUTS_$(2) ?= $$(SDC_$(2))
+PDN_SCRIPT_$(2) ?= flow/pdn.tcl
+STAMPS_$(2) := build/$(2)/stamps
+SETTINGS_$(2) := flow/$(2)/settings.tcl $(FLOW_COMMON)
 
 build/$(2)/scratch.sdc:
 	@mkdir -p build/$(2)
 	echo 'create_clock -name clk -period 909 [get_ports clk]' > $$@
 
-build/$(2)/synth.v: $$(RTL_$(2)) flow/synth.tcl flow/$(2)/settings.tcl $(FLOW_COMMON)
+build/$(2)/stamps/synth.sha256: FORCE
+	$$(call stamp,$$@,$$(RTL_$(2)) flow/synth.tcl $$(SETTINGS_$(2)))
+
+build/$(2)/synth.v: build/$(2)/stamps/synth.sha256
 	$$(call run_stage,$(2),synth,RTL_FILES="$$(RTL_$(2))" yosys -q -l build/$(2)/logs/synth.yosys.log -c flow/synth.tcl)
 
-build/$(2)/floorplan.odb: build/$(2)/synth.v flow/floorplan.tcl flow/scan_flops.tcl \
-    flow/$(2)/floorplan.tcl flow/$(2)/settings.tcl $(FLOW_COMMON)
+build/$(2)/stamps/floorplan.sha256: build/$(2)/synth.v $$(LAYOUT_INPUTS_$(2)) FORCE
+	$$(call stamp,$$@,build/$(2)/synth.v $$(LAYOUT_INPUTS_$(2)) flow/floorplan.tcl flow/scan_flops.tcl \
+	  flow/$(2)/floorplan.tcl $$(SETTINGS_$(2)),threads $(THREADS))
+
+build/$(2)/floorplan.odb: build/$(2)/stamps/floorplan.sha256
 	$$(call run_stage,$(2),floorplan,$(OPENROAD) flow/floorplan.tcl)
 
-build/$(2)/pdn.odb: build/$(2)/floorplan.odb flow/pdn.tcl flow/$(2)/settings.tcl $(FLOW_COMMON)
-	$$(call run_stage,$(2),pdn,$(OPENROAD) flow/pdn.tcl)
+build/$(2)/stamps/pdn.sha256: build/$(2)/floorplan.odb FORCE
+	$$(call stamp,$$@,build/$(2)/floorplan.odb $$(PDN_SCRIPT_$(2)) $$(SETTINGS_$(2)),threads $(THREADS))
 
-build/$(2)/gpl.odb: build/$(2)/pdn.odb $$(SDC_$(2)) flow/global_place.tcl flow/load.tcl \
-    flow/$(2)/settings.tcl $(FLOW_COMMON)
+build/$(2)/pdn.odb: build/$(2)/stamps/pdn.sha256
+	$$(call run_stage,$(2),pdn,$(OPENROAD) $$(PDN_SCRIPT_$(2)))
+
+build/$(2)/stamps/gpl.sha256: build/$(2)/pdn.odb $$(SDC_INPUTS_$(2)) $$(LAYOUT_INPUTS_$(2)) FORCE
+	$$(call stamp,$$@,build/$(2)/pdn.odb $$(SDC_INPUTS_$(2)) $(SIGNOFF_SDC) $$(LAYOUT_INPUTS_$(2)) \
+	  flow/global_place.tcl flow/load.tcl $$(SETTINGS_$(2)),threads $(THREADS) scan_free $(SJF_SCAN_FREE))
+
+build/$(2)/gpl.odb: build/$(2)/stamps/gpl.sha256
 	$$(call run_stage,$(2),gpl,SDC_FILE=$$(SDC_$(2)) $(OPENROAD) flow/global_place.tcl)
 
-build/$(2)/placed.odb: build/$(2)/gpl.odb $$(SDC_$(2)) flow/place.tcl flow/load.tcl \
-    flow/$(2)/settings.tcl $(FLOW_COMMON)
+build/$(2)/stamps/place.sha256: build/$(2)/gpl.odb $$(SDC_INPUTS_$(2)) $$(LAYOUT_INPUTS_$(2)) FORCE
+	$$(call stamp,$$@,build/$(2)/gpl.odb $$(SDC_INPUTS_$(2)) $(SIGNOFF_SDC) $$(LAYOUT_INPUTS_$(2)) \
+	  flow/place.tcl flow/load.tcl $$(SETTINGS_$(2)),threads $(THREADS) scan_free $(SJF_SCAN_FREE))
+
+build/$(2)/placed.odb: build/$(2)/stamps/place.sha256
 	$$(call run_stage,$(2),place,SDC_FILE=$$(SDC_$(2)) $(OPENROAD) flow/place.tcl)
 
 $(1)-synth: build/$(2)/synth.v
@@ -65,31 +152,63 @@ $(1)-gpl: build/$(2)/gpl.odb
 $(1)-place: build/$(2)/placed.odb
 $(1): $(1)-place
 
+$(1)-clean:
+	rm -rf build/$(2)/*.odb build/$(2)/*.v build/$(2)/logs build/$(2)/reports build/$(2)/stamps
+
+.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-pdn $(1)-gpl $(1)-place $(1)-clean
+endef
+
+$(eval $(call level_rules,slice,sjf_slice))
+$(eval $(call level_rules,reorder,sjf_reorder))
+$(eval $(call level_rules,top,sjf_top))
+
+# FLOORPLAN CHECKS
+define partition_check_rules
 $(1)-check-floorplan: build/$(2)/placed.odb
 	DESIGN=$(2) ODB=build/$(2)/placed.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 $(1)-check-floorplan-gpl: build/$(2)/gpl.odb
 	DESIGN=$(2) ODB=build/$(2)/gpl.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-$(1)-clean:
-	rm -rf build/$(2)/*.odb build/$(2)/*.v build/$(2)/logs build/$(2)/reports
-
-.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-pdn $(1)-gpl $(1)-place $(1)-clean \
-  $(1)-check-floorplan $(1)-check-floorplan-gpl
+.PHONY: $(1)-check-floorplan $(1)-check-floorplan-gpl
 endef
 
-$(eval $(call level_rules,slice,sjf_slice))
-$(eval $(call level_rules,reorder,sjf_reorder))
+$(eval $(call partition_check_rules,slice,sjf_slice))
+$(eval $(call partition_check_rules,reorder,sjf_reorder))
 
-# The top is synthesised with both partitions as black boxes.
-build/sjf_top/synth.v: $(RTL_sjf_top) flow/synth.tcl flow/sjf_top/settings.tcl $(FLOW_COMMON)
-	$(call run_stage,sjf_top,synth,RTL_FILES="$(RTL_sjf_top)" yosys -q -l build/sjf_top/logs/synth.yosys.log -c flow/synth.tcl)
+top-check-floorplan: build/sjf_top/placed.odb
+	ODB=build/sjf_top/placed.odb $(OPENROAD) scripts/check_top_floorplan.tcl
 
-top-synth: build/sjf_top/synth.v
-top: top-synth
+top-check-floorplan-gpl: build/sjf_top/gpl.odb
+	ODB=build/sjf_top/gpl.odb $(OPENROAD) scripts/check_top_floorplan.tcl
 
+# TOP REPORTS
+# Channel use and the paths through the partition views, from the placed top.
+build/sjf_top/stamps/reports.sha256: build/sjf_top/placed.odb $(SDC_INPUTS_sjf_top) $(LAYOUT_INPUTS_sjf_top) FORCE
+	$(call stamp,$@,build/sjf_top/placed.odb $(SDC_INPUTS_sjf_top) $(SIGNOFF_SDC) $(LAYOUT_INPUTS_sjf_top) \
+	  $(REPORT_SCRIPT_sjf_top) flow/load.tcl $(SETTINGS_sjf_top),threads $(THREADS) scan_free $(SJF_SCAN_FREE))
 
-.PHONY: top top-synth
+build/sjf_top/reports/top_summary.rpt: build/sjf_top/stamps/reports.sha256
+	$(call run_stage,sjf_top,reports,SDC_FILE=$(SDC_sjf_top) $(OPENROAD) $(REPORT_SCRIPT_sjf_top))
+
+top-reports: build/sjf_top/reports/top_summary.rpt
+top-place: top-reports
+
+# TOP PICTURE
+# KLayout finds LEF files relative to the DEF, so every path is absolute.
+ASAP7_LEF := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef
+PICTURE_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(abspath build/sjf_slice/views/sjf_slice.lef build/sjf_reorder/views/sjf_reorder.lef)
+
+build/sjf_top/reports/top_placed.png: build/sjf_top/placed.odb flow/sjf_top/picture.py
+	echo 'read_db build/sjf_top/placed.odb; write_def build/sjf_top/placed.def' | $(OPENROAD) > /dev/null
+	klayout -zz -r flow/sjf_top/picture.py -rd def_file=$(abspath build/sjf_top/placed.def) \
+	  -rd "lefs=$(PICTURE_LEFS)" -rd image=$@
+
+top-picture: build/sjf_top/reports/top_placed.png
+
+.PHONY: views top-reports top-picture top-check-floorplan top-check-floorplan-gpl
 
 include flow/checks.mk
 include flow/ci.mk

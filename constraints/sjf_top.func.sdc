@@ -72,6 +72,9 @@ set_output_delay {*}$ring -min 0 [get_ports scan_ring_out]
 # Both reset pins are asynchronous and end on the first stage of their own
 # synchronizer. The minimum reset length allows one core cycle from the pin to
 # that stage, so the pin path is bounded at one core period and not held.
+# An input delay gives the pins a clock, so check_setup sees their paths as
+# timed, while the bound and the hold false path still decide them.
+set_input_delay 0 -clock clk_core [get_ports {rst_core_n rst_ring_n}]
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 

@@ -32,11 +32,10 @@ if {$view ne "lef"} {
 read_db $build_dir/placed.odb
 
 # ABSTRACT
-# Every layer that holds a shape of the partition is blocked whole, so the
-# top routes over it on nothing but M7 and its supply pins stay reachable
-# from above.
+# Every layer that holds a shape of the partition (M1 to M7) is blocked whole,
+# so no top signal crosses a partition, and only the top's M8 and M9 pass over
+# it to reach the M7 supply pins.
 if {$view eq "lef"} {
-  set supply_pins 0
   foreach net {VDD VSS} {
     set bterm [[ord::get_db_block] findBTerm $net]
     if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
@@ -57,4 +56,32 @@ read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-write_timing_model -library_name ${design}_$view -cell_name $design $view_dir/${design}_$view.lib
+set view_file $view_dir/${design}_$view.lib
+write_timing_model -library_name ${design}_$view -cell_name $design $view_file
+
+# The partition has no clock tree yet, and the view gives its clock gates,
+# each driving its flops unbuffered, as a clock tree path of about 800 ps.
+# OpenSTA takes that path off every clock-to-output arc at a top whose clock
+# is ideal, so the top would see the outputs 800 ps early. Both clock tree
+# paths are set to zero until the views come from a partition with its tree.
+set liberty [open $view_file]
+set lines [split [read $liberty] \n]
+close $liberty
+set zeroed 0
+set pending 0
+set edited {}
+foreach line $lines {
+  if {[regexp {timing_type : (min|max)_clock_tree_path;} $line]} {
+    set pending 2
+  } elseif {$pending > 0 && [regsub {values\("[^"]*"\)} $line {values("0.00000")} line]} {
+    incr pending -1
+    incr zeroed
+  }
+  lappend edited $line
+}
+if {$zeroed != 4} {
+  utl::error FLW 64 "expected four clock tree path values in $view_file, found $zeroed"
+}
+set liberty [open $view_file w]
+puts -nonewline $liberty [join $edited \n]
+close $liberty

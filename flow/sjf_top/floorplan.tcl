@@ -14,6 +14,11 @@
 # its north pins. Egress (EQ and the m_axis port register) and the ring
 # output FIFO take the strip east of it and the space below it.
 #
+# The top's own cells come to about 5,700 um2 after scan swap and repair
+# (10,821 flops). Ingress and Q0 fill the west strip to about half and spill
+# into the west end of the north channel, Q1 to Q3 fill their channels to
+# about half, and the area below the reorder partition stays mostly empty.
+#
 # The egress strip is not in the first floorplan estimate. The reorder
 # partition sends its beats out of its east edge, and without the strip those
 # pins would face the die edge across the 1.08 um margin.

@@ -1,8 +1,6 @@
 source constraints/sjf_top.func.sdc
 
-# ASYNCHRONOUS RESETS
-# The reset pins are bounded by set_max_delay but have no clock, so
-# check_setup counts their synchronizer inputs as unconstrained. A clock on
-# the pins settles that, and the bound and the hold false path still decide
-# their paths.
-set_input_delay 0 -clock clk_core [get_ports {rst_core_n rst_ring_n}]
+# FANOUT
+# Slew repair alone strings the 10,800 scan enables of the top into one chain
+# of about 800 buffers (5.9 ns). A fanout limit makes repair build a tree.
+set_max_fanout 24 [current_design]
