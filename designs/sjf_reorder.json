@@ -63,8 +63,7 @@
   "flow": {
     "config": "flow/sjf_reorder/settings.tcl",
     "sdc": [
-      "constraints/sjf_reorder.func.sdc",
-      "constraints/sjf_reorder.shift.sdc"
+      "constraints/sjf_reorder.func.sdc"
     ]
   },
   "goal": {

@@ -64,8 +64,7 @@
   "flow": {
     "config": "flow/sjf_slice/settings.tcl",
     "sdc": [
-      "constraints/sjf_slice.func.sdc",
-      "constraints/sjf_slice.shift.sdc"
+      "constraints/sjf_slice.func.sdc"
     ]
   },
   "goal": {

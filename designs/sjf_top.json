@@ -79,8 +79,7 @@
   "flow": {
     "config": "flow/sjf_top/settings.tcl",
     "sdc": [
-      "constraints/sjf_top.func.sdc",
-      "constraints/sjf_top.shift.sdc"
+      "constraints/sjf_top.func.sdc"
     ]
   },
   "goal": {

@@ -527,7 +527,7 @@ reorder partition and 12,000 for the top's own logic. The first synthesis
      - macros
    * - slice
      - 22,000
-     - 36,468
+     - 37,044
      - 9,551
      - 10
    * - reorder partition
@@ -537,14 +537,14 @@ reorder partition and 12,000 for the top's own logic. The first synthesis
      - 4
    * - top, own logic
      - 12,000
-     - 24,790
+     - 24,813
      - 10,821
      - none
 
 Every ASAP7 scan flop has only an inverted output, so about one flop in two
 brings an inverter (about 5,900 in all), and 4-entry queues of 207-bit rows
 make the top's flop count. The slice count depends on CQ_DEPTH (30,662 cells
-at 4, 33,750 at 6, 36,468 at 8), but the queue model gives 1.448, 1.770 and
+at 4, 33,750 at 6, about 37,000 at 8), but the queue model gives 1.448, 1.770 and
 1.841 rows per cycle at those depths, and only depths of 7 and above reach
 1.8. We keep CQ_DEPTH at 8, where the requirement states the throughput, and
 take the synthesized counts as the corrected estimates. Each count stays

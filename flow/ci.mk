@@ -7,6 +7,10 @@ CI_OUT := build/signoff/ci
 ci-lock:
 	signoff lock
 
+# The top's mutants are the longest step, so it gets the most cores.
+ci-function-sjf_top:
+	signoff run signoff/sjf_top.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/function_sjf_top
+
 ci-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function_$*
 

@@ -1,0 +1,75 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner with 5%
+OCV. Figures before routing are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - 01
+     - 6b045c2
+     - model, RTL
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - throughput 1333 then 1830 rows per 1000 cycles (skid buffer)
+   * - 02
+     - 49da3f4
+     - all
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 37,044 / 10,611 / 24,813 cells
+     - cell counts, CQ_DEPTH
+   * - 03
+     - 49da3f4
+     - sjf_slice
+     - detailed placement
+     - +7.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 34,691 um2 core, 56%
+     - placement
+   * - 03
+     - 49da3f4
+     - sjf_reorder
+     - detailed placement
+     - +42.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,330 um2 core, 56%
+     - placement
+   * - 03
+     - 49da3f4
+     - sjf_top
+     - detailed placement
+     - +5.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 181,674 um2 die
+     - placement

@@ -1,0 +1,102 @@
+# Ansan-SJF
+
+Ansan-SJF is the semi-join filter cascade of an analytics accelerator. It
+takes fact-table rows on a 320-bit AXI4-Stream, two per beat, filters each
+row against up to four dimension tables in four filter slices (Bloom filter
+and perfect-hash key set, two probe lanes each), and returns the survivors in
+fact-table order on a 128-bit AXI4-Stream. It is built in ASAP7 at 1.1 GHz
+(909 ps) as three levels: the top `sjf_top`, the filter slice `sjf_slice`
+(one hardened partition placed four times, 10 SRAMs each) and the reorder
+partition `sjf_reorder` (4 register files).
+
+![The top level placed (run 03): the west strip, the four slices with 10 um
+channels, the north channel and the reorder partition at the east end.
+Partitions are drawn by outline and supply straps.](runs/top_placed.png)
+
+**Status: not signed off.** The design is placed at every level through
+detailed placement. Clock trees, routing, GDS and the full sign-off runs are
+not done yet (see Open items).
+
+## Targets and results
+
+Figures from the runs in `runs/` (index in `runs/index.rst`). Slack before
+routing rests on ideal clocks and estimated wires, and every SRAM timing rests
+on the kit's typical-only fakeram views, so these are estimates.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock | 909 ps at SS, 5% OCV, 25 ps setup uncertainty | placed WNS +7.3 ps (slice), +42.7 ps (reorder), +5.2 ps (top), TNS 0 | 03 |
+| arbiter loop reserve for the ECO | at least 90 ps after routing | 120.6 ps after placement; routing not done | 03 |
+| throughput | at least 1.8 rows per cycle (goal 1800 per 1000 cycles) | 1830 per 1000 cycles, RTL, CQ_DEPTH 8 | 01, bench `workload` |
+| build rate | one key per cycle per slice | 0.968 to 0.975 | 01, bench `build` (open) |
+| port budgets | ingress 410 ps, egress 365 ps, ring 5 ns | in the SDC, early sign-off passes at every level | CI |
+| SLVT share | at most 28% of cells | 10.5% (slice), 14.1% (reorder), 1.2% (top) | 03, `make vt-mix-LEVEL` |
+| utilization | 56% in both partitions | 56% and 56% | 03 |
+| top channels | at most 10 um | 9.97 um widest | 03, top floorplan check |
+| aspect ratios | top 3.5:1, slice 1:1.5, reorder 1:1, each within 10% | 3.25, 1.40, 1.00 | 03 |
+| routing layers | partitions M6 (supply M7), top M7, M8 and M9 power | set in the flow; nothing routed yet | |
+| static IR drop | 3% per rail (0.5% a partition, 2.5% top) | not run | |
+| size | about 118,000 placed cells, 44 macros | 183,600 synthesized cells (4 x 37,044 + 10,611 + 24,813), 44 macros | 02 |
+| cycle-exact model | every port cycle equal to the model, RTL and netlists | 11 of 11 bench runs pass on the RTL; netlists not run | CI |
+| coverage | 90% of lines and branches | top: 100% of lines, 97.1% of branches | `signoff run --only coverage` at 84be69e |
+| mutants | 26 of 30 and 14 of 20 caught | pass at every level, survivors listed below | CI |
+| sign-off | SIGNOFF PASS at every level | not run | |
+
+## Open items
+
+Work that has landed covers the specification, the model, the RTL of every
+level, the testbench, the constraints, and the flow through detailed
+placement. Still open:
+
+- Clock trees, scan chain stitching, routing, GDS, the partition views from
+  routed databases and every full `signoff run` (the first full pass).
+- The flat timing script across the levels, the scan shift simulation and the
+  IR-drop runs.
+- Build rate: the cascade loads 0.97 keys per cycle per slice against one.
+  A slice fed without a stall loads 0.993, and the four-entry queues between
+  slices cost the rest (run 01).
+- Cell counts are above the architecture's estimates at every level (run 02),
+  mostly because ASAP7 scan flops have only an inverted output. They are below
+  the locked ceilings.
+- Mutant survivors that the current runs do not catch (each check still
+  passes its bar): in the reorder partition's status-table writers, a drop tag
+  bit of slice 3, the one-row window check at ingress, the key-set valid flag
+  after a clear, a Bloom bank address bit, the reorder's ring hop test, and
+  the reset bypass of `scan_mode`. Better runs for them are being written.
+- Outlines are to be fixed at RTL freeze.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `doc/` | the plan (specification with floorplan, clocking and derivations), the interface note, the design review, the constraints note |
+| `rtl/` | SystemVerilog, one module per file: `common/` (package, queues, SRAM, clock-gate and synchronizer wrappers), `slice/`, `reorder/`, `top/` |
+| `model/` | the cycle-exact reference model (SystemVerilog, used by the testbench), the hash and key-set tools and the queue model (Python), behavioural models of the three SRAM macros |
+| `tb/` | the self-checking top-level testbench |
+| `tests/` | test inputs the project writes (`cases/`) and the four-state reset bench |
+| `constraints/` | SDC of each level and mode |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, with per-level settings and floorplans |
+| `scripts/` | the project's own checks (floorplan, four-state reset, Vt mix) |
+| `signoff/` | sign-off configurations and the locked limits |
+| `designs/` | the design description of each level for the sign-off command |
+| `runs/` | the run table, run records and the layout pictures |
+
+## Tools
+
+The project needs the machine's `signoff` command (the sign-off judge), Yosys
+with its built-in `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus
+Verilog 13, KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts
+in `$FLOW_HOME`. No kit file is copied into the repository.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make check` | the landing checks (this is the test command); ends with `N passed, N failed` |
+| `make slice-place`, `make reorder-place`, `make top-place` | a level through detailed placement, each stage checkpointed under `build/LEVEL/` |
+| `make four-state` | the four-state reset simulation in Icarus |
+| `make vt-mix-LEVEL` | the SLVT share of a placed level |
+| `signoff run signoff/LEVEL.toml` | the full sign-off run of a level |
+
+`build/` is meant to be a link to a folder outside the checkout (for example
+under `/var/cache`), so that a clean clone starts empty.
