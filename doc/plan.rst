@@ -566,6 +566,27 @@ partitions.
 
 These outlines are fixed at RTL freeze from the final synthesized areas.
 
+Power grid and IR drop
+----------------------
+
+The static drop limit of 3% per rail is shared out between the levels, since
+their drops add: at most 0.5% inside each partition, measured from its pins,
+and 2.5% at the top, measured from the bumps. The top's thin M9 carries most
+of the drop, and the reorder partition puts 2.5 W/mm2 of macro power alone
+(four 4 mW macros on 65.8 x 65.8 um) under it.
+
+- Partitions. Rails on M1 and M2, straps on M5 and M6 across the rows, and
+  M7 straps that are the partition's supply pins. The SRAM supply pins are M4
+  bars, reached by the M5 straps of a macro grid.
+- Top. Rails and M5 to M7 straps in its own strips and channels, and M8 and
+  M9 straps of 1.6 um over the whole die, which cross the partitions' M7 pins.
+  M8 and M9 carry supply only.
+- Bumps. One per rail every 50 um in each direction on M9, each taken as a
+  16 um pad on the straps for the IR-drop run.
+
+The constraints note derives each partition's port budgets from the flat
+paths across its boundary.
+
 Scan
 ----
 

@@ -65,6 +65,20 @@ placement. Still open:
   the reset bypass of `scan_mode`. Better runs for them are being written.
 - Outlines are to be fixed at RTL freeze.
 
+## Own checks
+
+Each check that the project writes was seen to fail once on a bad input.
+
+| check | holds | seen to fail on |
+|---|---|---|
+| testbench (`tb/`) | every core-clock port equal to the model each cycle, ring words by content and order, resets | a flipped slot bit, a dropped beat, a ready high in reset, corrupted ring data, a missing key-set file (planted in a stand-in top); the mutants |
+| model assertions | at most 256 in flight, no queue overflow, each sequence number retired once | broken copies of the model |
+| flow checks through global placement | no unconstrained endpoint, no constraint that matches nothing, legal macros, every supply pin connected | the real SDC before the scan-enable fix (9,587 endpoints), a misspelled port, a macro off its tracks and one overlapping |
+| `scripts/check_floorplan.tcl` | partition utilization 56%, keep-outs, pin sides, macro orientation, routing layers, scan flops | a wrong bank orientation; a missing database |
+| `scripts/check_top_floorplan.tcl` | aspect ratios of all levels, channels at most 10 um, top pin sides | a slice moved 16 um, two pins moved; a missing database |
+| `scripts/four_state_reset.tcl` | no control output unknown after each reset (Icarus) | the RTL before the egress fix (tlast and keep unknown), a FIFO count and a Gray pointer without reset |
+| `scripts/check_vt_mix.tcl` | SLVT at most 28% of cells | a lower limit, an unknown cell flavour, a file that is no database |
+
 ## Layout of the repository
 
 | folder | contents |
