@@ -51,7 +51,8 @@
       "+test=reset +seed=8",
       "+test=reset_sweep +seed=9",
       "+test=ring +seed=10",
-      "+test=slots +seed=11"
+      "+test=slots +seed=11",
+      "+test=bloom +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -8,7 +8,7 @@ module sjf_top_tb;
   string test_name   = "workload";
   int    seed        = 1;
   real   period_ns   = 0.909;
-  real   watchdog_ns = 20000.0;
+  real   watchdog_ns = 60000.0;
 
   // Core reset reaches the ports within 49 ns of the pin (ring handshake and reset pipeline),
   // ring reset within three ring cycles. Port checks start after these margins.
@@ -19,11 +19,22 @@ module sjf_top_tb;
   localparam int  READY_AFTER_CORE    = 20;    // core cycles from rst_core_n rising to s_axis_tready
   localparam int  READY_AFTER_RING    = 8;     // ring cycles from the last reset rising to ring_in_ready
 
+  // In test mode the pins act without synchronizers. The core ports close within the reset pipeline,
+  // ring_out_valid within two ring edges (output FIFO and port register), and ring_in_ready rises at the
+  // first ring edge after release, with one more ring cycle allowed for the sampling of the pin.
+  localparam real SCAN_RESET_REACH_NS = 20.0;
+  localparam int  READY_AFTER_RING_SCAN = 2;
+
   // RING EXPECTATION KINDS
   localparam int RING_EXACT = 0;
   localparam int RING_MODEL = 1;
   localparam int RING_RANGE = 2;
   localparam int RING_FRAME = 3;
+
+  // RING WORD TIMING
+  localparam int TIMING_NONE  = 0;
+  localparam int TIMING_PROBE = 1;   // counter read that measures the ring latency to its node
+  localparam int TIMING_WRITE = 2;   // write given to the model in the cycle that the node performs it
 
   // EGRESS READY PATTERNS
   localparam int EGRESS_OPEN   = 0;
@@ -78,6 +89,7 @@ module sjf_top_tb;
     logic [31:0] mask;
     bit          keep_result;
     int          id;
+    int          timing;
   } ring_request_t;
 
   typedef struct {
@@ -89,7 +101,15 @@ module sjf_top_tb;
     bit          lossy;
     bit          keep_result;
     int          id;
+    int          timing;
   } ring_pending_t;
+
+  typedef struct {
+    longint      cycle;
+    int          node;
+    int          address;
+    logic [31:0] data;
+  } timed_write_t;
 
   // PORTS
   logic         clk_core      = 1'b0;
@@ -107,6 +127,7 @@ module sjf_top_tb;
   logic         m_axis_tlast;
   logic         m_axis_tvalid;
   logic         m_axis_tready = 1'b0;
+  logic         scan_mode_pin = 1'b0;
   logic         ring_in_valid = 1'b0;
   logic         ring_in_ready;
   logic [47:0]  ring_in_data  = '0;
@@ -138,7 +159,7 @@ module sjf_top_tb;
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
     .scan_en        (1'b0),
-    .scan_mode      (1'b0),
+    .scan_mode      (scan_mode_pin),
     .scan_in        (8'b0),
     .scan_out       (scan_out),
     .scan_ring_in   (1'b0),
@@ -266,6 +287,14 @@ module sjf_top_tb;
   bit            ring_first_pending = 1'b0;
   bit            ring_first_taken = 1'b0;
 
+  // ring latency, in core cycles from the ring edge that takes a word to the cycle of its access
+  real           core_high_ns = 0.455;
+  longint        ring_base [int];             // by request id
+  longint        ring_latency [1:4];
+  int            history_node = -1;
+  logic [31:0]   counter_history [longint];   // model ROWS_PROBED of history_node, by bench cycle
+  timed_write_t  timed_writes [$];
+
   // resets
   realtime     core_fall_time = 0.0;
   realtime     ring_fall_time = 0.0;
@@ -275,6 +304,18 @@ module sjf_top_tb;
   function automatic void fail(input string message);
     errors++;
     $display("ERROR %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  function automatic real core_reach_ns();
+    return scan_mode_pin ? SCAN_RESET_REACH_NS : CORE_RESET_REACH_NS;
+  endfunction
+
+  function automatic real ring_reach_ns();
+    return scan_mode_pin ? SCAN_RESET_REACH_NS : RING_RESET_REACH_NS;
+  endfunction
+
+  function automatic int ring_ready_limit();
+    return scan_mode_pin ? READY_AFTER_RING_SCAN : READY_AFTER_RING;
   endfunction
 
   task automatic finish_run();
@@ -555,7 +596,7 @@ module sjf_top_tb;
       model_rst = 1'b1;
       aligned = 1'b0;
       wait_ready_cycles = 0;
-      if ($realtime - core_fall_time >= CORE_RESET_REACH_NS) begin
+      if ($realtime - core_fall_time >= core_reach_ns()) begin
         if (s_axis_tready)
           fail("s_axis_tready high during core reset");
         if (m_axis_tvalid)
@@ -677,6 +718,19 @@ module sjf_top_tb;
     feed_taken = feed_tvalid && model_s_tready && !model_rst;
   endfunction
 
+  // TIMED MODEL WRITES
+  // A write given to the model during bench cycle n acts as a write that the design performs in cycle
+  // n-1, because the model runs one cycle behind.
+  task automatic apply_timed_writes();
+    while (timed_writes.size() > 0 && timed_writes[0].cycle <= cycle) begin
+      if (timed_writes[0].cycle < cycle || !aligned || content_mode)
+        fail($sformatf("timed write to node %0d address %03x missed its cycle %0d", timed_writes[0].node,
+                       timed_writes[0].address, timed_writes[0].cycle));
+      model.write_reg(timed_writes[0].node, timed_writes[0].address, timed_writes[0].data);
+      void'(timed_writes.pop_front());
+    end
+  endtask
+
   // CORE CYCLE
   // Inputs change and outputs are sampled at the falling edge, half a cycle from the design's edge.
   always @(negedge clk_core) begin
@@ -690,6 +744,9 @@ module sjf_top_tb;
       first_beat_pending = 1'b0;
       first_beat_taken = in_taken;
     end
+    if (history_node > 0)
+      counter_history[cycle] = model.read_reg(history_node, ROWS_PROBED);
+    apply_timed_writes();
   end
 
   // RING EXPECTATIONS
@@ -735,6 +792,21 @@ module sjf_top_tb;
     end
   endtask
 
+  task automatic timed_model_write(input int node, input int address, input logic [31:0] data);
+    timed_write_t write;
+    longint       base;
+    base = core_cycle_after($realtime + 5.0);
+    if (node < 1 || node > 4 || base < 0 || ring_latency[node] < 0) begin
+      fail($sformatf("timed write to node %0d without a known ring latency", node));
+      return;
+    end
+    write.cycle   = base + ring_latency[node] + 1;
+    write.node    = node;
+    write.address = address;
+    write.data    = data;
+    timed_writes.push_back(write);
+  endtask
+
   task automatic model_write(input int node, input int address, input logic [31:0] data);
     ring_request_t request;
     if (aligned) begin
@@ -744,6 +816,22 @@ module sjf_top_tb;
       model_writes.push_back(request);
     end
   endtask
+
+  // Bench cycle at whose falling edge the first core edge after a ring edge at edge_time has passed.
+  // Returns -1 when the two edges are within 3 ps, where the order in which they act is not certain.
+  function automatic longint core_cycle_after(input realtime edge_time);
+    longint edge_ps;
+    longint period_ps;
+    longint low_ps;
+    longint phase;
+    edge_ps   = longint'(edge_time * 1000.0);
+    period_ps = longint'(period_ns * 1000.0);
+    low_ps    = period_ps - longint'(core_high_ns * 1000.0);
+    phase     = (edge_ps - low_ps) % period_ps;
+    if (phase < 3 || phase > period_ps - 3)
+      return -1;
+    return (edge_ps - low_ps) / period_ps + 2;
+  endfunction
 
   // A word taken while either reset pin is low can be lost, so its effect is not recorded and its data
   // is checked only when the bench knows it exactly.
@@ -765,6 +853,7 @@ module sjf_top_tb;
     pending.lossy       = !rst_core_n || !rst_ring_n;
     pending.keep_result = request.keep_result;
     pending.id          = request.id;
+    pending.timing      = request.timing;
     pending.kind        = RING_EXACT;
     pending.mask        = 32'hFFFF_FFFF;
     pending.low         = 32'b0;
@@ -787,12 +876,19 @@ module sjf_top_tb;
               image[hop][address] = data;
             end
           end
-          model_write(hop, address, data);
+          if (request.timing == TIMING_WRITE)
+            timed_model_write(hop, address, data);
+          else
+            model_write(hop, address, data);
         end
       end else begin
         read_expectation(hop, address, pending.lossy, pending);
       end
     end
+
+    // the ring edge that takes the word is half a ring cycle after this falling edge
+    if (request.timing != TIMING_NONE)
+      ring_base[request.id] = core_cycle_after($realtime + 5.0);
 
     if (request.fixed) begin
       pending.kind = RING_EXACT;
@@ -870,8 +966,8 @@ module sjf_top_tb;
 
     since_core = $realtime - core_fall_time;
     since_ring = $realtime - ring_fall_time;
-    blocked = (!rst_core_n && since_core >= CORE_RESET_REACH_NS) ||
-              (!rst_ring_n && since_ring >= RING_RESET_REACH_NS);
+    blocked = (!rst_core_n && since_core >= core_reach_ns()) ||
+              (!rst_ring_n && since_ring >= ring_reach_ns());
     if (blocked && ring_in_ready)
       fail("ring_in_ready high during reset");
     if (blocked && ring_out_valid)
@@ -900,8 +996,8 @@ module sjf_top_tb;
           ring_first_pending = 1'b0;
           ring_first_taken = ring_taken;
         end
-      end else if (ring_ready_wait == READY_AFTER_RING + 1) begin
-        fail($sformatf("ring_in_ready still low %0d ring cycles after reset", READY_AFTER_RING));
+      end else if (ring_ready_wait == ring_ready_limit() + 1) begin
+        fail($sformatf("ring_in_ready still low %0d ring cycles after reset", ring_ready_limit()));
       end
     end
 
@@ -930,8 +1026,10 @@ module sjf_top_tb;
 
   // RING REQUESTS
   task automatic ring_request(input logic [47:0] word, input bit fixed, input logic [31:0] value,
-                              input logic [31:0] mask, input bit keep_result, output int id);
+                              input logic [31:0] mask, input bit keep_result, output int id,
+                              input int timing = TIMING_NONE);
     ring_request_t request;
+    request.timing      = timing;
     request.word        = word;
     request.fixed       = fixed;
     request.value       = value;
@@ -996,6 +1094,53 @@ module sjf_top_tb;
       fail($sformatf("no answer to the read of node %0d address %03x", node, address));
       value = 32'b0;
     end
+  endtask
+
+  // Ring latency to a slice, from a read of its ROWS_PROBED while probe rows reach it in most cycles. The
+  // read returns the count of the cycle in which the slice performs it, and the model's count of every
+  // cycle shows which one that was. Retried while the count stands still around the read.
+  task automatic measure_ring_latency(input int node);
+    int          id;
+    int          waited;
+    int          hits;
+    longint      access;
+    logic [31:0] value;
+    ring_latency[node] = -1;
+    for (int attempt = 0; attempt < 8 && ring_latency[node] < 0; attempt++) begin
+      counter_history.delete();
+      history_node = node;
+      ring_request({1'b0, 1'b0, 3'(node), 11'(ROWS_PROBED), 32'b0}, 1'b0, 32'b0, 32'b0, 1'b1, id, TIMING_PROBE);
+      waited = 0;
+      while (!ring_result.exists(id) && waited < 400) begin
+        @(negedge clk_ring);
+        waited++;
+      end
+      history_node = -1;
+      if (!ring_result.exists(id) || !ring_base.exists(id) || ring_base[id] < 0)
+        continue;
+      value = ring_result[id];
+      ring_result.delete(id);
+      hits = 0;
+      foreach (counter_history[index])
+        if (counter_history[index] == value) begin
+          hits++;
+          access = index - 1;
+        end
+      if (hits == 1)
+        ring_latency[node] = access - ring_base[id];
+      ring_base.delete(id);
+    end
+    if (ring_latency[node] < 0)
+      fail($sformatf("ring latency to node %0d not found", node));
+    else
+      $display("ring latency to node %0d: %0d core cycles", node, ring_latency[node]);
+  endtask
+
+  task automatic timed_clear(input int slice, input logic [1:0] dim, input logic [3:0] enables);
+    int          id;
+    logic [31:0] data;
+    data = {27'b0, 1'b1, enables | {2'b00, dim}};
+    ring_request({1'b1, 1'b0, 3'(slice + 1), 11'(MODE), data}, 1'b0, 32'b0, 32'b0, 1'b0, id, TIMING_WRITE);
   endtask
 
   // SLICE SETTINGS
@@ -1144,7 +1289,7 @@ module sjf_top_tb;
       rst_core_n = 1'b0;
     if (ring)
       rst_ring_n = 1'b0;
-    #((core ? CORE_RESET_REACH_NS : RING_RESET_REACH_NS) + 1.0);
+    #((core ? core_reach_ns() : ring_reach_ns()) + 1.0);
     ring_send_queue.delete();
     if (!ring_taken)
       ring_in_valid = 1'b0;
@@ -1160,7 +1305,7 @@ module sjf_top_tb;
     reg_read(slice_for_write + 1, BLOOM_SEED1);
     ring_first_pending = 1'b1;
     ring_first_taken = 1'b0;
-    #(length_ns - (core ? CORE_RESET_REACH_NS : RING_RESET_REACH_NS) - 1.0);
+    #(length_ns - (core ? core_reach_ns() : ring_reach_ns()) - 1.0);
     rst_core_n = 1'b1;
     rst_ring_n = 1'b1;
 
@@ -1239,6 +1384,9 @@ module sjf_top_tb;
   endtask
 
   // FILTER
+  // Every slice filters, and in each phase another slice drops most rows, so that the drop tags of every
+  // slice and lane land on every status entry, between survivors, over several laps of the sequence
+  // numbers.
   task automatic test_filter();
     int          dims [4];
     logic [3:0]  enables [4];
@@ -1248,6 +1396,7 @@ module sjf_top_tb;
     int          rows_left;
     int          frame_beats;
     int          pick;
+    int          miss;
     row_t        rows [2];
     logic [127:0] keys;
     logic [3:0]  key_valid;
@@ -1262,14 +1411,11 @@ module sjf_top_tb;
       dims[slice] = dims[other];
       dims[other] = swap;
     end
-    enables[0] = BLOOM_EN | KEYSET_EN;
-    enables[1] = BLOOM_EN;
-    enables[2] = KEYSET_EN;
-    enables[3] = 4'b0000;
-    pattern = enables;
+    pattern[0] = BLOOM_EN | KEYSET_EN;
+    pattern[1] = BLOOM_EN;
+    pattern[2] = KEYSET_EN;
+    pattern[3] = BLOOM_EN | KEYSET_EN;
     swap = $urandom_range(3);
-    for (int slice = 0; slice < 4; slice++)
-      enables[slice] = pattern[(slice + swap) % 4];
 
     for (int dim = 0; dim < 4; dim++)
       fill_pool(dim, 48);
@@ -1277,9 +1423,7 @@ module sjf_top_tb;
       reg_write(slice + 1, BLOOM_SEED0, $urandom());
       reg_write(slice + 1, BLOOM_SEED1, $urandom());
       load_keyset(slice, pool[dims[slice]]);
-      set_mode(slice, 2'(dims[slice]), enables[slice]);
-      $display("slice %0d: dimension %0d, bloom %0d, key set %0d", slice, dims[slice],
-               enables[slice][2], enables[slice][3]);
+      set_mode(slice, 2'(dims[slice]), 4'b0000);
     end
     ring_drain();
 
@@ -1290,51 +1434,70 @@ module sjf_top_tb;
       for (int dim = 0; dim < 4; dim++)
         keys[32 * dim +: 32] = pool[dim][index];
       for (int dim = 0; dim < 4; dim++)
-        present[dim] = $urandom_range(9) != 0;
+        present[dim] = $urandom_range(23) != 0;
       send(build_beat(keys, present, index == half - 1 || index == pool[0].size() - 1,
                       $urandom_range(3) == 0 ? $urandom_range(2) : 0));
     end
     wait_quiet();
 
-    // probe frames of every shape
-    egress_mode = EGRESS_RANDOM;
-    egress_percent = 70;
-    start_traffic();
-    rows_left = 600;
-    while (rows_left > 0) begin
-      frame_beats = $urandom_range(1, 12);
-      for (int beat = 0; beat < frame_beats; beat++) begin
-        for (int index = 0; index < 2; index++) begin
-          for (int dim = 0; dim < 4; dim++) begin
-            pick = $urandom_range(99);
-            keys[32 * dim +: 32] = pick < 75 ? pool[dim][$urandom_range(pool[dim].size() - 1)] : $urandom();
-            key_valid[dim] = pick < 92;
-          end
-          rows[index] = probe_row(keys, key_valid);
-        end
-        pick = $urandom_range(99);
-        if (pick < 5 && beat != frame_beats - 1) begin
-          send(null_beat($urandom_range(1)));
-          beat--;
-          continue;
-        end
-        if (pick < 12)
-          rows[0] = no_row();
-        else if (pick < 19)
-          rows[1] = no_row();
-        else if (pick < 23 && beat == frame_beats - 1) begin
-          rows[0] = no_row();
-          rows[1] = no_row();
-        end
-        rows_left -= int'(rows[0].present) + int'(rows[1].present);
-        send(probe_beat(rows[0], rows[1], beat == frame_beats - 1, $urandom_range(3) == 0 ? $urandom_range(3) : 0));
+    // probe frames of every shape, one phase per main slice
+    for (int main = 0; main < 4; main++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        enables[slice] = pattern[(slice + main + swap) % 4];
+        set_mode(slice, 2'(dims[slice]), enables[slice]);
       end
+      ring_drain();
+      $display("phase %0d: slice %0d drops most; bloom %b, key set %b (slices 3 to 0)", main, main,
+               {enables[3][2], enables[2][2], enables[1][2], enables[0][2]},
+               {enables[3][3], enables[2][3], enables[1][3], enables[0][3]});
+
+      egress_mode = EGRESS_RANDOM;
+      egress_percent = 70;
+      start_traffic();
+      rows_left = 2000;
+      while (rows_left > 0) begin
+        frame_beats = $urandom_range(1, 12);
+        for (int beat = 0; beat < frame_beats; beat++) begin
+          for (int index = 0; index < 2; index++) begin
+            for (int dim = 0; dim < 4; dim++) begin
+              miss = dim == dims[main] ? 50 : 5;
+              pick = $urandom_range(99);
+              keys[32 * dim +: 32] = pool[dim][$urandom_range(pool[dim].size() - 1)];
+              key_valid[dim] = 1'b1;
+              if (pick < miss / 3)
+                key_valid[dim] = 1'b0;
+              else if (pick < miss)
+                keys[32 * dim +: 32] = $urandom();
+            end
+            rows[index] = probe_row(keys, key_valid);
+          end
+          pick = $urandom_range(99);
+          if (pick < 5 && beat != frame_beats - 1) begin
+            send(null_beat($urandom_range(1)));
+            beat--;
+            continue;
+          end
+          if (pick < 12)
+            rows[0] = no_row();
+          else if (pick < 19)
+            rows[1] = no_row();
+          else if (pick < 23 && beat == frame_beats - 1) begin
+            rows[0] = no_row();
+            rows[1] = no_row();
+          end
+          rows_left -= int'(rows[0].present) + int'(rows[1].present);
+          send(probe_beat(rows[0], rows[1], beat == frame_beats - 1,
+                          $urandom_range(3) == 0 ? $urandom_range(3) : 0));
+        end
+      end
+      wait_quiet();
+      for (int slice = 0; slice < 4; slice++)
+        reg_read(slice + 1, ROWS_DROPPED);
+      ring_drain();
     end
-    wait_quiet();
 
     for (int slice = 0; slice < 4; slice++) begin
       reg_read(slice + 1, ROWS_PROBED);
-      reg_read(slice + 1, ROWS_DROPPED);
       reg_read(slice + 1, CONFLICT_CYCLES);
     end
     reg_read(NODE_TOP, ROWS_ACCEPTED);
@@ -1342,15 +1505,30 @@ module sjf_top_tb;
     reg_read(NODE_REORDER, ROWS_EMITTED);
     reg_read(NODE_REORDER, ROWS_RETIRED);
     ring_drain();
+    for (int slice = 0; slice < 4; slice++)
+      $display("slice %0d: %0d probed, %0d dropped", slice, model.read_reg(slice + 1, ROWS_PROBED),
+               model.read_reg(slice + 1, ROWS_DROPPED));
     $display("rows %0d in, records %0d out, frames %0d in and %0d out",
              probe_rows_accepted, records_out, frames_sent, frames_out);
   endtask
 
   // WINDOW
   // The egress is held until ingress stops taking beats. The pointer parity is set by the rows sent
-  // before. Survivors leave the reorder partition in pairs, so the window ends at 256 in flight, and
-  // one one-row beat sent after the egress queue has filled makes it end at 255 with a two-row beat
-  // waiting.
+  // before. Survivors leave the reorder partition in pairs, so two-row beats end the window at 256 in
+  // flight, one one-row beat sent after the egress queue has filled ends it at 255 with a two-row beat
+  // waiting, and one-row beats alone end it at 256 with a one-row beat waiting. A sweep then lets the
+  // egress go for a few cycles at a time, so that the window is full again with the release pointer at
+  // every position of the status table.
+  function automatic int beat_rows(input beat_t beat);
+    return int'(&beat.keep[3:0]) + int'(&beat.keep[23:20]);
+  endfunction
+
+  function automatic beat_t one_row_beat(input bit second, input bit last);
+    row_t row;
+    row = probe_row(random_keys(), 4'hF);
+    return second ? probe_beat(no_row(), row, last, 0) : probe_beat(row, no_row(), last, 0);
+  endfunction
+
   task automatic test_window();
     bit          seen_odd;
     bit          seen_even;
@@ -1363,16 +1541,19 @@ module sjf_top_tb;
     int          in_flight;
     int          in_flight_seen;
     bit          want_odd;
-    bit          single;
+    int          shape;
+    int          holds_one;
+    int          holds_two;
+    int          beats_sent;
 
     seen_odd  = 1'b0;
     seen_even = 1'b0;
     seen_255  = 1'b0;
     seen_256  = 1'b0;
     all_survive = 1'b1;
-    for (int phase = 0; phase < 4; phase++) begin
+    for (int phase = 0; phase < 6; phase++) begin
       want_odd = phase[0];
-      single   = phase[1];
+      shape    = phase / 2;
       egress_mode = EGRESS_OPEN;
       start_traffic();
       if (seqs_accepted % 2 != longint'(want_odd)) begin
@@ -1382,10 +1563,15 @@ module sjf_top_tb;
       end
 
       egress_mode = EGRESS_HOLD;
-      for (int index = 0; index < 160; index++) begin
-        if (single && index == 80)
-          send(probe_beat(no_row(), probe_row(random_keys(), 4'hF), 1'b0, 0));
-        send(probe_beat(probe_row(random_keys(), 4'hF), probe_row(random_keys(), 4'hF), index % 32 == 31, 0));
+      if (shape == 2) begin
+        for (int index = 0; index < 300; index++)
+          send(one_row_beat(index % 3 == 0, index % 32 == 31 || index == 299));
+      end else begin
+        for (int index = 0; index < 160; index++) begin
+          if (shape == 1 && index == 80)
+            send(probe_beat(no_row(), probe_row(random_keys(), 4'hF), 1'b0, 0));
+          send(probe_beat(probe_row(random_keys(), 4'hF), probe_row(random_keys(), 4'hF), index % 32 == 31, 0));
+        end
       end
       low = 0;
       waited = 0;
@@ -1409,6 +1595,8 @@ module sjf_top_tb;
         fail("more than 256 sequence numbers in flight");
       if (in_flight_seen < 255)
         fail("the window did not fill");
+      if (shape == 2 && (in_flight_seen != 256 || !s_axis_tvalid || beat_rows(in_beat) != 1))
+        fail("one-row beats did not fill the window to 256 with a one-row beat waiting");
       if (top_status[9])
         seen_odd = 1'b1;
       else
@@ -1422,11 +1610,52 @@ module sjf_top_tb;
       egress_percent = 80;
       wait_quiet();
     end
-    all_survive = 1'b0;
     if (!seen_odd || !seen_even)
       fail("the window was not filled with the release pointer at both parities");
     if (!seen_255 || !seen_256)
       fail("the window did not end at both 255 and 256 in flight");
+
+    // sweep of the release pointer with a full window
+    holds_one  = 0;
+    holds_two  = 0;
+    beats_sent = 0;
+    egress_mode = EGRESS_HOLD;
+    start_traffic();
+    for (int step = 0; step < 200; step++) begin
+      while (in_queue.size() < 12) begin
+        if ($urandom_range(1))
+          send(one_row_beat($urandom_range(1), beats_sent % 20 == 19));
+        else
+          send(probe_beat(probe_row(random_keys(), 4'hF), probe_row(random_keys(), 4'hF), beats_sent % 20 == 19, 0));
+        beats_sent++;
+      end
+      low = 0;
+      waited = 0;
+      while (low < 12 && waited < 400) begin
+        @(negedge clk_core);
+        waited++;
+        low = s_axis_tready ? 0 : low + 1;
+      end
+      top_status = model.read_reg(NODE_TOP, NODE_STATUS);
+      in_flight_seen = int'(9'(top_status[8:0] - top_status[17:9]));
+      if (in_flight_seen > 256)
+        fail("more than 256 sequence numbers in flight");
+      if (in_flight_seen == 256 && s_axis_tvalid && beat_rows(in_beat) == 1)
+        holds_one++;
+      if (in_flight_seen == 255 && s_axis_tvalid && beat_rows(in_beat) == 2)
+        holds_two++;
+      egress_mode = EGRESS_OPEN;
+      core_cycles($urandom_range(1, 3));
+      egress_mode = EGRESS_HOLD;
+    end
+    send(end_marker(0));
+    egress_mode = EGRESS_OPEN;
+    wait_quiet();
+    all_survive = 1'b0;
+    $display("sweep: 200 holds, %0d at 256 with a one-row beat waiting, %0d at 255 with a two-row beat waiting",
+             holds_one, holds_two);
+    if (holds_one == 0 || holds_two == 0)
+      fail("the sweep did not hold the window at both edges");
   endtask
 
   // FRAMES
@@ -1701,19 +1930,109 @@ module sjf_top_tb;
   endtask
 
   // CLEAR
-  // Slices 1 and 2 have both filters off, so a clear changes when rows pass but never whether they
-  // pass. Outputs are compared with the model by content and order, because the clear starts at a
-  // cycle that depends on the ring crossing.
+  // Clears during steady traffic are compared cycle by cycle, each write given to the model in the
+  // cycle that the slice performs it. The last part stalls the slices behind a held egress, where the
+  // ring latency cannot be measured, so there the outputs are compared with the model by content and
+  // order only. Slices 1 and 2 then have both filters off, so a clear changes when rows pass but never
+  // whether they pass.
+  bit feeder_on = 1'b0;
+
+  task automatic pool_feeder();
+    int index;
+    index = 0;
+    while (feeder_on) begin
+      if (in_queue.size() < 8) begin
+        send(probe_beat(probe_row(pool_keys(), 4'hF), probe_row(pool_keys(), 4'hF), index % 16 == 15, 0));
+        index++;
+      end
+      @(negedge clk_core);
+    end
+    send(end_marker(0));
+  endtask
+
+  // Every key of a pool row in both lanes, as one-row beats.
+  task automatic probe_pool_rows(input int count, input bit drop);
+    row_t         row;
+    logic [127:0] keys;
+    for (int index = 0; index < count; index++) begin
+      for (int dim = 0; dim < 4; dim++)
+        keys[32 * dim +: 32] = pool[dim][index];
+      for (int lane = 0; lane < 2; lane++) begin
+        row = probe_row(keys, 4'hF);
+        if (drop)
+          must_drop[row.id] = 1'b1;
+        send(probe_beat(row, no_row(), index == count - 1 && lane == 1, 0));
+      end
+    end
+  endtask
+
   task automatic test_clear();
     int beats;
     bit traffic_done;
 
-    $display("outputs are compared with the model by content and order");
     for (int dim = 0; dim < 4; dim++)
       fill_pool(dim, 64);
-    set_seeds(0, $urandom(), $urandom(), $urandom());
-    set_seeds(2, $urandom(), $urandom(), $urandom());
-    set_seeds(3, $urandom(), $urandom(), $urandom());
+    for (int slice = 0; slice < 4; slice++) begin
+      set_seeds(slice, $urandom(), $urandom(), $urandom());
+      set_mode(slice, 2'(slice), slice == 0 ? BLOOM_EN : 4'b0000);
+    end
+    ring_drain();
+    start_traffic();
+    build_pools(0);
+    wait_quiet();
+
+    // Timed clears with the modes unchanged, because a mode that changes under traffic can apply to
+    // part of a look-up. Slices 3 to 1 pass every row, and slice 0 drops every row after its clear.
+    egress_mode = EGRESS_OPEN;
+    start_traffic();
+    feeder_on = 1'b1;
+    fork
+      pool_feeder();
+      begin
+        core_cycles(100);
+        for (int slice = 3; slice >= 0; slice--) begin
+          measure_ring_latency(slice + 1);
+          timed_clear(slice, 2'(slice), image[slice + 1][MODE][3:0]);
+          wait_clears();
+          $display("clear of slice %0d ended at cycle %0d", slice, cycle);
+        end
+        core_cycles(100);
+        feeder_on = 1'b0;
+      end
+    join
+    wait_quiet();
+
+    // key sets cleared under their keys: every key hits before the clear and misses after it
+    for (int slice = 0; slice < 4; slice++) begin
+      load_keyset(slice, pool[slice]);
+      set_mode(slice, 2'(slice), KEYSET_EN);
+    end
+    ring_drain();
+    start_traffic();
+    build_pools(0);
+    wait_quiet();
+    all_survive = 1'b1;
+    start_traffic();
+    probe_pool_rows(pool[0].size(), 1'b0);
+    wait_quiet();
+    all_survive = 1'b0;
+    for (int slice = 0; slice < 4; slice++)
+      reg_write(slice + 1, MODE, {27'b0, 1'b1, KEYSET_EN | 4'(slice)});
+    ring_drain();
+    wait_clears();
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int other = 0; other < 4; other++)
+        set_mode(other, 2'(other), other == slice ? KEYSET_EN : 4'b0000);
+      ring_drain();
+      start_traffic();
+      probe_pool_rows(pool[0].size(), 1'b1);
+      wait_quiet();
+    end
+    $display("key sets of all four slices miss after their clears");
+
+    // clears behind a held egress, compared by content
+    content_mode = 1'b1;
+    $display("outputs are compared with the model by content and order");
     set_mode(0, 2'd0, BLOOM_EN);
     set_mode(1, 2'd1, 4'b0000);
     set_mode(2, 2'd2, 4'b0000);
@@ -1856,6 +2175,42 @@ module sjf_top_tb;
     reg_read(NODE_TOP, ROWS_ACCEPTED);
     reg_read(NODE_REORDER, ROWS_RETIRED);
     ring_drain();
+
+    // TEST MODE
+    // With scan_mode high and scan_en low the reset pins act without their synchronizers and the ring
+    // handshake. The ports still take no transfer while a pin that reaches their logic is low, both ring
+    // FIFOs are held while either pin is low, and the reset pipeline still lets every level leave reset
+    // together. With no handshake left, ring_in_ready must rise at the first ring edge after both pins
+    // are high. The cycles at which the core ports close and open, the fate of words already in the ring
+    // and the minimum pulse lengths are not specified in this mode, so only bounds are checked and the
+    // functional pulse lengths are kept.
+    scan_mode_pin = 1'b1;
+    egress_mode = EGRESS_RANDOM;
+    start_traffic();
+    background_on = 1'b1;
+    fork
+      background_traffic();
+      begin
+        core_cycles($urandom_range(100, 200));
+        $display("test mode: core reset alone at cycle %0d", cycle);
+        pulse_reset(1'b1, 1'b0, CORE_RESET_MIN_NS, 3, 1'b1);
+        core_cycles($urandom_range(150, 250));
+        $display("test mode: ring reset alone at cycle %0d", cycle);
+        pulse_reset(1'b0, 1'b1, RING_RESET_MIN_NS, 2, 1'b1);
+        core_cycles($urandom_range(150, 250));
+        $display("test mode: both resets at cycle %0d", cycle);
+        pulse_reset(1'b1, 1'b1, CORE_RESET_MIN_NS, 1, 1'b1);
+        core_cycles($urandom_range(150, 250));
+        background_on = 1'b0;
+      end
+    join
+    wait_quiet();
+    ring_drain();
+    for (int slice = 0; slice < 4; slice++)
+      reg_read(slice + 1, BLOOM_SEED1);
+    reg_read(NODE_TOP, ROWS_ACCEPTED);
+    ring_drain();
+    scan_mode_pin = 1'b0;
     $display("ring words %0d out, %0d lost in resets", ring_words_out, ring_words_lost);
   endtask
 
@@ -2073,6 +2428,32 @@ module sjf_top_tb;
              seqs_accepted - seqs_before, beats_accepted - beats_before, records_out - records_before,
              beats_out - beats_out_before, dropped);
 
+    // Words with hop counts 6 and 7 on addresses that the nodes decode reach the reorder partition with a
+    // hop count of 1 or 2 and must change no register.
+    for (int node = 0; node <= 5; node += 5)
+      for (int address = 1; address <= 3; address++) begin
+        reg_read_value(node, address, value);
+        start[$sformatf("%0d.%0d", node, address)] = value;
+      end
+    for (int hop = 6; hop <= 7; hop++)
+      for (int address = 0; address <= 4; address++) begin
+        data = $urandom() | 32'h8000_0001;
+        ring_word({1'b1, 1'b0, 3'(hop), 11'(address), data});
+        ring_word({1'b0, 1'b0, 3'(hop), 11'(address), ~data});
+      end
+    ring_drain();
+    for (int node = 0; node <= 5; node += 5)
+      for (int address = 1; address <= 3; address++) begin
+        reg_read_value(node, address, value);
+        if (value != start[$sformatf("%0d.%0d", node, address)])
+          fail($sformatf("node %0d address %03x changed from %08x to %08x by words addressed to no node", node,
+                         address, start[$sformatf("%0d.%0d", node, address)], value));
+      end
+    for (int slice = 0; slice < 4; slice++)
+      for (int address = 0; address <= 4; address++)
+        reg_read(slice + 1, address);
+    ring_drain();
+
     // words that no node performs, and words already done
     for (int index = 0; index < 8; index++) begin
       word = {$urandom(), $urandom()};
@@ -2166,6 +2547,57 @@ module sjf_top_tb;
   endtask
 
 
+  // BLOOM
+  // About 24 keys go into every block, so that keys never inserted hit often enough to show a filter
+  // address that inserts and probes share. Every row carries one such key and three inserted ones, so it
+  // reaches the slice that tests it.
+  task automatic test_bloom();
+    row_t         rows [2];
+    logic [127:0] keys;
+    int           tested [4];
+    int           dim;
+
+    for (int slice = 0; slice < 4; slice++) begin
+      set_seeds(slice, $urandom(), $urandom(), $urandom());
+      set_mode(slice, 2'(slice), BLOOM_EN);
+      tested[slice] = 0;
+    end
+    ring_drain();
+    for (dim = 0; dim < 4; dim++)
+      fill_pool(dim, 12288);
+    start_traffic();
+    build_pools(0);
+    wait_quiet(20000);
+    $display("built %0d keys in each slice", pool[0].size());
+
+    egress_mode = EGRESS_RANDOM;
+    egress_percent = 80;
+    start_traffic();
+    for (int index = 0; index < 3000; index++) begin
+      for (int half = 0; half < 2; half++) begin
+        dim = (2 * index + half) % 4;
+        keys = pool_keys();
+        keys[32 * dim +: 32] = $urandom();
+        tested[dim]++;
+        rows[half] = probe_row(keys, 4'hF);
+      end
+      send(probe_beat(rows[0], rows[1], index % 50 == 49 || index == 2999, 0));
+    end
+    wait_quiet();
+    for (int slice = 0; slice < 4; slice++) begin
+      reg_read(slice + 1, ROWS_PROBED);
+      reg_read(slice + 1, ROWS_DROPPED);
+    end
+    ring_drain();
+    for (int slice = 0; slice < 4; slice++) begin
+      $display("slice %0d: %0d keys never inserted, %0d of them hit", slice, tested[slice],
+               tested[slice] - int'(model.read_reg(slice + 1, ROWS_DROPPED)));
+      if (model.read_reg(slice + 1, ROWS_DROPPED) == 32'(tested[slice]))
+        fail($sformatf("no false positive in slice %0d, so its filter was not dense enough", slice));
+    end
+    $display("rows %0d in, records %0d out", probe_rows_accepted, records_out);
+  endtask
+
   // MAIN
   initial begin
     real core_high;
@@ -2174,11 +2606,11 @@ module sjf_top_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($urandom(seed));
-    content_mode = test_name == "clear";
-    if (test_name == "reset_sweep")
-      watchdog_ns = 60000.0;
 
     core_high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    core_high_ns = core_high;
+    for (int node = 1; node <= 4; node++)
+      ring_latency[node] = -1;
     fork
       forever begin
         #(period_ns - core_high) clk_core = 1'b1;
@@ -2220,6 +2652,7 @@ module sjf_top_tb;
       "reset_sweep": test_reset_sweep();
       "ring":        test_ring();
       "slots":       test_slots();
+      "bloom":       test_bloom();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
