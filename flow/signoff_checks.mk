@@ -1,0 +1,75 @@
+OPENROAD ?= openroad -no_init -exit -threads 4
+CHECKS_OUT ?= build/checks
+
+# SCAN SHIFT SIMULATION
+# Every chain of a level is shifted at 10 ns in Verilator, from final.v once
+# the level is finished and from its newest stitched database until then.
+define scan_shift_rule
+scan-shift-$(1):
+	@tclsh scripts/scan_shift.tcl -level $(1) -out $(CHECKS_OUT)/scan_shift/$(1)
+
+.PHONY: scan-shift-$(1)
+endef
+
+$(foreach level,sjf_slice sjf_reorder sjf_top,$(eval $(call scan_shift_rule,$(level))))
+
+scan-shift: scan-shift-sjf_slice scan-shift-sjf_reorder scan-shift-sjf_top
+
+# FLAT TIMING
+# The top and all five partition copies in one sta session a corner and mode.
+# A level without final.v is timed from its placed database, with wires
+# estimated as in the flow.
+FLAT_DIR := $(CHECKS_OUT)/flat_timing
+FLAT_LEVELS := sjf_slice sjf_reorder sjf_top
+FLAT_SESSIONS := slow.func slow.shift fast.func fast.shift
+
+# The unstitched database names the scan tie cell and its net alike, and sta
+# reads the net's SPEF nodes as pins of the cell. The cell is renamed in this
+# session only.
+define flat_estimate_script
+source flow/kit.tcl
+source $$platform_dir/liberty_suppressions.tcl
+foreach lib [concat $$corner_libs $$macro_libs] {
+  read_liberty $$lib
+}
+read_db build/$$::env(LEVEL)/placed.odb
+set tie [[ord::get_db_block] findInst scan_tie_low]
+if {$$tie ne "NULL"} {
+  $$tie rename scan_tie_low_cell
+}
+source $$platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+write_verilog -remove_cells [list $$tap_cell] $(FLAT_DIR)/$$::env(LEVEL).v
+estimate_parasitics -placement -spef_file $(FLAT_DIR)/$$::env(LEVEL).spef
+endef
+
+flat-estimates:
+	$(shell mkdir -p $(FLAT_DIR))$(file >$(FLAT_DIR)/estimate.tcl,$(flat_estimate_script))
+	@for level in $(FLAT_LEVELS); do \
+	  if [ -e build/$$level/final.v ]; then continue; fi; \
+	  rm -f $(FLAT_DIR)/$$level.v $(FLAT_DIR)/$$level.spef; \
+	  if [ ! -e build/$$level/placed.odb ]; then echo "flat-timing: FAIL (no build/$$level/placed.odb)"; exit 1; fi; \
+	  echo "flat-timing: wire estimate of $$level from build/$$level/placed.odb"; \
+	  LEVEL=$$level $(OPENROAD) $(FLAT_DIR)/estimate.tcl > $(FLAT_DIR)/estimate_$$level.log 2>&1 \
+	    || { tail -20 $(FLAT_DIR)/estimate_$$level.log; echo "flat-timing: FAIL (estimate of $$level)"; exit 1; }; \
+	done
+
+# The sessions run side by side on one thread each, and every one runs to
+# the end, so that all four results are shown.
+flat-timing: flat-estimates
+	@failed=0; \
+	sessions=""; \
+	for session in $(FLAT_SESSIONS); do \
+	  CORNER=$${session%.*} MODE=$${session#*.} FLAT_DIR=$(FLAT_DIR) \
+	    sta -no_init -no_splash -exit -threads 1 scripts/flat_timing.tcl > $(FLAT_DIR)/$$session.log 2>&1 & \
+	  sessions="$$sessions $$!"; \
+	done; \
+	for session in $$sessions; do \
+	  wait $$session || failed=$$((failed + 1)); \
+	done; \
+	for session in $(FLAT_SESSIONS); do \
+	  grep -h -E '^(FLAT|flat-timing)' $(FLAT_DIR)/$$session.log || tail -5 $(FLAT_DIR)/$$session.log; \
+	done; \
+	test $$failed -eq 0
+
+.PHONY: scan-shift flat-estimates flat-timing
