@@ -37,9 +37,9 @@ on the kit's typical-only fakeram views, so these are estimates.
 | routing layers | partitions M6 (supply M7), top M7, M8 and M9 power | set in the flow; nothing routed yet | |
 | static IR drop | 3% per rail (0.5% a partition, 2.5% top) | not run | |
 | size | about 118,000 placed cells, 44 macros | 183,600 synthesized cells (4 x 37,044 + 10,611 + 24,813), 44 macros | 02 |
-| cycle-exact model | every port cycle equal to the model, RTL and netlists | 11 of 11 bench runs pass on the RTL; netlists not run | CI |
+| cycle-exact model | every port cycle equal to the model, RTL and netlists | 12 of 12 bench runs pass on the RTL; netlists not run | CI |
 | coverage | 90% of lines and branches | top: 100% of lines, 97.1% of branches | `signoff run --only coverage` at 84be69e |
-| mutants | 26 of 30 and 14 of 20 caught | pass at every level, survivors listed below | CI |
+| mutants | 26 of 30 and 14 of 20 caught | pass at every level (top 3 survivors of 50, slice 2, reorder 0) | CI at e248d76 |
 | sign-off | SIGNOFF PASS at every level | not run | |
 
 ## Open items
@@ -58,11 +58,13 @@ placement. Still open:
 - Cell counts are above the architecture's estimates at every level (run 02),
   mostly because ASAP7 scan flops have only an inverted output. They are below
   the locked ceilings.
-- Mutant survivors that the current runs do not catch (each check still
-  passes its bar): in the reorder partition's status-table writers, a drop tag
-  bit of slice 3, the one-row window check at ingress, the key-set valid flag
-  after a clear, a Bloom bank address bit, the reorder's ring hop test, and
-  the reset bypass of `scan_mode`. Better runs for them are being written.
+- Mutant survivors (every level passes its bars). Five mutants change
+  nothing that we could make reach a port: a drop tag that loads while its
+  valid is low (two draws), the reset of a slice's ready flop that the queue
+  in front never samples in reset, the output FIFO's read side opening two
+  ring cycles late in test mode while it is still empty, and one writer's
+  window hit in the reorder status table, which needs a slice 3 drop to
+  overtake an older survivor of its lane. The last is argued, not proved.
 - Outlines are to be fixed at RTL freeze.
 
 ## Own checks
