@@ -18,7 +18,7 @@ plan added the last four rows. Bench runs are named as in the testbench
    * - R1. With egress stalled, the release pointer at 1 and next_seq at 256, a two-row beat takes seqs 256 and 257, and 257 shares status entry and record with seq 1.
      - serious
      - A beat is taken only when the sequence numbers in flight plus its rows are at most 256.
-     - run ``window`` (egress held until the window fills, pointer odd and even), the model's assertion of at most 256 in flight
+     - run ``window`` (egress held until the window fills with one-row and two-row beats, pointer odd and even), the model's assertion of at most 256 in flight
    * - R2. A survivor marked last and the next frame's first survivor retire in one beat, so row 41 leaves in the wrong frame.
      - serious
      - Retiring stops after an entry marked last. An empty beat carries tlast when that entry had no output.
@@ -26,7 +26,7 @@ plan added the last four rows. Bench runs are named as in the testbench
    * - R3. Two-entry queues with ready registered on both sides of a boundary carry 0.5 rows per lane-cycle, and stages after the bank read cannot stop.
      - serious
      - Verdict buffer of two with a grant rule that keeps it from overflowing, four-entry queues with a space rule of count at most D-3, a six-entry egress queue with D-4.
-     - runs ``workload`` (throughput figure) and ``clear`` (slice and egress stalls in mid-traffic, no row lost)
+     - runs ``workload`` (1830 rows per 1000 cycles) and ``clear`` (clears during traffic, timed to the model's cycle, and egress stalls; no row lost)
    * - R4. In-order inserts load 0.74 keys per cycle per slice against one.
      - serious
      - Lane 0 issues the oldest of its four oldest waiting inserts whose bank is free. A build row leaves only after its insert is granted.
@@ -34,7 +34,7 @@ plan added the last four rows. Bench runs are named as in the testbench
    * - R5. An affine hash cannot be re-seeded out of a key-set collision.
      - serious
      - One AND-NOT step per round makes the hash nonlinear.
-     - the model's hash check (a pair colliding under one seed and apart under another), run ``keyset`` (full 256-key set)
+     - ``python3 model/sjf_hash.py pair`` (a pair colliding under one seed and apart under another), run ``keyset`` (full 256-key set)
    * - R6. A valid-only ring input loses words during and just after a reset.
      - serious
      - ``ring_in_ready``, registered in the ring domain, low while either side of the input FIFO is in reset or the FIFO is full.
@@ -98,4 +98,4 @@ plan added the last four rows. Bench runs are named as in the testbench
    * - A clear commanded right after a frame's last beat was taken overtakes its rows in earlier slices.
      - moderate
      - Specified: the host may write settings or start a clear only after ``m_axis`` has delivered the tlast of every frame already sent. A clear taken earlier filters the rows still on their way against the cleared filter.
-     - run ``clear`` (a clear after the tlast, then a frame that must find the filter empty)
+     - run ``clear`` (key sets probed again after a clear must miss)

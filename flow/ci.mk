@@ -7,6 +7,10 @@ CI_OUT := build/signoff/ci
 ci-lock:
 	signoff lock
 
+# The hash must separate, under some seed, a key pair that collides under another.
+ci-hash:
+	python3 model/sjf_hash.py pair
+
 # The top's mutants are the longest step, so it gets the most cores.
 ci-function-sjf_top:
 	signoff run signoff/sjf_top.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/function_sjf_top
@@ -24,7 +28,7 @@ ci-early-sjf_top: build/sjf_top/synth.v
 	signoff run signoff/sjf_top.toml --early build/sjf_top/synth.v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_sjf_top
 
 # Each group runs its steps in order, and the groups run side by side.
-CI_GROUPS := "ci-lock" \
+CI_GROUPS := "ci-lock ci-hash" \
              "ci-function-sjf_top" \
              "ci-function-sjf_slice" \
              "ci-function-sjf_reorder" \
@@ -56,4 +60,4 @@ check:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: check ci-lock ci-early-sjf_slice ci-early-sjf_reorder ci-early-sjf_top
+.PHONY: check ci-lock ci-hash ci-early-sjf_slice ci-early-sjf_reorder ci-early-sjf_top
