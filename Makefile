@@ -211,4 +211,7 @@ top-picture: build/sjf_top/reports/top_placed.png
 .PHONY: views top-reports top-picture top-check-floorplan top-check-floorplan-gpl
 
 include flow/checks.mk
+include flow/backend.mk
+include flow/top_backend.mk
+include flow/signoff_checks.mk
 include flow/ci.mk

@@ -73,3 +73,29 @@ flat-timing: flat-estimates
 	test $$failed -eq 0
 
 .PHONY: scan-shift flat-estimates flat-timing
+
+# FULL SIGN-OFF
+# Every level from the checkout to GDS, the sign-off command on each level
+# (partitions first) and the project's own checks. It takes hours, so it runs
+# outside CI. Every step runs, and the summary lists each one.
+SIGNOFF_STEPS := slice-final reorder-final top-final \
+                 slice-signoff reorder-signoff top-signoff \
+                 scan-shift flat-timing four-state vt-mix-sjf_slice vt-mix-sjf_reorder vt-mix-sjf_top
+
+top-signoff: top-final
+	signoff run signoff/sjf_top.toml -j 4 --out build/signoff/sjf_top_full
+
+signoff:
+	@mkdir -p build/signoff
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory VT_MIX_DB=final $$step > build/signoff/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "PASS $$step"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$step (build/signoff/$$step.log)"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: signoff top-signoff

@@ -73,3 +73,36 @@ OCV. Figures before routing are estimates.
      - not run
      - 181,674 um2 die
      - placement
+   * - 04
+     - see record
+     - sjf_slice
+     - global route (detailed route running)
+     - +14.3
+     - 0
+     - +17.8 slow, +9.9 fast
+     - 0
+     - 4,932 after 2 iterations
+     - 34,691 um2 core
+     - back end
+   * - 04
+     - see record
+     - sjf_reorder
+     - global route (detailed route running)
+     - +15.8
+     - 0
+     - +23.8 slow, +10.0 fast
+     - overflow next to the register files
+     - 5,835 after 2 iterations
+     - 4,330 um2 core
+     - back end
+   * - 04
+     - see record
+     - sjf_top
+     - global route on placed views
+     - not judged
+     -
+     - not judged
+     - 0
+     - not routed
+     - 181,674 um2 die
+     - back end

@@ -1,0 +1,99 @@
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_64x256 fakeram7_256x32 fakeregfile_64x64,$(ASAP7_DIR)/lef/$(macro).lef)
+STREAM_GDS := $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The kit ships no layout for the SRAM macros. They stay empty cells in the
+# GDS, and sign-off takes them as black boxes from their LEF.
+EMPTY_MACROS := (fakeram7|fakeregfile)_.*
+
+# BACK END PER LEVEL
+# $(1) short name, $(2) design. Each stage reads the checkpoint before it and
+# writes its own, with content stamps as in the stages up to placement.
+define backend_rules
+BACKEND_$(2) := flow/load_corners.tcl flow/$(2)/backend.tcl $$(SETTINGS_$(2)) \
+  $$(SDC_INPUTS_$(2)) $(SIGNOFF_SDC)
+BACKEND_RUN_$(2) := threads $(THREADS) scan_free $(SJF_SCAN_FREE)
+
+build/$(2)/stamps/chains.sha256: build/$(2)/placed.odb FORCE
+	$$(call stamp,$$@,build/$(2)/placed.odb flow/scan_chains.tcl $$(BACKEND_$(2)),$$(BACKEND_RUN_$(2)))
+
+build/$(2)/chains.odb: build/$(2)/stamps/chains.sha256
+	$$(call run_stage,$(2),chains,SDC_FILE=$$(SDC_$(2)) $(OPENROAD) flow/scan_chains.tcl)
+
+build/$(2)/stamps/cts.sha256: build/$(2)/chains.odb FORCE
+	$$(call stamp,$$@,build/$(2)/chains.odb flow/cts.tcl $$(BACKEND_$(2)),$$(BACKEND_RUN_$(2)))
+
+build/$(2)/cts.odb: build/$(2)/stamps/cts.sha256
+	$$(call run_stage,$(2),cts,SDC_FILE=$$(SDC_$(2)) $(OPENROAD) flow/cts.tcl)
+
+build/$(2)/stamps/grt.sha256: build/$(2)/cts.odb FORCE
+	$$(call stamp,$$@,build/$(2)/cts.odb flow/global_route.tcl $$(BACKEND_$(2)),$$(BACKEND_RUN_$(2)))
+
+build/$(2)/grt.odb: build/$(2)/stamps/grt.sha256
+	$$(call run_stage,$(2),grt,SDC_FILE=$$(SDC_$(2)) $(OPENROAD) flow/global_route.tcl)
+
+build/$(2)/stamps/route.sha256: build/$(2)/grt.odb FORCE
+	$$(call stamp,$$@,build/$(2)/grt.odb flow/detail_route.tcl $$(BACKEND_$(2)),$$(BACKEND_RUN_$(2)))
+
+build/$(2)/route.odb: build/$(2)/stamps/route.sha256
+	$$(call run_stage,$(2),route,SDC_FILE=$$(SDC_$(2)) $(OPENROAD) flow/detail_route.tcl)
+
+build/$(2)/stamps/finish.sha256: build/$(2)/route.odb FORCE
+	$$(call stamp,$$@,build/$(2)/route.odb build/$(2)/reports/scan_chains.txt flow/finish.tcl \
+	  flow/trace_scan_chains.tcl $$(BACKEND_$(2)),$$(BACKEND_RUN_$(2)))
+
+build/$(2)/final.odb: build/$(2)/stamps/finish.sha256
+	$$(call run_stage,$(2),finish,SDC_FILE=$$(SDC_$(2)) $(OPENROAD) flow/finish.tcl)
+
+build/$(2)/final.def build/$(2)/final.v build/$(2)/final.spef: build/$(2)/final.odb
+
+# GDS
+# KLayout finds the LEF files relative to the DEF's folder.
+build/$(2)/stamps/gds.sha256: build/$(2)/final.def FORCE
+	$$(call stamp,$$@,build/$(2)/final.def $(STREAM_LEFS) $(STREAM_GDS),empty $(EMPTY_MACROS))
+
+build/$(2)/final.gds: build/$(2)/stamps/gds.sha256
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  --output build/$(2)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir build/$(2)
+	$$(call run_stage,$(2),gds,GDS_ALLOW_EMPTY='$(EMPTY_MACROS)' klayout -zz -rd design_name=$(2) \
+	  -rd in_def=build/$(2)/final.def -rd in_files="$(STREAM_GDS)" -rd seal_file= \
+	  -rd out_file=build/$(2)/final.gds -rd tech_file=build/$(2)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py)
+
+# VIEWS OF THE ROUTED PARTITION
+# The abstract and one timing view a corner, each in a session of its own,
+# from the final database and its extracted parasitics.
+FINAL_VIEWS_$(2) := build/$(2)/views/$(2)_final.lef build/$(2)/views/$(2)_final_slow.lib \
+  build/$(2)/views/$(2)_final_fast.lib
+
+build/$(2)/views/stamps/final_%.sha256: build/$(2)/final.odb FORCE
+	$$(call stamp,$$@,build/$(2)/final.odb build/$(2)/final.spef constraints/$(2).func.sdc $(SIGNOFF_SDC) \
+	  flow/final_views.tcl $$(SETTINGS_$(2)),threads $(THREADS) scan_free $(SJF_SCAN_FREE))
+
+build/$(2)/views/$(2)_final.lef: build/$(2)/views/stamps/final_lef.sha256
+	$$(call run_stage,$(2),final_view_lef,VIEW=lef $(OPENROAD) flow/final_views.tcl,build/$(2)/views)
+
+build/$(2)/views/$(2)_final_%.lib: build/$(2)/views/stamps/final_%.sha256
+	$$(call run_stage,$(2),final_view_$$*,VIEW=$$* SJF_VIEW=1 SDC_FILE=constraints/$(2).func.sdc \
+	  $(OPENROAD) flow/final_views.tcl,build/$(2)/views)
+
+$(1)-chains: build/$(2)/chains.odb
+$(1)-cts: build/$(2)/cts.odb
+$(1)-grt: build/$(2)/grt.odb
+$(1)-route: build/$(2)/route.odb
+$(1)-final: build/$(2)/final.odb build/$(2)/final.gds
+$(1)-final-views: $$(FINAL_VIEWS_$(2))
+
+# SIGN-OFF
+# Run whatever the verdict, so that every failing check is listed.
+$(1)-signoff: $(1)-final
+	signoff run signoff/$(2).toml -j 4 --out build/signoff/$(2)_full
+
+.PHONY: $(1)-chains $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-final-views $(1)-signoff
+endef
+
+$(eval $(call backend_rules,slice,sjf_slice))
+$(eval $(call backend_rules,reorder,sjf_reorder))

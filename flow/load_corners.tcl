@@ -1,0 +1,64 @@
+source flow/kit.tcl
+set design $::env(DESIGN)
+set build_dir $::env(BUILD_DIR)
+source flow/$design/settings.tcl
+source flow/$design/backend.tcl
+set_thread_count $::env(THREADS)
+set reports $build_dir/reports
+file mkdir $reports
+
+# LIBRARIES AT BOTH CORNERS
+# The SRAM views are typical only, so the same file serves both corners and
+# the SDC derates those cells.
+source $platform_dir/liberty_suppressions.tcl
+
+# The FF views of the XOR, XNOR and half-adder cells carry a newer library
+# date and split their arcs differently from SS. Those arcs take the slow
+# view's shape at the fast corner.
+suppress_message STA 1111
+define_corners slow fast
+foreach lib $corner_libs {
+  read_liberty -corner slow $lib
+  read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+}
+foreach lib $macro_libs {
+  read_liberty -corner slow $lib
+  read_liberty -corner fast $lib
+}
+read_db $build_dir/$checkpoint
+set_dont_use $dont_use_place
+
+# OCV
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# CONSTRAINTS
+# Port budgets count from the mean clock arrival once ::clock_tree_built is
+# set, so the SDC is read again whenever the tree changes.
+proc read_constraints {} {
+  utl::teeStringBegin
+  read_sdc $::env(SDC_FILE)
+  set messages [utl::teeStringEnd]
+  set unmatched [regexp -all -line {^\[WARNING STA-[0-9]+\].*(not found|no valid objects)} $messages]
+  if {$unmatched > 0} {
+    utl::error FLW 70 "$::env(SDC_FILE) names objects that do not exist ($unmatched warnings)"
+  }
+}
+set ::clock_tree_built $tree_built
+read_constraints
+
+# PARASITICS
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# SLACK AT BOTH CORNERS
+# One line a stage for the run table, in ps.
+proc report_corners {stage} {
+  set line "[string toupper $stage] $::design:"
+  foreach corner {slow fast} {
+    append line [format " %s setup %.1f / %.1f, hold %.1f / %.1f;" $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+  utl::info FLW 71 [string trimright $line ";"]
+}

@@ -1,0 +1,27 @@
+# SCAN
+set chain_count 8
+set sync_first_stage {*sync*.meta*}
+set partition_order {u_slice0 u_slice1 u_slice2 u_slice3 u_reorder}
+
+# CLOCK TREE
+# The trunk runs along the middle of the north channel. Pad stages are sized
+# at the slow corner, one buffer a stage.
+set cts_buffers [lmap drive {4 8 12f} {format BUFx%s_ASAP7_75t_%s $drive $primary_vt}]
+set cts_root_buffer BUFx16f_ASAP7_75t_$primary_vt
+set trunk_buffer BUFx16f_ASAP7_75t_$primary_vt
+set tap_buffer BUFx12f_ASAP7_75t_$primary_vt
+set pad_buffer BUFx4_ASAP7_75t_$primary_vt
+set pad_stage_guess 18.0                  ;# ps, replaced by the measured stage delay
+set pad_stage_limit 24
+
+# REPAIR
+set setup_margin_post_cts 10
+set hold_margin 10
+
+# GLOBAL ROUTE
+# The partitions block M1 to M7, so every top signal runs in the strips and
+# channels. With M7 derated by a quarter, the channels overflowed on M7 after
+# repair, and it is derated like M4 to M6.
+set layer_adjustments {M2 0.25 M3 0.20 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
+set route_top_layer M7
+set route_bottom_layer M2

@@ -1,0 +1,87 @@
+# PARTITION VIEWS FOR THE TOP
+# The top is timed through the routed partitions' views once all of them
+# exist, and through the placed ones until then. The choice is part of every
+# stamp, so each stage runs again when the routed views land.
+TOP_PARTITIONS := sjf_slice sjf_reorder
+TOP_FINAL_VIEWS := $(foreach partition,$(TOP_PARTITIONS),build/$(partition)/views/$(partition)_final.lef \
+  build/$(partition)/views/$(partition)_final_slow.lib build/$(partition)/views/$(partition)_final_fast.lib)
+TOP_PLACED_VIEWS := $(foreach partition,$(TOP_PARTITIONS),build/$(partition)/views/$(partition).lef \
+  build/$(partition)/views/$(partition)_slow.lib build/$(partition)/views/$(partition)_fast.lib)
+PARTITION_VIEWS ?= $(if $(filter-out $(wildcard $(TOP_FINAL_VIEWS)),$(TOP_FINAL_VIEWS)),placed,final)
+TOP_VIEWS := $(if $(filter final,$(PARTITION_VIEWS)),$(TOP_FINAL_VIEWS),$(TOP_PLACED_VIEWS))
+
+TOP_BACKEND := flow/sjf_top/load_corners.tcl flow/sjf_top/backend.tcl $(SETTINGS_sjf_top) \
+  $(SDC_INPUTS_sjf_top) $(SIGNOFF_SDC) $(TOP_VIEWS)
+TOP_SCAN := flow/sjf_top/scan_segments.tcl flow/scan_stitch.tcl
+TOP_RUN := threads $(THREADS) scan_free $(SJF_SCAN_FREE) views $(PARTITION_VIEWS)
+TOP_STAGE := SDC_FILE=$(SDC_sjf_top) PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD)
+
+# SCAN CHAINS
+build/sjf_top/stamps/chains.sha256: build/sjf_top/placed.odb FORCE
+	$(call stamp,$@,build/sjf_top/placed.odb flow/sjf_top/scan_chains.tcl $(TOP_SCAN) $(TOP_BACKEND),$(TOP_RUN))
+
+build/sjf_top/chains.odb: build/sjf_top/stamps/chains.sha256
+	$(call run_stage,sjf_top,chains,$(TOP_STAGE) flow/sjf_top/scan_chains.tcl)
+
+# CLOCK TREE AND TIMING REPAIR
+build/sjf_top/stamps/cts.sha256: build/sjf_top/chains.odb FORCE
+	$(call stamp,$@,build/sjf_top/chains.odb flow/sjf_top/cts.tcl $(TOP_SCAN) $(TOP_BACKEND),$(TOP_RUN))
+
+build/sjf_top/cts.odb: build/sjf_top/stamps/cts.sha256
+	$(call run_stage,sjf_top,cts,$(TOP_STAGE) flow/sjf_top/cts.tcl)
+
+# GLOBAL ROUTE
+build/sjf_top/stamps/grt.sha256: build/sjf_top/cts.odb FORCE
+	$(call stamp,$@,build/sjf_top/cts.odb flow/sjf_top/global_route.tcl $(TOP_BACKEND),$(TOP_RUN))
+
+build/sjf_top/grt.odb: build/sjf_top/stamps/grt.sha256
+	$(call run_stage,sjf_top,grt,$(TOP_STAGE) flow/sjf_top/global_route.tcl)
+
+# DETAILED ROUTE
+build/sjf_top/stamps/route.sha256: build/sjf_top/grt.odb FORCE
+	$(call stamp,$@,build/sjf_top/grt.odb flow/sjf_top/detail_route.tcl $(TOP_BACKEND),$(TOP_RUN))
+
+build/sjf_top/route.odb: build/sjf_top/stamps/route.sha256
+	$(call run_stage,sjf_top,route,$(TOP_STAGE) flow/sjf_top/detail_route.tcl)
+
+# FILL, NETLIST AND PARASITICS
+build/sjf_top/stamps/finish.sha256: build/sjf_top/route.odb FORCE
+	$(call stamp,$@,build/sjf_top/route.odb build/sjf_top/reports/scan_chains.txt flow/sjf_top/finish.tcl \
+	  flow/sjf_top/trace_scan_chains.tcl $(TOP_BACKEND),$(TOP_RUN))
+
+build/sjf_top/final.odb: build/sjf_top/stamps/finish.sha256
+	$(call run_stage,sjf_top,finish,$(TOP_STAGE) flow/sjf_top/finish.tcl)
+
+build/sjf_top/final.def build/sjf_top/final.v build/sjf_top/final.spef: build/sjf_top/final.odb
+
+# GDS
+# Each partition's routed GDS is merged in where it exists. A partition
+# without one stays an empty cell, which the stage names in its log, and
+# sign-off's layout checks then fail at the top.
+TOP_PARTITION_GDS := $(wildcard $(foreach partition,$(TOP_PARTITIONS),build/$(partition)/final.gds))
+TOP_EMPTY_PARTITIONS := $(filter-out $(patsubst build/%/final.gds,%,$(TOP_PARTITION_GDS)),$(TOP_PARTITIONS))
+TOP_NOTHING :=
+TOP_SPACE := $(TOP_NOTHING) $(TOP_NOTHING)
+TOP_EMPTY := $(subst $(TOP_SPACE),,$(EMPTY_MACROS)$(foreach partition,$(TOP_EMPTY_PARTITIONS),|$(partition)))
+TOP_STREAM_LEFS := $(STREAM_LEFS) $(filter %.lef,$(TOP_VIEWS))
+
+build/sjf_top/stamps/gds.sha256: build/sjf_top/final.def FORCE
+	$(call stamp,$@,build/sjf_top/final.def $(TOP_STREAM_LEFS) $(STREAM_GDS) $(TOP_PARTITION_GDS),empty $(TOP_EMPTY))
+
+build/sjf_top/final.gds: build/sjf_top/stamps/gds.sha256
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  --output build/sjf_top/klayout.lyt --lef-files $(abspath $(TOP_STREAM_LEFS)) --reference-dir build/sjf_top
+	$(if $(TOP_EMPTY_PARTITIONS),@echo "sjf_top gds: $(TOP_EMPTY_PARTITIONS) left empty (no routed GDS)" \
+	  | tee -a build/sjf_top/reports/runtime.txt)
+	$(call run_stage,sjf_top,gds,GDS_ALLOW_EMPTY='$(TOP_EMPTY)' klayout -zz -rd design_name=sjf_top \
+	  -rd in_def=build/sjf_top/final.def -rd in_files="$(STREAM_GDS) $(TOP_PARTITION_GDS)" -rd seal_file= \
+	  -rd out_file=build/sjf_top/final.gds -rd tech_file=build/sjf_top/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py)
+
+top-chains: build/sjf_top/chains.odb
+top-cts: build/sjf_top/cts.odb
+top-grt: build/sjf_top/grt.odb
+top-route: build/sjf_top/route.odb
+top-final: build/sjf_top/final.odb build/sjf_top/final.gds
+
+.PHONY: top-chains top-cts top-grt top-route top-final

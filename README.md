@@ -13,9 +13,11 @@ partition `sjf_reorder` (4 register files).
 channels, the north channel and the reorder partition at the east end.
 Partitions are drawn by outline and supply straps.](runs/top_placed.png)
 
-**Status: not signed off.** The design is placed at every level through
-detailed placement. Clock trees, routing, GDS and the full sign-off runs are
-not done yet (see Open items).
+**Status: not signed off.** Every level is placed at 909 ps. The partitions
+have scan chains, clock trees and global routes, and their detailed routing
+had not converged when this was written; the top is routed globally on the
+partitions' placed views. No GDS exists yet and no full sign-off run has been
+made (see Open items).
 
 ## Targets and results
 
@@ -25,10 +27,11 @@ on the kit's typical-only fakeram views, so these are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 909 ps at SS, 5% OCV, 25 ps setup uncertainty | placed WNS +7.3 ps (slice), +42.7 ps (reorder), +5.2 ps (top), TNS 0 | 03 |
-| arbiter loop reserve for the ECO | at least 90 ps after routing | 120.6 ps after placement; routing not done | 03 |
+| core clock | 909 ps at SS, 5% OCV, 25 ps setup uncertainty | placed WNS +7.3 ps (slice), +42.7 ps (reorder), +5.2 ps (top), TNS 0; after clock tree and global route +14.3 ps (slice), +15.8 ps (reorder) | 03, 04 |
+| arbiter loop reserve for the ECO | at least 90 ps after routing | 120.6 ps after placement, 104.1 ps after the clock tree and global route; detailed routing not done | 03, 04 |
 | throughput | at least 1.8 rows per cycle (goal 1800 per 1000 cycles) | 1830 per 1000 cycles, RTL, CQ_DEPTH 8 | 01, bench `workload` |
 | build rate | one key per cycle per slice | 0.968 to 0.975 | 01, bench `build` (open) |
+| hold, fast corner | no negative slack | after clock tree and global route +9.9 ps (slice), +10.0 ps (reorder); top not judged | 04 |
 | port budgets | ingress 410 ps, egress 365 ps, ring 5 ns | in the SDC, early sign-off passes at every level | CI |
 | SLVT share | at most 28% of cells | 10.5% (slice), 14.1% (reorder), 1.2% (top) | 03, `make vt-mix-LEVEL` |
 | utilization | 56% in both partitions | 56% and 56% | 03 |
@@ -48,10 +51,19 @@ Work that has landed covers the specification, the model, the RTL of every
 level, the testbench, the constraints, and the flow through detailed
 placement. Still open:
 
-- Clock trees, scan chain stitching, routing, GDS, the partition views from
-  routed databases and every full `signoff run` (the first full pass).
-- The flat timing script across the levels, the scan shift simulation and the
-  IR-drop runs.
+- Detailed routing, GDS, the partition views from routed databases, and
+  every full `signoff run` (`make signoff` runs them all). The partitions'
+  detailed routes still had 4,932 (slice) and 5,835 (reorder) markers after
+  two iterations; the reorder partition is wire-bound at 56% next to its
+  register files (run 04).
+- The top's clock tree: 716 to 1,010 ps of latency at the slow corner, and no
+  balancing against the partitions until their routed views exist (run 04).
+- Flat timing across the levels on the placed databases: -35.3 ps of setup at
+  the slow corner from a slice's ready into the top's Q0 count, and hold
+  misses ahead of hold repair (`make flat-timing`). Scan shift passes on both
+  partitions; the top's chains are stitched but not yet simulated.
+- IR drop has not been run, and the top has no bump sources in its
+  configuration yet.
 - Build rate: the cascade loads 0.97 keys per cycle per slice against one.
   A slice fed without a stall loads 0.993, and the four-entry queues between
   slices cost the rest (run 01).
@@ -65,7 +77,9 @@ placement. Still open:
   ring cycles late in test mode while it is still empty, and one writer's
   window hit in the reorder status table, which needs a slice 3 drop to
   overtake an older survivor of its lane. The last is argued, not proved.
-- Outlines are to be fixed at RTL freeze.
+- Outlines are to be fixed at RTL freeze, which has not been declared.
+- The top's back-end scripts repeat parts of the partitions' (chain tracing,
+  corner loading) and are to be merged.
 
 ## Own checks
 
@@ -110,6 +124,9 @@ in `$FLOW_HOME`. No kit file is copied into the repository.
 |---|---|
 | `make check` | the landing checks (this is the test command); ends with `N passed, N failed` |
 | `make slice-place`, `make reorder-place`, `make top-place` | a level through detailed placement, each stage checkpointed under `build/LEVEL/` |
+| `make slice-final`, `make reorder-final`, `make top-final` | scan chains, clock tree, routing and GDS of a level |
+| `make signoff` | every level to GDS, the sign-off command on each, and the own checks |
+| `make scan-shift`, `make flat-timing` | the scan shift simulation and flat timing across the levels |
 | `make four-state` | the four-state reset simulation in Icarus |
 | `make vt-mix-LEVEL` | the SLVT share of a placed level |
 | `signoff run signoff/LEVEL.toml` | the full sign-off run of a level |
