@@ -1,7 +1,7 @@
 Run 04: first back-end pass of the partitions and the top
 =========================================================
 
-The back-end scripts as landed with this record
+Commit f37396f, the back-end scripts
 (``make -f Makefile -f flow/backend.mk`` and ``flow/top_backend.mk``), four
 threads per run. Scan chains, clock trees and global routing ran on every
 level. Detailed routing of the two partitions was still converging when the

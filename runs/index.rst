@@ -74,7 +74,7 @@ OCV. Figures before routing are estimates.
      - 181,674 um2 die
      - placement
    * - 04
-     - see record
+     - f37396f
      - sjf_slice
      - global route (detailed route running)
      - +14.3
@@ -85,7 +85,7 @@ OCV. Figures before routing are estimates.
      - 34,691 um2 core
      - back end
    * - 04
-     - see record
+     - f37396f
      - sjf_reorder
      - global route (detailed route running)
      - +15.8
@@ -96,7 +96,7 @@ OCV. Figures before routing are estimates.
      - 4,330 um2 core
      - back end
    * - 04
-     - see record
+     - f37396f
      - sjf_top
      - global route on placed views
      - not judged
