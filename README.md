@@ -17,7 +17,10 @@ Partitions are drawn by outline and supply straps.](runs/top_placed.png)
 have scan chains, clock trees and global routes, and their detailed routing
 had not converged when this was written; the top is routed globally on the
 partitions' placed views. No GDS exists yet and no full sign-off run has been
-made (see Open items).
+made (see Open items). The figures below come from runs 01 to 04 (commits
+6b045c2 to f37396f), and `make check` passed on a clean clone of commit
+df22475. Known misses that the project's own scripts measure stand in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -48,8 +51,8 @@ on the kit's typical-only fakeram views, so these are estimates.
 ## Open items
 
 Work that has landed covers the specification, the model, the RTL of every
-level, the testbench, the constraints, and the flow through detailed
-placement. Still open:
+level, the testbench, the constraints, the flow through detailed placement,
+and the back end through global routing. Still open:
 
 - Detailed routing, GDS, the partition views from routed databases, and
   every full `signoff run` (`make signoff` runs them all). The partitions'
