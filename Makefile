@@ -201,14 +201,25 @@ PICTURE_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(abspath build/sjf_slice/views/sjf_slice.lef build/sjf_reorder/views/sjf_reorder.lef)
 
-build/sjf_top/reports/top_placed.png: build/sjf_top/placed.odb flow/sjf_top/picture.py
+build/sjf_top/reports/top_placed.png: build/sjf_top/placed.odb flow/picture.py
 	echo 'read_db build/sjf_top/placed.odb; write_def build/sjf_top/placed.def' | $(OPENROAD) > /dev/null
-	klayout -zz -r flow/sjf_top/picture.py -rd def_file=$(abspath build/sjf_top/placed.def) \
+	klayout -zz -r flow/picture.py -rd def_file=$(abspath build/sjf_top/placed.def) \
 	  -rd "lefs=$(PICTURE_LEFS)" -rd image=$@
 
 top-picture: build/sjf_top/reports/top_placed.png
 
-.PHONY: views top-reports top-picture top-check-floorplan top-check-floorplan-gpl
+SLICE_PICTURE_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7_LEF)/fakeram7_64x256.lef $(ASAP7_LEF)/fakeram7_256x32.lef
+
+build/sjf_slice/reports/slice_grt.png: build/sjf_slice/grt.odb flow/picture.py
+	echo 'read_db build/sjf_slice/grt.odb; write_def build/sjf_slice/grt.def' | $(OPENROAD) > /dev/null
+	klayout -zz -r flow/picture.py -rd def_file=$(abspath build/sjf_slice/grt.def) \
+	  -rd "lefs=$(SLICE_PICTURE_LEFS)" -rd image=$@ -rd size=560x780
+
+slice-picture: build/sjf_slice/reports/slice_grt.png
+
+.PHONY: views top-reports top-picture slice-picture top-check-floorplan top-check-floorplan-gpl
 
 include flow/checks.mk
 include flow/backend.mk

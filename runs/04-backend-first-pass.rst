@@ -8,6 +8,12 @@ level. Detailed routing of the two partitions was still converging when the
 figures below were taken, and the top was routed only globally, on the
 partitions' placed views.
 
+The slice after global route (``make slice-picture``): banks 0 to 3 in the
+west column and 4 to 7 in the east, the key-set copies at the north and south
+ends of the centre column, and the lanes and arbiter between them.
+
+.. image:: slice_grt.png
+
 Scan. Eight chains per partition, ordered west to east, 1193 or 1194 flops
 each in a slice and 178 or 179 in the reorder partition. The shift simulation
 passes on both stitched netlists. The top's 10,348 core-clock flops join the

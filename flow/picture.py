@@ -3,6 +3,7 @@ import pya
 # INPUTS
 lef_files = lefs.split()
 image_file = image
+image_size = [int(value) for value in size.split("x")] if "size" in globals() else [1600, 520]
 
 # LAYOUT
 options = pya.LoadLayoutOptions()
@@ -42,4 +43,4 @@ while not iterator.at_end():
     iterator.next()
 
 view.zoom_fit()
-view.save_image(image_file, 1600, 520)
+view.save_image(image_file, *image_size)

@@ -13,6 +13,9 @@ partition `sjf_reorder` (4 register files).
 channels, the north channel and the reorder partition at the east end.
 Partitions are drawn by outline and supply straps.](runs/top_placed.png)
 
+The slice after its clock tree and global route (run 04) is in
+`runs/slice_grt.png`.
+
 **Status: not signed off.** Every level is placed at 909 ps. The partitions
 have scan chains, clock trees and global routes, and their detailed routing
 had not converged when this was written; the top is routed globally on the
@@ -112,7 +115,7 @@ Each check that the project writes was seen to fail once on a bad input.
 | `scripts/` | the project's own checks (floorplan, four-state reset, Vt mix) |
 | `signoff/` | sign-off configurations and the locked limits |
 | `designs/` | the design description of each level for the sign-off command |
-| `runs/` | the run table, run records and the layout pictures |
+| `runs/` | the run table, run records and the layout pictures (`make top-picture`, `make slice-picture`) |
 
 ## Tools
 
