@@ -4,9 +4,14 @@ source flow/load_corners.tcl
 set_propagated_clock [all_clocks]
 
 # FILL
-# Plain fillers only. The decap cells carry M1 obstructions that the router
+# Plain fillers only, in every Vt, since the placer matches the implant of
+# each gap's neighbours. The decap cells carry M1 obstructions that the router
 # never saw.
-filler_placement [list FILLER_ASAP7_75t_$primary_vt FILLERxp5_ASAP7_75t_$primary_vt]
+set fillers {}
+foreach vt $vt_tags {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 check_placement -verbose -report_file_name $reports/final_legality.rpt
 global_connect
 
@@ -14,8 +19,7 @@ global_connect
 # Both layouts are written before extraction, which drops the router's patches.
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
-write_verilog -remove_cells [list $tap_cell FILLER_ASAP7_75t_$primary_vt FILLERxp5_ASAP7_75t_$primary_vt] \
-  $build_dir/final.v
+write_verilog -remove_cells [concat $tap_cell $fillers] $build_dir/final.v
 
 # SCAN CHAINS
 set chain_file_name $reports/scan_chains.txt

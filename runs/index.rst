@@ -106,3 +106,14 @@ OCV. Figures before routing are estimates.
      - not routed
      - 181,674 um2 die
      - back end
+   * - 05
+     - f37396f and fixes
+     - sjf_slice
+     - signoff run (SIGNOFF FAIL)
+     - -39.9
+     - -120.2
+     - -4.3 fast
+     - 0
+     - 0 router markers, drc passed
+     - 45,197 cells, 58.5%
+     - slice sign-off

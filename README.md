@@ -16,12 +16,11 @@ Partitions are drawn by outline and supply straps.](runs/top_placed.png)
 The slice after its clock tree and global route (run 04) is in
 `runs/slice_grt.png`.
 
-**Status: not signed off.** Every level is placed at 909 ps. The partitions
-have scan chains, clock trees and global routes, and their detailed routing
-had not converged when this was written; the top is routed globally on the
-partitions' placed views. No GDS exists yet and no full sign-off run has been
-made (see Open items). The figures below come from runs 01 to 04 (commits
-6b045c2 to f37396f), and `make check` passed on a clean clone of commit
+**Status: not signed off.** Every level is placed at 909 ps. The slice is
+routed and streamed, and its sign-off run fails on slack, slew and IR drop
+(run 05). The reorder partition's detailed route has not converged, and the
+top is routed globally on the partitions' placed views (see Open items). The
+figures below come from runs 01 to 05 (commits 6b045c2 to f37396f), and `make check` passed on a clean clone of commit
 df22475. Known misses that the project's own scripts measure stand in
 `signoff/pending`.
 
@@ -44,12 +43,12 @@ on the kit's typical-only fakeram views, so these are estimates.
 | top channels | at most 10 um | 9.97 um widest | 03, top floorplan check |
 | aspect ratios | top 3.5:1, slice 1:1.5, reorder 1:1, each within 10% | 3.25, 1.40, 1.00 | 03 |
 | routing layers | partitions M6 (supply M7), top M7, M8 and M9 power | set in the flow; nothing routed yet | |
-| static IR drop | 3% per rail (0.5% a partition, 2.5% top) | not run | |
+| static IR drop | 3% per rail (0.5% a partition, 2.5% top) | slice 0.739% (over its 0.5% share); others not run | 05 |
 | size | about 118,000 placed cells, 44 macros | 183,600 synthesized cells (4 x 37,044 + 10,611 + 24,813), 44 macros | 02 |
 | cycle-exact model | every port cycle equal to the model, RTL and netlists | 12 of 12 bench runs pass on the RTL; netlists not run | CI |
 | coverage | 90% of lines and branches | top: 100% of lines, 97.1% of branches | `signoff run --only coverage` at 84be69e |
 | mutants | 26 of 30 and 14 of 20 caught | pass at every level (top 3 survivors of 50, slice 2, reorder 0) | CI at e248d76 |
-| sign-off | SIGNOFF PASS at every level | not run | |
+| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF FAIL (24 checks pass; slack -39.9 ps setup and -4.3 ps hold, slew on 38 pins, IR drop 0.739% against 0.5%); reorder and top not run | 05 |
 
 ## Open items
 
