@@ -1,11 +1,14 @@
-# The thread count is fixed, because placement results depend on it. Only the
-# command line changes it (make THREADS=8), and every layout stage then runs
-# again.
-THREADS := 4
+# Thread counts are fixed per level, because placement and routing results
+# depend on them. Only the command line changes them (make THREADS=8 sets every
+# level), and every layout stage of a level then runs again.
+THREADS_sjf_slice := $(or $(THREADS),4)
+THREADS_sjf_reorder := $(or $(THREADS),8)
+THREADS_sjf_top := $(or $(THREADS),8)
 SHELL := /bin/bash
 
 export TMPDIR := /tmp
-export THREADS
+# Checks that are no layout stage run on four threads.
+export THREADS := $(or $(THREADS),4)
 
 # The flow leaves scan_en free in the constraints, so shift paths get hold repair.
 export SJF_SCAN_FREE := 1
@@ -21,6 +24,7 @@ RTL_sjf_top := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv rtl/slice/*.sv rtl/r
 FLOW_COMMON := flow/kit.tcl
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
+openroad_for = openroad -no_init -exit -threads $(THREADS_$(1))
 
 # CONTENT STAMPS
 # A stage depends on one stamp file that holds the sha256 of each of its
@@ -43,7 +47,7 @@ define run_stage
 	@mkdir -p $(or $(4),build/$(1))/logs $(or $(4),build/$(1))/reports
 	@start=$$(date +%s); \
 	log=$(or $(4),build/$(1))/logs/$(2).log; \
-	if ! DESIGN=$(1) BUILD_DIR=build/$(1) $(3) > $$log 2>&1; then \
+	if ! DESIGN=$(1) BUILD_DIR=build/$(1) THREADS=$(THREADS_$(1)) $(3) > $$log 2>&1; then \
 	  grep -v 'STA-1212' $$log | tail -25; \
 	  echo "$(1) $(2) failed, see $$log"; exit 1; \
 	fi; \
@@ -59,11 +63,11 @@ endef
 define view_corner_rules
 build/$(1)/views/stamps/$(2).sha256: build/$(1)/placed.odb FORCE
 	$$(call stamp,$$@,build/$(1)/placed.odb constraints/$(1).func.sdc $(SIGNOFF_SDC) \
-	  flow/abstract.tcl flow/$(1)/settings.tcl $(FLOW_COMMON),threads $(THREADS) scan_free $(SJF_SCAN_FREE))
+	  flow/abstract.tcl flow/$(1)/settings.tcl $(FLOW_COMMON),threads $(THREADS_$(1)) scan_free $(SJF_SCAN_FREE))
 
 build/$(1)/views/$(1)_$(2).lib: build/$(1)/views/stamps/$(2).sha256
 	$$(call run_stage,$(1),view_$(2),VIEW=$(2) SJF_VIEW=1 SDC_FILE=constraints/$(1).func.sdc \
-	  $(OPENROAD) flow/abstract.tcl,build/$(1)/views)
+	  $(call openroad_for,$(1)) flow/abstract.tcl,build/$(1)/views)
 endef
 
 define view_rules
@@ -73,7 +77,7 @@ build/$(2)/views/stamps/lef.sha256: build/$(2)/placed.odb FORCE
 	$$(call stamp,$$@,build/$(2)/placed.odb flow/abstract.tcl flow/$(2)/settings.tcl $(FLOW_COMMON))
 
 build/$(2)/views/$(2).lef: build/$(2)/views/stamps/lef.sha256
-	$$(call run_stage,$(2),view_lef,VIEW=lef $(OPENROAD) flow/abstract.tcl,build/$(2)/views)
+	$$(call run_stage,$(2),view_lef,VIEW=lef $(call openroad_for,$(2)) flow/abstract.tcl,build/$(2)/views)
 
 $(foreach corner,slow fast,$(eval $(call view_corner_rules,$(2),$(corner))))
 
@@ -120,30 +124,30 @@ build/$(2)/synth.v: build/$(2)/stamps/synth.sha256
 
 build/$(2)/stamps/floorplan.sha256: build/$(2)/synth.v $$(LAYOUT_INPUTS_$(2)) FORCE
 	$$(call stamp,$$@,build/$(2)/synth.v $$(LAYOUT_INPUTS_$(2)) flow/floorplan.tcl flow/scan_flops.tcl \
-	  flow/$(2)/floorplan.tcl $$(SETTINGS_$(2)),threads $(THREADS))
+	  flow/$(2)/floorplan.tcl $$(SETTINGS_$(2)),threads $(THREADS_$(2)))
 
 build/$(2)/floorplan.odb: build/$(2)/stamps/floorplan.sha256
-	$$(call run_stage,$(2),floorplan,$(OPENROAD) flow/floorplan.tcl)
+	$$(call run_stage,$(2),floorplan,$(call openroad_for,$(2)) flow/floorplan.tcl)
 
 build/$(2)/stamps/pdn.sha256: build/$(2)/floorplan.odb FORCE
-	$$(call stamp,$$@,build/$(2)/floorplan.odb $$(PDN_SCRIPT_$(2)) $$(SETTINGS_$(2)),threads $(THREADS))
+	$$(call stamp,$$@,build/$(2)/floorplan.odb $$(PDN_SCRIPT_$(2)) $$(SETTINGS_$(2)),threads $(THREADS_$(2)))
 
 build/$(2)/pdn.odb: build/$(2)/stamps/pdn.sha256
-	$$(call run_stage,$(2),pdn,$(OPENROAD) $$(PDN_SCRIPT_$(2)))
+	$$(call run_stage,$(2),pdn,$(call openroad_for,$(2)) $$(PDN_SCRIPT_$(2)))
 
 build/$(2)/stamps/gpl.sha256: build/$(2)/pdn.odb $$(SDC_INPUTS_$(2)) $$(LAYOUT_INPUTS_$(2)) FORCE
 	$$(call stamp,$$@,build/$(2)/pdn.odb $$(SDC_INPUTS_$(2)) $(SIGNOFF_SDC) $$(LAYOUT_INPUTS_$(2)) \
-	  flow/global_place.tcl flow/load.tcl $$(SETTINGS_$(2)),threads $(THREADS) scan_free $(SJF_SCAN_FREE))
+	  flow/global_place.tcl flow/load.tcl $$(SETTINGS_$(2)),threads $(THREADS_$(2)) scan_free $(SJF_SCAN_FREE))
 
 build/$(2)/gpl.odb: build/$(2)/stamps/gpl.sha256
-	$$(call run_stage,$(2),gpl,SDC_FILE=$$(SDC_$(2)) $(OPENROAD) flow/global_place.tcl)
+	$$(call run_stage,$(2),gpl,SDC_FILE=$$(SDC_$(2)) $(call openroad_for,$(2)) flow/global_place.tcl)
 
 build/$(2)/stamps/place.sha256: build/$(2)/gpl.odb $$(SDC_INPUTS_$(2)) $$(LAYOUT_INPUTS_$(2)) FORCE
 	$$(call stamp,$$@,build/$(2)/gpl.odb $$(SDC_INPUTS_$(2)) $(SIGNOFF_SDC) $$(LAYOUT_INPUTS_$(2)) \
-	  flow/place.tcl flow/load.tcl $$(SETTINGS_$(2)),threads $(THREADS) scan_free $(SJF_SCAN_FREE))
+	  flow/place.tcl flow/load.tcl $$(SETTINGS_$(2)),threads $(THREADS_$(2)) scan_free $(SJF_SCAN_FREE))
 
 build/$(2)/placed.odb: build/$(2)/stamps/place.sha256
-	$$(call run_stage,$(2),place,SDC_FILE=$$(SDC_$(2)) $(OPENROAD) flow/place.tcl)
+	$$(call run_stage,$(2),place,SDC_FILE=$$(SDC_$(2)) $(call openroad_for,$(2)) flow/place.tcl)
 
 $(1)-synth: build/$(2)/synth.v
 $(1)-floorplan: build/$(2)/floorplan.odb
@@ -186,10 +190,10 @@ top-check-floorplan-gpl: build/sjf_top/gpl.odb
 # Channel use and the paths through the partition views, from the placed top.
 build/sjf_top/stamps/reports.sha256: build/sjf_top/placed.odb $(SDC_INPUTS_sjf_top) $(LAYOUT_INPUTS_sjf_top) FORCE
 	$(call stamp,$@,build/sjf_top/placed.odb $(SDC_INPUTS_sjf_top) $(SIGNOFF_SDC) $(LAYOUT_INPUTS_sjf_top) \
-	  $(REPORT_SCRIPT_sjf_top) flow/load.tcl $(SETTINGS_sjf_top),threads $(THREADS) scan_free $(SJF_SCAN_FREE))
+	  $(REPORT_SCRIPT_sjf_top) flow/load.tcl $(SETTINGS_sjf_top),threads $(THREADS_sjf_top) scan_free $(SJF_SCAN_FREE))
 
 build/sjf_top/reports/top_summary.rpt: build/sjf_top/stamps/reports.sha256
-	$(call run_stage,sjf_top,reports,SDC_FILE=$(SDC_sjf_top) $(OPENROAD) $(REPORT_SCRIPT_sjf_top))
+	$(call run_stage,sjf_top,reports,SDC_FILE=$(SDC_sjf_top) $(call openroad_for,sjf_top) $(REPORT_SCRIPT_sjf_top))
 
 top-reports: build/sjf_top/reports/top_summary.rpt
 top-place: top-reports

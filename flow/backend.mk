@@ -15,38 +15,38 @@ EMPTY_MACROS := (fakeram7|fakeregfile)_.*
 define backend_rules
 BACKEND_$(2) := flow/load_corners.tcl flow/$(2)/backend.tcl $$(SETTINGS_$(2)) \
   $$(SDC_INPUTS_$(2)) $(SIGNOFF_SDC)
-BACKEND_RUN_$(2) := threads $(THREADS) scan_free $(SJF_SCAN_FREE)
+BACKEND_RUN_$(2) := threads $(THREADS_$(2)) scan_free $(SJF_SCAN_FREE)
 
 build/$(2)/stamps/chains.sha256: build/$(2)/placed.odb FORCE
 	$$(call stamp,$$@,build/$(2)/placed.odb flow/scan_chains.tcl $$(BACKEND_$(2)),$$(BACKEND_RUN_$(2)))
 
 build/$(2)/chains.odb: build/$(2)/stamps/chains.sha256
-	$$(call run_stage,$(2),chains,SDC_FILE=$$(SDC_$(2)) $(OPENROAD) flow/scan_chains.tcl)
+	$$(call run_stage,$(2),chains,SDC_FILE=$$(SDC_$(2)) $(call openroad_for,$(2)) flow/scan_chains.tcl)
 
 build/$(2)/stamps/cts.sha256: build/$(2)/chains.odb FORCE
 	$$(call stamp,$$@,build/$(2)/chains.odb flow/cts.tcl $$(BACKEND_$(2)),$$(BACKEND_RUN_$(2)))
 
 build/$(2)/cts.odb: build/$(2)/stamps/cts.sha256
-	$$(call run_stage,$(2),cts,SDC_FILE=$$(SDC_$(2)) $(OPENROAD) flow/cts.tcl)
+	$$(call run_stage,$(2),cts,SDC_FILE=$$(SDC_$(2)) $(call openroad_for,$(2)) flow/cts.tcl)
 
 build/$(2)/stamps/grt.sha256: build/$(2)/cts.odb FORCE
 	$$(call stamp,$$@,build/$(2)/cts.odb flow/global_route.tcl $$(BACKEND_$(2)),$$(BACKEND_RUN_$(2)))
 
 build/$(2)/grt.odb: build/$(2)/stamps/grt.sha256
-	$$(call run_stage,$(2),grt,SDC_FILE=$$(SDC_$(2)) $(OPENROAD) flow/global_route.tcl)
+	$$(call run_stage,$(2),grt,SDC_FILE=$$(SDC_$(2)) $(call openroad_for,$(2)) flow/global_route.tcl)
 
 build/$(2)/stamps/route.sha256: build/$(2)/grt.odb FORCE
 	$$(call stamp,$$@,build/$(2)/grt.odb flow/detail_route.tcl $$(BACKEND_$(2)),$$(BACKEND_RUN_$(2)))
 
 build/$(2)/route.odb: build/$(2)/stamps/route.sha256
-	$$(call run_stage,$(2),route,SDC_FILE=$$(SDC_$(2)) $(OPENROAD) flow/detail_route.tcl)
+	$$(call run_stage,$(2),route,SDC_FILE=$$(SDC_$(2)) $(call openroad_for,$(2)) flow/detail_route.tcl)
 
 build/$(2)/stamps/finish.sha256: build/$(2)/route.odb FORCE
 	$$(call stamp,$$@,build/$(2)/route.odb build/$(2)/reports/scan_chains.txt flow/finish.tcl \
 	  flow/trace_scan_chains.tcl $$(BACKEND_$(2)),$$(BACKEND_RUN_$(2)))
 
 build/$(2)/final.odb: build/$(2)/stamps/finish.sha256
-	$$(call run_stage,$(2),finish,SDC_FILE=$$(SDC_$(2)) $(OPENROAD) flow/finish.tcl)
+	$$(call run_stage,$(2),finish,SDC_FILE=$$(SDC_$(2)) $(call openroad_for,$(2)) flow/finish.tcl)
 
 build/$(2)/final.def build/$(2)/final.v build/$(2)/final.spef: build/$(2)/final.odb
 
@@ -73,14 +73,14 @@ FINAL_VIEWS_$(2) := build/$(2)/views/$(2)_final.lef build/$(2)/views/$(2)_final_
 
 build/$(2)/views/stamps/final_%.sha256: build/$(2)/final.odb FORCE
 	$$(call stamp,$$@,build/$(2)/final.odb build/$(2)/final.spef constraints/$(2).func.sdc $(SIGNOFF_SDC) \
-	  flow/final_views.tcl $$(SETTINGS_$(2)),threads $(THREADS) scan_free $(SJF_SCAN_FREE))
+	  flow/final_views.tcl $$(SETTINGS_$(2)),threads $(THREADS_$(2)) scan_free $(SJF_SCAN_FREE))
 
 build/$(2)/views/$(2)_final.lef: build/$(2)/views/stamps/final_lef.sha256
-	$$(call run_stage,$(2),final_view_lef,VIEW=lef $(OPENROAD) flow/final_views.tcl,build/$(2)/views)
+	$$(call run_stage,$(2),final_view_lef,VIEW=lef $(call openroad_for,$(2)) flow/final_views.tcl,build/$(2)/views)
 
 build/$(2)/views/$(2)_final_%.lib: build/$(2)/views/stamps/final_%.sha256
 	$$(call run_stage,$(2),final_view_$$*,VIEW=$$* SJF_VIEW=1 SDC_FILE=constraints/$(2).func.sdc \
-	  $(OPENROAD) flow/final_views.tcl,build/$(2)/views)
+	  $(call openroad_for,$(2)) flow/final_views.tcl,build/$(2)/views)
 
 $(1)-chains: build/$(2)/chains.odb
 $(1)-cts: build/$(2)/cts.odb

@@ -24,9 +24,20 @@ foreach inst [$block getInsts] {
 utl::info FLW 90 "[llength $macro_clock_pins] SRAM clock pins taken off the clock net"
 
 # TREE
+# A level's backend settings may name a smaller root buffer (cts_root_drive)
+# and a non-default rule strategy (cts_apply_ndr). Both matter where many
+# gated trees meet in a small core: each gated net gets a root buffer, and
+# their root nets take double spacing.
 set cts_buffers [lmap drive {4 8 12f} {format BUFx%s_ASAP7_75t_%s $drive $primary_vt}]
-clock_tree_synthesis -buf_list $cts_buffers -root_buf BUFx16f_ASAP7_75t_$primary_vt \
-  -sink_clustering_enable -repair_clock_nets
+if {![info exists cts_root_drive]} {
+  set cts_root_drive 16f
+}
+set cts_options {}
+if {[info exists cts_apply_ndr]} {
+  lappend cts_options -apply_ndr $cts_apply_ndr
+}
+clock_tree_synthesis -buf_list $cts_buffers -root_buf BUFx${cts_root_drive}_ASAP7_75t_$primary_vt \
+  -sink_clustering_enable -repair_clock_nets {*}$cts_options
 detailed_placement
 
 # SRAM CLOCK PINS ONTO THE REGISTER TREE
@@ -115,7 +126,7 @@ foreach inst [$block getInsts] {
   }
 }
 set chain_members {}
-set chain_file [open $reports/scan_chains.txt]
+set chain_file [open $reports/scan_chains_placed.txt]
 gets $chain_file
 while {[gets $chain_file line] >= 0} {
   lassign [split $line " "] chain position instance

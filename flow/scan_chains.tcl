@@ -105,7 +105,9 @@ if {[llength [$scan_tie_net getITerms]] != 1} {
 }
 odb::dbInst_destroy [[lindex [$scan_tie_net getITerms] 0] getInst]
 odb::dbNet_destroy $scan_tie_net
-write_chain_file $reports/scan_chains.txt $chains
+# The tree stage reads this order and writes its own to scan_chains.txt, so
+# that a second run of that stage starts from the same input.
+write_chain_file $reports/scan_chains_placed.txt $chains
 report_chains $chains
 
 # PORT BUFFERS

@@ -13,8 +13,8 @@ TOP_VIEWS := $(if $(filter final,$(PARTITION_VIEWS)),$(TOP_FINAL_VIEWS),$(TOP_PL
 TOP_BACKEND := flow/sjf_top/load_corners.tcl flow/sjf_top/backend.tcl $(SETTINGS_sjf_top) \
   $(SDC_INPUTS_sjf_top) $(SIGNOFF_SDC) $(TOP_VIEWS)
 TOP_SCAN := flow/sjf_top/scan_segments.tcl flow/scan_stitch.tcl
-TOP_RUN := threads $(THREADS) scan_free $(SJF_SCAN_FREE) views $(PARTITION_VIEWS)
-TOP_STAGE := SDC_FILE=$(SDC_sjf_top) PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD)
+TOP_RUN := threads $(THREADS_sjf_top) scan_free $(SJF_SCAN_FREE) views $(PARTITION_VIEWS)
+TOP_STAGE := SDC_FILE=$(SDC_sjf_top) PARTITION_VIEWS=$(PARTITION_VIEWS) $(call openroad_for,sjf_top)
 
 # SCAN CHAINS
 build/sjf_top/stamps/chains.sha256: build/sjf_top/placed.odb FORCE

@@ -1,5 +1,11 @@
 # CLOCK TREE
+# The status array has 64 gated rows of twelve flops, placed together. With a
+# BUFx16f at the root of each gated tree and double spacing on its root
+# nets, 71 BUFx16f and 42 clock gates stood in 10 x 15 um, and the detailed
+# route still had 1,093 markers there after eight iterations (run 06).
 set loop_sinks {}
+set cts_root_drive 4
+set cts_apply_ndr none
 
 # REPAIR
 set setup_margin_post_cts 10

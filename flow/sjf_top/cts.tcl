@@ -405,7 +405,7 @@ foreach inst [$block getInsts] {
 # SCAN ORDER BY LEAF
 # Each segment between partitions is stitched again leaf by leaf, which keeps
 # most shift paths on one leaf net.
-set chain_members [read_top_chain_file $block $reports/scan_chains.txt]
+set chain_members [read_top_chain_file $block $reports/scan_chains_placed.txt]
 set chains {}
 dict for {chain members} $chain_members {
   if {$chain eq "ring"} {

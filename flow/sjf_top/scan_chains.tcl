@@ -173,7 +173,9 @@ if {[llength [$scan_tie_net getITerms]] != 1} {
 odb::dbInst_destroy [[lindex [$scan_tie_net getITerms] 0] getInst]
 odb::dbNet_destroy $scan_tie_net
 utl::info FLW 231 "[remove_dead_buffers $block] buffers left on the old scan nets removed"
-write_top_chain_file $reports/scan_chains.txt $chains
+# The tree stage reads this order and writes its own to scan_chains.txt, so
+# that a second run of that stage starts from the same input.
+write_top_chain_file $reports/scan_chains_placed.txt $chains
 report_top_chains $chains
 
 # PORT BUFFERS
