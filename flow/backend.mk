@@ -43,7 +43,7 @@ build/$(2)/route.odb: build/$(2)/stamps/route.sha256
 
 build/$(2)/stamps/finish.sha256: build/$(2)/route.odb FORCE
 	$$(call stamp,$$@,build/$(2)/route.odb build/$(2)/reports/scan_chains.txt flow/finish.tcl \
-	  flow/trace_scan_chains.tcl $$(BACKEND_$(2)),$$(BACKEND_RUN_$(2)))
+	  flow/port_nets.tcl flow/trace_scan_chains.tcl $$(BACKEND_$(2)),$$(BACKEND_RUN_$(2)))
 
 build/$(2)/final.odb: build/$(2)/stamps/finish.sha256
 	$$(call run_stage,$(2),finish,SDC_FILE=$$(SDC_$(2)) $(call openroad_for,$(2)) flow/finish.tcl)

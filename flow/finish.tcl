@@ -16,6 +16,8 @@ check_placement -verbose -report_file_name $reports/final_legality.rpt
 global_connect
 
 # FINAL DATABASE, DEF AND NETLIST
+source flow/port_nets.tcl
+rename_port_named_nets [ord::get_db_block]
 # Both layouts are written before extraction, which drops the router's patches.
 write_db $build_dir/final.odb
 write_def $build_dir/final.def

@@ -47,7 +47,7 @@ build/sjf_top/route.odb: build/sjf_top/stamps/route.sha256
 # FILL, NETLIST AND PARASITICS
 build/sjf_top/stamps/finish.sha256: build/sjf_top/route.odb FORCE
 	$(call stamp,$@,build/sjf_top/route.odb build/sjf_top/reports/scan_chains.txt flow/sjf_top/finish.tcl \
-	  flow/sjf_top/trace_scan_chains.tcl $(TOP_BACKEND),$(TOP_RUN))
+	  flow/port_nets.tcl flow/sjf_top/trace_scan_chains.tcl $(TOP_BACKEND),$(TOP_RUN))
 
 build/sjf_top/final.odb: build/sjf_top/stamps/finish.sha256
 	$(call run_stage,sjf_top,finish,$(TOP_STAGE) flow/sjf_top/finish.tcl)

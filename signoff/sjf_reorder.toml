@@ -63,3 +63,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# Sequence bits 0 and 8 of each drop tag and each survivor row are not read.
+# Bit 0 is the lane, which the tag's position and the survivor's port already
+# give. Bit 8 is not needed inside the partition, since at most 256 sequence
+# numbers are in flight and the status table is indexed by bits 7 to 0
+# (architecture, rows and sequence numbers; reorder partition).
+[[allow]]
+what = "unread_input"
+names = ["drop_tag[0]", "drop_tag[8]", "drop_tag[10]", "drop_tag[18]", "drop_tag[20]", "drop_tag[28]",
+         "drop_tag[30]", "drop_tag[38]", "drop_tag[40]", "drop_tag[48]", "drop_tag[50]", "drop_tag[58]",
+         "drop_tag[60]", "drop_tag[68]", "drop_tag[70]", "drop_tag[78]",
+         "in0_row[2]", "in0_row[10]", "in1_row[2]", "in1_row[10]"]
+reason = "sequence bit 0 (the lane) and bit 8 (not needed with 256 in flight) are unused here"

@@ -20,7 +20,10 @@ set record_index_pattern {file[^0-9]*([0-9]+)}
 
 # POWER GRID
 set supply_pin_layer M7
-set m5_strap {0.12 0.072 5.4 0.300}      ;# width spacing pitch offset
+# Over each 8.36 um record file the M5 straps are the only way down to its M4
+# supply bars. At a 5.4 um pitch one VDD strap crossed each file, and the drop
+# reached 3.28% at the files' pins (run 07): the pitch is halved.
+set m5_strap {0.12 0.072 2.7 0.300}      ;# width spacing pitch offset
 set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap {0.544 0.096 10.8 2.0}
 

@@ -24,4 +24,9 @@ set hold_margin 10
 # repair, and it is derated like M4 to M6.
 set layer_adjustments {M2 0.25 M3 0.20 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
 set route_top_layer M7
+
+# DETAILED ROUTE
+# Run 06 stopped in the first iteration at 10,526 markers, 30 minutes an
+# iteration on four threads. Twelve iterations bound the stage to a few hours.
+set route_last_iteration 12
 set route_bottom_layer M2

@@ -9,8 +9,10 @@ if {![grt::have_routes]} {
   utl::error FLW 260 "$checkpoint has no global routes"
 }
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_layers
+# The router stops after route_last_iteration. Markers left then stay in the
+# DRC report and fail sign-off's layout checks; they are not waived.
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $build_dir/logs/route_maze.log \
-  -drc_report_iter_step 5 -verbose 1
+  -drc_report_iter_step 5 -verbose 1 -droute_end_iter $route_last_iteration
 if {![design_is_routed]} {
   utl::error FLW 261 "nets are left unrouted"
 }
