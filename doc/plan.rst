@@ -520,6 +520,13 @@ partition views give the insertion delay to the port flops (281 ps in a slice
 and 182 ps in the reorder partition at the slow corner, in the views the top
 was built against).
 
+The reorder partition's status table has 64 gated rows of twelve flops,
+which the placer keeps together. Its gated trees take BUFx8 roots and no
+non-default rule: with a BUFx16f root on each and double-spaced root nets,
+71 BUFx16f and 42 clock gates stood in 10 x 15 um and the detailed route did
+not converge there; with BUFx4 roots two row flops missed the 60 ps clock
+slew at TT (runs 06 and 07).
+
 The top's ``clk_core`` tree follows the data flow along the die:
 
 - A trunk in the middle of the north channel: a root buffer at the clock pin,
@@ -613,7 +620,9 @@ of the drop, and the reorder partition puts 2.5 W/mm2 of macro power alone
 
 - Partitions. Rails on M1 and M2, straps on M5 and M6 across the rows, and
   M7 straps that are the partition's supply pins. The SRAM supply pins are M4
-  bars, reached by the M5 straps of a macro grid.
+  bars, reached by the M5 straps of a macro grid. The reorder partition's M5
+  straps stand 2.7 um apart, since at 5.4 um one VDD strap crossed each
+  8.36 um record file and the drop there was 3.28% (run 07).
 - Top. Rails and M5 to M7 straps in its own strips and channels, and M8 and
   M9 straps of 1.6 um over the whole die, which cross the partitions' M7 pins.
   M8 and M9 carry supply only.

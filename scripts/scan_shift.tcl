@@ -124,23 +124,79 @@ if {[dict size $chains] == 0} {
   fail "$chain_file lists no chain"
 }
 
+# PARTITION SEGMENTS
+# At the top a row may name a partition instance, which the chain enters at
+# scan_in[k] and leaves at scan_out[k] of the partition's own chain k. The
+# top's report counts the inversions between its own ports and cells only, so
+# a segment adds the flops and the output inversion of the partition's chain
+# from the partition's own report.
+set partition_instances {}
+foreach {match master instance} [regexp -all -line -inline \
+    {^\s+(sjf_slice|sjf_reorder)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s+\(} $netlist_text] {
+  dict set partition_instances [string trimleft $instance \\] $master
+}
+set partition_chains {}
+foreach master [lsort -unique [dict values $partition_instances]] {
+  set partition_rows {}
+  set partition_lines [split [string trim [read_text build/$master/reports/scan_chains.txt]] \n]
+  foreach line [lrange $partition_lines 1 end] {
+    if {[llength $line] != 4} {
+      fail "build/$master/reports/scan_chains.txt has a malformed row: $line"
+    }
+    lassign $line chain position instance inverted
+    dict lappend partition_rows $chain [list $instance $inverted]
+  }
+  dict for {chain rows} $partition_rows {
+    lassign [lindex $rows end] out_port inverted
+    if {$out_port ne "scan_out\[$chain\]"} {
+      fail "chain $chain of $master ends on $out_port, not on scan_out\[$chain\]"
+    }
+    dict set partition_chains $master $chain [list [expr {[llength $rows] - 1}] [expr {$inverted eq "yes"}]]
+  }
+}
+
 set chain_ids [lsort -dictionary [dict keys $chains]]
 set lengths {}
 set inversions {}
 set out_ports {}
 set report_flops {}
+set partition_segments {}
+set segments 0
 foreach chain $chain_ids {
   set rows [dict get $chains $chain]
   lassign [lindex $rows end] out_port inverted
   if {![string match scan_*out* $out_port]} {
     fail "chain $chain ends on $out_port, not on a scan output port"
   }
-  lappend lengths [expr {[llength $rows] - 1}]
-  lappend inversions [expr {$inverted eq "yes"}]
-  lappend out_ports $out_port
+  set length [expr {[llength $rows] - 1}]
+  set inversion [expr {$inverted eq "yes"}]
   foreach row [lrange $rows 0 end-1] {
-    dict incr report_flops [lindex $row 0]
+    set instance [lindex $row 0]
+    if {[dict exists $partition_instances $instance]} {
+      set master [dict get $partition_instances $instance]
+      if {![dict exists $partition_chains $master $chain]} {
+        fail "chain $chain passes $instance, but $master has no chain $chain"
+      }
+      lassign [dict get $partition_chains $master $chain] partition_length partition_inversion
+      incr length [expr {$partition_length - 1}]
+      set inversion [expr {$inversion ^ $partition_inversion}]
+      dict incr partition_segments "$instance $chain"
+      incr segments
+    } else {
+      dict incr report_flops $instance
+    }
   }
+  lappend lengths $length
+  lappend inversions $inversion
+  lappend out_ports $out_port
+}
+if {$segments > 0} {
+  dict for {segment count} $partition_segments {
+    if {$count != 1} {
+      fail "partition segment $segment is listed $count times in $chain_file"
+    }
+  }
+  puts "scan-shift: $segments partition segments, from the partitions' own chain reports"
 }
 
 # NETLIST AGAINST THE REPORT

@@ -55,11 +55,10 @@ from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into a two-flop synchronizer of its own clock"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_ring_n"]
-modes = ["shift"]
-reason = "scan_mode passes the raw reset pins around the synchronizers and handshakes"
+# In shift mode scan_mode passes the raw reset pins around the synchronizers
+# and handshakes. The crossings check searches no shift mode (it only shifts
+# the chains), so that mode has no entry here: one matched nothing and failed
+# the check (run 07).
 
 [[crossing]]
 scheme = "synchroniser"
