@@ -150,3 +150,25 @@ OCV. Figures before routing are estimates.
      - 10,526 at 80% of the first iteration
      - 181,696 um2 die
      - first full pass
+   * - 07
+     - 25882aa
+     - sjf_reorder
+     - signoff run with ``--record`` (SIGNOFF FAIL: ir, slack, electrical)
+     - -2.7
+     - -2.7
+     - +8.0 fast
+     - 0
+     - 0 router markers, drc passed
+     - 10,607 synthesized cells, 4,626 um2 die
+     - reorder routed, clock hotspot
+   * - 07
+     - 25882aa
+     - sjf_top
+     - signoff run with ``--record`` (SIGNOFF FAIL)
+     - -808.2
+     - -561,043 at finish
+     - -775.8 slow, -732.5 fast
+     - 0
+     - 0 router markers
+     - 181,696 um2 die, 85% of the top's free area
+     - first top GDS, clock-gate taps

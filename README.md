@@ -13,45 +13,48 @@ partition `sjf_reorder` (4 register files).
 copies at the ends of the centre column; standard cells dark, signal wires
 over the macros in colour.](runs/slice_final.png)
 
-The top placed (run 03) is in `runs/top_placed.png`, and the slice after
-global route (run 04) in `runs/slice_grt.png`.
+The routed reorder partition (run 07) is in `runs/reorder_final.png`, the
+top placed (run 03) in `runs/top_placed.png`, and the slice after global
+route (run 04) in `runs/slice_grt.png`.
 
-**Status: not signed off.** The slice is routed, streamed and through the
-sign-off command, which fails on slack, slew and IR drop (runs 05 and 06).
-The reorder partition and the top are through clock tree and global route;
-their detailed routes, GDS and sign-off runs are not finished (run 06). Scan
-shift passes on the routed slice's netlist. The
-figures below come from runs 01 to 06 (commits 6b045c2 to 1ba312f), and
-`make check` passed on clean clones of commit 1ba312f and of the commit that
-last changed this file. Known misses stand in `signoff/pending`.
+**Status: not signed off.** Every level is routed, streamed to GDS and
+through the sign-off command, and flat timing has run across the hierarchy
+on extracted parasitics. No level passes: the slice fails slack, slew and IR
+drop (runs 05 and 06), the reorder partition the same three (run 07), and the
+top fails timing by far, mostly through its clock gates (run 07). Scan shift
+passes on the final netlists of all three levels. The RTL is not frozen and
+the outlines are not fixed. Figures come from runs 01 to 07 (commits 6b045c2
+to 55fb8fe): the slice's layout from run 05, the reorder partition's and the
+top's from run 07 (flow of commit 25882aa). `make check` passed on a clean
+clone of commit 2c1e27a and of the commit that last changed this file. Known
+misses stand in `signoff/pending`.
 
 ## Targets and results
 
-Figures from the runs in `runs/` (index in `runs/index.rst`). Slack before
-routing rests on estimated wires, and every SRAM timing rests on the kit's
-typical-only fakeram views, so these are estimates. The top was built against
-the reorder partition's views from its global-routed database (run 06).
+Figures from the runs in `runs/` (index in `runs/index.rst`). Every SRAM
+timing rests on the kit's typical-only fakeram views, so these are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 909 ps at SS, 5% OCV, 25 ps setup uncertainty | slice signed-off setup -39.9 ps (clear flop to 2,048 bank data pins); reorder +14.0 ps at global route; top -337.9 ps at global route (an unbuffered ring net into slice 0) and -144.6 ps on clock-gate enables fed by slice 0's ready | 05, 06 |
+| core clock | 909 ps at SS, 5% OCV, 25 ps setup uncertainty | slice -39.9 ps (clear flop to 2,048 bank data pins); reorder -2.7 ps (a status clock-gate enable); top -808.2 ps (sign-off), flat timing -1,136.4 ps: clock-gate taps left 155 to 171 um from their gates, and an unbuffered ring net into slice 0 | 05, 07 |
 | arbiter loop reserve for the ECO | at least 90 ps after routing | 89.1 ps in the routed slice | 05 |
 | throughput | at least 1.8 rows per cycle (goal 1800 per 1000 cycles) | 1830 per 1000 cycles, RTL, CQ_DEPTH 8 | 01, bench `workload` |
 | build rate | one key per cycle per slice | 0.968 to 0.975 | 01, bench `build` (open) |
-| hold | no negative slack at any corner | slice -4.3 ps at FF (sign-off); reorder +10.1 ps fast at global route; top -107.5 ps slow and -125.9 ps fast at global route (scan inputs in the ingress) | 05, 06 |
-| top clock tree | trunk balanced against the partitions' insertion delays | top flops 500.8 to 654.1 ps at SS (mean 576.6), partition port flops 571.5 to 592.7 ps; 652 to 974 ps with one stock tree | 06, `cts_balance_repaired.rpt` |
+| hold | no negative slack at any corner | slice -4.3 ps at FF; reorder +8.0 ps; top -775.8 ps (sign-off, SS), flat -775.8 ps slow and -732.5 ps fast in func mode, -60.9 and -190.2 ps in shift mode | 05, 07 |
+| top clock tree | trunk balanced against the partitions' insertion delays | flat, slow corner: partition flops 492.5 to 551.5 ps, arbiter loops 492.5 to 539.2 ps (skew 22.5 ps within a slice), top flops 423.6 to 1,391.1 ps | 07, `make flat-timing` |
 | port budgets | ingress 410 ps, egress 365 ps, ring 5 ns | in the SDC, early sign-off passes at every level | CI |
-| SLVT share | at most 28% of cells | 9.65% (routed slice), 14.1% (reorder), 1.2% (top, placed) | 03, 05 |
-| utilization | 56% in both partitions | 58.5% routed slice, 56.3% placed reorder | 05, 06 |
+| SLVT share | at most 28% of cells | 9.65% (routed slice), 14.0% (placed reorder), 1.1% (placed top) | 05, 07 |
+| utilization | 56% in both partitions | 58.5% routed slice, 56% placed reorder (61% after repair) | 05, 07 |
 | top channels | at most 10 um | 9.97 um widest | 03, top floorplan check |
 | aspect ratios | top 3.5:1, slice 1:1.5, reorder 1:1, each within 10% | 3.25, 1.40, 1.00 | 03 |
-| routing layers | partitions M6 (supply M7), top M7, M8 and M9 power | slice routed on M2 to M6, 0 router markers; reorder and top not finished | 05, 06 |
-| static IR drop | 3% per rail (0.5% a partition, 2.5% top) | slice 0.739% (over its 0.5% share); top bump sources generated, not run | 05, 06 |
+| routing layers | partitions M6 (supply M7), top M7, M8 and M9 power | every level routed to 0 router markers within those layers | 05, 07 |
+| static IR drop | 3% per rail (0.5% a partition, 2.5% top) | slice 0.739%; reorder 1.49% VDD and 1.53% VSS; top 3.27% VDD and 4.40% VSS from the bumps | 05, 07 |
 | size | about 118,000 placed cells, 44 macros | 183,600 synthesized cells (4 x 37,044 + 10,611 + 24,813), 44 macros | 02 |
-| cycle-exact model | every port cycle equal to the model, RTL and netlists | 12 of 12 bench runs pass on the RTL; gate simulation of the slice's synthesized and final netlists passes (24 items) | CI, 06 |
-| coverage | 90% of lines and branches at every level | 100% of lines and branches at every level (slice 272 and 89, reorder 140 and 39, top 590 and 206) | CI from run 06 |
-| mutants | 26 of 30 and 14 of 20 caught | pass at every level (top 3 survivors of 50, slice 2, reorder 0) | CI |
-| sign-off | SIGNOFF PASS at every level | slice: SIGNOFF FAIL, 24 checks pass, ir, slack and electrical fail (recorded in `runs/signoff.csv`); reorder and top not run | 06 |
+| cycle-exact model | every port cycle equal to the model, RTL and netlists | bench passes on the RTL at every level; gate simulation passes on the synthesized and final netlists of every level | CI, 07 |
+| coverage | 90% of lines and branches at every level | 100% of lines and branches at every level | CI from run 06 |
+| mutants | 26 of 30 and 14 of 20 caught | pass at every level | CI, 07 |
+| scan shift | every chain flushes and shifts a pattern | final netlists: slice 8 chains and 9,551 flops, reorder 8 and 1,431, top 9 chains and 50,456 flops through all partitions | 06, 07 |
+| sign-off | SIGNOFF PASS at every level | slice FAIL (ir, slack, electrical); reorder FAIL (ir, slack, electrical); top FAIL (see Open items) | 06, 07 |
 
 Outlines (not yet frozen): die 768.2 x 236.5 um (181,696 um2) at the top,
 slice 159.6 x 222.5 um (35,501 um2, core 157.4 x 220.3 um), reorder 68.0 x
@@ -59,53 +62,53 @@ slice 159.6 x 222.5 um (35,501 um2, core 157.4 x 220.3 um), reorder 68.0 x
 
 ## Open items
 
-Work that has landed covers the specification, the model, the RTL of every
-level, the testbench, the constraints and the flow from synthesis to GDS,
-with the slice routed and signed off as far as it goes. Still open:
+Every level is routed and through sign-off once. Still open, each with its
+figure (details in `runs/07-reorder-routed-top-pass.rst`):
 
-- The reorder partition's detailed route converges slowly: 12,265 markers
-  after the first iteration, 1,093 after the eighth, 10 to 27 minutes an
-  iteration on eight threads (run 06). Its GDS, routed views and sign-off run
-  follow from it.
-- The top's detailed route (stopped in its first iteration at 10,526
-  markers, run 06), GDS and sign-off run, and so flat timing on
-  extracted parasitics, the clock report across the hierarchy and scan shift
-  on the top's final netlist (`make flat-timing`, `make scan-shift`).
-- Top timing at global route: an inverter drives the ring word into slice 0
-  over a 2.8 ns slew (-337.9 ps); clock-gate enables in the ingress wait for
-  slice 0's `in1_ready` (460 ps after the slice's clock pin in its view) and
-  the gate's clock arrives about 190 ps before its flops (-144.6 ps after the
-  tree); hold misses of up to -125.9 ps on scan inputs in the ingress, where
-  the hold repair on global routes did not finish a pass in 35 minutes and was
-  left out. Gate enables that leave out the ready were tried and reverted:
-  the queue's push waits for the ready too, and the top got worse (-282.0 ps,
-  28,520 cells). The ready itself must come earlier, which is an RTL change
-  in the slice, so the RTL is not frozen.
-- Slice sign-off misses (`signoff/pending`): setup -39.9 ps from the clear
-  flop, hold -4.3 ps, slew on 38 pins at SS, IR drop 0.739% against 0.5%. One
-  repair round on the routed slice was tried and stopped (1.16 million
-  router markers 30% into its first iteration); a register per bank for the
-  clear needs an RTL change.
-- Build rate: the cascade loads 0.97 keys per cycle per slice against one.
-  A slice fed without a stall loads 0.993, and the four-entry queues between
-  slices cost the rest (run 01).
+- Top clock gates (run 07). The group taps stand in the north channel above
+  each gate's placed position, the tree builder then moves the gate towards
+  its registers, and the tap's one-sink net is left unbuffered: 47 gates end
+  over 50 um from their taps, the ingress gates 155 to 171 um. That gives
+  the top's hold (-775.8 ps), most of its setup, the clock slew misses (583
+  pins over 60 ps at TT, 2.2 ns at one gate) and the port skew. A tree stage
+  that holds the gates in place and buffers long clock wires was tried to
+  global route: hold -39.6 ps and setup -579.0 ps there, against -832.6 and
+  -865.3 ps. It is the first change for the next top run.
+- Top ring word into slice 0: one BUFx5 drives 116 fF, 3.0 ns of slew and
+  1.0 ns of wire at `u_slice0/ring_in_data`; repair leaves it.
+- Top ingress placement: the ingress and Q0 overflow the 10 um west strip
+  into the north channel and the south margin, so enable logic and the
+  registers it gates stand up to 228 um apart (run 06 setup -144.6 ps).
+- Top sign-off checks that fail besides slack: clocks, electrical (117 pins
+  over the slew limit at SS), ir (3.27% and 4.40% against 2.5%), macros (the
+  top's database carries the reorder partition from its placed abstract,
+  whose obstructions start 0.18 um higher than the routed abstract's), equiv
+  and rtl (the 40 partition scan inputs that the flow rewires, which
+  `[[inserted]]` cannot name since they are no ports; and 4 registers
+  undecided). These two stand as `tool:` rows in `signoff/pending`, and the
+  scan shift through every partition stands in for the stitched pins. The crossings miss is fixed in the configuration (passes on a
+  `--only` run).
+- Slice (`signoff/pending`): setup -39.9 ps from the clear flop, hold
+  -4.3 ps, slew on 38 pins at SS, IR drop 0.739%. A register per bank for
+  the clear is the RTL change the runs call for.
+- Reorder partition (`signoff/pending`): setup -2.7 ps, slew over 0.32 ns on
+  18 pins at SS (repair holds slew to the limit with no margin), IR drop
+  1.49% with M5 straps at 2.7 um.
+- RTL freeze and outlines: not declared. The slice's clear register and a
+  decision on the ingress strip come first.
+- Build rate: the cascade loads 0.97 keys per cycle per slice against one
+  (run 01).
 - Cell counts are above the architecture's estimates at every level (run 02),
-  mostly because ASAP7 scan flops have only an inverted output. They are below
-  the locked ceilings.
-- Mutant survivors (every level passes its bars). Five mutants change
-  nothing that we could make reach a port: a drop tag that loads while its
-  valid is low (two draws), the reset of a slice's ready flop that the queue
-  in front never samples in reset, the output FIFO's read side opening two
-  ring cycles late in test mode while it is still empty, and one writer's
-  window hit in the reorder status table, which needs a slice 3 drop to
-  overtake an older survivor of its lane. The last is argued, not proved.
-- RTL freeze and outlines: not declared, because the runs above call for RTL
-  changes.
+  below the locked ceilings.
+- Mutant survivors (every level passes its bars): a drop tag that loads while
+  its valid is low, the reset of a slice's ready flop that the queue in front
+  never samples in reset, the output FIFO's read side opening late in test
+  mode while empty, and one writer's window hit in the reorder status table.
+  The last is argued, not proved.
 - The top's back-end scripts repeat parts of the partitions' (chain tracing,
-  corner loading) and are to be merged.
+  corner loading).
 - No clock slew limit is set in the SDC, so the project has no clock-slew
-  script of its own; sign-off's clocks check holds clock pins to 60 ps at TT
-  (the slice passes at 19 ps).
+  script of its own; sign-off's clocks check holds clock pins to 60 ps at TT.
 
 ## Own checks
 
@@ -120,8 +123,8 @@ Each check that the project writes was seen to fail once on a bad input.
 | `scripts/check_top_floorplan.tcl` | aspect ratios of all levels, channels at most 10 um, top pin sides | a slice moved 16 um, two pins moved; a missing database |
 | `scripts/four_state_reset.tcl` | no control output unknown after each reset (Icarus) | the RTL before the egress fix (tlast and keep unknown), a FIFO count and a Gray pointer without reset |
 | `scripts/check_vt_mix.tcl` | SLVT at most 28% of cells | a lower limit, an unknown cell flavour, a file that is no database |
-| `scripts/scan_shift.tcl` | a flush and a pattern through every chain of a level, from its final netlist once it exists (Verilator) | a cut chain, two swapped flops |
-| `scripts/flat_timing.tcl` | setup and hold across all levels at SS and FF in both modes, every copy with its own parasitics; clk_core insertion and skew by level copy and for the arbiter loop's registers once every level is routed | a missing netlist, a link that does not resolve (the clock report has not run yet) |
+| `scripts/scan_shift.tcl` | a flush and a pattern through every chain of a level, from its final netlist once it exists, with each partition's chain segment at the top (Verilator) | a cut chain, two swapped flops, a top chain report without one partition segment |
+| `scripts/flat_timing.tcl` | setup and hold across all levels at SS and FF in both modes, every copy with its own parasitics; clk_core insertion and skew by level copy and for the arbiter loop's registers once every level is routed | a missing netlist, a link that does not resolve, constraints whose core clock has another name (no clk_core arrival for the clock report) |
 | `scripts/bump_sources.tcl` | writes the top's bump feed points from its grid (`signoff/sjf_top.bumps.toml`) | a database with no supply grid |
 
 ## Layout of the repository
@@ -161,6 +164,10 @@ in `$FLOW_HOME`. No kit file is copied into the repository.
 | `make four-state` | the four-state reset simulation in Icarus |
 | `make vt-mix-LEVEL` | the SLVT share of a placed level |
 | `signoff run signoff/LEVEL.toml` | the full sign-off run of a level |
+
+Layout stages run on a fixed thread count per level (four for the slice,
+eight for the reorder partition and the top), since their results depend on
+it; `make THREADS=N` sets every level and reruns its stages.
 
 `build/` is meant to be a link to a folder outside the checkout (for example
 under `/var/cache`), so that a clean clone starts empty.
