@@ -220,8 +220,25 @@ foreach inst [$block getInsts] {
   }
 }
 lappend tree_nets [[[$block findBTerm clk_ring] getNet] getName]
+# The tree builder moves a clock gate towards its registers, away from the
+# tap that was placed above it, and leaves the tap's net of one sink
+# unbuffered: 47 gates ended over 50 um from their taps, the ingress gates
+# 155 to 171 um, and a gate's clock pin saw 969 ps of wire at global route
+# (run 07). The gates stay where the placer put them while the trees are
+# built, and long wires on every clock net get buffers afterwards.
+set gate_insts {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend gate_insts $inst
+  }
+}
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -repair_clock_nets -obstruction_aware
+foreach inst $gate_insts {
+  $inst setPlacementStatus PLACED
+}
+repair_clock_nets
 detailed_placement
 
 # BALANCE

@@ -73,7 +73,9 @@ figure (details in `runs/07-reorder-routed-top-pass.rst`):
   pins over 60 ps at TT, 2.2 ns at one gate) and the port skew. A tree stage
   that holds the gates in place and buffers long clock wires was tried to
   global route: hold -39.6 ps and setup -579.0 ps there, against -832.6 and
-  -865.3 ps. It is the first change for the next top run.
+  -865.3 ps. That change is now in the top's tree stage (commit after
+  0a4fb94); the routed top of run 07 predates it, so `make top-final` reruns
+  the top from its tree stage.
 - Top ring word into slice 0: one BUFx5 drives 116 fF, 3.0 ns of slew and
   1.0 ns of wire at `u_slice0/ring_in_data`; repair leaves it.
 - Top ingress placement: the ingress and Q0 overflow the 10 um west strip
