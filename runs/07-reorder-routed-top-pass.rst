@@ -148,9 +148,10 @@ Detailed route on eight threads (62 minutes): 15,708, 2,283, 1,524, 102, 5,
 hold -732.5 ps. The GDS merges both partitions' GDS.
 
 ``signoff run signoff/sjf_top.toml -j 4 --record`` (figures in
-``runs/signoff.csv``) failed slack, clocks, electrical, ir, macros, equiv,
-rtl and crossings, and passed, among others, lvs, routing, structure, design,
-bench, coverage, mutants, gatesim and power:
+``runs/signoff.csv``, 2 h 15 min, most of it drc): SIGNOFF FAIL, 20 passed;
+failed equiv, rtl, crossings, macros, ir, slack, clocks, electrical and
+levels (the partitions' own reports say FAIL). drc, lvs, routing, structure,
+design, bench, coverage, mutants, gatesim and power passed.
 
 - slack: setup -808.2 ps at SS (1,398 of 23,827 endpoints), on the ingress
   clock-gate enables; hold -775.8 ps (1,679 endpoints) on the skid buffer's
@@ -208,3 +209,37 @@ core clock was renamed (no clk_core arrival at any register).
 Next: the tree-stage change above, buffering the ring word into slice 0, a
 decision on the ingress strip, the top reading the routed partitions'
 abstracts, a slew margin in repair, and the slice's clear register.
+
+Run 08: the top with the tree-stage change
+------------------------------------------
+
+Commit 64674c1's flow, built in a second clone from run 07's placed top and
+the same partitions (eight threads), so run 07's layout above is unchanged.
+Global route: slow setup -579.0 ps, hold -39.6 ps (as in the trial).
+Detailed route: 17,916, 2,274, 1,646, 97, ... 16, then 0 markers (108
+minutes beside other runs). Finish: slow setup -611.8 ps (TNS -4,980 ps),
+hold -25.6 ps (TNS -49.7 ps); fast hold -64.3 ps (TNS -9,700 ps).
+
+Sign-off without drc, mutants, bench and coverage (``--only``, SIGNOFF
+PARTIAL; the RTL and the flow up to placement are those of run 07, whose
+full run passed drc, mutants, bench and coverage): lvs, routing, gatesim,
+crossings, structure, sdc and power pass. Open:
+
+- slack: setup -611.8 ps at SS, 43 endpoints, all the ring word from
+  ``u_top_node.ring_out_data`` into ``u_slice0/ring_in_data``; hold -25.6 ps
+  at SS (4 endpoints, the release pointer into the ingress) and -64.3 ps at
+  FF (556 endpoints, shift paths in the ingress).
+- clocks: port skew 71.7 ps at SS against 45.5 ps (78 of 539 port
+  registers); clock slew over 60 ps at TT on 604 pins, worst 379 ps at the
+  top node's ring-word flops.
+- electrical: slew over 0.32 ns on 83 pins at SS, worst 0.50 ns.
+- macros, equiv and rtl: as in run 07.
+
+Flat timing on run 08's top with the partitions of run 07: slow func setup
+-1,015.3 ps (TNS -12,215 ps), hold -25.6 ps; fast func hold -64.3 ps; shift
+hold -25.6 ps (slow) and -24.7 ps (fast). Clock report, slow corner: top
+flops 489.2 to 702.1 ps (1,391.1 ps in run 07), slice arbiter loops 564.1 to
+600.6 ps, reorder flops 584.3 to 611.3 ps.
+
+Run 08's databases are in the build folder; its figures are not in
+``runs/signoff.csv``, which holds run 07's full run.

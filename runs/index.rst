@@ -172,3 +172,14 @@ OCV. Figures before routing are estimates.
      - 0 router markers
      - 181,696 um2 die, 85% of the top's free area
      - first top GDS, clock-gate taps
+   * - 08
+     - 64674c1
+     - sjf_top
+     - routed; signoff run without drc, mutants, bench, coverage (PARTIAL)
+     - -611.8
+     - -4,980 at finish
+     - -25.6 slow, -64.3 fast
+     - 0
+     - 0 router markers
+     - 181,696 um2 die
+     - clock gates held, long clock wires buffered

@@ -23,9 +23,11 @@ on extracted parasitics. No level passes: the slice fails slack, slew and IR
 drop (runs 05 and 06), the reorder partition the same three (run 07), and the
 top fails timing by far, mostly through its clock gates (run 07). Scan shift
 passes on the final netlists of all three levels. The RTL is not frozen and
-the outlines are not fixed. Figures come from runs 01 to 07 (commits 6b045c2
-to 55fb8fe): the slice's layout from run 05, the reorder partition's and the
-top's from run 07 (flow of commit 25882aa). `make check` passed on a clean
+the outlines are not fixed. Figures come from runs 01 to 08 (commits 6b045c2
+to 64674c1): the slice's layout from run 05, the reorder partition's from
+run 07, the top's full sign-off run from run 07 (flow of commit 25882aa),
+and the top with the corrected clock-gate trees from run 08 (commit 64674c1,
+routed, sign-off run without drc and mutants). `make check` passed on a clean
 clone of commit 2c1e27a and of the commit that last changed this file. Known
 misses stand in `signoff/pending`.
 
@@ -36,12 +38,12 @@ timing rests on the kit's typical-only fakeram views, so these are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 909 ps at SS, 5% OCV, 25 ps setup uncertainty | slice -39.9 ps (clear flop to 2,048 bank data pins); reorder -2.7 ps (a status clock-gate enable); top -808.2 ps (sign-off), flat timing -1,136.4 ps: clock-gate taps left 155 to 171 um from their gates, and an unbuffered ring net into slice 0 | 05, 07 |
+| core clock | 909 ps at SS, 5% OCV, 25 ps setup uncertainty | slice -39.9 ps (clear flop to 2,048 bank data pins); reorder -2.7 ps (a status clock-gate enable); top -808.2 ps in run 07 (clock-gate taps left 155 to 171 um from their gates), -611.8 ps in run 08 (only the unbuffered ring word into slice 0); flat timing -1,015.3 ps (run 08) | 05, 07, 08 |
 | arbiter loop reserve for the ECO | at least 90 ps after routing | 89.1 ps in the routed slice | 05 |
 | throughput | at least 1.8 rows per cycle (goal 1800 per 1000 cycles) | 1830 per 1000 cycles, RTL, CQ_DEPTH 8 | 01, bench `workload` |
 | build rate | one key per cycle per slice | 0.968 to 0.975 | 01, bench `build` (open) |
-| hold | no negative slack at any corner | slice -4.3 ps at FF; reorder +8.0 ps; top -775.8 ps (sign-off, SS), flat -775.8 ps slow and -732.5 ps fast in func mode, -60.9 and -190.2 ps in shift mode | 05, 07 |
-| top clock tree | trunk balanced against the partitions' insertion delays | flat, slow corner: partition flops 492.5 to 551.5 ps, arbiter loops 492.5 to 539.2 ps (skew 22.5 ps within a slice), top flops 423.6 to 1,391.1 ps | 07, `make flat-timing` |
+| hold | no negative slack at any corner | slice -4.3 ps at FF; reorder +8.0 ps; top -775.8 ps in run 07, -25.6 ps slow and -64.3 ps fast in run 08 (flat timing the same) | 05, 07, 08 |
+| top clock tree | trunk balanced against the partitions' insertion delays | flat, slow corner, run 08: top flops 489.2 to 702.1 ps (423.6 to 1,391.1 in run 07), slice arbiter loops 564.1 to 600.6 ps, reorder flops 584.3 to 611.3 ps; port skew 71.7 ps against 45.5 | 07, 08, `make flat-timing` |
 | port budgets | ingress 410 ps, egress 365 ps, ring 5 ns | in the SDC, early sign-off passes at every level | CI |
 | SLVT share | at most 28% of cells | 9.65% (routed slice), 14.0% (placed reorder), 1.1% (placed top) | 05, 07 |
 | utilization | 56% in both partitions | 58.5% routed slice, 56% placed reorder (61% after repair) | 05, 07 |
@@ -65,7 +67,7 @@ slice 159.6 x 222.5 um (35,501 um2, core 157.4 x 220.3 um), reorder 68.0 x
 Every level is routed and through sign-off once. Still open, each with its
 figure (details in `runs/07-reorder-routed-top-pass.rst`):
 
-- Top clock gates (run 07). The group taps stand in the north channel above
+- Top clock gates (run 07, corrected in run 08). The group taps stand in the north channel above
   each gate's placed position, the tree builder then moves the gate towards
   its registers, and the tap's one-sink net is left unbuffered: 47 gates end
   over 50 um from their taps, the ingress gates 155 to 171 um. That gives
@@ -73,15 +75,19 @@ figure (details in `runs/07-reorder-routed-top-pass.rst`):
   pins over 60 ps at TT, 2.2 ns at one gate) and the port skew. A tree stage
   that holds the gates in place and buffers long clock wires was tried to
   global route: hold -39.6 ps and setup -579.0 ps there, against -832.6 and
-  -865.3 ps. That change is now in the top's tree stage (commit after
-  0a4fb94); the routed top of run 07 predates it, so `make top-final` reruns
-  the top from its tree stage.
+  -865.3 ps. That change is in the top's tree stage from commit 64674c1.
+  Run 08, routed with it: setup -611.8 ps (43 endpoints, all the ring word
+  below), hold -25.6 ps at SS and -64.3 ps at FF, clock slew over 60 ps on
+  604 pins at TT (the ring-word flops), port skew 71.7 ps. Its sign-off run
+  left out drc, mutants, bench and coverage; `signoff/pending` and
+  `runs/signoff.csv` still give run 07's full run.
 - Top ring word into slice 0: one BUFx5 drives 116 fF, 3.0 ns of slew and
   1.0 ns of wire at `u_slice0/ring_in_data`; repair leaves it.
 - Top ingress placement: the ingress and Q0 overflow the 10 um west strip
   into the north channel and the south margin, so enable logic and the
   registers it gates stand up to 228 um apart (run 06 setup -144.6 ps).
-- Top sign-off checks that fail besides slack: clocks, electrical (117 pins
+- Top sign-off checks that fail besides slack (drc, lvs and routing pass):
+  levels (the partitions fail), clocks, electrical (117 pins
   over the slew limit at SS), ir (3.27% and 4.40% against 2.5%), macros (the
   top's database carries the reorder partition from its placed abstract,
   whose obstructions start 0.18 um higher than the routed abstract's), equiv
