@@ -233,7 +233,8 @@ crossings, structure, sdc and power pass. Open:
   registers); clock slew over 60 ps at TT on 604 pins, worst 379 ps at the
   top node's ring-word flops.
 - electrical: slew over 0.32 ns on 83 pins at SS, worst 0.50 ns.
-- macros, equiv and rtl: as in run 07.
+- macros, equiv and rtl: as in run 07; ir 3.27% (VDD) and 4.40% (VSS),
+  as in run 07 (a ``--only power,ir`` run).
 
 Flat timing on run 08's top with the partitions of run 07: slow func setup
 -1,015.3 ps (TNS -12,215 ps), hold -25.6 ps; fast func hold -64.3 ps; shift
