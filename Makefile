@@ -1,7 +1,7 @@
 # Thread counts are fixed per level, because placement and routing results
 # depend on them. Only the command line changes them (make THREADS=8 sets every
 # level), and every layout stage of a level then runs again.
-THREADS_sjf_slice := $(or $(THREADS),4)
+THREADS_sjf_slice := $(or $(THREADS),8)
 THREADS_sjf_reorder := $(or $(THREADS),8)
 THREADS_sjf_top := $(or $(THREADS),8)
 SHELL := /bin/bash
@@ -95,8 +95,24 @@ views: slice-views reorder-views
 # The top reads both partitions through their views in every layout stage,
 # and runs its own power grid. Its flow SDC adds two settings for the flow
 # alone to the top constraints.
-LAYOUT_INPUTS_sjf_top := build/sjf_slice/views/sjf_slice.lef build/sjf_slice/views/sjf_slice_slow.lib \
-  build/sjf_reorder/views/sjf_reorder.lef build/sjf_reorder/views/sjf_reorder_slow.lib
+#
+# The top takes the routed partitions' views once all of them exist, and the
+# placed ones until then. The choice is part of every stamp, so each stage
+# runs again when the routed views land. From the floorplan on, the top's
+# database then holds the routed abstracts that the GDS and sign-off read:
+# the placed abstract's obstructions start 0.18 um higher (run 07).
+TOP_PARTITIONS := sjf_slice sjf_reorder
+TOP_FINAL_VIEWS := $(foreach partition,$(TOP_PARTITIONS),build/$(partition)/views/$(partition)_final.lef \
+  build/$(partition)/views/$(partition)_final_slow.lib build/$(partition)/views/$(partition)_final_fast.lib)
+TOP_PLACED_VIEWS := $(foreach partition,$(TOP_PARTITIONS),build/$(partition)/views/$(partition).lef \
+  build/$(partition)/views/$(partition)_slow.lib build/$(partition)/views/$(partition)_fast.lib)
+# Fixed when make starts, so that every stage of one make run agrees.
+ifndef PARTITION_VIEWS
+PARTITION_VIEWS := $(if $(filter-out $(wildcard $(TOP_FINAL_VIEWS)),$(TOP_FINAL_VIEWS)),placed,final)
+endif
+export PARTITION_VIEWS
+TOP_VIEWS := $(if $(filter final,$(PARTITION_VIEWS)),$(TOP_FINAL_VIEWS),$(TOP_PLACED_VIEWS))
+LAYOUT_INPUTS_sjf_top := $(filter-out %_fast.lib,$(TOP_VIEWS))
 PDN_SCRIPT_sjf_top := flow/sjf_top/pdn.tcl
 SDC_sjf_top := flow/sjf_top/flow.sdc
 SDC_INPUTS_sjf_top := flow/sjf_top/flow.sdc constraints/sjf_top.func.sdc
@@ -203,7 +219,7 @@ top-place: top-reports
 ASAP7_LEF := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef
 PICTURE_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(abspath build/sjf_slice/views/sjf_slice.lef build/sjf_reorder/views/sjf_reorder.lef)
+  $(abspath $(filter %.lef,$(TOP_VIEWS)))
 
 build/sjf_top/reports/top_placed.png: build/sjf_top/placed.odb flow/picture.py
 	echo 'read_db build/sjf_top/placed.odb; write_def build/sjf_top/placed.def' | $(OPENROAD) > /dev/null

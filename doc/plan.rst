@@ -284,6 +284,12 @@ writes zero to row 0, 1 and so on of all eight banks at once. The valid flags
 are cleared in the first of them. After reset, clearing runs at cycles 1 to 64
 and in_ready can first be high at cycle 65.
 
+Each bank takes the clear from a copy of ``clearing`` of its own, loaded from
+the sequencer's next state, so that each bank's 256 write-data gates stand
+beside it. From one flop, those gates served all eight banks across the
+slice, and the path missed setup by 39.9 ps at SS (run 05). Synthesis keeps
+the eight copies apart (``keep_registers`` in the slice's settings).
+
 Top after the slices
 --------------------
 

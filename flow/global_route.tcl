@@ -15,7 +15,10 @@ estimate_parasitics -global_routing
 report_corners grt_first
 
 # REPAIR ON ROUTED WIRES
-repair_design
+# Extraction adds 3 to 5% to the slews that global-route estimates give, and
+# repair without a margin left pins just over the sign-off limit (runs 06
+# and 07): the margins are per level.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt

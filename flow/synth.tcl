@@ -29,6 +29,17 @@ hierarchy -check -top $design
 # The clock gates are instantiated by hand and must reach the netlist as they are.
 setattr -set keep 1 t:ICG*
 
+# Register copies that the RTL makes on purpose (keep_registers in the level's
+# settings: a selection and the number of registers it must match). Without
+# keep, synthesis merges equal registers back into one.
+if {[info exists keep_registers]} {
+  yosys proc
+  foreach {selection count} $keep_registers {
+    select -assert-count $count {*}$selection
+    setattr -set keep 1 {*}$selection
+  }
+}
+
 # GENERIC SYNTHESIS
 # No adder map: the platform's FAx1 and HAxp5 mapping costs more delay than ABC
 # gives back at this clock, so adders stay with ABC.

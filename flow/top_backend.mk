@@ -1,14 +1,6 @@
 # PARTITION VIEWS FOR THE TOP
-# The top is timed through the routed partitions' views once all of them
-# exist, and through the placed ones until then. The choice is part of every
-# stamp, so each stage runs again when the routed views land.
-TOP_PARTITIONS := sjf_slice sjf_reorder
-TOP_FINAL_VIEWS := $(foreach partition,$(TOP_PARTITIONS),build/$(partition)/views/$(partition)_final.lef \
-  build/$(partition)/views/$(partition)_final_slow.lib build/$(partition)/views/$(partition)_final_fast.lib)
-TOP_PLACED_VIEWS := $(foreach partition,$(TOP_PARTITIONS),build/$(partition)/views/$(partition).lef \
-  build/$(partition)/views/$(partition)_slow.lib build/$(partition)/views/$(partition)_fast.lib)
-PARTITION_VIEWS ?= $(if $(filter-out $(wildcard $(TOP_FINAL_VIEWS)),$(TOP_FINAL_VIEWS)),placed,final)
-TOP_VIEWS := $(if $(filter final,$(PARTITION_VIEWS)),$(TOP_FINAL_VIEWS),$(TOP_PLACED_VIEWS))
+# PARTITION_VIEWS and TOP_VIEWS are set with the top's settings in the
+# Makefile.
 
 TOP_BACKEND := flow/sjf_top/load_corners.tcl flow/sjf_top/backend.tcl $(SETTINGS_sjf_top) \
   $(SDC_INPUTS_sjf_top) $(SIGNOFF_SDC) $(TOP_VIEWS)

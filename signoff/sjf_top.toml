@@ -42,11 +42,16 @@ gds = "build/sjf_reorder/final.gds"
 lib = { slow = "build/sjf_reorder/views/sjf_reorder_final_slow.lib", typical = "build/sjf_reorder/views/sjf_reorder_final_typical.lib", fast = "build/sjf_reorder/views/sjf_reorder_final_fast.lib" }
 report = "build/signoff/sjf_reorder_full/report.json"
 
+# The flow stitches each partition's scan inputs to the chain segment before
+# it, so those instance pins differ from synthesis and the RTL. They are read
+# only through the scan muxes of each segment's first flops, which take D
+# while scan_en is 0, so comparing with them held at 0 leaves out nothing
+# that the functional mode reads.
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_slice*/scan_in*" = 0, "u_reorder/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
 stage = "layout"
-reason = "scan flops and chains are added by the flow after synthesis"
+reason = "scan flops and chains are added by the flow after synthesis; the partitions' scan inputs are stitched to the segments before them"
 
 # CROSSINGS
 [[crossing]]

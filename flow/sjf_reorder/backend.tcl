@@ -14,6 +14,11 @@ set cts_apply_ndr none
 # status rows' clock-gate enables: the margin after the tree covers that.
 set setup_margin_post_cts 30
 set hold_margin 10
+# Slew and capacitance margins of the repair on global routes, in percent
+# of the limits: extraction adds 3 to 5% to the estimated slews.
+set slew_margin 10
+set cap_margin 10
+set max_fanout 24
 
 # GLOBAL ROUTE
 # The platform derates every layer by a quarter. That left overflow at the

@@ -6,7 +6,15 @@ set loop_sinks {u_queue0.g_slot* u_queue0.window_valid* u_queue1.g_slot* u_queue
 
 # REPAIR
 set setup_margin_post_cts 10
+# Hold repaired to 10 ps ended at -4.3 ps at FF after extraction (run 05).
+# A margin of 25 ps found 15,309 endpoints short after the tree, mostly scan
+# shift paths, and stopped at the buffer limit after 8,902 buffers (run 09).
 set hold_margin 10
+# Slew and capacitance margins of the repair on global routes, in percent
+# of the limits: extraction adds 3 to 5% to the estimated slews.
+set slew_margin 10
+set cap_margin 10
+set max_fanout 24
 
 # GLOBAL ROUTE
 # M4 to M6 are derated less than the platform's quarter, for the bank pins

@@ -1,6 +1,8 @@
 # SYNTHESIS
 set clock_period 909
 set black_boxes {}
+# The bank port's copy of the clearing state, one a bank.
+set keep_registers [list {w:u_banks.g_bank*.clear_copy %ci1 t:$dff %i} 8]
 
 # FLOORPLAN
 set core_width 157.4
@@ -22,7 +24,10 @@ set keyset_index_pattern {(?:lane|keyset)[^0-9]*([0-9]+)}
 
 # POWER GRID
 set supply_pin_layer M7
-set m5_strap {0.12 0.072 5.4 0.300}      ;# width spacing pitch offset
+# M5 at 5.4 um left 0.739% of static drop at the key-set copies against
+# 0.5% (run 05); the reorder partition went from 3.28% to 1.49% when its M5
+# pitch was halved.
+set m5_strap {0.12 0.072 2.7 0.300}      ;# width spacing pitch offset
 set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap {0.544 0.096 10.8 2.0}
 

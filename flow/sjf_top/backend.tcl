@@ -17,6 +17,10 @@ set pad_stage_limit 24
 # REPAIR
 set setup_margin_post_cts 10
 set hold_margin 10
+# Slew and capacitance margins of the repair on global routes, in percent
+# of the limits: extraction adds 3 to 5% to the estimated slews.
+set slew_margin 10
+set cap_margin 10
 
 # GLOBAL ROUTE
 # The partitions block M1 to M7, so every top signal runs in the strips and

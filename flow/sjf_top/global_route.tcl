@@ -46,7 +46,8 @@ utl::info FLW 251 "GRT_FIRST $design: overflow $overflow"
 report_corners grt_first
 
 # REPAIR ON ROUTED WIRES
-repair_design
+# Extraction adds 3 to 5% to the slews that global-route estimates give.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set overflow [route_incrementally $reports/grt_congestion_design.rpt]
 estimate_parasitics -global_routing
 

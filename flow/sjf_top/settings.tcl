@@ -15,11 +15,16 @@ proc view_size {lef_file} {
   return [list $width $height]
 }
 
+# The make file exports PARTITION_VIEWS: final once every partition is routed.
 set layout_stage [namespace exists ::ord]
+set layout_suffix ""
+if {[info exists ::env(PARTITION_VIEWS)] && $::env(PARTITION_VIEWS) eq "final"} {
+  set layout_suffix _final
+}
 if {$layout_stage} {
   foreach partition $black_boxes {
-    lappend macro_lefs build/$partition/views/$partition.lef
-    lappend macro_libs build/$partition/views/${partition}_slow.lib
+    lappend macro_lefs build/$partition/views/$partition$layout_suffix.lef
+    lappend macro_libs build/$partition/views/${partition}${layout_suffix}_slow.lib
   }
 }
 
@@ -52,8 +57,8 @@ proc snap_up {value pitch} {
 }
 
 if {$layout_stage} {
-  lassign [view_size build/sjf_slice/views/sjf_slice.lef] slice_width slice_height
-  lassign [view_size build/sjf_reorder/views/sjf_reorder.lef] reorder_width reorder_height
+  lassign [view_size build/sjf_slice/views/sjf_slice$layout_suffix.lef] slice_width slice_height
+  lassign [view_size build/sjf_reorder/views/sjf_reorder$layout_suffix.lef] reorder_width reorder_height
   set slice_pitch [snap_down [expr {$slice_width + $channel_width}] $grid_x]
   set slice_left [snap_down [expr {$core_margin + $channel_width}] $grid_x]
   set reorder_left [expr {$slice_left + 4 * $slice_pitch}]

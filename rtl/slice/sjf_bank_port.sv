@@ -5,7 +5,7 @@ module sjf_bank_port (
   input  logic        scan_en,
 
   // CLEAR
-  input  logic        clearing,
+  input  logic        clearing_next,
   input  logic [5:0]  clear_row,
 
   // GRANTS
@@ -86,22 +86,35 @@ module sjf_bank_port (
   // Clear, write-back and grant never meet on one bank, because a clear starts
   // only with no bank busy and no row in the slice, and a busy bank takes no
   // grant. The pins are therefore plain AND-OR terms.
-  logic [255:0] write_data;
+  //
+  // Each bank has its own copy of the sequencer's clearing state, loaded from
+  // its next state, so that it always equals the sequencer's flop. With one
+  // flop, its 256 write-data gates drove all eight banks across the slice and
+  // missed setup by 39.9 ps at SS (slice sign-off, run 05); a copy a bank keeps
+  // each bank's gates and pins beside it. Synthesis keeps the copies apart.
   logic [255:0] read_data [8];
 
-  assign write_data = merge_data & {256{!clearing}};
-
   for (genvar b = 0; b < 8; b++) begin : g_bank
-    logic       ce;
-    logic       we;
-    logic [5:0] address;
+    logic         clear_copy;
+    logic         ce;
+    logic         we;
+    logic [5:0]   address;
+    logic [255:0] write_data;
 
-    assign ce      = clearing | merge_bank[b] | bank_grant0[b] | bank_grant1[b];
-    assign we      = clearing | merge_bank[b];
-    assign address = ({6{clearing}} & clear_row)
-                   | ({6{merge_bank[b]}} & merge_row)
-                   | ({6{bank_grant0[b]}} & block_row0)
-                   | ({6{bank_grant1[b]}} & block_row1);
+    always_ff @(posedge clk) begin
+      if (reset)
+        clear_copy <= 1'b0;
+      else
+        clear_copy <= clearing_next;
+    end
+
+    assign write_data = merge_data & {256{!clear_copy}};
+    assign ce         = clear_copy | merge_bank[b] | bank_grant0[b] | bank_grant1[b];
+    assign we         = clear_copy | merge_bank[b];
+    assign address    = ({6{clear_copy}} & clear_row)
+                      | ({6{merge_bank[b]}} & merge_row)
+                      | ({6{bank_grant0[b]}} & block_row0)
+                      | ({6{bank_grant1[b]}} & block_row1);
 
     sjf_bank_ram u_ram (
       .clk   (clk),

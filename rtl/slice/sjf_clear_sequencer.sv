@@ -6,6 +6,7 @@ module sjf_clear_sequencer (
   input  logic       empty,          // no row in the slice and no bank busy
   output logic       clear_pending,
   output logic       clearing,
+  output logic       clearing_next,  // clearing in the next cycle
   output logic [5:0] clear_row,
   output logic       clear_flags,
   output logic       hold_next       // clear pending or clearing in the next cycle
@@ -13,7 +14,6 @@ module sjf_clear_sequencer (
 
   logic start;
   logic pending_next;
-  logic clearing_next;
 
   assign start = clear_pending & empty;
 

@@ -73,6 +73,7 @@ module sjf_slice
   logic         clear_command;
   logic         clear_pending;
   logic         clearing;
+  logic         clearing_next;
   logic [5:0]   clear_row;
   logic         clear_flags;
   logic         hold_next;
@@ -113,6 +114,7 @@ module sjf_slice
     .empty         (idle),
     .clear_pending (clear_pending),
     .clearing      (clearing),
+    .clearing_next (clearing_next),
     .clear_row     (clear_row),
     .clear_flags   (clear_flags),
     .hold_next     (hold_next)
@@ -255,7 +257,7 @@ module sjf_slice
     .clk             (clk),
     .reset           (reset),
     .scan_en         (scan_en),
-    .clearing        (clearing),
+    .clearing_next   (clearing_next),
     .clear_row       (clear_row),
     .bank_grant0     (bank_grant0),
     .bank_grant1     (bank_grant1),
