@@ -99,8 +99,7 @@ foreach partition $partition_order {
 # joins the gap nearest it in x, and each clock gate is a group of its own,
 # since a gate's tree adds 150 to 270 ps below it by its size. Every group has
 # a tap in the north channel, fed from the nearest trunk branch through a pad
-# of its own, and a tree of its own below. Flops in the north channel form
-# groups by the nearest trunk branch instead.
+# of its own, and a tree of its own below.
 set gaps {}
 set left [$core_box xMin]
 foreach partition $partition_order {
@@ -132,18 +131,6 @@ foreach iterm $top_sinks {
     set name clk_gate_$gate_count
     incr gate_count
     add_group $name $x
-  } elseif {([$box yMin] + [$box yMax]) / 2 > $partition_top} {
-    # A flop in the north channel joins the group of the trunk branch nearest
-    # it. In a strip's group, the tree over strip and channel together put the
-    # leaf of 15 ring-node flops at x 92 to 116 um in the strip 80 um below
-    # them: 237 ps of clock slew at the flops (run 08).
-    set branch [lindex [lsort -integer -index 1 [lmap branch $branch_nets {
-      list [lsearch $branch_nets $branch] [expr {abs([lindex $branch 1] - $x)}]
-    }]] 0 0]
-    set name clk_north_$branch
-    if {![dict exists $group_nets $name]} {
-      add_group $name [lindex $branch_nets $branch 1]
-    }
   } else {
     set region [lindex [lsort -integer -index 1 [lmap gap_x $gaps {
       list [lsearch $gaps $gap_x] [expr {abs($gap_x - $x)}]
@@ -298,7 +285,7 @@ proc register_groups {} {
         break
       }
       set cell [get_cells -of_objects $driver]
-      if {[regexp {^clk_(region_[0-9]+f|north_[0-9]+|gate_[0-9]+)$} [get_full_name $cell]]} {
+      if {[regexp {^clk_(region_[0-9]+f|gate_[0-9]+)$} [get_full_name $cell]]} {
         dict set groups $pin [get_full_name $cell]
         break
       }
@@ -427,7 +414,7 @@ write_balance $reports/cts_balance.rpt $balance
 
 # The trunk, taps and pads stay where they are from here on.
 foreach inst [$block getInsts] {
-  if {[regexp {^clk_(trunk|tap|pad|region|north|gate)_} [$inst getName]]} {
+  if {[regexp {^clk_(trunk|tap|pad|region|gate)_} [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }
