@@ -12,7 +12,16 @@ set trunk_buffer BUFx16f_ASAP7_75t_$primary_vt
 set tap_buffer BUFx12f_ASAP7_75t_$primary_vt
 set pad_buffer BUFx4_ASAP7_75t_$primary_vt
 set pad_stage_guess 18.0                  ;# ps, replaced by the measured stage delay
-set pad_stage_limit 24
+# With the routed partitions of run 09, the first round asked 25 stages of
+# the west strip's group against a limit of 24.
+set pad_stage_limit 32
+
+# LEGALIZATION
+# The ingress and Q0 overfill the 10 um west strip. With the routed
+# partitions' views, legalization after the tree found no site for four
+# ingress cells within the default reach of 500 sites and 100 rows (run 09),
+# so the top's legalization after the tree may move a cell up to 100 um.
+set legalize_args {-max_displacement {100 100}}
 
 # REPAIR
 set setup_margin_post_cts 10

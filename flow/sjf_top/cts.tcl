@@ -239,7 +239,7 @@ foreach inst $gate_insts {
   $inst setPlacementStatus PLACED
 }
 repair_clock_nets
-detailed_placement
+detailed_placement {*}$legalize_args
 
 # BALANCE
 # The partitions' port flops see their clock pin's arrival plus the insertion
@@ -362,7 +362,7 @@ proc write_balance {file_name balance} {
   close $report
 }
 
-detailed_placement
+detailed_placement {*}$legalize_args
 set register_group [register_groups]
 utl::info FLW 248 "[dict size $register_group] top registers in [llength [lsort -unique [dict values $register_group]]] groups"
 set stage_delay $pad_stage_guess
@@ -408,7 +408,7 @@ for {set round 0} {$round < $rounds} {incr round} {
     dict set stages $name [expr {$count - $fewest}]
   }
   set_pads $stages
-  detailed_placement
+  detailed_placement {*}$legalize_args
 }
 write_balance $reports/cts_balance.rpt $balance
 
@@ -460,7 +460,7 @@ if {$repair_timing_enabled} {
 } else {
   utl::warn FLW 246 "no timing repair against placed partition views"
 }
-detailed_placement
+detailed_placement {*}$legalize_args
 check_placement -verbose -report_file_name $reports/cts_legality.rpt
 global_connect
 estimate_parasitics -placement

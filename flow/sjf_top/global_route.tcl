@@ -26,7 +26,7 @@ proc route_globally {report_name} {
 proc route_incrementally {report_name} {
   file delete $report_name
   global_route -start_incremental
-  detailed_placement
+  detailed_placement {*}$::legalize_args
   global_route -end_incremental -allow_congestion -congestion_report_file $report_name
   if {![file exists $report_name]} {
     return 0
