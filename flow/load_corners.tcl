@@ -43,10 +43,14 @@ proc read_constraints {} {
   if {$unmatched > 0} {
     utl::error FLW 70 "$::env(SDC_FILE) names objects that do not exist ($unmatched warnings)"
   }
-  # A fanout limit for the flow alone (max_fanout in the level's back-end
-  # settings): repair estimated a BUFx6f on 59 loads under the slew limit on
-  # global routes, and extraction put its loads at 333 ps (run 07).
-  set_max_fanout $::max_fanout [current_design]
+  # A fanout limit for the flow alone, where the level's back-end settings
+  # give max_fanout: repair estimated a BUFx6f on 59 loads under the slew
+  # limit on global routes, and extraction put its loads at 333 ps (run 07).
+  # The tree builder clusters sinks by it too, and crashed on a limit above
+  # every net (run 10).
+  if {[info exists ::max_fanout]} {
+    set_max_fanout $::max_fanout [current_design]
+  }
 }
 set ::clock_tree_built $tree_built
 read_constraints

@@ -16,8 +16,7 @@ set slew_margin 10
 set cap_margin 10
 # No fanout limit in the slice: at 24, repair drove the arbiter loop's and the
 # ring read word's fan-outs through chains of BUFx2, and the loop's reserve
-# fell from 89.1 ps to -2.4 ps (run 09). The limit lies above every net.
-set max_fanout 100000
+# fell from 89.1 ps to -2.4 ps (run 09).
 
 # GLOBAL ROUTE
 # M4 to M6 are derated less than the platform's quarter, for the bank pins
