@@ -183,3 +183,36 @@ OCV. Figures before routing are estimates.
      - 0 router markers
      - 181,696 um2 die
      - clock gates held, long clock wires buffered
+   * - 09
+     - 7bc772a
+     - sjf_reorder
+     - signoff run with ``--record`` (SIGNOFF OPEN: ir, slack)
+     - -5.5
+     - -13.7
+     - +8.7 fast
+     - 0
+     - 0 router markers, drc passed
+     - 12,553 cells, 4,626 um2 die
+     - repair margins and fanout limit: slew passes
+   * - 09
+     - 7bc772a
+     - sjf_slice
+     - signoff run with ``--record`` (slack, electrical open)
+     - -34.2
+     - -1,080.9 at finish
+     - +2.6 fast
+     - 0
+     - 0 router markers, drc passed
+     - 46,241 cells, 58.7%
+     - clear per bank: path gone, IR passes; fanout limit cost the loop reserve (-2.4)
+   * - 09
+     - d7cf3b0
+     - sjf_top
+     - first global route (stopped, overflow)
+     - -141.0 after the tree
+     -
+     - +10.0 slow, +9.7 fast after the tree
+     - not converged after three rounds
+     -
+     - 25,829 cells, 85%
+     - pads stacked in the north channel (730 stages)
