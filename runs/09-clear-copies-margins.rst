@@ -142,12 +142,26 @@ stage). The balance had raised the latest latency to 756.5 ps (593 in
 run 08), and the pads to 730 buffer stages (364 in run 08), all stacked at
 their taps in the north channel, as in the trial above. Gate groups that got
 no pad arrived at about 740 ps against about 600 in the trial, so their own
-trees had become slower; the legalization with the wider reach, which may
-have moved clock gates and tree buffers of the overfull west strip, is the
-first suspect, not yet checked. The top's routed database stays that of
-run 08.
+trees had become slower. The wider legalization reach is not the cause for
+the gates themselves: between the chains stage and the end of the tree
+stage, one of 67 clock gates moved, by 1 um. The cause is not found yet.
+The top's routed database stays that of run 08.
 
 Next for the top: balance to a target that the gates' own trees set without
 stacking pads at one point (spread the pads along the trunk, or pad inside
 the tree), and relieve the west strip (ingress and Q0) before raising the
 legalizer's reach.
+
+Run 08's top against the run-09 partitions
+------------------------------------------
+
+Sign-off on run 08's routed top with the partitions' run-09 views, reports
+and GDS, without drc, bench, coverage and mutants (``--only``, ``--record``,
+figures in ``runs/signoff.csv``): equiv, rtl, crossings, routing, gatesim,
+power and sdc pass. Open: slack (setup -617.9 ps at SS on the ring word into
+slice 0, 44 endpoints; hold -25.6 ps at SS and -64.3 ps at FF), clocks (port
+skew 71.7 ps; 604 clock pins over 60 ps at TT), electrical (87 pins at SS),
+ir (3.27% and 4.40%), macros (the placed abstracts in run 08's database) and
+levels. lvs failed: the top's GDS still merges run 07's partition GDS, which
+no longer matches the partitions' databases; goals could not be judged
+without the bench.
