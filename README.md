@@ -9,27 +9,27 @@ fact-table order on a 128-bit AXI4-Stream. It is built in ASAP7 at 1.1 GHz
 (one hardened partition placed four times, 10 SRAMs each) and the reorder
 partition `sjf_reorder` (4 register files).
 
-![The slice routed (run 05): banks in the west and east columns, key-set
+![The slice routed (run 09): banks in the west and east columns, key-set
 copies at the ends of the centre column; standard cells dark, signal wires
 over the macros in colour.](runs/slice_final.png)
 
-The routed reorder partition (run 07) is in `runs/reorder_final.png`, the
+The routed reorder partition (run 09) is in `runs/reorder_final.png`, the
 top placed (run 03) in `runs/top_placed.png`, and the slice after global
 route (run 04) in `runs/slice_grt.png`.
 
-**Status: not signed off.** Every level is routed, streamed to GDS and
-through the sign-off command, and flat timing has run across the hierarchy
-on extracted parasitics. No level passes: the slice fails slack, slew and IR
-drop (runs 05 and 06), the reorder partition the same three (run 07), and the
-top fails timing by far, mostly through its clock gates (run 07). Scan shift
-passes on the final netlists of all three levels. The RTL is not frozen and
-the outlines are not fixed. Figures come from runs 01 to 08 (commits 6b045c2
-to 64674c1): the slice's layout from run 05, the reorder partition's from
-run 07, the top's full sign-off run from run 07 (flow of commit 25882aa),
-and the top with the corrected clock-gate trees from run 08 (commit 64674c1,
-routed, sign-off run without drc and mutants). `make check` passed on a clean
-clone of commit 2c1e27a and of the commit that last changed this file. Known
-misses stand in `signoff/pending`.
+**Status: not signed off; RTL frozen (tag `rtl-freeze`), outlines fixed.**
+Every level is routed, streamed to GDS and through the sign-off command,
+and flat timing has run across the hierarchy on extracted parasitics. No
+level passes: the slice is open on slack and slew (run 09), the reorder
+partition on slack and IR drop (run 09), and the top fails timing, clocks,
+slew and IR drop (runs 07 and 08). Scan shift passes on the final netlists
+of all three levels. Figures come from runs 01 to 09 (commits 6b045c2 to
+the commit that last changed this file): both partitions' layouts and
+sign-off runs from run 09, the top's full sign-off run from run 07 (flow of
+commit 25882aa), and the top with the corrected clock-gate trees from run 08
+(commit 64674c1, routed against run 07's partitions). `make check` passed on
+a clean clone of the commit that last changed this file. Known misses stand
+in `signoff/pending`.
 
 ## Targets and results
 
@@ -38,72 +38,80 @@ timing rests on the kit's typical-only fakeram views, so these are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 909 ps at SS, 5% OCV, 25 ps setup uncertainty | slice -39.9 ps (clear flop to 2,048 bank data pins); reorder -2.7 ps (a status clock-gate enable); top -808.2 ps in run 07 (clock-gate taps left 155 to 171 um from their gates), -611.8 ps in run 08 (only the unbuffered ring word into slice 0); flat timing -1,015.3 ps (run 08) | 05, 07, 08 |
-| arbiter loop reserve for the ECO | at least 90 ps after routing | 89.1 ps in the routed slice | 05 |
+| core clock | 909 ps at SS, 5% OCV, 25 ps setup uncertainty | slice -34.2 ps (run 09, the ring read word through fan-out buffers; the clear path of run 05 is gone); reorder -5.5 ps (status clock-gate enables, run 09); top -808.2 ps in run 07 (clock-gate taps left 155 to 171 um from their gates), -611.8 ps in run 08 (only the unbuffered ring word into slice 0; -617.9 ps against the run-09 partitions); flat timing -1,015.3 ps (run 08) | 07, 08, 09 |
+| arbiter loop reserve for the ECO | at least 90 ps after routing | -2.4 ps in the routed slice of run 09, through fan-out buffers of the fanout limit (89.1 ps in run 05); the slice runs without the limit from commit cc204b4 | 05, 09 | |
 | throughput | at least 1.8 rows per cycle (goal 1800 per 1000 cycles) | 1830 per 1000 cycles, RTL, CQ_DEPTH 8 | 01, bench `workload` |
 | build rate | one key per cycle per slice | 0.968 to 0.975 | 01, bench `build` (open) |
-| hold | no negative slack at any corner | slice -4.3 ps at FF; reorder +8.0 ps; top -775.8 ps in run 07, -25.6 ps slow and -64.3 ps fast in run 08 (flat timing the same) | 05, 07, 08 |
+| hold | no negative slack at any corner | slice +2.6 ps at FF (run 09); reorder +8.7 ps (run 09); top -775.8 ps in run 07, -25.6 ps slow and -64.3 ps fast in run 08 (flat timing the same) | 07, 08, 09 |
 | top clock tree | trunk balanced against the partitions' insertion delays | flat, slow corner, run 08: top flops 489.2 to 702.1 ps (423.6 to 1,391.1 in run 07), slice arbiter loops 564.1 to 600.6 ps, reorder flops 584.3 to 611.3 ps; port skew 71.7 ps against 45.5 | 07, 08, `make flat-timing` |
 | port budgets | ingress 410 ps, egress 365 ps, ring 5 ns | in the SDC, early sign-off passes at every level | CI |
-| SLVT share | at most 28% of cells | 9.65% (routed slice), 14.0% (placed reorder), 1.1% (placed top) | 05, 07 |
-| utilization | 56% in both partitions | 58.5% routed slice, 56% placed reorder (61% after repair) | 05, 07 |
+| SLVT share | at most 28% of cells | 4.31% (routed slice), 12.06% (routed reorder), 1.1% (placed top) | 07, 09 |
+| utilization | 56% in both partitions | 58.7% routed slice, 56% placed reorder (61% after repair) | 07, 09 |
 | top channels | at most 10 um | 9.97 um widest | 03, top floorplan check |
 | aspect ratios | top 3.5:1, slice 1:1.5, reorder 1:1, each within 10% | 3.25, 1.40, 1.00 | 03 |
 | routing layers | partitions M6 (supply M7), top M7, M8 and M9 power | every level routed to 0 router markers within those layers | 05, 07 |
-| static IR drop | 3% per rail (0.5% a partition, 2.5% top) | slice 0.739%; reorder 1.49% VDD and 1.53% VSS; top 3.27% VDD and 4.40% VSS from the bumps | 05, 07 |
-| size | about 118,000 placed cells, 44 macros | 183,600 synthesized cells (4 x 37,044 + 10,611 + 24,813), 44 macros | 02 |
+| static IR drop | 3% per rail (0.5% a partition, 2.5% top) | slice 0.390% VDD and 0.431% VSS (run 09); reorder 1.49% VDD and 1.53% VSS; top 3.27% VDD and 4.40% VSS from the bumps | 07, 09 |
+| size | about 118,000 placed cells, 44 macros | 189,400 synthesized cells (4 x 38,495 + 10,607 + 24,813), 44 macros | 02, 09 |
 | cycle-exact model | every port cycle equal to the model, RTL and netlists | bench passes on the RTL at every level; gate simulation passes on the synthesized and final netlists of every level | CI, 07 |
 | coverage | 90% of lines and branches at every level | 100% of lines and branches at every level | CI from run 06 |
 | mutants | 26 of 30 and 14 of 20 caught | pass at every level | CI, 07 |
-| scan shift | every chain flushes and shifts a pattern | final netlists: slice 8 chains and 9,551 flops, reorder 8 and 1,431, top 9 chains and 50,456 flops through all partitions | 06, 07 |
-| sign-off | SIGNOFF PASS at every level | slice FAIL (ir, slack, electrical); reorder FAIL (ir, slack, electrical); top FAIL (see Open items) | 06, 07 |
+| scan shift | every chain flushes and shifts a pattern | final netlists: slice 8 chains and 9,558 flops, reorder 8 and 1,431, top 9 chains and 50,456 flops through the partitions of run 07 | 07, 09 |
+| sign-off | SIGNOFF PASS at every level | slice OPEN (slack, electrical) once its passing IR row was removed; reorder OPEN (ir, slack); top FAIL (see Open items) | 07, 09 |
 
-Outlines (not yet frozen): die 768.2 x 236.5 um (181,696 um2) at the top,
-slice 159.6 x 222.5 um (35,501 um2, core 157.4 x 220.3 um), reorder 68.0 x
-68.0 um (4,626 um2, core 65.8 x 65.8 um).
+Fixed outlines (with the RTL freeze): the top's die 768.2 x 236.5 um
+(181,696 um2, core 766.0 x 234.4 um), the slice 159.6 x 222.5 um
+(35,501 um2, core 157.4 x 220.3 um), the reorder partition 68.0 x 68.0 um
+(4,626 um2, core 65.8 x 65.9 um).
 
 ## Open items
 
-Every level is routed and through sign-off once. Still open, each with its
-figure (details in `runs/07-reorder-routed-top-pass.rst`):
+Every level is routed and through sign-off. Still open, each with its
+figure (details in `runs/07-reorder-routed-top-pass.rst` and
+`runs/09-clear-copies-margins.rst`):
 
-- Top clock gates (run 07, corrected in run 08). The group taps stand in the north channel above
-  each gate's placed position, the tree builder then moves the gate towards
-  its registers, and the tap's one-sink net is left unbuffered: 47 gates end
-  over 50 um from their taps, the ingress gates 155 to 171 um. That gives
-  the top's hold (-775.8 ps), most of its setup, the clock slew misses (583
-  pins over 60 ps at TT, 2.2 ns at one gate) and the port skew. A tree stage
-  that holds the gates in place and buffers long clock wires was tried to
-  global route: hold -39.6 ps and setup -579.0 ps there, against -832.6 and
-  -865.3 ps. That change is in the top's tree stage from commit 64674c1.
-  Run 08, routed with it: setup -611.8 ps (43 endpoints, all the ring word
-  below), hold -25.6 ps at SS and -64.3 ps at FF, clock slew over 60 ps on
-  604 pins at TT (the ring-word flops), port skew 71.7 ps. Its sign-off run
-  left out drc, mutants, bench and coverage; `signoff/pending` and
-  `runs/signoff.csv` still give run 07's full run.
+- Top timing and clocks (run 08, routed against run 07's partitions): setup
+  -611.8 ps (43 endpoints, the ring word below), hold -25.6 ps at SS and
+  -64.3 ps at FF, clock slew over 60 ps on 604 pins at TT (worst 379 ps at
+  the ring node's flops, whose leaf buffer a strip's tree put 80 um below
+  them), port skew 71.7 ps against 45.5. Its sign-off runs left out drc,
+  mutants, bench and coverage; `signoff/pending` and `runs/signoff.csv` give
+  the one against the run-09 partitions. Run 07's full run (setup -808.2 ps,
+  hold -775.8 ps, before the clock-gate correction) passed drc, lvs, bench,
+  coverage and mutants.
 - Top ring word into slice 0: one BUFx5 drives 116 fF, 3.0 ns of slew and
-  1.0 ns of wire at `u_slice0/ring_in_data`; repair leaves it.
+  1.0 ns of wire at `u_slice0/ring_in_data`, since the partitions' timing
+  views give their inputs no slew limit. The top's flow SDC now sets the
+  library's limit on every pin (commit 7bc772a); no routed top has it yet.
+- Top against the run-09 partitions (run 09): the first global route did not
+  converge. The balance stacked 730 pad stages at the taps in the north
+  channel (364 in run 08), and the latest latency rose to 756.5 ps (593);
+  clock groups of their own for the north channel's flops did the same in a
+  trial (630 stages). The pads need spreading, and the west strip relief
+  below comes first.
 - Top ingress placement: the ingress and Q0 overflow the 10 um west strip
   into the north channel and the south margin, so enable logic and the
-  registers it gates stand up to 228 um apart (run 06 setup -144.6 ps).
-- Top sign-off checks that fail besides slack (drc, lvs and routing pass):
-  levels (the partitions fail), clocks, electrical (117 pins
-  over the slew limit at SS), ir (3.27% and 4.40% against 2.5%), macros (the
-  top's database carries the reorder partition from its placed abstract,
-  whose obstructions start 0.18 um higher than the routed abstract's), equiv
-  and rtl (the 40 partition scan inputs that the flow rewires, which
-  `[[inserted]]` cannot name since they are no ports; and 4 registers
-  undecided). These two stand as `tool:` rows in `signoff/pending`, and the
-  scan shift through every partition stands in for the stitched pins. The crossings miss is fixed in the configuration (passes on a
-  `--only` run).
-- Slice (`signoff/pending`): setup -39.9 ps from the clear flop, hold
-  -4.3 ps, slew on 38 pins at SS, IR drop 0.739%. A register per bank for
-  the clear is the RTL change the runs call for.
-- Reorder partition (`signoff/pending`): setup -2.7 ps, slew over 0.32 ns on
-  18 pins at SS (repair holds slew to the limit with no margin), IR drop
-  1.49% with M5 straps at 2.7 um.
-- RTL freeze and outlines: not declared. The slice's clear register and a
-  decision on the ingress strip come first.
+  registers it gates stand up to 228 um apart, and legalization after the
+  tree found no site for four of its cells within 27 um (run 09).
+- Top sign-off checks that fail besides slack (drc, lvs and routing pass in
+  run 07): levels (the partitions are not signed off), clocks, electrical
+  (117 pins over the slew limit at SS in run 07, 83 in run 08), ir (3.27%
+  and 4.40% against 2.5%), macros (run 07's database carries the reorder
+  partition's placed abstract; the floorplan reads the routed abstracts
+  since commit 7bc772a, not yet in a routed top). equiv and rtl pass on
+  run 08's top with the partitions' scan inputs held at 0 (a `--only` run);
+  rtl rests 4 ingress compare points on 20,000 random cycles.
+- Slice (`signoff/pending`): setup -34.2 ps at SS (96 endpoints) on the ring read
+  word, output setup -16.7 ps, slew over 0.32 ns on 6 pins, and the arbiter
+  loop's reserve at -2.4 ps against 90 (run 09). Both the setup path and the
+  loop run through BUFx2 fan-out buffers that the fanout limit of 24 added;
+  the slice's flow sets no limit from commit cc204b4.
+- Reorder partition (`signoff/pending`): setup -5.5 ps at SS on three
+  status-row clock-gate enables, IR drop 1.49% (VDD) and 1.53% (VSS) at the
+  record files with M5 straps at 2.7 um (run 09).
+- No level has a repair round on its routed database (an ECO stage).
+- The reorder partition's stamps predate commit cc204b4, which changed the
+  shared corner-loading script without changing its commands for that
+  level: its layout of run 09 stands, and a rebuild reruns its stages.
 - Build rate: the cascade loads 0.97 keys per cycle per slice against one
   (run 01).
 - Cell counts are above the architecture's estimates at every level (run 02),
@@ -173,8 +181,8 @@ in `$FLOW_HOME`. No kit file is copied into the repository.
 | `make vt-mix-LEVEL` | the SLVT share of a placed level |
 | `signoff run signoff/LEVEL.toml` | the full sign-off run of a level |
 
-Layout stages run on a fixed thread count per level (four for the slice,
-eight for the reorder partition and the top), since their results depend on
+Layout stages run on a fixed thread count per level (eight at every level
+since run 09; the slice ran on four before), since their results depend on
 it; `make THREADS=N` sets every level and reruns its stages.
 
 `build/` is meant to be a link to a folder outside the checkout (for example
