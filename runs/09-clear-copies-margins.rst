@@ -43,6 +43,37 @@ Flow changes in the same run
 - The top's legalization after the tree may move a cell up to 100 um, and
   balancing may ask up to 32 pad stages (see the top below).
 
+Run 10: the slice without the fanout limit
+------------------------------------------
+
+The slice again from its tree stage (commit cc204b4), with the slew margin
+and no fanout limit. Global route: slow setup +11.2 ps, hold +15.6 ps; fast
+hold +10.0 ps; 58% utilization. Detailed route 5,421 s on eight threads,
+0 markers. Finish: slow setup -31.2 ps (TNS -60.5 ps), fast hold +1.3 ps.
+
+``signoff run signoff/sjf_slice.toml -j 4 --record``: SIGNOFF OPEN, 25
+checks pass (drc, lvs, equiv, rtl, ir, clocks, mutants, coverage, bench
+among them). 45,040 placed cells, 58.5% utilization, 94.8 mW, SLVT 4.25%;
+scan shift passes (8 chains, 9,558 flops). Open:
+
+- slack: setup -31.2 ps at SS, 3 of 21,348 endpoints (-43.8 ps in all), in
+  the lane-0 front's hash (``s2_mix_key`` to ``push_slot``); output setup
+  -20.2 ps at ``out1_row[178]``. Hold met.
+- electrical: slew over 0.32 ns on 131 pins at SS (77 at TT, 96 at FF),
+  worst 0.365 ns. The worst net is a BUFx5 driving 114 AND2 inputs, the same
+  kind of net as the reorder partition's in run 07: global-route estimates
+  keep it under the limit with the 10% margin, extraction does not.
+
+The arbiter loop, timed through the banks' ce pins on the extracted layout:
+46.2 ps of slack at the worst bank, against the reserve of 90 ps (89.1 ps in
+run 05, -2.4 ps in run 09). IR drop and the rest as in run 09.
+
+The fanout limit thus fixes the slices' slew and costs the loop; without it
+the loop keeps half its reserve and slew fails. Next for the slice: a fanout
+limit with larger buffers for the long fan-outs, or a repair round on the
+extracted parasitics (an ECO stage), and the loop's grant logic kept out of
+both.
+
 Top sign-off: the partitions' scan inputs
 -----------------------------------------
 
@@ -165,3 +196,31 @@ ir (3.27% and 4.40%), macros (the placed abstracts in run 08's database) and
 levels. lvs failed: the top's GDS still merges run 07's partition GDS, which
 no longer matches the partitions' databases; goals could not be judged
 without the bench.
+
+After run 10, the top's GDS was streamed again from run 08's DEF with the
+partitions' current GDS, and lvs passes on it (``--only lvs``). Flat timing
+(``make flat-timing``) on run 08's top with the run-09 reorder partition and
+the run-10 slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, mode
+     - setup WNS / TNS (ps)
+     - hold WNS / TNS (ps)
+   * - slow, func
+     - -1,008.2 / -12,081.1
+     - -25.6 / -33.0
+   * - slow, shift
+     - +4,450.9 / 0
+     - -25.6 / -33.0
+   * - fast, func
+     - -683.0 / -4,744.8
+     - -64.3 / -5,775.7
+   * - fast, shift
+     - +4,620.4 / 0
+     - -24.7 / -256.3
+
+The worst setup path is the ring word from the top node into slice 0's
+``u_ring.word``. Clock report (slow): top flops 489.2 to 702.1 ps, the
+slices' arbiter loops 563.8 to 600.5 ps.

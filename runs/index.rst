@@ -216,3 +216,14 @@ OCV. Figures before routing are estimates.
      -
      - 25,829 cells, 85%
      - pads stacked in the north channel (730 stages)
+   * - 10
+     - cc204b4
+     - sjf_slice
+     - signoff run with ``--record`` (slack, electrical open)
+     - -31.2
+     - -60.5 at finish
+     - +1.3 fast
+     - 0
+     - 0 router markers
+     - 45,040 cells, 58.5%
+     - no fanout limit: loop reserve 46.2 ps, slew on 131 pins

@@ -9,7 +9,7 @@ fact-table order on a 128-bit AXI4-Stream. It is built in ASAP7 at 1.1 GHz
 (one hardened partition placed four times, 10 SRAMs each) and the reorder
 partition `sjf_reorder` (4 register files).
 
-![The slice routed (run 09): banks in the west and east columns, key-set
+![The slice routed (run 10): banks in the west and east columns, key-set
 copies at the ends of the centre column; standard cells dark, signal wires
 over the macros in colour.](runs/slice_final.png)
 
@@ -20,14 +20,16 @@ route (run 04) in `runs/slice_grt.png`.
 **Status: not signed off; RTL frozen (tag `rtl-freeze`), outlines fixed.**
 Every level is routed, streamed to GDS and through the sign-off command,
 and flat timing has run across the hierarchy on extracted parasitics. No
-level passes: the slice is open on slack and slew (run 09), the reorder
+level passes: the slice is open on slack and slew (run 10), the reorder
 partition on slack and IR drop (run 09), and the top fails timing, clocks,
 slew and IR drop (runs 07 and 08). Scan shift passes on the final netlists
-of all three levels. Figures come from runs 01 to 09 (commits 6b045c2 to
-the commit that last changed this file): both partitions' layouts and
-sign-off runs from run 09, the top's full sign-off run from run 07 (flow of
+of all three levels. Figures come from runs 01 to 10 (commits 6b045c2 to
+the commit that last changed this file): the slice's layout and sign-off
+run from run 10 (flow of commit cc204b4), the reorder partition's from
+run 09 (commit 7bc772a), the top's full sign-off run from run 07 (flow of
 commit 25882aa), and the top with the corrected clock-gate trees from run 08
-(commit 64674c1, routed against run 07's partitions). `make check` passed on
+(commit 64674c1, routed against run 07's partitions, signed off without drc
+against the run-09 partitions). `make check` passed on
 a clean clone of the commit that last changed this file. Known misses stand
 in `signoff/pending`.
 
@@ -38,25 +40,25 @@ timing rests on the kit's typical-only fakeram views, so these are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 909 ps at SS, 5% OCV, 25 ps setup uncertainty | slice -34.2 ps (run 09, the ring read word through fan-out buffers; the clear path of run 05 is gone); reorder -5.5 ps (status clock-gate enables, run 09); top -808.2 ps in run 07 (clock-gate taps left 155 to 171 um from their gates), -611.8 ps in run 08 (only the unbuffered ring word into slice 0; -617.9 ps against the run-09 partitions); flat timing -1,015.3 ps (run 08) | 07, 08, 09 |
-| arbiter loop reserve for the ECO | at least 90 ps after routing | -2.4 ps in the routed slice of run 09, through fan-out buffers of the fanout limit (89.1 ps in run 05); the slice runs without the limit from commit cc204b4 | 05, 09 | |
+| core clock | 909 ps at SS, 5% OCV, 25 ps setup uncertainty | slice -31.2 ps (run 10, 3 endpoints in a lane front's hash; the clear path of run 05 is gone); reorder -5.5 ps (status clock-gate enables, run 09); top -808.2 ps in run 07 (clock-gate taps left 155 to 171 um from their gates), -611.8 ps in run 08 (only the unbuffered ring word into slice 0; -617.9 ps against the run-09 partitions); flat timing -1,008.2 ps (run 10, run 08's top) | 07, 08, 09, 10 |
+| arbiter loop reserve for the ECO | at least 90 ps after routing | 46.2 ps in the routed slice of run 10 (89.1 ps in run 05; -2.4 ps in run 09, through the fan-out buffers of a fanout limit) | 05, 09, 10 | |
 | throughput | at least 1.8 rows per cycle (goal 1800 per 1000 cycles) | 1830 per 1000 cycles, RTL, CQ_DEPTH 8 | 01, bench `workload` |
 | build rate | one key per cycle per slice | 0.968 to 0.975 | 01, bench `build` (open) |
-| hold | no negative slack at any corner | slice +2.6 ps at FF (run 09); reorder +8.7 ps (run 09); top -775.8 ps in run 07, -25.6 ps slow and -64.3 ps fast in run 08 (flat timing the same) | 07, 08, 09 |
-| top clock tree | trunk balanced against the partitions' insertion delays | flat, slow corner, run 08: top flops 489.2 to 702.1 ps (423.6 to 1,391.1 in run 07), slice arbiter loops 564.1 to 600.6 ps, reorder flops 584.3 to 611.3 ps; port skew 71.7 ps against 45.5 | 07, 08, `make flat-timing` |
+| hold | no negative slack at any corner | slice +1.3 ps at FF (run 10); reorder +8.7 ps (run 09); top -775.8 ps in run 07, -25.6 ps slow and -64.3 ps fast in run 08 (flat timing the same, and -24.7 ps at FF in shift mode, run 10) | 07, 08, 09, 10 |
+| top clock tree | trunk balanced against the partitions' insertion delays | flat, slow corner, run 08's top (run 10): top flops 489.2 to 702.1 ps (423.6 to 1,391.1 in run 07), slice arbiter loops 563.8 to 600.5 ps, reorder flops 584.3 to 611.3 ps; port skew 71.7 ps against 45.5 | 07, 08, `make flat-timing` |
 | port budgets | ingress 410 ps, egress 365 ps, ring 5 ns | in the SDC, early sign-off passes at every level | CI |
-| SLVT share | at most 28% of cells | 4.31% (routed slice), 12.06% (routed reorder), 1.1% (placed top) | 07, 09 |
-| utilization | 56% in both partitions | 58.7% routed slice, 56% placed reorder (61% after repair) | 07, 09 |
+| SLVT share | at most 28% of cells | 4.25% (routed slice), 12.06% (routed reorder), 1.1% (placed top) | 07, 09, 10 |
+| utilization | 56% in both partitions | 58.5% routed slice, 56% placed reorder (61% after repair) | 07, 09 |
 | top channels | at most 10 um | 9.97 um widest | 03, top floorplan check |
 | aspect ratios | top 3.5:1, slice 1:1.5, reorder 1:1, each within 10% | 3.25, 1.40, 1.00 | 03 |
 | routing layers | partitions M6 (supply M7), top M7, M8 and M9 power | every level routed to 0 router markers within those layers | 05, 07 |
-| static IR drop | 3% per rail (0.5% a partition, 2.5% top) | slice 0.390% VDD and 0.431% VSS (run 09); reorder 1.49% VDD and 1.53% VSS; top 3.27% VDD and 4.40% VSS from the bumps | 07, 09 |
+| static IR drop | 3% per rail (0.5% a partition, 2.5% top) | slice 0.390% VDD and 0.431% VSS (runs 09 and 10); reorder 1.49% VDD and 1.53% VSS; top 3.27% VDD and 4.40% VSS from the bumps | 07, 09 |
 | size | about 118,000 placed cells, 44 macros | 189,400 synthesized cells (4 x 38,495 + 10,607 + 24,813), 44 macros | 02, 09 |
 | cycle-exact model | every port cycle equal to the model, RTL and netlists | bench passes on the RTL at every level; gate simulation passes on the synthesized and final netlists of every level | CI, 07 |
 | coverage | 90% of lines and branches at every level | 100% of lines and branches at every level | CI from run 06 |
 | mutants | 26 of 30 and 14 of 20 caught | pass at every level | CI, 07 |
-| scan shift | every chain flushes and shifts a pattern | final netlists: slice 8 chains and 9,558 flops, reorder 8 and 1,431, top 9 chains and 50,456 flops through the partitions of run 07 | 07, 09 |
-| sign-off | SIGNOFF PASS at every level | slice OPEN (slack, electrical) once its passing IR row was removed; reorder OPEN (ir, slack); top FAIL (see Open items) | 07, 09 |
+| scan shift | every chain flushes and shifts a pattern | final netlists: slice 8 chains and 9,558 flops (run 10), reorder 8 and 1,431, top 9 chains and 50,456 flops through the partitions of run 07 | 07, 09 |
+| sign-off | SIGNOFF PASS at every level | slice OPEN (slack, electrical), 25 checks pass, run 10; reorder OPEN (ir, slack); top FAIL (see Open items) | 07, 09 |
 
 Fixed outlines (with the RTL freeze): the top's die 768.2 x 236.5 um
 (181,696 um2, core 766.0 x 234.4 um), the slice 159.6 x 222.5 um
@@ -97,14 +99,18 @@ figure (details in `runs/07-reorder-routed-top-pass.rst` and
   (117 pins over the slew limit at SS in run 07, 83 in run 08), ir (3.27%
   and 4.40% against 2.5%), macros (run 07's database carries the reorder
   partition's placed abstract; the floorplan reads the routed abstracts
-  since commit 7bc772a, not yet in a routed top). equiv and rtl pass on
+  since commit 7bc772a, not yet in a routed top). lvs passes on run 08's
+  top once its GDS merges the current partitions' GDS (a `--only` run,
+  run 10); the GDS of the run-08 record still held run 07's. equiv and rtl pass on
   run 08's top with the partitions' scan inputs held at 0 (a `--only` run);
   rtl rests 4 ingress compare points on 20,000 random cycles.
-- Slice (`signoff/pending`): setup -34.2 ps at SS (96 endpoints) on the ring read
-  word, output setup -16.7 ps, slew over 0.32 ns on 6 pins, and the arbiter
-  loop's reserve at -2.4 ps against 90 (run 09). Both the setup path and the
-  loop run through BUFx2 fan-out buffers that the fanout limit of 24 added;
-  the slice's flow sets no limit from commit cc204b4.
+- Slice (`signoff/pending`, run 10): setup -31.2 ps at SS (3 endpoints in a
+  lane front's hash), output setup -20.2 ps, slew over 0.32 ns on 131 pins
+  (a BUFx5 on 114 loads read under the limit on global routes), and the
+  arbiter loop's reserve at 46.2 ps against 90. Run 09, with a fanout limit
+  of 24, had slew on 6 pins but lost the loop (-2.4 ps) and setup
+  (-34.2 ps) to BUFx2 fan-out chains. Larger buffers on long fan-outs, or a
+  repair round on the extracted layout, are next.
 - Reorder partition (`signoff/pending`): setup -5.5 ps at SS on three
   status-row clock-gate enables, IR drop 1.49% (VDD) and 1.53% (VSS) at the
   record files with M5 straps at 2.7 um (run 09).
