@@ -261,9 +261,13 @@ Revision 2 (the functional ECO) adds MODE.older_first. While it is 1, a
 conflict grants the lane with the older row, row a being older than row b
 when (seq_b - seq_a) mod 512 is 1 to 255, and the priority bit still flips
 after every conflict. While it is 0 the arbiter works exactly as in steps 1
-to 4. The arbiter compares lane 1's head with each of lane 0's four window
-entries, straight from the conflict queues' flops and beside the bank terms
-of step 1, so the grant gains at most one gate level.
+to 4. The arbiter reads the ages from eight flags in flops, one for each pair
+of lane 0's four window entries and lane 1's head and next entry, so that no
+compare lies on the arbiter loop. Each cycle the slice compares every pair
+that the next cycle's shifts and refills can bring together, all from flops,
+and the conflict queues' own load selects pick each flag's next value right
+in front of it. The grant gains one AND with a flag beside the bank terms of
+step 1.
 
 Bank pins at cycle t, in order of precedence: the clear (write 0), an insert
 write-back, a grant (read). Grant to a bank also being written is excluded by

@@ -27,6 +27,11 @@ ci-early-sjf_reorder: build/sjf_reorder/synth.v
 ci-early-sjf_top: build/sjf_top/synth.v
 	signoff run signoff/sjf_top.toml --early build/sjf_top/synth.v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_sjf_top
 
+# ECO proofs on a patched copy of its own, so that a routed ECO in the
+# default folder is left alone
+ci-eco-proofs:
+	$(MAKE) --no-print-directory eco-equiv-off eco-age-flags ECO_DIR=$(CI_OUT)/eco
+
 # Each group runs its steps in order, and the groups run side by side.
 CI_GROUPS := "ci-lock ci-hash" \
              "ci-function-sjf_top" \
@@ -35,7 +40,7 @@ CI_GROUPS := "ci-lock ci-hash" \
              "slice-gpl slice-check-floorplan-gpl ci-early-sjf_slice" \
              "ci-early-sjf_reorder" \
              "ci-early-sjf_top" \
-             "proofs" \
+             "proofs ci-eco-proofs" \
              "four-state"
 
 check:
@@ -61,4 +66,4 @@ check:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: check ci-lock ci-hash ci-early-sjf_slice ci-early-sjf_reorder ci-early-sjf_top
+.PHONY: check ci-eco-proofs ci-lock ci-hash ci-early-sjf_slice ci-early-sjf_reorder ci-early-sjf_top

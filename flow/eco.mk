@@ -35,16 +35,16 @@ eco-slice-synth: eco-src
 # ARBITER EQUIVALENCE WITH older_first AT 0
 # The patched arbiter with the mode bit tied low must match the frozen one
 # in every cycle after a reset. Anything but a proof fails the target.
-ECO_EQUIV_DIR = $(ECO_DIR)/equiv_off
+ECO_EQUIV_OFF_DIR = $(ECO_DIR)/equiv_off
 
 eco-equiv-off: eco-src
-	rm -rf $(ECO_EQUIV_DIR)
-	mkdir -p $(ECO_EQUIV_DIR)
-	cp rtl/slice/sjf_bank_arbiter.sv $(ECO_EQUIV_DIR)/base_arbiter.sv
-	cp $(ECO_DIR)/src/rtl/slice/sjf_bank_arbiter.sv $(ECO_EQUIV_DIR)/eco_arbiter.sv
-	cp scripts/eco_equiv_off.sby $(ECO_EQUIV_DIR)/
-	cd $(ECO_EQUIV_DIR) && sby -f eco_equiv_off.sby
-	@grep -q '^PASS' $(ECO_EQUIV_DIR)/eco_equiv_off/status || { echo "arbiter equivalence not proven"; exit 1; }
+	rm -rf $(ECO_EQUIV_OFF_DIR)
+	mkdir -p $(ECO_EQUIV_OFF_DIR)
+	cp rtl/slice/sjf_bank_arbiter.sv $(ECO_EQUIV_OFF_DIR)/base_arbiter.sv
+	cp $(ECO_DIR)/src/rtl/slice/sjf_bank_arbiter.sv $(ECO_EQUIV_OFF_DIR)/eco_arbiter.sv
+	cp scripts/eco_equiv_off.sby $(ECO_EQUIV_OFF_DIR)/
+	cd $(ECO_EQUIV_OFF_DIR) && sby -f eco_equiv_off.sby
+	@grep -q '^PASS' $(ECO_EQUIV_OFF_DIR)/eco_equiv_off/status || { echo "arbiter equivalence not proven"; exit 1; }
 	@echo "arbiter with older_first at 0 equals the base arbiter"
 
 .PHONY: eco-src eco-slice-synth eco-equiv-off

@@ -17,3 +17,17 @@ proofs: $(foreach mutant,$(PROOF_MUTANTS),$(PROOF_DIR)/mutants/$(mutant).sv)
 	cd proofs && sby -f -j 2 --prefix ../$(PROOF_DIR)/status_tags status_tags.sby
 
 .PHONY: proofs
+
+# AGE FLAGS OF THE FUNCTIONAL ECO
+# The flags of the older-first grant are proved on the patched copy in ECO_DIR, from a folder beside
+# it that holds the proof's files. The control leaves lane 1's refill out of the flag update and
+# must fail.
+ECO_FLAGS_DIR = $(ECO_DIR)/older_first_flags
+
+eco-age-flags: eco-src
+	rm -rf $(ECO_FLAGS_DIR)
+	mkdir -p $(ECO_FLAGS_DIR)
+	cp proofs/older_first_flags.sby proofs/older_first_flags_proof.sv proofs/kit_cells.sv $(ECO_FLAGS_DIR)/
+	cd $(ECO_FLAGS_DIR) && sby -f -j 2 older_first_flags.sby
+
+.PHONY: eco-age-flags

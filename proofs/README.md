@@ -66,3 +66,54 @@ these inputs:
   cycle, or no assumption on `in_valid`), which shows that they do change the
   slice's own ports,
 - `status_tags` with a 20 s time-out (status TIMEOUT).
+
+## Age flags of the functional ECO
+
+In revision 2 the bank arbiter takes the age of lane 1's head against each of
+lane 0's window entries from flags in flops (`sjf_age_flags`), which are
+loaded one cycle ahead through the conflict queues' load selects. A flag that
+misses one way in which a window entry or lane 1's head can change would grant
+the younger row in some conflict, which a bench run can miss. So we prove with
+SymbiYosys that the flags are right in every reachable cycle.
+
+The proof runs on the patched sources of the ECO. It wires both conflict
+queues, the flags and the arbiter as the slice does, with entries narrowed to
+the sequence number, bank request and build flag, since the queue moves every
+entry bit alike. Every other input is free: pushes into either queue at any
+time, room of both lanes, write-backs, `older_first` and `scan_en`.
+
+### Properties
+
+| property | holds |
+|---|---|
+| flags | the flag of every pair of valid slots (four in lane 0, two in lane 1) equals the compare of the two slots' sequence numbers |
+| rule | for such a pair with an even number in lane 0 and an odd one in lane 1, the flag is set exactly when lane 1's row is the older (Ansan-SJF plan, Arbiter) |
+| grant | a conflict with `older_first` set grants the lane with the older row, for rows that sit in their lanes by seq[0] |
+
+The flags property is the induction invariant, and smtbmc (yices) proves all
+three by k-induction.
+
+### Assumptions
+
+| assumption | why it holds |
+|---|---|
+| reset is asserted in the first cycle | The flags and window slots have no reset. After a reset every window slot is empty, and a row enters a slot only through a fill, which loads its flags from a fresh compare. |
+| the kit's clock gate latches its enable while the clock is low | as in the other proofs (`kit_cells.sv`), with the proof in multiclock mode |
+
+The compare uses bits 8:1 only, which is exact for numbers of two different
+lanes (lane 0 even, lane 1 odd). The rule and grant properties show that.
+
+### Running
+
+`make eco-age-flags` (in `flow/proofs.mk`) applies the ECO patches into
+`ECO_DIR`, copies the proof beside the patched sources and runs two tasks.
+The `flags` task must pass. The `control` task leaves lane 1's refill out of
+the flag update and must fail, which it does at the third step. The flags
+task takes about ten seconds, the control about one.
+
+Besides the control, the flags task failed on these broken copies of
+`sjf_age_flags.sv` and `sjf_bank_arbiter.sv`: no shift term in lane 0, lane 1's
+shift taking its own slot's flag, lane 0's fill taking slot 3's row, no keep
+or no fill term for lane 1's next entry, no fill term in lane 0, the head flag
+taken from lane 1's next entry, a compare on the wrong bit, and an arbiter that
+reads the flags of entries it did not select.
