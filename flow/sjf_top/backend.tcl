@@ -11,6 +11,7 @@ set cts_root_buffer BUFx16f_ASAP7_75t_$primary_vt
 set trunk_buffer BUFx16f_ASAP7_75t_$primary_vt
 set tap_buffer BUFx12f_ASAP7_75t_$primary_vt
 set pad_buffer BUFx4_ASAP7_75t_$primary_vt
+set gate_register_limit 48                ;# registers on one clock gate copy
 set pad_stage_guess 18.0                  ;# ps, replaced by the measured stage delay
 # With the routed partitions of run 09, the first round asked 25 stages of
 # the west strip's group against a limit of 24.

@@ -100,6 +100,75 @@ foreach partition $partition_order {
   lappend partition_taps [list [[$block findInst clk_tap_$partition] findITerm A] $pin_x]
 }
 
+# CLOCK GATE COPIES
+# A gate's clock pin leads its registers by the gate and the tree below it,
+# 150 to 270 ps for the queue entries of 177 to 365 registers, and the
+# enables from the slices' in_ready missed setup by that much (run 14). A
+# core clock gate with more registers than the limit, or with registers in
+# more than one zone of 40 um, is copied with the same clock, enable and test enable.
+# Its registers are shared out by zone and then in runs along their longer
+# spread, so that each copy drives a small tree of its own. Shared out along
+# one axis only, three Q0 registers 160 um away from the rest of their entry
+# gave its gate a 270 ps tree (run 15).
+set zone_size [ord::microns_to_dbu 40.0]
+set gate_copies 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL" || [lsearch -exact $top_sinks [$inst findITerm CLK]] < 0} {
+    continue
+  }
+  set zones {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getInst] ne $inst && [$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set side [expr {$y >= $partition_top ? "north" : "row"}]
+      dict lappend zones "$side [expr {$x / $zone_size}]" [list $iterm $x $y]
+    }
+  }
+  set parts {}
+  foreach zone [lsort [dict keys $zones]] {
+    set sinks [dict get $zones $zone]
+    set count [expr {int(ceil([llength $sinks] / double($gate_register_limit)))}]
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >
+      ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set share [expr {int(ceil([llength $sinks] / double($count)))}]
+    for {set part 0} {$part < $count} {incr part} {
+      lappend parts [lrange $sinks [expr {$part * $share}] [expr {($part + 1) * $share - 1}]]
+    }
+  }
+  for {set part 1} {$part < [llength $parts]} {incr part} {
+    set copy [odb::dbInst_create $block $master "[$inst getName]_copy$part"]
+    foreach pin {ENA SE} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$copy findITerm $pin] connect $net
+      }
+    }
+    set copy_net [odb::dbNet_create $block "[$gated getName]_copy$part"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach sink [lindex $parts $part] {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation {*}[$inst getLocation]
+    $copy setPlacementStatus PLACED
+    lappend top_sinks [$copy findITerm CLK]
+    incr gate_copies
+  }
+}
+utl::info FLW 249 "$gate_copies clock gate copies added"
+
 # CLOCK GATES BESIDE THEIR REGISTERS
 # The placer left gates up to 228 um from the registers they clock, pulled
 # by their enables with nothing on the clock side (run 09). Each gate moves

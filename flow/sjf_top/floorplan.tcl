@@ -59,6 +59,48 @@ for {set index 0} {$index < 4} {incr index} {
 place_macro -macro_name $reorder -location [list $reorder_left $reorder_bottom] \
   -orientation R0 -exact
 
+# SOUTH MARGIN
+# Below the slices the margin is a few rows high and 160 um long. The
+# placer spread Q0 along it when the west strip filled, and the clock gates
+# of those registers then stood 100 um from the strip (run 14b), so the rows
+# there are cut at the slices' edges and keep only the strips and channels.
+set slice_spans {}
+dict for {index name} $slices {
+  set box [[$block findInst $name] getBBox]
+  lappend slice_spans [list [$box xMin] [$box xMax] [$box yMin]]
+}
+set slice_spans [lsort -integer -index 0 $slice_spans]
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMax] > [lindex $slice_spans 0 2]} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set row_y [$row_box yMin]
+  set pieces {}
+  set start [$row_box xMin]
+  foreach span $slice_spans {
+    lappend pieces [list $start [lindex $span 0]]
+    set start [lindex $span 1]
+  }
+  lappend pieces [list $start [$row_box xMax]]
+  set row_left [$row_box xMin]
+  odb::dbRow_destroy $row
+  set piece_index 0
+  foreach piece $pieces {
+    lassign $piece left right
+    set left [expr {$row_left + int(ceil(double($left - $row_left) / $site_width)) * $site_width}]
+    set sites [expr {($right - $left) / $site_width}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_$piece_index $site $left $row_y $orient HORIZONTAL $sites $site_width
+    }
+    incr piece_index
+  }
+}
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]

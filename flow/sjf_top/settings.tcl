@@ -84,7 +84,11 @@ set m8_resistance 8.4e-3                 ;# ohm per square, from the extraction 
 set m9_resistance 8.9e-3
 
 # PLACEMENT
-set place_density 0.60
+# The ingress and Q0 need about 1,400 um2 of cells after the tree in the
+# 2,220 um2 west strip (run 13b). At a target density of 0.60 the placer
+# pushed a third of them into the north channel and the south margin
+# (run 14b), so the top's target is higher than the partitions'.
+set place_density 0.70
 set cell_padding 1
 
 # REPAIR AND REPORTS
