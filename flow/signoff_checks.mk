@@ -74,13 +74,51 @@ flat-timing: flat-estimates
 
 .PHONY: scan-shift flat-estimates flat-timing
 
+# VIEWS AGAINST FLAT TIMING
+# The top timed with the partitions' final views and flat, func mode, setup
+# at the slow corner and hold at the fast one, compared by partition port
+# group. TOP_NETLIST and TOP_SPEF can name another top than
+# build/sjf_top/final.v and .spef, and SLICE_VIEWS and REORDER_VIEWS another
+# folder of views. The two corners run side by side on one thread each, the
+# view session before the flat one.
+VIEWS_DIR := $(CHECKS_OUT)/views_vs_flat
+
+views-vs-flat:
+	@mkdir -p $(VIEWS_DIR)
+	@rm -f $(VIEWS_DIR)/table.func.rpt
+	@failed=0; \
+	corners=""; \
+	for corner in slow fast; do \
+	  ( status=0; \
+	    for step in views flat; do \
+	      STEP=$$step CORNER=$$corner MODE=func VIEWS_DIR=$(VIEWS_DIR) \
+	        sta -no_init -no_splash -exit -threads 1 scripts/views_vs_flat.tcl \
+	        > $(VIEWS_DIR)/$$corner.$$step.log 2>&1 || status=1; \
+	    done; \
+	    exit $$status ) & \
+	  corners="$$corners $$!"; \
+	done; \
+	for corner in $$corners; do \
+	  wait $$corner || failed=$$((failed + 1)); \
+	done; \
+	for corner in slow fast; do \
+	  for step in views flat; do \
+	    grep -h -E '^(views-vs-flat|Error)' $(VIEWS_DIR)/$$corner.$$step.log || tail -5 $(VIEWS_DIR)/$$corner.$$step.log; \
+	  done; \
+	done; \
+	STEP=compare MODE=func VIEWS_DIR=$(VIEWS_DIR) \
+	  sta -no_init -no_splash -exit -threads 1 scripts/views_vs_flat.tcl || failed=$$((failed + 1)); \
+	test $$failed -eq 0
+
+.PHONY: views-vs-flat
+
 # FULL SIGN-OFF
 # Every level from the checkout to GDS, the sign-off command on each level
 # (partitions first) and the project's own checks. It takes hours, so it runs
 # outside CI. Every step runs, and the summary lists each one.
 SIGNOFF_STEPS := slice-final slice-final-views reorder-final reorder-final-views top-final \
                  slice-signoff reorder-signoff top-signoff \
-                 scan-shift flat-timing four-state vt-mix-sjf_slice vt-mix-sjf_reorder vt-mix-sjf_top
+                 scan-shift flat-timing views-vs-flat four-state vt-mix-sjf_slice vt-mix-sjf_reorder vt-mix-sjf_top
 
 top-signoff: top-final
 	signoff run signoff/sjf_top.toml -j 4 --out build/signoff/sjf_top_full

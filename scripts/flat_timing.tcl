@@ -1,26 +1,5 @@
-proc fail {message} {
-  puts "flat-timing: FAIL ($message)"
-  exit 1
-}
-
-proc need_file {file} {
-  if {![file readable $file]} {
-    fail "cannot read $file"
-  }
-}
-
-# Warnings printed by a command are caught and returned, so that the script
-# can stop on them. Errors stop the script at once.
-proc caught_warnings {command} {
-  sta::redirect_string_begin
-  set status [catch {uplevel 1 $command} result]
-  set text [sta::redirect_string_end]
-  puts -nonewline $text
-  if {$status} {
-    fail "$command: $result"
-  }
-  return [regexp -all -inline -line {^Warning.*$} $text]
-}
+set check_name flat-timing
+source scripts/sta_check_procs.tcl
 
 # SESSION
 # One corner and one mode a session, so that no corner's clock latency leaks
@@ -38,24 +17,9 @@ if {$corner ni {slow fast} || $mode ni {func shift}} {
 }
 set reports $flat_dir/$corner.$mode
 file mkdir $reports
-if {![info exists ::env(FLOW_HOME)]} {
-  fail "FLOW_HOME is not set, so the ASAP7 Liberty files cannot be found"
-}
-source flow/kit.tcl
 
 # LIBRARIES
-suppress_msg 1212
-foreach lib $corner_libs {
-  if {$corner eq "fast"} {
-    set lib [string map {_SS_ _FF_} $lib]
-  }
-  need_file $lib
-  read_liberty $lib
-}
-foreach lib $macro_libs {
-  need_file $lib
-  read_liberty $lib
-}
+read_kit_libraries $corner
 
 # NETLISTS AND PARASITICS
 # A finished level brings its own netlist and extracted SPEF. A level that is
