@@ -15,7 +15,10 @@ EMPTY_MACROS := (fakeram7|fakeregfile)_.*
 # so it takes three rounds, each on the last one's extracted layout.
 ECO_LAST_sjf_slice := eco3
 ECO_LAST_sjf_reorder := eco
-ECO_LAST_sjf_top := eco
+# The top's repair stage stopped in the resizer's incremental global route
+# (GRT-0229, setup and hold repair alike, run 15), so the top is finished from
+# its routed database.
+ECO_LAST_sjf_top := route
 
 # BACK END PER LEVEL
 # $(1) short name, $(2) design. Each stage reads the checkpoint before it and

@@ -326,3 +326,25 @@ OCV. Figures before routing are estimates.
      - 0 router markers, drc passed
      - 45,308 cells, 59%, SLVT 4.29%
      - every check passes; loop reserve 73.1 ps
+   * - 15
+     - 998d366
+     - sjf_top
+     - routed, finished without the repair stage; signoff run with ``--record``
+     - -610.5
+     - -110,633.7
+     - -7.9 slow, -46.7 fast
+     - 0 after 37 extra iterations
+     - 4 router markers, one short (lvs)
+     - 86% at global route
+     - 211 gate copies, latest latency 559.9 ps; ir and macros pass; misses on gate enables and top_rst_n loads through the north-west corner
+   * - 16
+     - 998d366 (trial)
+     - sjf_top
+     - global route
+     - -2,079.4
+     - -99,238.4
+     - -10.0 slow, -65.3 fast
+     - 0
+     -
+     -
+     - reset tree by region; the ring word into slice 0 detours instead (7.2 ns slew); not taken
