@@ -34,7 +34,7 @@ setup -610.5 ps and hold -46.7 ps at FF, slew on 192 pins, port skew
 timing of run 15 reads -616.7 ps setup and -46.7 ps hold. The slice and the
 reorder partition have a repair stage on their routed databases (`eco`,
 three rounds in the slice, one in the reorder partition). `make check`
-result: see the last line of this section.
+passed on a clean clone of commit 3712d50 (13 of 13 steps).
 Known misses stand in `signoff/pending`; the figures below name
 their runs, and `runs/index.rst` gives each run's commit.
 
