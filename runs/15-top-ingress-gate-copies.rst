@@ -128,6 +128,13 @@ routes without the detour.
 Run 15: sign-off of the routed top
 ----------------------------------
 
+Verdict::
+
+    SIGNOFF FAIL sjf_top (not signed off): 20 passed; failed: macros, routing, ir, drc, lvs, levels; open: slack, clocks, electrical
+
+(macros, ir and levels failed only on pending rows that no longer fail, now
+removed.)
+
 The routed database of run 15, finished without the repair stage
 (``ECO_LAST_sjf_top=route``), through ``signoff run --record``
 (``build/signoff/sjf_top_15``). Figures at SS unless named.
@@ -165,9 +172,16 @@ The routed database of run 15, finished without the repair stage
      - pass
      - 4 markers (M2 to M4 spacing to slice 0's edge, one M2 short), so lvs
        fails on that short
+   * - drc
+     - passes (run 07)
+     - 102 M4.W.3 markers from (693.9, 217.26) um, over the reorder
+       partition's north-west part, in 370 sampled windows; not yet traced
+   * - levels
+     - fails (partitions open)
+     - passes
    * - equiv, rtl, bench, gatesim, coverage, crossings
      - pass
-     - pass (equiv proves the 211 gate copies as enables)
+     - pass, and mutants (equiv proves the 211 gate copies as enables)
 
 Both setup classes come from wires that the router took far around:
 slice 0's ``in1_ready`` repeater ``wire9998`` has 235 ps of wire in the

@@ -32,16 +32,16 @@ sjf_slice,wire_length_um,699209
 sjf_top,bench_build_keys_per_kcycle,975
 sjf_top,bench_cycles,4580
 sjf_top,bench_rows_per_kcycle,1830
-sjf_top,cell_area_um2,6430.57
+sjf_top,cell_area_um2,6639.91
 sjf_top,core_area_um2,179530
 sjf_top,die_area_um2,181696
 sjf_top,excepted_endpoints,546
 sjf_top,exceptions,16
-sjf_top,hold_slack_ns,-0.064286
+sjf_top,hold_slack_ns,-0.046683
 sjf_top,max_delays_ns,5.909
 sjf_top,period_ns,0.909
-sjf_top,power_mw,439.132
-sjf_top,setup_slack_ns,-0.617933
+sjf_top,power_mw,440.555
+sjf_top,setup_slack_ns,-0.610497
 sjf_top,synth_cells,24808
-sjf_top,timed_endpoints,48061
-sjf_top,wire_length_um,376151
+sjf_top,timed_endpoints,48483
+sjf_top,wire_length_um,462682

@@ -29,7 +29,8 @@ flow of commit 56f9763). The slice meets every sign-off check after three rounds
 (run 15, flow of commit 998d366, finished from the routed database because
 its repair stage stops in the resizer's global route) and fails sign-off:
 setup -610.5 ps and hold -46.7 ps at FF, slew on 192 pins, port skew
-75.3 ps, clock slew on 106 pins and one router short. Its static IR drop
+75.3 ps, clock slew on 106 pins, one router short and 102 M4.W.3 drc
+markers over the reorder partition (`build/signoff/sjf_top_15`). Its static IR drop
 (1.32% VDD, 2.08% VSS) and the routed abstracts (macros) now pass. Flat
 timing of run 15 reads -616.7 ps setup and -46.7 ps hold. The slice and the
 reorder partition have a repair stage on their routed databases (`eco`,
@@ -63,7 +64,7 @@ timing rests on the kit's typical-only fakeram views, so these are estimates.
 | coverage | 90% of lines and branches at every level | 100% of lines and branches at every level | CI from run 06 |
 | mutants | 26 of 30 and 14 of 20 caught | pass at every level; every survivor is caught by a bench run or proved equivalent (`make proofs`) | CI |
 | scan shift | every chain flushes and shifts a pattern | final netlists: slice 8 chains and 9,558 flops (run 10), reorder 8 and 1,431 (run 11c), top 9 chains and 50,456 flops through the partitions of run 07 | 07, 10, 11c |
-| sign-off | SIGNOFF PASS at every level | reorder PASS (run 11c); slice PASS, 28 checks (run 12e); top FAIL (run 15: slack, electrical, clocks, routing and lvs; see Open items) | 11c, 12, 15 |
+| sign-off | SIGNOFF PASS at every level | reorder PASS (run 11c); slice PASS, 28 checks (run 12e); top FAIL (run 15: slack, electrical, clocks, routing, lvs and drc; levels, ir and macros pass; see Open items) | 11c, 12, 15 |
 
 Fixed outlines (with the RTL freeze): the top's die 768.2 x 236.5 um
 (181,696 um2, core 766.0 x 234.4 um), the slice 159.6 x 222.5 um
@@ -91,6 +92,9 @@ Details in `runs/11-reorder-grid-gates.rst`,
   database (GRT-0229, in setup and in hold repair), so the top is finished
   from its routed database and nothing repairs hold (-46.7 ps at FF, 281
   endpoints), slew (192 pins) or the markers after the router.
+- Top drc: 102 M4.W.3 markers (an M4 vertical width at an even multiple of
+  the minimum) from (693.9, 217.26) um over the reorder partition, which
+  passes drc alone; not yet traced (run 15).
 - Top clocks: port skew 75.3 ps against 45.5 ps, clock slew over 60 ps at
   TT on 106 pins (worst 147 ps at drop-tag stage flops) (run 15).
 - Partition views against flat timing (`make views-vs-flat`, run 15): the
