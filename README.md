@@ -123,7 +123,14 @@ Details in `runs/11-reorder-grid-gates.rst`,
   figure, the ECO's own checks on it, its sign-off, the hand-off of revision
   2 and the release are not done. `make eco-slice-route` and its checks
   (`make eco-checks`, each seen to fail on a bad database) ran end to end on
-  the first RTL; the new-flop check still names only the mode bit.
+  the first RTL; the new-flop check still names only the mode bit. With the
+  first RTL on the signed-off base (run 12e) and the new placement of the
+  ECO's cells (one quadratic system with every base cell held, buffers at
+  far drivers, base parasitics from the base's extraction, sizing by loop
+  slack): 250 cells added, 15 removed, 9 moved, 31 resized, and the loop at
+  -149.0 ps against +73.1 ps (222 ps lost, 460 ps before;
+  `build/eco/sjf_slice/reports/loop_trial.txt`). Its own checks on that
+  database had not finished when this was written.
 - Flat timing (run 15, signed-off partitions): setup -616.7 ps, hold
   -10.3 ps at SS and -46.7 ps at FF in func mode, -35.0 ps at FF in shift
   mode (run 10: -1,008.2, -25.6, -64.3 and -24.7 ps).
