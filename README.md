@@ -35,7 +35,7 @@ markers over the reorder partition (`build/signoff/sjf_top_15`). Its static IR d
 timing of run 15 reads -616.7 ps setup and -46.7 ps hold. The slice and the
 reorder partition have a repair stage on their routed databases (`eco`,
 three rounds in the slice, one in the reorder partition). `make check`
-passed on a clean clone of commit 3712d50 (13 of 13 steps).
+passed on clean clones of commits 3712d50 and e1d0113 (13 of 13 steps each).
 Known misses stand in `signoff/pending`; the figures below name
 their runs, and `runs/index.rst` gives each run's commit.
 
