@@ -171,9 +171,14 @@ utl::info FLW 153 "[llength $removed_cells] base cells left dead and removed"
 # existing wires there; and a cell that still stands more than 30 um from
 # such a driver after half the rounds weighs that tie at a twentieth, since
 # a buffer at the driver will carry that wire (BUFFERS AT FAR DRIVERS).
-# On placement estimates with the base extracted, this placement and those
-# buffers left the loop at -151.3 ps, where the old placement and sizing
-# left -201.5 ps (the ECO on the signed-off base, before routing).
+# Before sizing, with the base extracted and the changed nets on placement
+# estimates, this placement and those buffers left the loop at -142.9 ps,
+# where the old placement after its sizing left -201.5 ps (the ECO on the
+# signed-off base, before routing). Routed and extracted, the long nets cost
+# far more than their estimates: the loop read +11.6 ps before routing and
+# -149.0 ps after it, where a buffer at one of lane 1's head flops drove
+# 44.7 fF to the cone and the NAND2 it feeds took 229 ps (the ECO on the
+# signed-off base).
 set place_weights {new 4.0 fixed 1.0 tap 1.0}
 set far_driver [ord::microns_to_dbu 30]
 set far_weight 0.05
@@ -723,7 +728,8 @@ if {[file exists $base_spef]} {
 # margin unless it was there before. The loop's base cells are mostly of the
 # low and regular Vt: on placement estimates the same-width swaps brought
 # the loop from -151.3 ps to -77.8 ps, where the new cells alone gained
-# 2.0 ps (the ECO on the signed-off base, before routing).
+# 2.0 ps, and with the wider cells three rounds ended at +11.6 ps with 31
+# base cells resized (the ECO on the signed-off base, before routing).
 set loop_window 40
 set base_widen_limit 16
 
@@ -950,10 +956,12 @@ global_connect
 # (the ECO on the signed-off base, first attempt). Clips of 21 gcells
 # overlap their neighbours' margins less: a lone router session on the
 # signed-off base held 10.9 GB after its first batch, where clips of 7 held
-# 19.0 GB at the same point (that session on jemalloc). Those rows and the ones that rip up all nets again
-# take clips of 21; the rest are the router's own schedule (clip 7, costs
-# 8 and 32), which touches only clips with markers. The rows run one step
-# at a time and stop at the first clean one.
+# 19.0 GB at the same point (that session on jemalloc). Those rows, and the
+# ones that rip up all nets again, take clips of 21; the rest are the
+# router's own schedule (clip 7, costs 8 and 32), which touches only clips
+# with markers. The rows run one step at a time and stop at the first clean
+# one: 0 markers after 17 rows, the whole session at 15.8 GB at most (the
+# ECO on the signed-off base).
 set route_rows {
   {21   0  3  8  0   8 0.95 3 1}  {21  -7  3  8  8   8 0.95 3 1}  {21 -14  3  8  8   8 0.95 3 1}
   { 7   0  8  8 32  16 0.95 0 0}  { 7  -1  8  8 32  16 0.95 0 0}  { 7  -2  8  8 32  16 0.95 0 0}

@@ -129,8 +129,14 @@ Details in `runs/11-reorder-grid-gates.rst`,
   far drivers, base parasitics from the base's extraction, sizing by loop
   slack): 250 cells added, 15 removed, 9 moved, 31 resized, and the loop at
   -149.0 ps against +73.1 ps (222 ps lost, 460 ps before;
-  `build/eco/sjf_slice/reports/loop_trial.txt`). Its own checks on that
-  database had not finished when this was written.
+  `build/eco/sjf_slice/reports/loop_trial.txt`; flow of commit e1d0113).
+  It routed to 0 markers; `make eco-checks` passes (259 cells added or moved
+  against 400, clock tree unchanged, the mode bit on an existing leaf and in
+  chain 4, equivalence 6 of 6) and `make eco-checks-bad` fails on each of
+  its 6 cases. The design-wide worst setup of that database is -239.2 ps on
+  the same loop, and hold at FF +8.1 ps. The loss sits on the nine lane-1
+  sequence-bit nets (a BUFx4 into 45 fF across 140 um, about 230 ps), and
+  routed capacitance came out 1.5 to 2 times the placement estimate.
 - Flat timing (run 15, signed-off partitions): setup -616.7 ps, hold
   -10.3 ps at SS and -46.7 ps at FF in func mode, -35.0 ps at FF in shift
   mode (run 10: -1,008.2, -25.6, -64.3 and -24.7 ps).
