@@ -102,11 +102,101 @@ eco-slice-route: eco-slice-synth
 
 .PHONY: eco-slice-base-timing eco-slice-route
 
+# FINISH, GDS AND VIEWS OF THE ECO SLICE
+# The chains of the routed ECO database must keep the base's order with the
+# new flops between (flow/eco_chains.tcl), and their file is what the finish
+# stage traces again. The finish, GDS and view stages are the base's, run in
+# the ECO folder on the ECO stage's routed database.
+ECO_BASE_CHAINS = $(dir $(ECO_BASE_ODB))reports/scan_chains.txt
+ECO_CHAIN_FILE ?= $(ECO_SLICE)/reports/scan_chains.txt
+
+$(ECO_SLICE)/stamps/eco_chains.sha256: $(ECO_SLICE)/route.odb FORCE
+	$(call stamp,$@,$(ECO_SLICE)/route.odb $(ECO_BASE_CHAINS) flow/eco_chains.tcl,flops $(ECO_FLOP))
+
+$(ECO_SLICE)/reports/scan_chains.txt: $(ECO_SLICE)/stamps/eco_chains.sha256
+	$(call run_stage,sjf_slice,eco_chains,ECO_ODB=$(ECO_SLICE)/route.odb ECO_BASE_CHAINS=$(ECO_BASE_CHAINS) \
+	  ECO_FLOP='$(ECO_FLOP)' ECO_CHAINS=$@ $(ECO_OPENROAD) flow/eco_chains.tcl,$(ECO_SLICE))
+
+$(ECO_SLICE)/stamps/finish.sha256: $(ECO_SLICE)/route.odb $(ECO_SLICE)/reports/scan_chains.txt FORCE
+	$(call stamp,$@,$(ECO_SLICE)/route.odb $(ECO_SLICE)/reports/scan_chains.txt flow/finish.tcl \
+	  flow/port_nets.tcl flow/trace_scan_chains.tcl $(ECO_FLOW),threads $(ECO_THREADS) scan_free $(SJF_SCAN_FREE))
+
+$(ECO_SLICE)/final.odb: $(ECO_SLICE)/stamps/finish.sha256
+	$(call run_stage,sjf_slice,eco_finish,$(ECO_ENV) FINISH_INPUT=route $(ECO_OPENROAD) flow/finish.tcl,$(ECO_SLICE))
+
+$(ECO_SLICE)/final.def $(ECO_SLICE)/final.v $(ECO_SLICE)/final.spef: $(ECO_SLICE)/final.odb
+
+$(ECO_SLICE)/stamps/gds.sha256: $(ECO_SLICE)/final.def FORCE
+	$(call stamp,$@,$(ECO_SLICE)/final.def $(STREAM_LEFS) $(STREAM_GDS),empty $(EMPTY_MACROS))
+
+$(ECO_SLICE)/final.gds: $(ECO_SLICE)/stamps/gds.sha256
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  --output $(ECO_SLICE)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(ECO_SLICE)
+	$(call run_stage,sjf_slice,eco_gds,GDS_ALLOW_EMPTY='$(EMPTY_MACROS)' klayout -zz -rd design_name=sjf_slice \
+	  -rd in_def=$(ECO_SLICE)/final.def -rd in_files="$(STREAM_GDS)" -rd seal_file= \
+	  -rd out_file=$(ECO_SLICE)/final.gds -rd tech_file=$(ECO_SLICE)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py,$(ECO_SLICE))
+
+ECO_VIEWS = $(ECO_SLICE)/views/sjf_slice_final.lef \
+  $(foreach corner,slow typical fast,$(ECO_SLICE)/views/sjf_slice_final_$(corner).lib)
+
+.SECONDARY: $(foreach view,lef slow typical fast,$(ECO_SLICE)/views/stamps/final_$(view).sha256)
+
+$(ECO_SLICE)/views/stamps/final_%.sha256: $(ECO_SLICE)/final.odb FORCE
+	$(call stamp,$@,$(ECO_SLICE)/final.odb $(ECO_SLICE)/final.spef constraints/sjf_slice.func.sdc $(SIGNOFF_SDC) \
+	  flow/final_views.tcl $(SETTINGS_sjf_slice),threads $(ECO_THREADS) scan_free $(SJF_SCAN_FREE))
+
+$(ECO_SLICE)/views/sjf_slice_final.lef: $(ECO_SLICE)/views/stamps/final_lef.sha256
+	$(call run_stage,sjf_slice,eco_view_lef,BUILD_DIR=$(ECO_SLICE) VIEW=lef $(ECO_OPENROAD) \
+	  flow/final_views.tcl,$(ECO_SLICE)/views)
+
+$(ECO_SLICE)/views/sjf_slice_final_%.lib: $(ECO_SLICE)/views/stamps/final_%.sha256
+	$(call run_stage,sjf_slice,eco_view_$*,BUILD_DIR=$(ECO_SLICE) VIEW=$* SJF_VIEW=1 \
+	  SDC_FILE=constraints/sjf_slice.func.sdc $(ECO_OPENROAD) flow/final_views.tcl,$(ECO_SLICE)/views)
+
+eco-slice-finish: eco-slice-synth
+	@$(MAKE) --no-print-directory $(ECO_SLICE)/final.gds $(ECO_VIEWS)
+
+.PHONY: eco-slice-finish
+
+# GDS OF THE ECO TOP
+# The base top's layout with the ECO slice's GDS merged into the four slice
+# places, and the base reorder partition's. The ECO slice keeps the base's
+# outline and pins, so the top's database, netlist and parasitics are the
+# base's.
+ECO_TOP = $(ECO_DIR)/sjf_top
+ECO_TOP_LEFS = $(STREAM_LEFS) $(ECO_SLICE)/views/sjf_slice_final.lef build/sjf_reorder/views/sjf_reorder_final.lef
+ECO_TOP_GDS = $(STREAM_GDS) $(ECO_SLICE)/final.gds build/sjf_reorder/final.gds
+
+$(ECO_TOP)/stamps/gds.sha256: FORCE
+	$(call stamp,$@,build/sjf_top/final.def $(ECO_TOP_LEFS) $(ECO_TOP_GDS),empty $(EMPTY_MACROS))
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/stamps/gds.sha256
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  --output $(ECO_TOP)/klayout.lyt --lef-files $(abspath $(ECO_TOP_LEFS)) --reference-dir $(ECO_TOP)
+	$(call run_stage,sjf_top,eco_gds,GDS_ALLOW_EMPTY='$(EMPTY_MACROS)' klayout -zz -rd design_name=sjf_top \
+	  -rd in_def=build/sjf_top/final.def -rd in_files="$(ECO_TOP_GDS)" -rd seal_file= \
+	  -rd out_file=$(ECO_TOP)/final.gds -rd tech_file=$(ECO_TOP)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py,$(ECO_TOP))
+
+eco-top-gds: $(ECO_TOP)/final.gds
+
+# SIGN-OFF OF THE ECO REVISION
+# The ECO slice first, since the ECO top reads its report.
+eco-slice-signoff: eco-slice-finish
+	signoff run signoff/sjf_slice_eco.toml -j 4 --out build/signoff/sjf_slice_eco
+
+eco-top-signoff: eco-top-gds
+	signoff run signoff/sjf_top_eco.toml -j 4 --out build/signoff/sjf_top_eco
+
+.PHONY: eco-top-gds eco-slice-signoff eco-top-signoff
+
 # OWN CHECKS OF THE ECO
 # Cells added or moved against the base, the clock tree against the base,
-# and the new flop on a leaf of the base's tree and on a scan chain.
+# and each new flop on a leaf of the base's tree and on a scan chain. The new
+# flops are the mode bit and the eight age flags.
 ECO_CELL_LIMIT = 400
-ECO_FLOP = u_ring.older_first*
+ECO_FLOP = u_ring.older_first* u_age.older*
 ECO_CHECK_ODB ?= $(ECO_SLICE)/route.odb
 ECO_CHECK = ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_ODB=$(ECO_CHECK_ODB) ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) \
   ECO_FLOP='$(ECO_FLOP)' $(ECO_OPENROAD)
@@ -119,6 +209,12 @@ eco-check-clock-tree:
 
 eco-check-new-flop:
 	$(ECO_CHECK) scripts/check_eco_new_flop.tcl
+
+# The chain stage itself, on a scratch chain file.
+eco-check-chains:
+	@mkdir -p $(ECO_SLICE)/scratch
+	ECO_ODB=$(ECO_CHECK_ODB) ECO_BASE_CHAINS=$(ECO_BASE_CHAINS) ECO_FLOP='$(ECO_FLOP)' \
+	  ECO_CHAINS=$(ECO_SLICE)/scratch/scan_chains.txt $(ECO_OPENROAD) flow/eco_chains.tcl
 
 # The ECO database against its synthesized netlist, by signoff's equiv. Both
 # are first copied with every load of the eight clear copies on the first
@@ -133,13 +229,19 @@ eco-check-equiv:
 	  -D synth=$(ECO_EQUIV_DIR)/one_copy.v --out $(ECO_EQUIV_DIR)/signoff | tee $(ECO_EQUIV_DIR)/verdict.txt
 	@grep -q '^PASS  equiv' $(ECO_EQUIV_DIR)/verdict.txt || { echo "the ECO database is not proved equal"; exit 1; }
 
-eco-checks: eco-check-cells eco-check-clock-tree eco-check-new-flop eco-check-equiv
+# Every chain of the finished ECO slice shifted, as for the base.
+eco-scan-shift:
+	@tclsh scripts/scan_shift.tcl -level sjf_slice -netlist $(ECO_SLICE)/final.v \
+	  -chains $(ECO_SLICE)/reports/scan_chains.txt -out $(ECO_SLICE)/scan_shift
+
+eco-checks: eco-check-cells eco-check-clock-tree eco-check-new-flop eco-check-chains eco-check-equiv
 
 # Each check must fail on a bad database made for it from the ECO database
 # (the cases are described in tests/cases/eco_bad_databases.tcl).
 ECO_BAD_DIR = $(ECO_SLICE)/bad
 ECO_BAD_CASES = moved_cells:check-cells moved_clock:check-clock-tree new_leaf:check-clock-tree \
-  unchained_flop:check-new-flop new_leaf:check-new-flop held_flop:check-equiv
+  unchained_flop:check-new-flop new_leaf:check-new-flop unchained_flop:check-chains bypassed_flop:check-chains \
+  held_flop:check-equiv
 
 eco-checks-bad:
 	@for entry in $(ECO_BAD_CASES); do \
@@ -152,4 +254,5 @@ eco-checks-bad:
 	  echo "eco-$$check fails on $$case, as it must"; \
 	done
 
-.PHONY: eco-check-cells eco-check-clock-tree eco-check-new-flop eco-check-equiv eco-checks eco-checks-bad
+.PHONY: eco-check-cells eco-check-clock-tree eco-check-new-flop eco-check-chains eco-check-equiv eco-checks \
+  eco-checks-bad eco-scan-shift

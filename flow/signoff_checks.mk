@@ -116,9 +116,13 @@ views-vs-flat:
 # Every level from the checkout to GDS, the sign-off command on each level
 # (partitions first) and the project's own checks. It takes hours, so it runs
 # outside CI. Every step runs, and the summary lists each one.
+# The ECO revision follows: its route, finish and own checks on the base
+# slice, the top's GDS with the ECO slice, and both sign-off runs.
 SIGNOFF_STEPS := slice-final slice-final-views reorder-final reorder-final-views top-final \
                  slice-signoff reorder-signoff top-signoff \
-                 scan-shift flat-timing views-vs-flat four-state vt-mix-sjf_slice vt-mix-sjf_reorder vt-mix-sjf_top
+                 scan-shift flat-timing views-vs-flat four-state vt-mix-sjf_slice vt-mix-sjf_reorder vt-mix-sjf_top \
+                 eco-slice-route eco-slice-finish eco-checks eco-checks-bad eco-scan-shift eco-top-gds \
+                 eco-slice-signoff eco-top-signoff
 
 top-signoff: top-final
 	signoff run signoff/sjf_top.toml -j 4 --out build/signoff/sjf_top_full

@@ -102,7 +102,7 @@ if {$max_layer eq "NULL" || [$max_layer getName] ne "M6"} {
 set supply_level [[$tech findLayer M7] getRoutingLevel]
 
 # PINS
-# Each port lies on its edge, and on M6 (west and east) or M5 (north).
+# Each port lies on its edge, and on M6 (west and east) or M5 (north and south).
 proc edge_of {bterm} {
   global die
   foreach pin [$bterm getBPins] {
@@ -133,7 +133,7 @@ if {$design eq "sjf_slice"} {
 } elseif {$design eq "sjf_reorder"} {
   set sides {
     in0_* west in1_* west ring_in_* west scan_in* west
-    beat_* east scan_out* east
+    beat_* south scan_out* south
     drop_* north release_ptr* north ring_out_* north clk north rst_n north scan_en north
   }
   set halves {in0_* upper in1_* lower}
@@ -141,7 +141,7 @@ if {$design eq "sjf_slice"} {
   puts "FAIL: no floorplan rules for $design"
   exit 2
 }
-set layer_of_side {west M6 east M6 north M5}
+set layer_of_side {west M6 east M6 north M5 south M5}
 
 foreach supply {VDD VSS} {
   set bterm [$block findBTerm $supply]

@@ -101,15 +101,25 @@ if {[microns [expr {$row_top - [[$reorder getBBox] yMax]}]] > 0.064} {
   fail "u_reorder is not directly under the north channel"
 }
 
+# The strips at the west and east core edges are no channels: together they
+# take at most two channel widths, so that the die stays that of a 10 um
+# strip at each end.
+set edge_strips 0.0
 foreach channel $channels {
   lassign $channel name width
   set width [microns $width]
   puts [format "%-32s %7.3f um" $name $width]
-  if {$width > $max_channel} {
-    fail [format "%s is %.3f um wide, more than %.1f um" $name $width $max_channel]
-  } elseif {$width < 0} {
+  if {$width < 0} {
     fail "$name is negative, the outlines overlap"
+  } elseif {[string match "west core edge*" $name] || [string match "*east core edge" $name]} {
+    set edge_strips [expr {$edge_strips + $width}]
+  } elseif {$width > $max_channel} {
+    fail [format "%s is %.3f um wide, more than %.1f um" $name $width $max_channel]
   }
+}
+puts [format "%-32s %7.3f um" "edge strips together" $edge_strips]
+if {$edge_strips > 2 * $max_channel} {
+  fail [format "the edge strips are %.3f um together, more than %.1f um" $edge_strips [expr {2 * $max_channel}]]
 }
 
 # TOP PINS
@@ -195,7 +205,7 @@ set partition_rules {
   }
   sjf_reorder {
     in0_* west in1_* west ring_in_* west scan_in* west
-    beat_* east scan_out* east
+    beat_* south scan_out* south
     drop_* north release_ptr* north ring_out_* north clk north rst_n north scan_en north
   }
 }

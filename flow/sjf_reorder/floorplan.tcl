@@ -68,7 +68,10 @@ place_macro -macro_name [dict get $files 2] -location [list $west_left $upper_bo
 # Survivors and the ring enter on the west edge over the record group, lane 0
 # on the upper half. Drop tags from all four slices come down from the north
 # channel at its west end, and the release pointer and ring go back out north.
-# Beats and the scan chains leave east.
+# Beats and the scan chains leave south, east of the record group, into the
+# top's egress below the partition. Leaving east (up to run 15) they needed a
+# 10 um strip between the partition and the die's east edge, which the top
+# now gives to its west strip instead.
 set die [$block getDieArea]
 set die_top [ord::dbu_to_microns [$die yMax]]
 set die_right [ord::dbu_to_microns [$die xMax]]
@@ -91,7 +94,8 @@ set_io_pin_constraint -region top:[expr {$die_centre - 6}]-[expr {$die_centre + 
 set_io_pin_constraint -region top:[expr {$die_centre + 6}]-[expr {$die_right - $edge_clear}] \
   -pin_names [ports ring_out_valid ring_out_data*] -group -order
 
-set_io_pin_constraint -region right:$edge_clear-[expr {$die_top - $edge_clear}] \
+set group_right [expr {$east_left + $file_width + $macro_halo}]
+set_io_pin_constraint -region bottom:[expr {$group_right + $edge_clear}]-[expr {$die_right - $edge_clear}] \
   -pin_names [ports beat_valid beat_space beat_last beat_keep* beat_data* scan_out*] -group -order
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \

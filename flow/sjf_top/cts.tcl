@@ -681,6 +681,92 @@ write_top_chain_file $reports/scan_chains.txt $chains
 report_top_chains $chains
 estimate_parasitics -placement
 
+# RESET DISTRIBUTION
+# top_rst_n feeds the synchronous reset of about 290 top registers along the
+# whole die, some through inverters. The repair buffers that placement left
+# on it ran from the middle of the north channel down a slice channel and
+# back up before turning west, and the reset arrived 607 ps late at the
+# ingress at global route (run 15). The flop and the inverters move to the
+# middle of the north channel, the old buffers go, and on each net of the
+# reset each region's loads hang on a buffer of their own at their middle,
+# fed straight from the net's driver, so that the design repair after global
+# route buffers a few straight wires.
+set reset_flop [$block findInst {top_rst_n$_DFF_P_}]
+if {$reset_flop eq "NULL"} {
+  utl::error FLW 256 "no top_rst_n register"
+}
+$reset_flop setLocation [expr {int($root_x)}] [expr {int($trunk_y)}]
+set reset_nets [list [[$reset_flop findITerm QN] getNet]]
+set removed 0
+set regrouped 0
+set buffer_count 0
+while {[llength $reset_nets] > 0} {
+  set reset_net [lindex $reset_nets 0]
+  set reset_nets [lrange $reset_nets 1 end]
+  set buffers {}
+  set sinks {}
+  set pending [list $reset_net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match BUF* $master_name]} {
+        lappend buffers $inst
+        lappend pending [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks $iterm
+        if {[string match INV* $master_name]} {
+          $inst setLocation [expr {int($root_x)}] [expr {int($trunk_y)}]
+          lappend reset_nets [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+  }
+  foreach inst $buffers {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  set groups {}
+  foreach iterm $sinks {
+    dict lappend groups [region_of [$iterm getInst]] $iterm
+  }
+  dict for {region group} $groups {
+    set xs {}
+    set ys {}
+    foreach iterm $group {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set name reset_${buffer_count}_$region
+    incr buffer_count
+    set buffer [odb::dbInst_create $block [$db findMaster $trunk_buffer] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $reset_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+      [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $buffer setPlacementStatus PLACED
+    foreach iterm $group {
+      $iterm connect $net
+    }
+  }
+  incr removed [llength $buffers]
+  incr regrouped [llength $sinks]
+}
+utl::info FLW 257 "reset: $removed repair buffers removed, $regrouped loads behind $buffer_count region buffers"
+detailed_placement {*}$legalize_args
+global_connect
+
 # PORT BUDGETS FROM THE TREE
 set ::clock_tree_built 1
 read_constraints

@@ -12,16 +12,18 @@
 # partition stands at the east end with its top edge level with the slices,
 # directly under the north channel, so the drop tags come straight down into
 # its north pins. Egress (EQ and the m_axis port register) and the ring
-# output FIFO take the strip east of it and the space below it.
+# output FIFO take the space below it.
 #
 # The top's own cells come to about 5,700 um2 after scan swap and repair
-# (10,821 flops). Ingress and Q0 fill the west strip to about half and spill
-# into the west end of the north channel, Q1 to Q3 fill their channels to
-# about half, and the area below the reorder partition stays mostly empty.
+# (10,821 flops). Ingress and Q0 filled a 10 um west strip and spilled into
+# the west end of the north channel, Q1 to Q3 fill their channels to about
+# half, and the area below the reorder partition stays mostly empty.
 #
-# The egress strip is not in the first floorplan estimate. The reorder
-# partition sends its beats out of its east edge, and without the strip those
-# pins would face the die edge across the 1.08 um margin.
+# From run 16 the reorder partition sends its beats out of its south edge
+# into the egress below it, so the row of partitions stands flush with the
+# core's east edge and the west strip is 20 um wide (two 10 um strips, one
+# at each end, up to run 15). The die is unchanged, and every channel
+# between partitions stays at 10 um.
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -113,10 +115,10 @@ foreach inst [$block getInsts] {
 # PINS
 # Ingress takes the west edge, row 0 of the beat above the slice scan pins
 # and row 1 below them, so the port registers spread over the whole strip.
-# Egress leaves east below the reorder partition. The ring enters at the
-# north-west and leaves at the north-east, and the clocks, resets and test
-# enables come down into the north channel near the middle, clk_core at the
-# centre.
+# Egress and the scan outputs leave east below the reorder partition, whose
+# east edge is the core's. The ring enters at the north-west and leaves at
+# the north-east, and the clocks, resets and test enables come down into the
+# north channel near the middle, clk_core at the centre.
 set edge_clear 4.0
 set partition_middle [expr {$partition_bottom + $slice_height / 2}]
 set band 6.0
@@ -139,10 +141,8 @@ set_io_pin_constraint -region left:$edge_clear-[expr {$partition_middle - $band}
   -pin_names $row_one -group -order
 
 set_io_pin_constraint -region right:$edge_clear-[expr {$reorder_bottom - $edge_clear}] \
-  -pin_names [ports m_axis_tvalid m_axis_tready m_axis_tlast m_axis_tkeep* m_axis_tdata*] \
+  -pin_names [ports m_axis_tvalid m_axis_tready m_axis_tlast m_axis_tkeep* m_axis_tdata* scan_out*] \
   -group -order
-set_io_pin_constraint -region right:[expr {$reorder_bottom + $edge_clear}]-[expr {$die_top - $edge_clear}] \
-  -pin_names [ports scan_out*] -group -order
 
 set ring_span 40.0
 set_io_pin_constraint -region top:$edge_clear-[expr {$edge_clear + $ring_span}] \

@@ -30,7 +30,14 @@ if {$layout_stage} {
 
 # FLOORPLAN
 set core_margin 1.08
-set channel_width 10.0                    ;# west strip, slice channels, east strip
+set channel_width 10.0                    ;# slice channels and Q4 channel
+# The row of partitions stands flush with the core's east edge, and the west
+# strip takes the 20 um that the west and east strips shared up to run 15.
+# The reorder partition's beats leave from its south edge into the egress
+# below it, so nothing needs the east strip, while the ingress, Q0, the ring
+# input and the top node share the west strip's corner with slice 0 (run 15:
+# the router took slice 0's ready nets and the ring word round that corner).
+set edge_strips 20.0                      ;# west strip and east strip together
 set north_channel 10.0
 set south_margin 2.0
 set macro_halo 1.0
@@ -46,7 +53,7 @@ set row_height 0.270
 
 # Partition pins sit on the M5 tracks in x and the M6 tracks in y, so every
 # partition origin is a whole number of those pitches from the die origin.
-# Each step snaps down, which keeps every strip and channel at 10 um or less.
+# Each step snaps down, which keeps every channel at 10 um or less.
 set grid_x 0.048
 set grid_y 0.064
 proc snap_down {value pitch} {
@@ -60,12 +67,14 @@ if {$layout_stage} {
   lassign [view_size build/sjf_slice/views/sjf_slice$layout_suffix.lef] slice_width slice_height
   lassign [view_size build/sjf_reorder/views/sjf_reorder$layout_suffix.lef] reorder_width reorder_height
   set slice_pitch [snap_down [expr {$slice_width + $channel_width}] $grid_x]
-  set slice_left [snap_down [expr {$core_margin + $channel_width}] $grid_x]
+  # The die of runs 08 to 15: 10 um strips at both ends.
+  set core_width [snap_down [expr {[snap_down [expr {$core_margin + $edge_strips / 2}] $grid_x] \
+    + 4 * $slice_pitch + $reorder_width + $edge_strips / 2 - $core_margin}] $site_width]
+  set slice_left [snap_down [expr {$core_margin + $core_width - 4 * $slice_pitch - $reorder_width}] $grid_x]
   set reorder_left [expr {$slice_left + 4 * $slice_pitch}]
   set partition_bottom [snap_up [expr {$core_margin + $south_margin}] $grid_y]
   set partition_top [expr {$partition_bottom + $slice_height}]
   set reorder_bottom [snap_down [expr {$partition_top - $reorder_height}] $grid_y]
-  set core_width [snap_down [expr {$reorder_left + $reorder_width + $channel_width - $core_margin}] $site_width]
   set core_height [snap_down [expr {$partition_top + $north_channel - $core_margin}] $row_height]
 }
 
@@ -84,10 +93,11 @@ set m8_resistance 8.4e-3                 ;# ohm per square, from the extraction 
 set m9_resistance 8.9e-3
 
 # PLACEMENT
-# The ingress and Q0 need about 1,400 um2 of cells after the tree in the
-# 2,220 um2 west strip (run 13b). At a target density of 0.60 the placer
-# pushed a third of them into the north channel and the south margin
-# (run 14b), so the top's target is higher than the partitions'.
+# The ingress and Q0 need about 1,400 um2 of cells after the tree, which
+# the 2,220 um2 of a 10 um west strip could not hold (run 13b). At a target
+# density of 0.60 the placer pushed a third of them into the north channel
+# and the south margin (run 14b), so the top's target is higher than the
+# partitions'.
 set place_density 0.70
 set cell_padding 1
 

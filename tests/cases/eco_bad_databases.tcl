@@ -18,12 +18,14 @@ proc clock_buffer {} {
   }
 }
 
+# The first cell that the first pattern of ECO_FLOP names.
 proc new_flop {} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $::env(ECO_FLOP) [$inst getName]]} {
+    if {[string match [lindex $::env(ECO_FLOP) 0] [$inst getName]]} {
       return $inst
     }
   }
+  utl::error FLW 202 "no cell matches [lindex $::env(ECO_FLOP) 0]"
 }
 
 # BAD CASE
@@ -62,6 +64,21 @@ switch $case {
     [$flop findITerm CLK] connect $net
     $buffer setLocation {*}[$flop getLocation]
     $buffer setPlacementStatus PLACED
+  }
+  bypassed_flop {
+    # the base flop before the new flop on its chain taken out of the chain:
+    # the new flop's scan input joined to that flop's scan input net
+    set flop [new_flop]
+    set before [[[$flop findITerm SI] getNet] getFirstOutput]
+    while {$before ne "NULL" && ![string match SDF* [[[$before getInst] getMaster] getName]]} {
+      set before [[[[$before getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$before eq "NULL"} {
+      utl::error FLW 203 "no flop before [$flop getName] on its chain"
+    }
+    set bypass [[[$before getInst] findITerm SI] getNet]
+    [$flop findITerm SI] disconnect
+    [$flop findITerm SI] connect $bypass
   }
   held_flop {
     # the new flop's D tied to its own output
