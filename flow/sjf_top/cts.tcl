@@ -690,7 +690,8 @@ estimate_parasitics -placement
 # middle of the north channel, the old buffers go, and on each net of the
 # reset each region's loads hang on a buffer of their own at their middle,
 # fed straight from the net's driver, so that the design repair after global
-# route buffers a few straight wires.
+# route buffers a few straight wires. In the trial run 16 this took the reset
+# loads off the worst list at global route.
 set reset_flop [$block findInst {top_rst_n$_DFF_P_}]
 if {$reset_flop eq "NULL"} {
   utl::error FLW 256 "no top_rst_n register"

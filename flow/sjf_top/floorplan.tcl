@@ -19,7 +19,7 @@
 # the west end of the north channel, Q1 to Q3 fill their channels to about
 # half, and the area below the reorder partition stays mostly empty.
 #
-# From run 16 the reorder partition sends its beats out of its south edge
+# From run 17 the reorder partition sends its beats out of its south edge
 # into the egress below it, so the row of partitions stands flush with the
 # core's east edge and the west strip is 20 um wide (two 10 um strips, one
 # at each end, up to run 15). The die is unchanged, and every channel
