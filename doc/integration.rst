@@ -18,7 +18,9 @@ Levels
 The block is one top, ``sjf_top``, with four copies of one hardened slice and
 one reorder partition. Each slice copy is placed in R0 orientation, west to
 east, and the reorder partition stands at the east end under the north
-channel. The outlines were fixed at RTL freeze.
+channel, its east edge on the core's (from run 17; up to run 15 a 10 um
+strip lay east of it, and the west strip was 10 um instead of 20). The
+outlines were fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +136,7 @@ pins on the north edge on M5.
    * - ``m_axis_*``
      - east, below the reorder partition
    * - ``scan_out[7:0]``
-     - east, beside the reorder partition
+     - east, below the reorder partition, after ``m_axis_*`` (beside it up to run 15)
    * - ``ring_in_*``, ``ring_in_ready``, ``scan_ring_in``
      - north, at the west corner
    * - ``ring_out_*``, ``scan_ring_out``

@@ -553,7 +553,7 @@ The top's ``clk_core`` tree follows the data flow along the die:
 - One tap above each partition's clock pin, fed from the nearest branch,
   which drives that pin alone.
 - The top's own sinks in groups: the flops of each gap between partitions
-  (west strip, the four channels and the strip that holds the reorder
+  (west strip, the four channels and the space around the reorder
   partition) form one group, and each clock gate is a group of its own with
   the tree below it. Every group has a tap in the north channel and a stock
   tree below it, so no top tree spans the die.
@@ -623,7 +623,14 @@ partitions.
   not converge.
 - Top. The slice height plus a 10 um north channel and a small margin, and
   10 um of west strip, 157.4 um per slice, 10 um channels and the reorder
-  partition, give about 755 x 235 um (3.2:1, allowed 3.15 to 3.85).
+  partition, give about 755 x 235 um (3.2:1, allowed 3.15 to 3.85). The die
+  took a second 10 um strip east of the reorder partition for the egress.
+  From run 17 the reorder partition's beats and scan outputs leave from its
+  south edge into the egress below it, the row of partitions stands flush
+  with the core's east edge, and the west strip takes both strips' 20 um on
+  the same die: the ingress, Q0, the ring input and the top node share its
+  north-west corner with slice 0's inputs, where the router took nets round
+  the corner in run 15. Every channel between partitions stays at 10 um.
 
 These outlines are fixed at RTL freeze from the final synthesized areas.
 

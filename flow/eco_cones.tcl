@@ -804,8 +804,8 @@ proc patched_signature {net} {
         }
       }
     }
-    if {[llength $candidates] > 0 && !$settled} {
-      set choice [expr {[info exists ::choice($net)] ? $::choice($net) : 0}]
+    set choice [expr {[info exists ::choice($net)] ? $::choice($net) : 0}]
+    if {[llength $candidates] > 0 && !$settled && $choice ne "none"} {
       set replaced($net) [lindex $candidates $choice]
       set ::replace_choices($net) [llength $candidates]
       set value [signature eco $replaced($net)]
@@ -1014,6 +1014,24 @@ proc plan_patch {} {
       }
     }
     set choice($net) $best_choice
+  }
+  # A base net whose old word matches an affected ECO net may also feed
+  # logic that the change leaves alone, which its replacement would then
+  # break: with the registered age flags, replacing such nets left lane 0's
+  # 256 window-row endpoints to copy. Each replacement is dropped in turn,
+  # and stays dropped where that leaves fewer replacements and copies.
+  set left [patched_endpoints]
+  set best_cost [expr {[array size replaced] + [llength $left]}]
+  foreach net [lsort [array names replaced]] {
+    set kept [expr {[info exists choice($net)] ? $choice($net) : 0}]
+    set choice($net) none
+    set left [patched_endpoints]
+    set cost [expr {[array size replaced] + [llength $left]}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+    } else {
+      set choice($net) $kept
+    }
   }
   set left [patched_endpoints]
   utl::info FLW 164 "[array size replaced] base nets replaced, [llength $left] endpoints left to copy"
