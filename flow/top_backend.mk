@@ -37,19 +37,23 @@ build/sjf_top/route.odb: build/sjf_top/stamps/route.sha256
 	$(call run_stage,sjf_top,route,$(TOP_STAGE) flow/sjf_top/detail_route.tcl)
 
 # REPAIR ON THE ROUTED DATABASE
+# The partitions' repair stage, with the top's detailed route retried on
+# pins without access points (flow/sjf_top/eco.tcl).
+TOP_ECO := flow/extract.tcl flow/eco.tcl flow/sjf_top/eco.tcl
+
 build/sjf_top/stamps/eco.sha256: build/sjf_top/route.odb FORCE
-	$(call stamp,$@,build/sjf_top/route.odb flow/extract.tcl flow/eco.tcl $(TOP_BACKEND),$(TOP_RUN))
+	$(call stamp,$@,build/sjf_top/route.odb $(TOP_ECO) $(TOP_BACKEND),$(TOP_RUN))
 
 build/sjf_top/eco.odb: build/sjf_top/stamps/eco.sha256
 	$(call run_stage,sjf_top,extract,EXTRACT_INPUT=route $(call openroad_for,sjf_top) flow/extract.tcl)
-	$(call run_stage,sjf_top,eco,ECO_ROUND=1 $(TOP_STAGE) flow/eco.tcl)
+	$(call run_stage,sjf_top,eco,ECO_ROUND=1 $(TOP_STAGE) flow/sjf_top/eco.tcl)
 
 build/sjf_top/stamps/eco2.sha256: build/sjf_top/eco.odb FORCE
-	$(call stamp,$@,build/sjf_top/eco.odb flow/extract.tcl flow/eco.tcl $(TOP_BACKEND),$(TOP_RUN))
+	$(call stamp,$@,build/sjf_top/eco.odb $(TOP_ECO) $(TOP_BACKEND),$(TOP_RUN))
 
 build/sjf_top/eco2.odb: build/sjf_top/stamps/eco2.sha256
 	$(call run_stage,sjf_top,extract2,EXTRACT_INPUT=eco $(call openroad_for,sjf_top) flow/extract.tcl)
-	$(call run_stage,sjf_top,eco2,ECO_ROUND=2 $(TOP_STAGE) flow/eco.tcl)
+	$(call run_stage,sjf_top,eco2,ECO_ROUND=2 $(TOP_STAGE) flow/sjf_top/eco.tcl)
 
 # FILL, NETLIST AND PARASITICS
 build/sjf_top/stamps/finish.sha256: build/sjf_top/$(ECO_LAST_sjf_top).odb FORCE
