@@ -16,9 +16,10 @@ EMPTY_MACROS := (fakeram7|fakeregfile)_.*
 ECO_LAST_sjf_slice := eco3
 ECO_LAST_sjf_reorder := eco
 # The top's repair stage stopped in the resizer's incremental global route
-# (GRT-0229, setup and hold repair alike, run 15), so the top is finished from
-# its routed database.
-ECO_LAST_sjf_top := route
+# on run 15's database (GRT-0229, after the router's detours round slice 0's
+# north-west corner). On run 17's, with the 20 um west strip, it runs, and
+# took hold at FF from -14.2 ps to +6.1 ps.
+ECO_LAST_sjf_top := eco
 
 # BACK END PER LEVEL
 # $(1) short name, $(2) design. Each stage reads the checkpoint before it and

@@ -55,7 +55,7 @@ eco-equiv-off: eco-src
 # only read: the base is linked into the ECO folder as base.odb. Every timing
 # report of the base and of the ECO comes from flow/eco_timing.tcl.
 ECO_BASE_ODB ?= build/sjf_slice/final.odb
-ECO_THREADS ?= 6
+ECO_THREADS ?= 4
 ECO_SLICE = $(ECO_DIR)/sjf_slice
 ECO_OPENROAD = openroad -no_init -exit -threads $(ECO_THREADS)
 ECO_ENV = BUILD_DIR=$(ECO_SLICE) THREADS=$(ECO_THREADS) SDC_FILE=$(SDC_sjf_slice)

@@ -868,24 +868,7 @@ proc index_taps {} {
 # A base net to tap for a word. A gate of the smallest drive is never loaded
 # further: an INVx1 that fed five local loads took a new cone 40 um away and
 # reached 420 ps of slew in the loop (placement estimate). Among the rest,
-# a flop, SRAM or buffer output is taken before a gate's, and of the buffers
-# the one fewest buffers after the logic that drives the chain: the age flags
-# tapped the third buffer of a select's tree, 250 ps after its gate, and
-# missed setup by 448 ps (the registered-flag ECO on the signed-off base).
-proc buffer_depth {net} {
-  global driver master net_of
-  set depth 0
-  while {[info exists driver(base,$net)]} {
-    lassign $driver(base,$net) inst
-    if {[logic_type $master(base,$inst)] ne "BUF"} {
-      break
-    }
-    set net $net_of(base,$inst,A)
-    incr depth
-  }
-  return $depth
-}
-
+# a flop, SRAM or buffer output is taken before a gate's.
 proc find_tap {value} {
   global tap_by_word driver master
   set key [word_key $value]
@@ -893,27 +876,19 @@ proc find_tap {value} {
     return ""
   }
   set found ""
-  set buffered ""
-  set buffered_depth 0
   foreach net $tap_by_word($key) {
     if {[signature base $net] != $value || ![info exists driver(base,$net)]} {
       continue
     }
     set master_name $master(base,[lindex $driver(base,$net) 0])
-    if {[cell_function $master_name] eq "cut"} {
+    if {[cell_function $master_name] eq "cut" || [logic_type $master_name] eq "BUF"} {
       return $net
     }
-    if {[logic_type $master_name] eq "BUF"} {
-      set depth [buffer_depth $net]
-      if {$buffered eq "" || $depth < $buffered_depth} {
-        set buffered $net
-        set buffered_depth $depth
-      }
-    } elseif {$found eq "" && ![regexp {x1_ASAP7} $master_name]} {
+    if {$found eq "" && ![regexp {x1_ASAP7} $master_name]} {
       set found $net
     }
   }
-  return [expr {$buffered ne "" ? $buffered : $found}]
+  return $found
 }
 
 # COPIES

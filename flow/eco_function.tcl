@@ -733,19 +733,9 @@ if {[file exists $base_spef]} {
 set loop_window 40
 set base_widen_limit 16
 
-# The new flops' data pins join the loop's: the age flags' next state taps
-# the conflict queues' selects late in the cycle, and with the loop alone
-# sized they missed setup by 448 ps (the registered-flag ECO on the
-# signed-off base).
-set sizing_pins $loop_pins
-foreach entry $new_flops {
-  lappend sizing_pins "[regsub -all {\[[0-9]+\]} [lindex $entry 1] *]/D"
-}
-set sizing_pins [lsort -unique $sizing_pins]
-
 proc loop_slacks {} {
   set slacks {}
-  foreach pin [get_pins $::sizing_pins] {
+  foreach pin [get_pins $::loop_pins] {
     set slack [get_property $pin slack_max]
     if {$slack ne "INF"} {
       lappend slacks $slack
@@ -801,7 +791,7 @@ proc size_on_loop {new_cells rounds} {
     set before [tcl::mathfunc::min {*}[loop_slacks]]
     set score [loop_score]
     set cells {}
-    foreach path [find_timing_paths -path_delay max -through [get_pins $::sizing_pins] -group_path_count 200 \
+    foreach path [find_timing_paths -path_delay max -through [get_pins $::loop_pins] -group_path_count 200 \
                     -endpoint_path_count 25 -unique_paths_to_endpoint -slack_max [expr {$before + $::loop_window}]] {
       foreach point [get_property $path points] {
         set sta_cell [get_cells -of_objects [get_property $point pin]]
@@ -861,7 +851,7 @@ proc size_on_loop {new_cells rounds} {
     if {$undone > 0} {
       utl::info FLW 177 "$undone swaps taken back for hold"
     }
-    utl::info FLW 175 [format "loop sizing round %d: %d cells on the paths, worst slack at the loop and the new flops %.1f to %.1f ps" \
+    utl::info FLW 175 [format "loop sizing round %d: %d cells on the paths, loop slack %.1f to %.1f ps" \
       $round [llength $cells] $before $after]
     if {[loop_score] < $score + 0.5} {
       break
