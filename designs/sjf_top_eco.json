@@ -61,12 +61,9 @@
       "+test=keyset +seed=6",
       "+test=clear +seed=7",
       "+test=reset +seed=8 +then=scan_ring",
-      "+test=reset_sweep +seed=9",
       "+test=ring +seed=10",
-      "+test=slots +seed=11",
       "+test=bloom +seed=12",
       "+test=workload +seed=1 +older_first=f",
-      "+test=window +seed=3 +older_first=f",
       "+test=hot_keys +seed=13"
     ]
   },

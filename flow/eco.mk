@@ -103,26 +103,34 @@ eco-slice-route: eco-slice-synth
 .PHONY: eco-slice-base-timing eco-slice-route
 
 # FINISH, GDS AND VIEWS OF THE ECO SLICE
-# The chains of the routed ECO database must keep the base's order with the
-# new flops between (flow/eco_chains.tcl), and their file is what the finish
-# stage traces again. The finish, GDS and view stages are the base's, run in
-# the ECO folder on the ECO stage's routed database.
+# The new cells first take the base's escaped names (flow/eco_names.tcl).
+# The chains of that database must keep the base's order with the new flops
+# between (flow/eco_chains.tcl), and their file is what the finish stage
+# traces again. The finish, GDS and view stages are the base's, run in the
+# ECO folder on the named database.
 ECO_BASE_CHAINS = $(dir $(ECO_BASE_ODB))reports/scan_chains.txt
 ECO_CHAIN_FILE ?= $(ECO_SLICE)/reports/scan_chains.txt
 
-$(ECO_SLICE)/stamps/eco_chains.sha256: $(ECO_SLICE)/route.odb FORCE
-	$(call stamp,$@,$(ECO_SLICE)/route.odb $(ECO_BASE_CHAINS) flow/eco_chains.tcl,flops $(ECO_FLOP))
+$(ECO_SLICE)/stamps/named.sha256: $(ECO_SLICE)/route.odb FORCE
+	$(call stamp,$@,$(ECO_SLICE)/route.odb $(ECO_BASE_ODB) flow/eco_names.tcl)
+
+$(ECO_SLICE)/named.odb: $(ECO_SLICE)/stamps/named.sha256
+	$(call run_stage,sjf_slice,eco_names,ECO_ODB=$(ECO_SLICE)/route.odb ECO_BASE_ODB=$(ECO_BASE_ODB) \
+	  ECO_NAMED_ODB=$@ $(ECO_OPENROAD) flow/eco_names.tcl,$(ECO_SLICE))
+
+$(ECO_SLICE)/stamps/eco_chains.sha256: $(ECO_SLICE)/named.odb FORCE
+	$(call stamp,$@,$(ECO_SLICE)/named.odb $(ECO_BASE_CHAINS) flow/eco_chains.tcl,flops $(ECO_FLOP))
 
 $(ECO_SLICE)/reports/scan_chains.txt: $(ECO_SLICE)/stamps/eco_chains.sha256
-	$(call run_stage,sjf_slice,eco_chains,ECO_ODB=$(ECO_SLICE)/route.odb ECO_BASE_CHAINS=$(ECO_BASE_CHAINS) \
+	$(call run_stage,sjf_slice,eco_chains,ECO_ODB=$(ECO_SLICE)/named.odb ECO_BASE_CHAINS=$(ECO_BASE_CHAINS) \
 	  ECO_FLOP='$(ECO_FLOP)' ECO_CHAINS=$@ $(ECO_OPENROAD) flow/eco_chains.tcl,$(ECO_SLICE))
 
-$(ECO_SLICE)/stamps/finish.sha256: $(ECO_SLICE)/route.odb $(ECO_SLICE)/reports/scan_chains.txt FORCE
-	$(call stamp,$@,$(ECO_SLICE)/route.odb $(ECO_SLICE)/reports/scan_chains.txt flow/finish.tcl \
+$(ECO_SLICE)/stamps/finish.sha256: $(ECO_SLICE)/named.odb $(ECO_SLICE)/reports/scan_chains.txt FORCE
+	$(call stamp,$@,$(ECO_SLICE)/named.odb $(ECO_SLICE)/reports/scan_chains.txt flow/finish.tcl \
 	  flow/port_nets.tcl flow/trace_scan_chains.tcl $(ECO_FLOW),threads $(ECO_THREADS) scan_free $(SJF_SCAN_FREE))
 
 $(ECO_SLICE)/final.odb: $(ECO_SLICE)/stamps/finish.sha256
-	$(call run_stage,sjf_slice,eco_finish,$(ECO_ENV) FINISH_INPUT=route $(ECO_OPENROAD) flow/finish.tcl,$(ECO_SLICE))
+	$(call run_stage,sjf_slice,eco_finish,$(ECO_ENV) FINISH_INPUT=named $(ECO_OPENROAD) flow/finish.tcl,$(ECO_SLICE))
 
 $(ECO_SLICE)/final.def $(ECO_SLICE)/final.v $(ECO_SLICE)/final.spef: $(ECO_SLICE)/final.odb
 
@@ -197,7 +205,7 @@ eco-top-signoff: eco-top-gds
 # flops are the mode bit and the eight age flags.
 ECO_CELL_LIMIT = 400
 ECO_FLOP = u_ring.older_first* u_age.older*
-ECO_CHECK_ODB ?= $(ECO_SLICE)/route.odb
+ECO_CHECK_ODB ?= $(ECO_SLICE)/named.odb
 ECO_CHECK = ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_ODB=$(ECO_CHECK_ODB) ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) \
   ECO_FLOP='$(ECO_FLOP)' $(ECO_OPENROAD)
 
