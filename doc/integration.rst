@@ -440,11 +440,14 @@ These variables change what the targets read and write:
 
 Revision 2 changes the slice alone. Its ports are those of the base, so
 ``make handoff-eco`` takes the slice's files from ``build/eco/sjf_slice`` and
-every other file from the base. The flow of revision 2 ends with its routed
-database and timing reports and writes no GDS, netlist, SPEF or views of the
-slice yet, so that target stops on those seven files. The base top's GDS
-also holds the base slice, and the target stops on that as well until the
-top is streamed again with the revision-2 slice.
+every other file from the base. The flow of revision 2 routes the change into
+the base's routed slice (``make eco-slice-route``), then names, chains,
+finishes, streams and writes the views of the result (``make
+eco-slice-finish``); ``make eco-top-gds`` streams the base top's layout with
+the revision-2 slice into ``build/eco/sjf_top/final.gds``. The base top's
+own GDS holds the base slice, so ``make handoff-eco`` stops on it unless
+``HANDOFF_ACCEPT_STALE_TOP=1``; the hand-off of revision 2 is not done
+(run 17: revision 2 is not signed off).
 
 Register ring and MODE.older_first
 ----------------------------------
@@ -486,8 +489,11 @@ revisions apart by writing 1 to MODE.older_first, with the other MODE fields
 written back unchanged and MODE.clear at 0, and reading MODE back.
 
 The project's targets keep 90 ps of slack on the arbiter loop after routing
-for this change. The routed slice has 46.2 ps (run 10). No run record gives the
-timing or sign-off of revision 2.
+for this change. The signed-off slice has 73.1 ps (run 12d). Routed into it
+with the registered age flags, revision 2 leaves the loop at +14.7 ps, so
+the change uses 58.4 ps of it; the age flags' own next state misses setup by
+448.6 ps at SS and revision 2 is not signed off (run 17,
+``runs/17-west-strip-repair-eco.rst``).
 
 Open misses
 -----------
@@ -502,61 +508,29 @@ Nothing below is closed.
      - limit
      - run
    * - all, flat
-     - setup -1,008.2 ps and hold -25.6 ps at SS in functional mode (the ring word from the top node into slice 0), hold -64.3 ps at FF in functional mode and -24.7 ps at FF in shift mode
+     - setup -17.4 ps at SS in functional mode (``m_axis_tready`` to the egress clock gate copies' enables) and hold -6.9 ps at FF in functional mode (a Q1 entry flop fed from slice 0)
      - no negative slack
-     - run 08's top with the partitions of runs 09 and 10, timed after run 10
+     - run 17's top with slice run 12e and reorder partition run 17
    * - ``sjf_top``
-     - setup -617.9 ps at SS on the ring word from ``u_top_node.ring_out_data`` into ``u_slice0/ring_in_data`` (44 endpoints, one BUFx5 on 116 fF, 3.0 ns of slew at the pin)
+     - setup -9.1 ps at SS on 3 of 24,010 endpoints, ``m_axis_tready`` to ``u_egress_gate.u_icg_copy1/ENA``
      - no negative slack
-     - run 08 against the run-09 partitions
+     - run 17
    * - ``sjf_top``
-     - hold -25.6 ps at SS (4 endpoints, the release pointer into the ingress) and -64.3 ps at FF (556 endpoints, shift paths in the ingress)
-     - no negative slack
-     - run 08 against the run-09 partitions
-   * - ``sjf_top``
-     - port skew 71.7 ps at SS (78 of 539 port registers)
-     - 45.5 ps
-     - run 08
-   * - ``sjf_top``
-     - clock slew over 60 ps at TT on 604 pins, worst 379 ps at the ring node's flops
+     - clock slew over 60 ps at TT on 111 pins, worst 149.9 ps, mostly ring-clock flops (48 ``ring_out_data`` flops)
      - 60 ps
-     - run 08
+     - run 17
    * - ``sjf_top``
-     - slew over 0.32 ns on 87 pins at SS, worst 0.50 ns, and on 41 pins at TT and FF
-     - 0.32 ns
-     - run 08 against the run-09 partitions
-   * - ``sjf_top``
-     - static drop 3.27% (VDD, at slice 1) and 4.40% (VSS, at the reorder partition) from the bumps
-     - 2.5%
-     - runs 07 and 08
-   * - ``sjf_top``
-     - the database holds the partitions' placed abstracts, whose obstructions differ from the routed ones
-     - the routed abstracts
-     - run 08
-   * - ``sjf_top``
-     - the partitions' own sign-off reports are not PASS
-     - PASS at every level
-     - run 09
-   * - ``sjf_top``
-     - no routed top against the current partitions. Against the run-09 partitions the first global route did not converge (run 09). Run 14 reached global route with 0 overflow and setup -211.7 ps on clock-gate enables
-     - a routed top
-     - runs 09 and 14
-   * - ``sjf_top``
-     - the ingress and Q0 overflow the 10 um west strip, and legalization after the tree found no site for four ingress cells within 27 um
-     - the west strip
-     - run 09
+     - the partitions' views read paths into a partition up to 56 ps (setup) and 25 ps (hold) better than flat timing
+     - within 6 ps
+     - run 15
+   * - ``sjf_slice`` revision 2
+     - setup -448.6 ps at SS at the age flags' data pins, slew over 0.32 ns on 37 pins of the new cells, 489 cells added or moved
+     - no negative slack, 0.32 ns, 400 cells
+     - run 17
    * - ``sjf_slice``
-     - setup -31.2 ps at SS in the lane-0 front's hash (3 of 21,348 endpoints), output setup -20.2 ps at ``out1_row[178]``
-     - no negative slack
-     - run 10
-   * - ``sjf_slice``
-     - slew over 0.32 ns on 131 pins at SS, 77 at TT and 96 at FF, worst 0.365 ns
-     - 0.32 ns
-     - run 10
-   * - ``sjf_slice``
-     - arbiter loop slack 46.2 ps
+     - arbiter loop slack 73.1 ps
      - 90 ps
-     - run 10
+     - run 12d
    * - cascade
      - build rate 0.968 to 0.975 keys per cycle per slice
      - one key per cycle per slice
@@ -566,14 +540,5 @@ Nothing below is closed.
      - the estimates
      - runs 02, 07 and 09
 
-Two later partition runs have figures of their own:
-
-- Sign-off of the slice repaired on its routed database (run 12a) measured
-  setup +3.1 ps at SS, but hold -7.1 ps at FF on one SRAM data pin and slew
-  over the limit on 39 pins at SS. The result of run 12b is not recorded,
-  and the arbiter loop has not been timed after the repair.
-- Sign-off of the reorder partition of run 11b measured setup +39.9 ps at
-  SS, hold +10.0 ps at FF, no pin over the slew limit at SS and a drop of
-  0.26% and 0.29%, so its slack and IR misses of run 09 (-5.5 ps, 1.49% and
-  1.53%) are not in the table above. The verdict line of that run is not in
-  its record.
+The slice (run 12e) and the reorder partition (run 17) are signed off; their
+misses of runs 09 and 10 are closed.

@@ -348,3 +348,36 @@ OCV. Figures before routing are estimates.
      -
      -
      - reset tree by region; the ring word into slice 0 detours instead (7.2 ns slew); not taken
+   * - 17
+     - b33efbd
+     - sjf_reorder
+     - routed, repaired, signoff run with ``--record``
+     - +24.9
+     - 0
+     - +10.2 fast
+     - 0
+     - drc passed
+     - 61% routed
+     - beats and scan outputs leave south; SIGNOFF PASS, 28 checks
+   * - 17
+     - af6ec5b
+     - sjf_top
+     - routed, repaired (stage runs again), signoff run with ``--record``
+     - -9.1
+     - -18.4
+     - passes
+     - 0 after 20 extra iterations
+     - 0 router markers; drc 180 M4.W.3 markers at the reorder partition's north pins
+     - 85% at global route
+     - 20 um west strip on the same die, reset by region; misses only setup on 3 egress gate enables and clock slew on 111 ring-clock pins
+   * - 17
+     - ba1645b
+     - sjf_slice (ECO)
+     - routed on the signed-off slice, finished, signoff run with ``--record``
+     - -448.6
+     - -117,430
+     - +9.3 fast
+     -
+     - 0 router markers, drc passed
+     - 480 cells added, 9 moved
+     - registered age flags: loop +14.7 ps, age flags' next state misses; 489 cells against 400

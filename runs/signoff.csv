@@ -29,19 +29,35 @@ sjf_slice,setup_slack_ns,0.015304
 sjf_slice,synth_cells,38485
 sjf_slice,timed_endpoints,43690
 sjf_slice,wire_length_um,699209
+sjf_slice_eco,bench_build_keys_per_kcycle,975
+sjf_slice_eco,bench_cycles,4580
+sjf_slice_eco,bench_rows_per_kcycle,1830
+sjf_slice_eco,cell_area_um2,7100.84
+sjf_slice_eco,core_area_um2,34680.6
+sjf_slice_eco,die_area_um2,35501.1
+sjf_slice_eco,eco_cells_added_or_moved,489
+sjf_slice_eco,excepted_endpoints,0
+sjf_slice_eco,exceptions,2
+sjf_slice_eco,hold_slack_ns,0.009279
+sjf_slice_eco,period_ns,0.909
+sjf_slice_eco,power_mw,95.0122
+sjf_slice_eco,setup_slack_ns,-0.448613
+sjf_slice_eco,synth_cells,38150
+sjf_slice_eco,timed_endpoints,43726
+sjf_slice_eco,wire_length_um,715017
 sjf_top,bench_build_keys_per_kcycle,975
 sjf_top,bench_cycles,4580
 sjf_top,bench_rows_per_kcycle,1830
-sjf_top,cell_area_um2,6639.91
+sjf_top,cell_area_um2,6271.78
 sjf_top,core_area_um2,179530
 sjf_top,die_area_um2,181696
 sjf_top,excepted_endpoints,546
 sjf_top,exceptions,16
-sjf_top,hold_slack_ns,-0.046683
+sjf_top,hold_slack_ns,0.006104
 sjf_top,max_delays_ns,5.909
 sjf_top,period_ns,0.909
-sjf_top,power_mw,440.555
-sjf_top,setup_slack_ns,-0.610497
+sjf_top,power_mw,436.883
+sjf_top,setup_slack_ns,-0.009089
 sjf_top,synth_cells,24808
-sjf_top,timed_endpoints,48483
-sjf_top,wire_length_um,462682
+sjf_top,timed_endpoints,48427
+sjf_top,wire_length_um,287113

@@ -9,11 +9,11 @@ fact-table order on a 128-bit AXI4-Stream. It is built in ASAP7 at 1.1 GHz
 (one hardened partition placed four times, 10 SRAMs each) and the reorder
 partition `sjf_reorder` (4 register files).
 
-The top routed (run 15): the four slices in a row, the reorder partition
-under the north channel at the east end, top cells in the strips and
-channels.
+The top routed (run 17): the four slices in a row with a 20 um west strip
+for the ingress, the reorder partition at the east end under the north
+channel, top cells in the strips and channels.
 
-![The top routed (run 15)](runs/top_final.png)
+![The top routed (run 17)](runs/top_final.png)
 
 ![The slice routed (run 12d): banks in the west and east columns, key-set
 copies at the ends of the centre column; standard cells dark, signal wires
@@ -23,21 +23,29 @@ The routed reorder partition (run 09) is in `runs/reorder_final.png`, its drop m
 top placed (run 03) in `runs/top_placed.png`, and the slice after global
 route (run 04) in `runs/slice_grt.png`.
 
-**Status: the slice and the reorder partition are signed off, the top is not, so the design is not; RTL frozen (tag `rtl-freeze`), outlines fixed.**
-The reorder partition is signed off: SIGNOFF PASS, 29 checks (run 11c,
-flow of commit 56f9763). The slice meets every sign-off check after three rounds of the repair stage (run 12d: setup +15.3 ps at SS, hold +9.8 ps at FF, no slew miss); it is signed off: SIGNOFF PASS, 28 checks (run 12e, flow of commit bc8ff2d; the run before it failed only on a stale `signoff/pending` row). The top is routed with the regional clock tree
-(run 15, flow of commit 998d366, finished from the routed database because
-its repair stage stops in the resizer's global route) and fails sign-off:
-setup -610.5 ps and hold -46.7 ps at FF, slew on 192 pins, port skew
-75.3 ps, clock slew on 106 pins, one router short and 102 M4.W.3 drc
-markers over the reorder partition (`build/signoff/sjf_top_15`). Its static IR drop
-(1.32% VDD, 2.08% VSS) and the routed abstracts (macros) now pass. Flat
-timing of run 15 reads -616.7 ps setup and -46.7 ps hold. The slice and the
-reorder partition have a repair stage on their routed databases (`eco`,
-three rounds in the slice, one in the reorder partition). `make check`
-passed on clean clones of commits 3712d50 and e1d0113 (13 of 13 steps each).
-Known misses stand in `signoff/pending`; the figures below name
-their runs, and `runs/index.rst` gives each run's commit.
+**Status: the slice and the reorder partition are signed off, the top is not, so the design is not; the ECO revision (revision 2) is routed and not signed off. RTL frozen (tag `rtl-freeze`), outlines fixed.**
+The reorder partition is signed off: SIGNOFF PASS, 28 checks (run 17, with
+its beats leaving south; flow of commit b33efbd). The slice is signed off:
+SIGNOFF PASS, 28 checks (run 12e, flow of commit bc8ff2d). The top of run 17
+(flow of commit af6ec5b: a 20 um west strip on the same die, the reset
+distributed by region, and the repair stage on the routed database running
+again) misses sign-off on two classes only: setup -9.1 ps at SS on 3 of
+24,010 endpoints (`m_axis_tready` to the egress clock gate's enable) and
+clock slew over 60 ps at TT on 111 ring-clock pins (worst 149.9 ps); and
+the deck finds 180 M4.W.3 markers in the top's shapes at the reorder
+partition's north-edge pins.
+Hold, slew, port skew, routing, lvs, ir, macros and levels pass
+(`build/signoff/sjf_top_17`). Flat timing of run 17 reads -17.4 ps setup and
+-6.9 ps hold at FF (run 15: -616.7 and -46.7). The ECO revision (older-first
+grant with eight registered age flags) is routed into the signed-off slice
+with 0 router markers and the arbiter loop at +14.7 ps (base +73.1), but the
+age flags' own next state misses setup by 447.8 ps and the ECO adds or moves
+489 cells against its limit of 400, so its sign-off fails on slack,
+electrical and that goal (26 checks pass, `build/signoff/sjf_slice_eco`).
+`make check` passed on a
+clean clone of commit ba1645b (13 of 13 steps). Known misses stand in
+`signoff/pending`; the figures below name their runs, and `runs/index.rst`
+gives each run's commit.
 
 ## Targets and results
 
@@ -46,25 +54,25 @@ timing rests on the kit's typical-only fakeram views, so these are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 909 ps at SS, 5% OCV, 25 ps setup uncertainty | slice +15.3 ps (run 12d, after three repair rounds on the routed database; -31.2 ps in run 10); reorder +39.9 ps (run 11c); top -610.5 ps routed in run 15 (slice 0's ready outputs to a Q0 gate copy's enable and the top_rst_n loads, over wires that the router took round slice 0's north-west corner; -617.9 ps in run 08) | 08, 11c, 12, 15 |
-| arbiter loop reserve for the ECO | at least 90 ps after routing (plan) | 73.1 ps in the routed slice of run 12d (46.2 ps in run 10), below the plan's 90. The first ECO RTL (a 9-bit compare in front of the grant) cost about 460 ps as placed on the routed slice (-413.2 ps against +46.2 ps); the ECO RTL now reads registered age flags, with no timing path from any sequence-number flop to the SRAM enables (unplaced synthesis), and its routed loop has not been measured | 10, 12 |
+| core clock | 909 ps at SS, 5% OCV, 25 ps setup uncertainty | slice +15.3 ps (run 12d, after three repair rounds on the routed database; -31.2 ps in run 10); reorder +24.9 ps (run 17; +39.9 ps in run 11c); top -9.1 ps on 3 endpoints in run 17 (`m_axis_tready` to the egress gate's enable; -610.5 ps in run 15, -617.9 ps in run 08); ECO slice -447.8 ps at the age flags (run 17) | 08, 12, 15, 17 |
+| arbiter loop reserve for the ECO | at least 90 ps after routing (plan) | 73.1 ps in the routed slice of run 12d (46.2 ps in run 10), below the plan's 90. Routed ECO on that slice: the first ECO RTL (a 9-bit compare in front of the grant) left the loop at -149.0 ps (run 15's record); the registered age flags leave it at +14.7 ps, 58.4 ps used (run 17) | 10, 12, 15, 17 |
 | throughput | at least 1.8 rows per cycle (goal 1800 per 1000 cycles) | 1830 per 1000 cycles, RTL, CQ_DEPTH 8; 1832 with the ECO's older-first grant on | 01, bench `workload` |
 | build rate | one key per cycle per slice | 0.968 to 0.975 | 01, bench `build` (open) |
-| hold | no negative slack at any corner | slice +9.8 ps at FF (run 12d); reorder +10.0 ps at FF (run 11c); top -7.9 ps slow and -46.7 ps fast routed in run 15 without a repair stage (-25.6 and -64.3 ps in run 08) | 08, 11c, 12, 15 |
-| top clock tree | trunk balanced against the partitions' insertion delays | run 15 after the tree, slow corner: 270 clock gates with their copies, latest latency 559.9 ps, group means 505.8 to 559.9 ps, 240 pad stages (run 09: 756.5 ps, 730 stages); routed port skew 75.3 ps against 45.5 (71.7 in run 08), clock slew over 60 ps at TT on 106 pins (604 in run 08) | 08, 14, 15 |
+| hold | no negative slack at any corner | slice +9.8 ps at FF (run 12d); reorder +10.2 ps at FF (run 17); top passes at every corner after its repair stage (run 17; -46.7 ps at FF in run 15); flat timing -6.9 ps at FF in func mode (run 17) | 12, 15, 17 |
+| top clock tree | trunk balanced against the partitions' insertion delays | run 17 after the tree, slow corner: 183 gate copies, latest latency 535.1 ps, top flops 499.1 to 535.6 ps (run 15: 559.9 ps latest; run 09: 756.5 ps); routed port skew passes (75.3 ps in run 15 against 45.5); clock slew over 60 ps at TT on 111 ring-clock pins, worst 149.9 ps (106 in run 15, 604 in run 08) | 08, 15, 17 |
 | port budgets | ingress 410 ps, egress 365 ps, ring 5 ns | in the SDC, early sign-off passes at every level | CI |
 | SLVT share | at most 28% of cells | 4.29% (routed slice), 12.40% (routed reorder), 1.1% (placed top) | 11c, 12 |
-| utilization | 56% in both partitions | 59% routed slice, 60.8% routed reorder (56% placed) | 11c, 12 |
-| top channels | at most 10 um | 9.97 um widest | 03, top floorplan check |
+| utilization | 56% in both partitions | 59% routed slice, 61% routed reorder (56% placed) | 12, 17 |
+| top channels | at most 10 um | 9.97 um widest between partitions; the west strip 19.9 um and no east strip, the two edge strips together within the die's 20 um (run 17) | 17, top floorplan check |
 | aspect ratios | top 3.5:1, slice 1:1.5, reorder 1:1, each within 10% | 3.25, 1.40, 1.00 | 03 |
 | routing layers | partitions M6 (supply M7), top M7, M8 and M9 power | every level routed to 0 router markers within those layers | 07, 11c, 12 |
-| static IR drop | 3% per rail (0.5% a partition, 2.5% top) | slice 0.390% VDD and 0.431% VSS (run 10), passing again in run 12d; reorder 0.26% VDD and 0.29% VSS, 0.19% and 0.18% at the record files (run 11c); top 1.32% VDD and 2.08% VSS from the bumps with the M8 and M9 straps at 5.4 um (run 15; 3.27% and 4.40% in run 08) | 08, 11c, 12, 15 |
+| static IR drop | 3% per rail (0.5% a partition, 2.5% top) | slice 0.390% VDD and 0.431% VSS (run 10), passing again in run 12d; reorder passes (run 17; 0.26% VDD and 0.29% VSS in run 11c); top passes (run 17; 1.32% VDD and 2.08% VSS in run 15, 3.27% and 4.40% in run 08) | 08, 11c, 12, 15, 17 |
 | size | about 118,000 placed cells, 44 macros | 189,400 synthesized cells (4 x 38,495 + 10,607 + 24,813), 44 macros | 02, 09 |
-| cycle-exact model | every port cycle equal to the model, RTL and netlists | bench passes on the RTL at every level; gate simulation passes on the final netlists of the slice and the reorder partition | CI, 11c, 12 |
+| cycle-exact model | every port cycle equal to the model, RTL and netlists | bench passes on the RTL at every level and on the ECO RTL with the bit off and on; gate simulation passes on the final netlists of every level (top run 17) and of the ECO slice (run 17) | CI, 12, 17 |
 | coverage | 90% of lines and branches at every level | 100% of lines and branches at every level | CI from run 06 |
 | mutants | 26 of 30 and 14 of 20 caught | pass at every level; every survivor is caught by a bench run or proved equivalent (`make proofs`) | CI |
-| scan shift | every chain flushes and shifts a pattern | final netlists: slice 8 chains and 9,558 flops (run 10), reorder 8 and 1,431 (run 11c), top 9 chains and 50,456 flops through the partitions of run 07 | 07, 10, 11c |
-| sign-off | SIGNOFF PASS at every level | reorder PASS (run 11c); slice PASS, 28 checks (run 12e); top FAIL (run 15: slack, electrical, clocks, routing, lvs and drc; levels, ir and macros pass; see Open items) | 11c, 12, 15 |
+| scan shift | every chain flushes and shifts a pattern | final netlists: slice 8 chains and 9,558 flops (run 10), reorder 8 and 1,431 (run 11c), top 9 chains and 50,484 flops through the signed-off partitions (run 17), ECO slice 8 chains and 9,567 flops (run 17) | 10, 11c, 17 |
+| sign-off | SIGNOFF PASS at every level, both revisions | reorder PASS (run 17); slice PASS, 28 checks (run 12e); top not signed off (run 17: slack -9.1 ps and clock slew; see Open items); ECO slice not signed off (run 17); ECO top not run in full | 12, 17 |
 
 Fixed outlines (with the RTL freeze): the top's die 768.2 x 236.5 um
 (181,696 um2, core 766.0 x 234.4 um), the slice 159.6 x 222.5 um
@@ -73,73 +81,71 @@ Fixed outlines (with the RTL freeze): the top's die 768.2 x 236.5 um
 
 ## Open items
 
-Details in `runs/11-reorder-grid-gates.rst`,
-`runs/12-repair-stage-regional-tree.rst` and
-`runs/15-top-ingress-gate-copies.rst`.
+Details in `runs/15-top-ingress-gate-copies.rst` and
+`runs/17-west-strip-repair-eco.rst`.
 
-- Top routing at slice 0's north-west corner (run 15). The ingress now
-  stays in the west strip (south-margin rows cut, placement density 0.70,
-  no strip wider than 10 um), and every clock gate is copied until it clocks
-  at most 48 registers in one 40 um zone (211 copies). The routed top still
-  misses setup by 610.5 ps: slice 0's ready outputs reach a Q0 gate copy's
-  enable, and `top_rst_n` reaches its loads, over repeaters of nets that the
-  router took round the corner where the ring input, the top node, the north
-  channel and the ingress meet (one repeater carries 235 ps of wire). The
-  same corner holds the 4 router markers and the lvs short. A trial that
-  rebuilt the reset tree by region (run 16) moved the detour to the ring
-  word into slice 0 (-2,079 ps at global route) and was not taken.
-- Top repair stage: the resizer's incremental global route stops on that
-  database (GRT-0229, in setup and in hold repair), so the top is finished
-  from its routed database and nothing repairs hold (-46.7 ps at FF, 281
-  endpoints), slew (192 pins) or the markers after the router.
-- Top drc: 102 M4.W.3 markers (an M4 vertical width at an even multiple of
-  the minimum) from (693.9, 217.26) um over the reorder partition, which
-  passes drc alone; not yet traced (run 15).
-- Top clocks: port skew 75.3 ps against 45.5 ps, clock slew over 60 ps at
-  TT on 106 pins (worst 147 ps at drop-tag stage flops) (run 15).
-- Partition views against flat timing (`make views-vs-flat`, run 15): the
-  clock-to-output arcs agree within 6 ps in setup, but paths into a
-  partition read up to 56 ps better in setup and 25 ps better in hold with
-  the views, because their setup and hold arcs carry neither the
-  partition's derate nor the input slew, and hold out of a slice up to
-  13 ps better (one clock-to-output table from the latest arrival). The
-  top's flow SDC keeps 20 ps more uncertainty at the partitions' clock pins
-  meanwhile; the views are not yet written to fix it.
+- Top setup (run 17): -9.1 ps at SS on 3 endpoints, `m_axis_tready` to the
+  egress clock gate copies' enables. The port's 410 ps input budget, counted
+  from the mean register clock, plus 211 ps of logic and wire must reach a
+  clock gate whose clock leads its registers by its own tree and whose setup
+  time is 83 ps; the repair stage does not improve it (-17.6 ps before it,
+  -18.7 ps after, final views). Flat timing reads -17.4 ps.
+- Top clock slew (run 17): over 60 ps at TT on 111 clock pins, worst
+  149.9 ps; 48 are `ring_out_data` flops at the north-east and most of the
+  rest ring-clock flops of the two ring FIFOs. The ring clock's tree is the
+  tree builder's own from the pin at the middle of the north edge to both
+  ends of the die.
+- Top drc (run 17): 180 M4.W.3 markers (an M4 vertical width at an even
+  multiple of the minimum) in the top's own shapes from (726.49, 219.56) um,
+  where the top's wires reach the reorder partition's north-edge pins; run
+  15 had 102 over the same partition's north-west part. The partition passes
+  drc alone; the shapes have not been traced to the router's pin access.
+- Top hold in flat timing: -6.9 ps at FF in func mode at a Q1 entry flop fed
+  from slice 0, where the views give +6.1 ps (run 17).
+- Partition views against flat timing (`make views-vs-flat`, run 17): 148
+  of 236 port-group rows differ by more than 6 ps. The clock-to-output arcs
+  agree within 8 ps in setup, but paths into a partition read up to 49.6 ps
+  better in setup and 26.3 ps better in hold with the views, and hold out of
+  a slice up to 12.5 ps better (run 15: 149 rows, 56 and 25 ps). The setup and hold
+  arcs that `write_timing_model` writes are single numbers, and a model
+  written with the partition's 5% derate gave the same numbers as one
+  written without it (run 17 trial), so the derate cannot be put into them
+  that way. The top's flow SDC keeps 20 ps more uncertainty at the
+  partitions' clock pins meanwhile.
 - Slice: the arbiter loop keeps 73.1 ps against the plan's 90 ps reserve (run 12d).
-- Functional ECO (older-first grant): RTL, model and bench changes are
-  patches in `eco/`. The RTL now keeps eight registered age flags (lane 0's
-  four window entries against lane 1's head and next entry), loaded one
-  cycle ahead through the conflict queues' own selects, so that the grant
-  gains one AND beside the bank terms and no sequence-number flop has a
-  timing path to the SRAM enables in the unplaced synthesis (the first
-  version's compare cost about 460 ps as placed, -413.2 ps against
-  +46.2 ps). `make eco-age-flags` proves the flags equal to the compare in
-  every reachable cycle (k-induction, with a control that must fail), and
-  `make eco-equiv-off` still proves the arbiter with the bit at 0 equal to
-  the base; both run in `make check`. The bench passes with the bit off and
-  on (29 runs, hot-key runs included; 1830 and 1832 rows per 1000 cycles).
-  Synthesis adds 9 flops (the flags and the mode bit). The ECO has not been
-  placed into the signed-off routed slice with this RTL, so its routed loop
-  figure, the ECO's own checks on it, its sign-off, the hand-off of revision
-  2 and the release are not done. `make eco-slice-route` and its checks
-  (`make eco-checks`, each seen to fail on a bad database) ran end to end on
-  the first RTL; the new-flop check still names only the mode bit. With the
-  first RTL on the signed-off base (run 12e) and the new placement of the
-  ECO's cells (one quadratic system with every base cell held, buffers at
-  far drivers, base parasitics from the base's extraction, sizing by loop
-  slack): 250 cells added, 15 removed, 9 moved, 31 resized, and the loop at
-  -149.0 ps against +73.1 ps (222 ps lost, 460 ps before;
-  `build/eco/sjf_slice/reports/loop_trial.txt`; flow of commit e1d0113).
-  It routed to 0 markers; `make eco-checks` passes (259 cells added or moved
-  against 400, clock tree unchanged, the mode bit on an existing leaf and in
-  chain 4, equivalence 6 of 6) and `make eco-checks-bad` fails on each of
-  its 6 cases. The design-wide worst setup of that database is -239.2 ps on
-  the same loop, and hold at FF +8.1 ps. The loss sits on the nine lane-1
-  sequence-bit nets (a BUFx4 into 45 fF across 140 um, about 230 ps), and
-  routed capacitance came out 1.5 to 2 times the placement estimate.
-- Flat timing (run 15, signed-off partitions): setup -616.7 ps, hold
-  -10.3 ps at SS and -46.7 ps at FF in func mode, -35.0 ps at FF in shift
-  mode (run 10: -1,008.2, -25.6, -64.3 and -24.7 ps).
+- Functional ECO (older-first grant, revision 2, run 17): the patches in
+  `eco/` (eight registered age flags, loaded one cycle ahead through the
+  conflict queues' selects, and the mode bit) are placed and routed into the
+  signed-off slice by `make eco-slice-route`, then named, chained, finished,
+  streamed and given views by `make eco-slice-finish`. 480 cells added, 36
+  removed, 9 moved, 27 resized; 0 router markers; the arbiter loop at
+  +14.7 ps (base +73.1 ps; the first ECO RTL left it at -149.0 ps). Misses:
+  the age flags' next state at -447.8 ps at SS (it taps the conflict queue's
+  fill select late in its buffer tree, 1,018 ps arrival, and the ECO sizes
+  only the loop's paths; a trial that tapped earlier and sized the flags
+  routed the flags at -329.9 ps but the loop at -175.9 ps and was taken
+  back), slew over the limit on 37 pins of the new cells, and 489 cells
+  added or moved against 400 (`make eco-checks`: cells fail; clock tree,
+  new flops, chains and equivalence pass; `make eco-checks-bad` fails on all
+  8 cases; `make eco-scan-shift` passes). Its sign-off
+  (`signoff/sjf_slice_eco.toml`, run 17) fails on slack, electrical and the
+  cell goal; 26 checks pass, among them frozen (the clock tree, pins and
+  outline against the base), equiv, rtl, bench, gatesim, drc and lvs. A
+  mutant of the age-flag logic (bit 6 of the wrap compare stuck at 1)
+  survives, and no test kills it yet.
+- ECO top: `signoff/sjf_top_eco.toml` (the base top's database with the ECO
+  slice's views, GDS and report; `make eco-top-gds` streams its GDS) was run
+  without drc (about 90 minutes at the top) in run 17, with `--only` and
+  every other check: 23 checks passed (equiv, rtl, bench with the bit off
+  and on, gatesim, lvs, routing, ir, macros among them), and slack (-9.1 ps,
+  the base top's egress gate path) and clocks (the base top's ring-clock
+  slew) fail as at the base; mutants, frozen and levels had not finished
+  when these figures were taken, and drc has not been run on it.
+- Hand-off of revision 2 (`make handoff-eco`) and release 1.0 (`signoff run
+  --release`, tag `v1.0`) are not done, since neither revision is signed off.
+- Flat timing (run 17, signed-off partitions): setup -17.4 ps, hold
+  +13.0 ps at SS and -6.9 ps at FF in func mode; shift mode passes at both
+  corners (run 15: -616.7, -10.3, -46.7 and -35.0 ps).
 - Build rate: the cascade loads 0.97 keys per cycle per slice against one
   (run 01); the four-entry queues between slices stall the insert windows.
 - Cell counts are above the architecture's estimates at every level (run 02),
@@ -151,7 +157,8 @@ Details in `runs/11-reorder-grid-gates.rst`,
   sign-off's own proof of slice 3's space copy stuck at 1 can stay
   undecided, which leaves it a survivor.
 - The top's back-end scripts still repeat parts of the partitions' (chain
-  tracing, corner loading).
+  tracing, corner loading), and the ECO's chain stage repeats the chain walk
+  of `flow/trace_scan_chains.tcl`.
 - No clock slew limit is set in the SDC, so the project has no clock-slew
   script of its own; sign-off's clocks check holds clock pins to 60 ps at TT.
 
@@ -166,13 +173,14 @@ Each check that the project writes was seen to fail once on a bad input.
 | model assertions | at most 256 in flight, no queue overflow, each sequence number retired once | broken copies of the model |
 | flow checks through global placement | no unconstrained endpoint, no constraint that matches nothing, legal macros, every supply pin connected | the real SDC before the scan-enable fix (9,587 endpoints), a misspelled port, a macro off its tracks and one overlapping |
 | `scripts/check_floorplan.tcl` | partition utilization 56%, keep-outs, pin sides, macro orientation, routing layers, scan flops | a wrong bank orientation; a missing database |
-| `scripts/check_top_floorplan.tcl` | aspect ratios of all levels, channels at most 10 um, top pin sides | a slice moved 16 um, two pins moved; a missing database |
+| `scripts/check_top_floorplan.tcl` | aspect ratios of all levels, channels between partitions at most 10 um and the two edge strips together at most 20 um, top and partition pin sides | a slice moved 16 um, two pins moved, the reorder partition moved 2 um west (`tests/cases/wide_edge_strips.tcl`, edge strips 21.9 um); a missing database |
 | `scripts/four_state_reset.tcl` | no control output unknown after each reset (Icarus) | the RTL before the egress fix (tlast and keep unknown), a FIFO count and a Gray pointer without reset |
 | `scripts/check_vt_mix.tcl` | SLVT at most 28% of cells | a lower limit, an unknown cell flavour, a file that is no database |
 | `scripts/scan_shift.tcl` | a flush and a pattern through every chain of a level, from its final netlist once it exists, with each partition's chain segment at the top (Verilator) | a cut chain, two swapped flops, a top chain report without one partition segment |
 | `scripts/flat_timing.tcl` | setup and hold across all levels at SS and FF in both modes, every copy with its own parasitics; clk_core insertion and skew by level copy and for the arbiter loop's registers once every level is routed | a missing netlist, a link that does not resolve, constraints whose core clock has another name (no clk_core arrival for the clock report) |
 | `scripts/views_vs_flat.tcl` (`make views-vs-flat`) | worst setup (SS) and hold (FF) slack through every partition port group, with the partitions' views and flat, within 6 ps | a slow slice view with the partition's 5% derate left in (`tests/cases/derated_view.tcl`), missing results, a missing path section, an unmatched port group |
 | older-first age flags (`make eco-age-flags`, `proofs/`) | the ECO's registered age flags equal the sequence-number compare in every reachable cycle, and a conflict grants the older row | a control with lane 1's refill left out (in every run), ten broken copies of the flag or arbiter logic |
+| `make eco-checks` (`scripts/check_eco_*.tcl`, `flow/eco_chains.tcl`) | against the base database: cells added or moved at most 400, the clock tree unchanged, every new flop on a base leaf and on a scan chain, the chains in the base's order with only the new flops between, the ECO database equal to its synthesized netlist | `make eco-checks-bad`: 8 bad databases made from the ECO's (`tests/cases/eco_bad_databases.tcl`), each failing its check |
 | `scripts/bump_sources.tcl` | writes the top's bump feed points from its grid (`signoff/sjf_top.bumps.toml`) | a database with no supply grid |
 | `make handoff`, `make handoff-eco` (`flow/handoff.mk`) | every hand-off file of a revision present and copied unchanged, with its sha256 in a manifest, and the top's GDS streamed with the partition GDS and abstracts handed off beside it | an empty build folder (all 17 build files named), a build folder without one timing view, the ECO revision with no slice files, a top GDS stamp without the slice GDS and one newer than the GDS, a build folder whose top GDS merged older partition GDS and abstracts, a file that grew while it was copied |
 
@@ -217,7 +225,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. No kit file is copied into the repository
 | `make views-vs-flat` | the top's timing with the partitions' views against flat timing, by partition port group |
 | `make eco-age-flags` | the proof of the ECO's registered age flags on the patched sources |
 | `make eco-src`, `make eco-slice-synth`, `make eco-equiv-off` | the ECO revision's patched sources, its slice synthesis, and the proof that its arbiter with the new bit at 0 equals the base's |
-| `make eco-slice-route`, `make eco-checks` | the functional ECO on the routed slice and its own checks (in progress, see Open items) |
+| `make eco-slice-route`, `make eco-slice-finish` | the functional ECO routed into the base's routed slice, then named, chained, finished, streamed and given views in `build/eco/sjf_slice` |
+| `make eco-checks`, `make eco-checks-bad`, `make eco-scan-shift` | the ECO's own checks against the base, each on its bad databases, and the scan shift of the ECO slice |
+| `make eco-top-gds`, `make eco-slice-signoff`, `make eco-top-signoff` | the top's GDS with the ECO slice, and the sign-off runs of revision 2 |
 | `make vt-mix-LEVEL` | the SLVT share of a placed level |
 | `signoff run signoff/LEVEL.toml` | the full sign-off run of a level |
 
