@@ -72,7 +72,7 @@ timing rests on the kit's typical-only fakeram views, so these are estimates.
 | coverage | 90% of lines and branches at every level | 100% of lines and branches at every level | CI from run 06 |
 | mutants | 26 of 30 and 14 of 20 caught | pass at every level; every survivor is caught by a bench run or proved equivalent (`make proofs`) | CI |
 | scan shift | every chain flushes and shifts a pattern | final netlists: slice 8 chains and 9,558 flops (run 10), reorder 8 and 1,431 (run 11c), top 9 chains and 50,484 flops through the signed-off partitions (run 17), ECO slice 8 chains and 9,567 flops (run 17) | 10, 11c, 17 |
-| sign-off | SIGNOFF PASS at every level, both revisions | reorder PASS (run 17); slice PASS, 28 checks (run 12e); top not signed off (run 17: slack -9.1 ps and clock slew; see Open items); ECO slice not signed off (run 17); ECO top not run in full | 12, 17 |
+| sign-off | SIGNOFF PASS at every level, both revisions | reorder PASS (run 17); slice PASS, 28 checks (run 12e); top not signed off (run 17: slack -9.1 ps, ring-clock slew and 180 drc markers; see Open items); ECO slice not signed off (run 17: slack, slew, cell goal); ECO top not signed off and its drc not run (run 17) | 12, 17 |
 
 Fixed outlines (with the RTL freeze): the top's die 768.2 x 236.5 um
 (181,696 um2, core 766.0 x 234.4 um), the slice 159.6 x 222.5 um
@@ -135,12 +135,15 @@ Details in `runs/15-top-ingress-gate-copies.rst` and
   survives, and no test kills it yet.
 - ECO top: `signoff/sjf_top_eco.toml` (the base top's database with the ECO
   slice's views, GDS and report; `make eco-top-gds` streams its GDS) was run
-  without drc (about 90 minutes at the top) in run 17, with `--only` and
-  every other check: 23 checks passed (equiv, rtl, bench with the bit off
-  and on, gatesim, lvs, routing, ir, macros among them), and slack (-9.1 ps,
-  the base top's egress gate path) and clocks (the base top's ring-clock
-  slew) fail as at the base; mutants, frozen and levels had not finished
-  when these figures were taken, and drc has not been run on it.
+  in run 17 with `--only` on every check but drc (about 90 minutes at the
+  top), which has not been run on it: 25 checks passed (equiv, rtl, bench
+  with the bit off and on, gatesim, mutants, lvs, routing, ir and macros
+  among them); slack (-9.1 ps) and clocks fail as at the base top, levels
+  fails on the ECO slice's verdict, and frozen stopped because its start was
+  the final layout itself. The configuration now has no `[frozen]` table,
+  since the top's database is the base's own file (a byte copy was refused
+  the same way). A mutant of the age-flag logic in slice 3 (`ahead[1]`
+  inverted in the `keep1` term) survives at the top.
 - Hand-off of revision 2 (`make handoff-eco`) and release 1.0 (`signoff run
   --release`, tag `v1.0`) are not done, since neither revision is signed off.
 - Flat timing (run 17, signed-off partitions): setup -17.4 ps, hold
