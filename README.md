@@ -29,23 +29,21 @@ its beats leaving south; flow of commit b33efbd). The slice is signed off:
 SIGNOFF PASS, 28 checks (run 12e, flow of commit bc8ff2d). The top of run 17
 (flow of commit af6ec5b: a 20 um west strip on the same die, the reset
 distributed by region, and the repair stage on the routed database running
-again) misses sign-off on two classes only: setup -9.1 ps at SS on 3 of
-24,010 endpoints (`m_axis_tready` to the egress clock gate's enable) and
-clock slew over 60 ps at TT on 111 ring-clock pins (worst 149.9 ps); and
-the deck finds 180 M4.W.3 markers in the top's shapes at the reorder
-partition's north-edge pins.
+again) misses sign-off on three classes: setup -9.1 ps at SS on 3 of 24,010
+endpoints (`m_axis_tready` to the egress clock gate's enable), clock slew
+over 60 ps at TT on 111 ring-clock pins (worst 149.9 ps), and 180 M4.W.3
+drc markers in the top's shapes at the reorder partition's north-edge pins.
 Hold, slew, port skew, routing, lvs, ir, macros and levels pass
 (`build/signoff/sjf_top_17`). Flat timing of run 17 reads -17.4 ps setup and
 -6.9 ps hold at FF (run 15: -616.7 and -46.7). The ECO revision (older-first
 grant with eight registered age flags) is routed into the signed-off slice
 with 0 router markers and the arbiter loop at +14.7 ps (base +73.1), but the
-age flags' own next state misses setup by 447.8 ps and the ECO adds or moves
+age flags' own next state misses setup by 448.6 ps and the ECO adds or moves
 489 cells against its limit of 400, so its sign-off fails on slack,
 electrical and that goal (26 checks pass, `build/signoff/sjf_slice_eco`).
-`make check` passed on a
-clean clone of commit ba1645b (13 of 13 steps). Known misses stand in
-`signoff/pending`; the figures below name their runs, and `runs/index.rst`
-gives each run's commit.
+`make check` passed on a clean clone of commit 641eab7 (13 of 13 steps).
+Known misses stand in `signoff/pending`; the figures below name their runs,
+and `runs/index.rst` gives each run's commit.
 
 ## Targets and results
 
