@@ -41,7 +41,7 @@ with 0 router markers and the arbiter loop at +14.7 ps (base +73.1), but the
 age flags' own next state misses setup by 448.6 ps and the ECO adds or moves
 489 cells against its limit of 400, so its sign-off fails on slack,
 electrical and that goal (26 checks pass, `build/signoff/sjf_slice_eco`).
-`make check` passed on a clean clone of commit 641eab7 (13 of 13 steps).
+`make check` passed on clean clones of commits 641eab7 and c20f435 (13 of 13 steps each).
 Known misses stand in `signoff/pending`; the figures below name their runs,
 and `runs/index.rst` gives each run's commit.
 
