@@ -37,7 +37,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 # The supply pins of a record file are M4 bars across its width, and the
 # sign-off analysis draws the file's current from the middle of every bar.
 # Each bar has 5 ohm a micron, so the M5 straps stand in a band centred on the
-# file, 0.216 um wide for the two-row V4 bar vias (0.74 ohm against 5.9 for
+# file, 0.216 um wide for V4 bar vias across the whole strap (5.9 ohm for
 # the default pair of cuts). M6 straps at half the core pitch carry the band
 # to the M7 straps. The files are stacked 0.05 um apart, so the grids have no
 # halo above and below, or the bars next to the other file lose their vias.
@@ -59,11 +59,68 @@ add_pdn_stripe -grid macros -layer M5 -width $width -spacing $spacing -pitch $pi
 lassign $record_m6_strap width spacing pitch offset
 add_pdn_stripe -grid macros -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $offset
 
-add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M4 M5} -max_rows 1
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
+
+# LANDINGS ON THE BARS
+# pdngen draws the M4 of each bar via as the whole crossing, 0.216 um by the
+# bar's 0.096 um. The kit ships the files without layout, so that piece stands
+# alone in the GDS, and the deck allows no M4 piece under 0.481 um long whose
+# height is an even multiple of 24 nm (M4.W.3: 888 such edges in run 17's
+# partition, 180 markers where the top's drc sampled them). Each landing is
+# drawn again with one row of bar cuts and an M4 of 0.072 um (three minimum
+# widths) from the bar's lower edge, on the 24 nm grid and inside the bar,
+# enclosing the cut by 12 nm above and 36 nm below.
+proc redraw_bar_landings {block} {
+  set m4 [[ord::get_db_tech] findLayer M4]
+  set landing_height [ord::microns_to_dbu 0.072]
+  set redrawn 0
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set via [$box getBlockVia]
+        if {$via eq "NULL" || ![string match via4_5_* [$via getName]]} {
+          continue
+        }
+        set new_name [$via getName]_landing
+        set new_via [$block findVia $new_name]
+        if {$new_via eq "NULL"} {
+          set new_via [odb::dbVia_create $block $new_name]
+          foreach via_box [$via getBoxes] {
+            set layer [$via_box getTechLayer]
+            set x0 [$via_box xMin]
+            set y0 [$via_box yMin]
+            set x1 [$via_box xMax]
+            set y1 [$via_box yMax]
+            if {$layer eq $m4} {
+              if {$y1 - $y0 <= $landing_height} {
+                utl::error FLW 130 "[$via getName] has an M4 of [expr {$y1 - $y0}] dbu, expected a full bar"
+              }
+              set y1 [expr {$y0 + $landing_height}]
+            }
+            odb::dbBox_create $new_via $layer $x0 $y0 $x1 $y1
+          }
+        }
+        lassign [$box getViaXY] x y
+        set type [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire $new_via $x $y $type
+        incr redrawn
+      }
+    }
+  }
+  if {$redrawn == 0} {
+    utl::error FLW 131 "no M4 to M5 via on the record files' bars was found"
+  }
+  utl::info FLW 132 "$redrawn landings on the record files' bars redrawn"
+}
+redraw_bar_landings [ord::get_db_block]
 
 # CHECKS
 # Every supply pin must be on its net, and each net must reach its pins
