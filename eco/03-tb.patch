@@ -1,6 +1,6 @@
-diff -ruN pristine/tb/sjf_top_tb.sv edit/tb/sjf_top_tb.sv
---- pristine/tb/sjf_top_tb.sv	2026-12-25 04:40:32.366332090 +0000
-+++ edit/tb/sjf_top_tb.sv	2026-12-25 04:40:32.386539283 +0000
+diff -ruN a/tb/sjf_top_tb.sv b/tb/sjf_top_tb.sv
+--- a/tb/sjf_top_tb.sv	2026-12-25 21:48:41.307779876 +0000
++++ b/tb/sjf_top_tb.sv	2026-12-25 21:48:48.738951439 +0000
 @@ -9,6 +9,7 @@
    int    seed        = 1;
    real   period_ns   = 0.909;
@@ -49,7 +49,7 @@ diff -ruN pristine/tb/sjf_top_tb.sv edit/tb/sjf_top_tb.sv
    endtask
  
    task automatic set_seeds(input int slice, input logic [31:0] seed0, input logic [31:0] seed1,
-@@ -1383,6 +1392,117 @@
+@@ -1383,6 +1392,159 @@
      $display("rows %0d in, records %0d out, frames %0d", probe_rows_accepted, records_out, frames_out);
    endtask
  
@@ -57,9 +57,14 @@ diff -ruN pristine/tb/sjf_top_tb.sv edit/tb/sjf_top_tb.sv
 +  // Every slice filters its own dimension through its Bloom filter, and most keys of each dimension
 +  // come from four inserted keys on one bank of their slice, so both lanes often want that bank
 +  // together. The same traffic runs with older_first off in every slice, on in every slice, and off
-+  // again, where the rotating priority must carry on from every conflict of the middle phase. One-row
++  // again, where the rotating priority must carry on from every conflict of the phases before. One-row
 +  // beats, keys on other banks and a random egress shift the lanes against each other, which the age
 +  // rule needs to differ from the rotating priority.
++  //
++  // A third phase, with older_first still on, lets lane 1 run ahead in slice 0. Most of its rows are
++  // dropped there or use another bank, while slice 1 holds lane 0's hot rows back. Lane 0's rows then
++  // enter its window older than the lane 1 head that waits beside them, which the hot traffic alone
++  // never produces in slice 0.
 +  logic [31:0] hot_pool [4][$];
 +
 +  function automatic logic [127:0] hot_row_keys();
@@ -69,6 +74,31 @@ diff -ruN pristine/tb/sjf_top_tb.sv edit/tb/sjf_top_tb.sv
 +      if ($urandom_range(3) != 0)
 +        keys[32 * dim +: 32] = hot_pool[dim][$urandom_range(hot_pool[dim].size() - 1)];
 +    return keys;
++  endfunction
++
++  function automatic logic [31:0] bank_key(input int dim, input bit hot, input bit inserted);
++    logic [2:0]  bank;
++    logic [31:0] key;
++    if (hot && inserted)
++      return hot_pool[dim][$urandom_range(hot_pool[dim].size() - 1)];
++    bank = 3'(bloom_hash(dim, hot_pool[dim][0]));
++    do
++      key = inserted ? pool[dim][$urandom_range(pool[dim].size() - 1)] : $urandom();
++    while ((3'(bloom_hash(dim, key)) == bank) != hot);
++    return key;
++  endfunction
++
++  // Lane 0 rows are hot in slices 0 and 1. Of the lane 1 rows, 15% carry a key for slice 0 that was
++  // never inserted on the hot bank, 25% one that was never inserted on another bank, and the rest an
++  // inserted key on another bank.
++  function automatic row_t ahead_row(input bit lane);
++    logic [127:0] keys;
++    int           pick;
++    keys = hot_row_keys();
++    keys[63:32] = bank_key(1, 1'b1, 1'b1);
++    pick = $urandom_range(99);
++    keys[31:0] = lane ? bank_key(0, pick < 15, pick >= 40) : bank_key(0, 1'b1, 1'b1);
++    return probe_row(keys, 4'hF);
 +  endfunction
 +
 +  task automatic test_hot_keys();
@@ -82,6 +112,8 @@ diff -ruN pristine/tb/sjf_top_tb.sv edit/tb/sjf_top_tb.sv
 +    string       state;
 +    int          beats;
 +    bit          last;
++    bit          ahead;
++    bit          first_lane;
 +    row_t        row;
 +
 +    for (int slice = 0; slice < 4; slice++) begin
@@ -104,11 +136,14 @@ diff -ruN pristine/tb/sjf_top_tb.sv edit/tb/sjf_top_tb.sv
 +    end
 +
 +    setting = older_first_slices;
-+    for (int phase = 0; phase < 3; phase++) begin
-+      older_first_slices = phase == 1 ? 4'b1111 : 4'b0000;
++    for (int phase = 0; phase < 4; phase++) begin
++      ahead = phase == 2;
++      older_first_slices = phase == 1 || ahead ? 4'b1111 : 4'b0000;
 +      state = "off";
 +      if (phase == 1)
 +        state = "on";
++      if (ahead)
++        state = "on (lane 1 ahead)";
 +      $display("hot keys with older_first %s in every slice from cycle %0d", state, cycle);
 +      for (int slice = 0; slice < 4; slice++)
 +        set_mode(slice, 2'(slice), BLOOM_EN);
@@ -119,19 +154,26 @@ diff -ruN pristine/tb/sjf_top_tb.sv edit/tb/sjf_top_tb.sv
 +      end
 +      wrapped = model.age_wraps(0) + model.age_wraps(1) + model.age_wraps(2) + model.age_wraps(3);
 +
-+      all_survive = 1'b1;
++      all_survive = !ahead;
 +      egress_mode = EGRESS_RANDOM;
 +      egress_percent = 80;
 +      start_traffic();
 +      beats = 1200;
++
++      // Every beat of the third phase holds two rows, so its first row always lands in the same lane.
++      first_lane = 1'(seqs_accepted % 2);
 +      for (int index = 0; index < beats; index++) begin
 +        last = index % 32 == 31 || index == beats - 1;
-+        row = probe_row(hot_row_keys(), 4'hF);
-+        case ($urandom_range(7))
-+          0: send(probe_beat(row, no_row(), last, 0));
-+          1: send(probe_beat(no_row(), row, last, 0));
-+          default: send(probe_beat(row, probe_row(hot_row_keys(), 4'hF), last, $urandom_range(15) == 0 ? 1 : 0));
-+        endcase
++        if (ahead) begin
++          send(probe_beat(ahead_row(first_lane), ahead_row(!first_lane), last, 0));
++        end else begin
++          row = probe_row(hot_row_keys(), 4'hF);
++          case ($urandom_range(7))
++            0: send(probe_beat(row, no_row(), last, 0));
++            1: send(probe_beat(no_row(), row, last, 0));
++            default: send(probe_beat(row, probe_row(hot_row_keys(), 4'hF), last, $urandom_range(15) == 0 ? 1 : 0));
++          endcase
++        end
 +      end
 +      rows_start  = probe_rows_accepted;
 +      cycle_start = cycle;
@@ -167,7 +209,7 @@ diff -ruN pristine/tb/sjf_top_tb.sv edit/tb/sjf_top_tb.sv
    // FILTER
    // Every slice filters, and in each phase another slice drops most rows, so that the drop tags of every
    // slice and lane land on every status entry, between survivors, over several laps of the sequence
-@@ -2017,7 +2137,7 @@
+@@ -2017,7 +2179,7 @@
      wait_quiet();
      all_survive = 1'b0;
      for (int slice = 0; slice < 4; slice++)
@@ -176,7 +218,7 @@ diff -ruN pristine/tb/sjf_top_tb.sv edit/tb/sjf_top_tb.sv
      ring_drain();
      wait_clears();
      for (int slice = 0; slice < 4; slice++) begin
-@@ -2063,12 +2183,12 @@
+@@ -2063,12 +2225,12 @@
        begin
          while (probe_rows_accepted < 2 * 64 + 200)
            @(negedge clk_core);
@@ -193,7 +235,7 @@ diff -ruN pristine/tb/sjf_top_tb.sv edit/tb/sjf_top_tb.sv
          wait_clears();
          $display("clears of slices 1 and 2 ended at cycle %0d, %0d rows accepted", cycle, probe_rows_accepted);
          wait_quiet(8000);
-@@ -2326,11 +2446,11 @@
+@@ -2326,11 +2488,11 @@
      end
      $display("%0d ring words, every register written and read back", ring_words_out);
  
@@ -208,7 +250,7 @@ diff -ruN pristine/tb/sjf_top_tb.sv edit/tb/sjf_top_tb.sv
      ring_drain();
      wait_clears();
  
-@@ -2610,6 +2730,7 @@
+@@ -2610,6 +2772,7 @@
      case (then_test)
        "backlog":   test_backlog();
        "scan_ring": test_scan_ring();
@@ -216,7 +258,7 @@ diff -ruN pristine/tb/sjf_top_tb.sv edit/tb/sjf_top_tb.sv
        default:     fail($sformatf("unknown test %s", then_test));
      endcase
    endtask
-@@ -2754,6 +2875,7 @@
+@@ -2754,6 +2917,7 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("period_ns=%f", period_ns));
@@ -224,7 +266,7 @@ diff -ruN pristine/tb/sjf_top_tb.sv edit/tb/sjf_top_tb.sv
      void'($urandom(seed));
  
      core_high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
-@@ -2778,7 +2900,8 @@
+@@ -2778,7 +2942,8 @@
      join_none
  
      image_reset();
@@ -234,7 +276,7 @@ diff -ruN pristine/tb/sjf_top_tb.sv edit/tb/sjf_top_tb.sv
  
      // power-up reset of both domains
      #100.0;
-@@ -2802,6 +2925,7 @@
+@@ -2802,6 +2967,7 @@
        "ring":        test_ring();
        "slots":       test_slots();
        "bloom":       test_bloom();
