@@ -18,8 +18,11 @@ ECO_LAST_sjf_reorder := eco
 # The top's repair stage stopped in the resizer's incremental global route
 # on run 15's database (GRT-0229, after the router's detours round slice 0's
 # north-west corner). On run 17's, with the 20 um west strip, it runs, and
-# took hold at FF from -14.2 ps to +6.1 ps.
-ECO_LAST_sjf_top := eco
+# took hold at FF from -14.2 ps to +6.1 ps. On run 18 the second round
+# delays the clocks of the gates whose enables miss setup by a little and
+# sizes up weak drivers of long nets, the third splits slow clock leaves and
+# delays early port registers, and the fourth repairs what the third left.
+ECO_LAST_sjf_top := eco4
 
 # BACK END PER LEVEL
 # $(1) short name, $(2) design. Each stage reads the checkpoint before it and

@@ -8,6 +8,11 @@ set partition_order {u_slice0 u_slice1 u_slice2 u_slice3 u_reorder}
 # at the slow corner, one buffer a stage.
 set cts_buffers [lmap drive {4 8 12f} {format BUFx%s_ASAP7_75t_%s $drive $primary_vt}]
 set cts_root_buffer BUFx16f_ASAP7_75t_$primary_vt
+# The ring clock's leaves (cts.tcl): at most this many sinks within this
+# width in um, and buffers at most this many um apart on the way to them.
+set ring_cluster_size 8
+set ring_cluster_diameter 30
+set ring_buffer_distance 40
 set trunk_buffer BUFx16f_ASAP7_75t_$primary_vt
 set tap_buffer BUFx12f_ASAP7_75t_$primary_vt
 set pad_buffer BUFx4_ASAP7_75t_$primary_vt

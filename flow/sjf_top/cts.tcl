@@ -411,6 +411,119 @@ foreach inst $gate_insts {
   $inst setPlacementStatus PLACED
 }
 repair_clock_nets
+
+# RING CLOCK LEAVES
+# The ring clock's registers stand in the north channel: the ring FIFOs at
+# both ends and the ring output flops in the east. The tree builder placed
+# some leaf buffers up to 110 um from their registers and gave others up to
+# 20 registers over 116 um, so 111 clock pins had over 60 ps of slew at TT,
+# up to 149.9 ps (run 17). A second call of the tree builder for the ring
+# clock alone stops in its characterization (CTS-0065), so the leaves are
+# mended here. A leaf whose sinks lie further than ring_cluster_diameter from
+# its driver is reached through a chain of buffers at most
+# ring_buffer_distance apart, and one whose sinks spread wider than
+# ring_cluster_diameter, or number more than ring_cluster_size, has them in
+# groups in order of x, each behind a buffer of its own at its centre.
+proc ring_tree_leaves {block} {
+  set queue [list [[$block findBTerm clk_ring] getNet]]
+  set leaves {}
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set sinks {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] > 0 && $driver ne ""} {
+      lappend leaves [list $net $driver $sinks]
+    }
+  }
+  return $leaves
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc mend_ring_leaves {block chain_master group_master max_size max_width step} {
+  set max_width [ord::microns_to_dbu $max_width]
+  set step [ord::microns_to_dbu $step]
+  set added 0
+  set mended 0
+  foreach leaf [ring_tree_leaves $block] {
+    lassign $leaf net driver sinks
+    set placed {}
+    foreach iterm $sinks {
+      lappend placed [concat [inst_centre [$iterm getInst]] [list $iterm]]
+    }
+    set placed [lsort -integer -index 0 $placed]
+    set xs [lmap entry $placed {lindex $entry 0}]
+    set ys [lmap entry $placed {lindex $entry 1}]
+    set hub_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set hub_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lassign [inst_centre $driver] driver_x driver_y
+    set distance [expr {abs($hub_x - $driver_x) + abs($hub_y - $driver_y)}]
+    set width [expr {max([lindex $xs end] - [lindex $xs 0], \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    set far [expr {$distance > $max_width}]
+    set wide [expr {$width > $max_width || [llength $placed] > $max_size}]
+    if {!$far && !$wide} {
+      continue
+    }
+    incr mended
+    # The chain from the driver to the sinks' centre.
+    set feed $net
+    if {$far} {
+      set links [expr {int(ceil(double($distance) / $step))}]
+      for {set link 1} {$link <= $links} {incr link} {
+        set x [expr {$driver_x + ($hub_x - $driver_x) * $link / $links}]
+        set y [expr {$driver_y + ($hub_y - $driver_y) * $link / $links}]
+        set feed [add_clock_buffer $chain_master clk_ring_mend_$added $x $y $feed]
+        incr added
+      }
+    }
+    # The groups, each behind a buffer where the leaf is wide.
+    set groups {}
+    set group {}
+    foreach entry $placed {
+      if {$wide && [llength $group] > 0 && ([llength $group] >= $max_size \
+          || [lindex $entry 0] - [lindex $group 0 0] > $max_width)} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $entry
+    }
+    lappend groups $group
+    foreach group $groups {
+      set group_net $feed
+      if {$wide} {
+        set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 0}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+        set group_net [add_clock_buffer $group_master clk_ring_mend_$added $x $y $feed]
+        incr added
+      }
+      foreach entry $group {
+        set iterm [lindex $entry 2]
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+    }
+  }
+  utl::info FLW 250 "ring clock: $mended leaves mended with $added buffers"
+}
+mend_ring_leaves $block [lindex $cts_buffers 2] [lindex $cts_buffers 1] \
+  $ring_cluster_size $ring_cluster_diameter $ring_buffer_distance
 detailed_placement {*}$legalize_args
 
 # Each clock gate gets a pad of its own between its leaf of the region's

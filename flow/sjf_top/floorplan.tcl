@@ -140,8 +140,13 @@ set_io_pin_constraint -region left:[expr {$partition_middle - $band}]-[expr {$pa
 set_io_pin_constraint -region left:$edge_clear-[expr {$partition_middle - $band}] \
   -pin_names $row_one -group -order
 
+# The handshake pins stand at the north end of the egress pins, beside the
+# egress queue's head under the reorder partition: from the south end,
+# m_axis_tready ran 135 um north to the queue's enable logic and back south
+# to the data registers' clock gates, and missed setup there by 9.1 ps
+# (run 17).
 set_io_pin_constraint -region right:$edge_clear-[expr {$reorder_bottom - $edge_clear}] \
-  -pin_names [ports m_axis_tvalid m_axis_tready m_axis_tlast m_axis_tkeep* m_axis_tdata* scan_out*] \
+  -pin_names [ports m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tvalid m_axis_tready scan_out*] \
   -group -order
 
 set ring_span 40.0
