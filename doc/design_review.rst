@@ -46,7 +46,7 @@ plan added the last four rows. Bench runs are named as in the testbench
    * - R8. The top's share of IR drop fails at the reorder partition (2.5 W/mm2 of macro power).
      - serious
      - Shares of 0.5% per partition and 2.5% at the top, bumps as 16 um pads every 50 um per rail.
-     - the ir check at each level: the partitions pass (slice 0.39% and 0.43% in run 10, passing again in run 12c; reorder 0.26% and 0.29%, run 11c, passing again in run 17); the top passes at 1.32% and 2.08% with the M8 and M9 straps at 5.4 um (run 15, passing again in run 17; 3.27% and 4.40% in run 08)
+     - the ir check at each level: the partitions pass (slice 0.39% and 0.43% in run 10, passing again in run 12c; reorder 0.26% and 0.29%, run 11c, passing again in run 18); the top passes at 1.44% and 2.05% with the M8 and M9 straps at 5.4 um (run 18; 3.27% and 4.40% in run 08)
    * - R9. The locked cell limits are twice the estimates.
      - none
      - No change. The limit is a ceiling on the synthesized netlist, the estimate is the target and is reached by CQ_DEPTH.
@@ -78,7 +78,7 @@ plan added the last four rows. Bench runs are named as in the testbench
    * - About 2,200 SRAM inputs per slice need about 50 ps of hold at every corner.
      - minor
      - The slice area leaves room for their hold buffers.
-     - hold at the fast corner: met in the slice after the repair stage (run 12c), in the reorder partition (+10.2 ps, run 17) and at the top after its repair stage (run 17)
+     - hold at the fast corner: met in the slice after the repair stage (run 12c), in the reorder partition (+10.2 ps, run 18) and at the top after its repair rounds (+2.8 ps, run 18)
    * - 0.15 um2 a cell is low for a register-heavy slice.
      - minor
      - 0.19 um2 a cell, about 31,000 um2 a slice.

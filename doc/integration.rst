@@ -133,8 +133,8 @@ pins on the north edge on M5.
      - west, at the middle of the slices
    * - ``s_axis`` row 1 (``s_axis_tdata[319:160]``, ``s_axis_tkeep[39:20]``)
      - west, below the middle of the slices
-   * - ``m_axis_*``
-     - east, below the reorder partition
+   * - ``m_axis_tdata[127:0]``, ``m_axis_tkeep[15:0]``, then ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready`` at the north end
+     - east, below the reorder partition (the handshake at the south end up to run 17)
    * - ``scan_out[7:0]``
      - east, below the reorder partition, after ``m_axis_*`` (beside it up to run 15)
    * - ``ring_in_*``, ``ring_in_ready``, ``scan_ring_in``
@@ -192,29 +192,26 @@ groups meet (specification, Clock trees). The latencies below count from the
      - latency
      - run
    * - the top's own flops
-     - 489.2 to 702.1 ps
-     - run 08's routed top, timed flat with the run-09 reorder partition and the run-10 slice after run 10
+     - 430.2 to 555.8 ps, mean 479.1 ps (280.4 to 361.7 ps at the fast corner)
+     - run 18, flat timing of every level's final netlist and SPEF
    * - the four slices' arbiter loop registers
-     - 563.8 to 600.5 ps
+     - 472.8 to 531.0 ps
      - as above
-   * - the reorder partition's flops
-     - 584.3 to 611.3 ps
-     - run 08's routed top, timed flat with the partitions of run 07
-   * - skew among the top's 539 port registers
-     - 71.7 ps against sign-off's 45.5 ps, 78 registers outside
-     - run 08
+   * - every flop of every level
+     - 430.2 to 555.8 ps, mean 494.5 ps
+     - as above
+   * - skew among the top's 535 port registers
+     - 33.1 ps from their mean at the slow corner, against sign-off's 45.45 ps
+     - run 18, sign-off
    * - a partition's clock pin to its port flops, in its view
      - 281 ps (slice), 182 ps (reorder partition)
      - specification, Clock trees (the run is not named there)
    * - the top's tree after balancing, latest latency
-     - 589.8 ps, group means within 20.5 ps
-     - run 14, clock tree and global route only, not routed
-   * - any sink at the fast corner in the routed top
-     - not recorded
-     -
-   * - ``clk_ring`` at any sink
-     - not measured
-     -
+     - 540.7 ps at the slow corner, on placement estimates
+     - run 18, tree stage
+   * - ``clk_ring`` at the 441 ring port registers
+     - within 30.8 ps of their mean of 320 ps at the slow corner
+     - run 18, sign-off
 
 Resets
 ------
@@ -507,22 +504,10 @@ Nothing below is closed.
      - miss
      - limit
      - run
-   * - all, flat
-     - setup -17.4 ps at SS in functional mode (``m_axis_tready`` to the egress clock gate copies' enables) and hold -6.9 ps at FF in functional mode (a Q1 entry flop fed from slice 0)
-     - no negative slack
-     - run 17's top with slice run 12e and reorder partition run 17
    * - ``sjf_top``
-     - setup -9.1 ps at SS on 3 of 24,010 endpoints, ``m_axis_tready`` to ``u_egress_gate.u_icg_copy1/ENA``
-     - no negative slack
-     - run 17
-   * - ``sjf_top``
-     - clock slew over 60 ps at TT on 111 pins, worst 149.9 ps, mostly ring-clock flops (48 ``ring_out_data`` flops)
-     - 60 ps
-     - run 17
-   * - ``sjf_top``
-     - the partitions' views read paths into a partition up to 56 ps (setup) and 25 ps (hold) better than flat timing
+     - the partitions' views read paths into a partition up to 48.8 ps (setup) and 26.4 ps (hold) better than flat timing
      - within 6 ps
-     - run 15
+     - run 18
    * - ``sjf_slice`` revision 2
      - setup -448.6 ps at SS at the age flags' data pins, slew over 0.32 ns on 37 pins of the new cells, 489 cells added or moved
      - no negative slack, 0.32 ns, 400 cells
@@ -540,5 +525,6 @@ Nothing below is closed.
      - the estimates
      - runs 02, 07 and 09
 
-The slice (run 12e) and the reorder partition (run 17) are signed off; their
-misses of runs 09 and 10 are closed.
+The slice (run 12e), the reorder partition (run 18) and the top (run 18) are
+signed off, and flat timing across the levels passes at both corners in both
+modes (run 18, hold at FF +0.6 ps in functional mode).

@@ -381,3 +381,25 @@ OCV. Figures before routing are estimates.
      - 0 router markers, drc passed
      - 480 cells added, 9 moved
      - registered age flags: loop +14.7 ps, age flags' next state misses; 489 cells against 400
+   * - 18
+     - 544a371
+     - sjf_reorder
+     - rebuilt from its grid, routed, repaired, signoff run with ``--record``
+     - +28.6
+     - 0
+     - +10.2 fast
+     - 0
+     - drc passed
+     - 61% routed
+     - the record files' bar vias land on an M4 of three minimum widths; SIGNOFF PASS, 28 checks
+   * - 18
+     - 8318fde
+     - sjf_top
+     - routed, four repair rounds, signoff run with ``--record``
+     - +28.7
+     - 0
+     - +2.8 fast
+     - 0 after 19 extra iterations
+     - 0 router markers, drc passed
+     - 85.5% routed (partitions included)
+     - handshake pins beside the egress queue, ring clock leaves mended, gates and early port registers delayed, weak drivers sized up; SIGNOFF PASS, 29 checks; flat timing passes

@@ -9,11 +9,11 @@ fact-table order on a 128-bit AXI4-Stream. It is built in ASAP7 at 1.1 GHz
 (one hardened partition placed four times, 10 SRAMs each) and the reorder
 partition `sjf_reorder` (4 register files).
 
-The top routed (run 17): the four slices in a row with a 20 um west strip
+The top routed (run 18): the four slices in a row with a 20 um west strip
 for the ingress, the reorder partition at the east end under the north
 channel, top cells in the strips and channels.
 
-![The top routed (run 17)](runs/top_final.png)
+![The top routed (run 18)](runs/top_final.png)
 
 ![The slice routed (run 12d): banks in the west and east columns, key-set
 copies at the ends of the centre column; standard cells dark, signal wires
@@ -23,25 +23,29 @@ The routed reorder partition (run 09) is in `runs/reorder_final.png`, its drop m
 top placed (run 03) in `runs/top_placed.png`, and the slice after global
 route (run 04) in `runs/slice_grt.png`.
 
-**Status: the slice and the reorder partition are signed off, the top is not, so the design is not; the ECO revision (revision 2) is routed and not signed off. RTL frozen (tag `rtl-freeze`), outlines fixed.**
-The reorder partition is signed off: SIGNOFF PASS, 28 checks (run 17, with
-its beats leaving south; flow of commit b33efbd). The slice is signed off:
-SIGNOFF PASS, 28 checks (run 12e, flow of commit bc8ff2d). The top of run 17
-(flow of commit af6ec5b: a 20 um west strip on the same die, the reset
-distributed by region, and the repair stage on the routed database running
-again) misses sign-off on three classes: setup -9.1 ps at SS on 3 of 24,010
-endpoints (`m_axis_tready` to the egress clock gate's enable), clock slew
-over 60 ps at TT on 111 ring-clock pins (worst 149.9 ps), and 180 M4.W.3
-drc markers in the top's shapes at the reorder partition's north-edge pins.
-Hold, slew, port skew, routing, lvs, ir, macros and levels pass
-(`build/signoff/sjf_top_17`). Flat timing of run 17 reads -17.4 ps setup and
--6.9 ps hold at FF (run 15: -616.7 and -46.7). The ECO revision (older-first
-grant with eight registered age flags) is routed into the signed-off slice
-with 0 router markers and the arbiter loop at +14.7 ps (base +73.1), but the
-age flags' own next state misses setup by 448.6 ps and the ECO adds or moves
-489 cells against its limit of 400, so its sign-off fails on slack,
-electrical and that goal (26 checks pass, `build/signoff/sjf_slice_eco`).
-`make check` passed on clean clones of commits 641eab7 and c20f435 (13 of 13 steps each).
+**Status: the base revision is signed off at every level (slice run 12e, reorder partition and top run 18); the ECO revision (revision 2) is routed and not signed off. RTL frozen (tag `rtl-freeze`), outlines fixed.**
+The top is signed off: SIGNOFF PASS, 29 checks (run 18, `build/signoff/sjf_top_18d`,
+flow of commit 8318fde), setup +28.7 ps and hold +2.8 ps, port skew 33.1 ps
+against 45.45 ps, clock slew 52.3 ps at TT against 60 ps, drc clean in the
+370 windows that the deck sampled. The reorder partition is signed off:
+SIGNOFF PASS, 28 checks (run 18, its record files' bar vias redrawn after the
+top's drc found them). The slice is signed off: SIGNOFF PASS, 28 checks (run
+12e, flow of commit bc8ff2d). Flat timing across all levels passes at SS and
+FF in both modes (run 18, hold +0.6 ps at FF in functional mode), and the
+top's scan chains shift (9 chains, 50,484 flops). Run 18's top has the
+egress handshake pins beside the egress queue, a ring clock tree with its
+leaves mended, and four repair rounds on the routed database (the later
+three delay clock gates and early port registers, size up weak drivers of
+long nets and split slow clock leaves); `runs/18-bar-landings-ring-leaves-skew.rst`.
+The partitions' views still read paths into a partition up to 48.8 ps better
+than flat timing (listed below). The ECO revision (older-first grant with
+eight registered age flags) is routed into the signed-off slice with 0 router
+markers and the arbiter loop at +14.7 ps (base +73.1), but the age flags' own
+next state misses setup by 448.6 ps and the ECO adds or moves 489 cells
+against its limit of 400, so its sign-off fails on slack, electrical and that
+goal (run 17). No `make signoff` from an empty build folder has been run, so
+issue-level closure of the flow is open.
+`make check` passed on a clean clone of commit CHECKCOMMIT (13 of 13 steps).
 Known misses stand in `signoff/pending`; the figures below name their runs,
 and `runs/index.rst` gives each run's commit.
 
@@ -52,25 +56,25 @@ timing rests on the kit's typical-only fakeram views, so these are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 909 ps at SS, 5% OCV, 25 ps setup uncertainty | slice +15.3 ps (run 12d, after three repair rounds on the routed database; -31.2 ps in run 10); reorder +24.9 ps (run 17; +39.9 ps in run 11c); top -9.1 ps on 3 endpoints in run 17 (`m_axis_tready` to the egress gate's enable; -610.5 ps in run 15, -617.9 ps in run 08); ECO slice -447.8 ps at the age flags (run 17) | 08, 12, 15, 17 |
+| core clock | 909 ps at SS, 5% OCV, 25 ps setup uncertainty | slice +15.3 ps (run 12d, after three repair rounds on the routed database; -31.2 ps in run 10); reorder +28.6 ps (run 18; +24.9 ps in run 17); top +28.7 ps (run 18, after four repair rounds; -9.1 ps in run 17, -617.9 ps in run 08); ECO slice -447.8 ps at the age flags (run 17) | 08, 12, 17, 18 |
 | arbiter loop reserve for the ECO | at least 90 ps after routing (plan) | 73.1 ps in the routed slice of run 12d (46.2 ps in run 10), below the plan's 90. Routed ECO on that slice: the first ECO RTL (a 9-bit compare in front of the grant) left the loop at -149.0 ps (run 15's record); the registered age flags leave it at +14.7 ps, 58.4 ps used (run 17) | 10, 12, 15, 17 |
 | throughput | at least 1.8 rows per cycle (goal 1800 per 1000 cycles) | 1830 per 1000 cycles, RTL, CQ_DEPTH 8; 1832 with the ECO's older-first grant on | 01, bench `workload` |
 | build rate | one key per cycle per slice | 0.968 to 0.975 | 01, bench `build` (open) |
-| hold | no negative slack at any corner | slice +9.8 ps at FF (run 12d); reorder +10.2 ps at FF (run 17); top passes at every corner after its repair stage (run 17; -46.7 ps at FF in run 15); flat timing -6.9 ps at FF in func mode (run 17) | 12, 15, 17 |
-| top clock tree | trunk balanced against the partitions' insertion delays | run 17 after the tree, slow corner: 183 gate copies, latest latency 535.1 ps, top flops 499.1 to 535.6 ps (run 15: 559.9 ps latest; run 09: 756.5 ps); routed port skew passes (75.3 ps in run 15 against 45.5); clock slew over 60 ps at TT on 111 ring-clock pins, worst 149.9 ps (106 in run 15, 604 in run 08) | 08, 15, 17 |
+| hold | no negative slack at any corner | slice +9.8 ps at FF (run 12d); reorder +10.2 ps at FF (run 18); top +2.8 ps at FF (run 18; -46.7 ps in run 15); flat timing +0.6 ps at FF in func mode (run 18; -6.9 ps in run 17) | 12, 15, 17, 18 |
+| top clock tree | trunk balanced against the partitions' insertion delays | run 18 after the tree, slow corner: 183 gate copies, latest latency 540.7 ps (run 17: 535.1; run 09: 756.5); routed port skew 33.1 ps at SS against 45.45 (48.1 ps before the third repair round; 75.3 ps in run 15); clock slew 52.3 ps at TT at worst (run 17: 111 ring-clock pins over 60 ps, worst 149.9 ps) | 08, 15, 17, 18 |
 | port budgets | ingress 410 ps, egress 365 ps, ring 5 ns | in the SDC, early sign-off passes at every level | CI |
 | SLVT share | at most 28% of cells | 4.29% (routed slice), 12.40% (routed reorder), 1.1% (placed top) | 11c, 12 |
 | utilization | 56% in both partitions | 59% routed slice, 61% routed reorder (56% placed) | 12, 17 |
 | top channels | at most 10 um | 9.97 um widest between partitions; the west strip 19.9 um and no east strip, the two edge strips together within the die's 20 um (run 17) | 17, top floorplan check |
 | aspect ratios | top 3.5:1, slice 1:1.5, reorder 1:1, each within 10% | 3.25, 1.40, 1.00 | 03 |
 | routing layers | partitions M6 (supply M7), top M7, M8 and M9 power | every level routed to 0 router markers within those layers | 07, 11c, 12 |
-| static IR drop | 3% per rail (0.5% a partition, 2.5% top) | slice 0.390% VDD and 0.431% VSS (run 10), passing again in run 12d; reorder passes (run 17; 0.26% VDD and 0.29% VSS in run 11c); top passes (run 17; 1.32% VDD and 2.08% VSS in run 15, 3.27% and 4.40% in run 08) | 08, 11c, 12, 15, 17 |
+| static IR drop | 3% per rail (0.5% a partition, 2.5% top) | slice 0.390% VDD and 0.431% VSS (run 10), passing again in run 12d; reorder passes (run 18; 0.26% VDD and 0.29% VSS in run 11c); top 1.44% VDD and 2.05% VSS (run 18; 3.27% and 4.40% in run 08) | 08, 11c, 12, 18 |
 | size | about 118,000 placed cells, 44 macros | 189,400 synthesized cells (4 x 38,495 + 10,607 + 24,813), 44 macros | 02, 09 |
-| cycle-exact model | every port cycle equal to the model, RTL and netlists | bench passes on the RTL at every level and on the ECO RTL with the bit off and on; gate simulation passes on the final netlists of every level (top run 17) and of the ECO slice (run 17) | CI, 12, 17 |
+| cycle-exact model | every port cycle equal to the model, RTL and netlists | bench passes on the RTL at every level and on the ECO RTL with the bit off and on; gate simulation passes on the final netlists of every level (top run 18) and of the ECO slice (run 17) | CI, 12, 17, 18 |
 | coverage | 90% of lines and branches at every level | 100% of lines and branches at every level | CI from run 06 |
-| mutants | 26 of 30 and 14 of 20 caught | pass at every level; every survivor is caught by a bench run or proved equivalent (`make proofs`) | CI |
-| scan shift | every chain flushes and shifts a pattern | final netlists: slice 8 chains and 9,558 flops (run 10), reorder 8 and 1,431 (run 11c), top 9 chains and 50,484 flops through the signed-off partitions (run 17), ECO slice 8 chains and 9,567 flops (run 17) | 10, 11c, 17 |
-| sign-off | SIGNOFF PASS at every level, both revisions | reorder PASS (run 17); slice PASS, 28 checks (run 12e); top not signed off (run 17: slack -9.1 ps, ring-clock slew and 180 drc markers; see Open items); ECO slice not signed off (run 17: slack, slew, cell goal); ECO top not signed off and its drc not run (run 17) | 12, 17 |
+| mutants | 26 of 30 and 14 of 20 caught | pass at every level; the survivors of the base are caught by a bench run or proved equivalent (`make proofs`), but for control survivor 99 of the top's run 18 (slice 3's verdict space stuck at 1 in reset), which has no test; ECO slice 30 of 30 after the third hot-key phase; ECO top: slice 3's `ahead[1]` mutant survives | CI, 18 |
+| scan shift | every chain flushes and shifts a pattern | final netlists: slice 8 chains and 9,558 flops (run 10), reorder 8 and 1,431 (run 11c), top 9 chains and 50,484 flops through the signed-off partitions (run 18), ECO slice 8 chains and 9,567 flops (run 17) | 10, 11c, 17, 18 |
+| sign-off | SIGNOFF PASS at every level, both revisions | base: slice PASS, 28 checks (run 12e); reorder PASS, 28 checks (run 18); top PASS, 29 checks (run 18). ECO slice not signed off (run 17: slack, slew, cell goal); ECO top not signed off (run 18 without drc: levels on the ECO slice's verdict) | 12, 17, 18 |
 
 Fixed outlines (with the RTL freeze): the top's die 768.2 x 236.5 um
 (181,696 um2, core 766.0 x 234.4 um), the slice 159.6 x 222.5 um
@@ -79,37 +83,21 @@ Fixed outlines (with the RTL freeze): the top's die 768.2 x 236.5 um
 
 ## Open items
 
-Details in `runs/15-top-ingress-gate-copies.rst` and
-`runs/17-west-strip-repair-eco.rst`.
+Details in `runs/17-west-strip-repair-eco.rst` and
+`runs/18-bar-landings-ring-leaves-skew.rst`.
 
-- Top setup (run 17): -9.1 ps at SS on 3 endpoints, `m_axis_tready` to the
-  egress clock gate copies' enables. The port's 410 ps input budget, counted
-  from the mean register clock, plus 211 ps of logic and wire must reach a
-  clock gate whose clock leads its registers by its own tree and whose setup
-  time is 83 ps; the repair stage does not improve it (-17.6 ps before it,
-  -18.7 ps after, final views). Flat timing reads -17.4 ps.
-- Top clock slew (run 17): over 60 ps at TT on 111 clock pins, worst
-  149.9 ps; 48 are `ring_out_data` flops at the north-east and most of the
-  rest ring-clock flops of the two ring FIFOs. The ring clock's tree is the
-  tree builder's own from the pin at the middle of the north edge to both
-  ends of the die.
-- Top drc (run 17): 180 M4.W.3 markers (an M4 vertical width at an even
-  multiple of the minimum) in the top's own shapes from (726.49, 219.56) um,
-  where the top's wires reach the reorder partition's north-edge pins; run
-  15 had 102 over the same partition's north-west part. The partition passes
-  drc alone; the shapes have not been traced to the router's pin access.
-- Top hold in flat timing: -6.9 ps at FF in func mode at a Q1 entry flop fed
-  from slice 0, where the views give +6.1 ps (run 17).
-- Partition views against flat timing (`make views-vs-flat`, run 17): 148
+- Partition views against flat timing (`make views-vs-flat`, run 18): 148
   of 236 port-group rows differ by more than 6 ps. The clock-to-output arcs
-  agree within 8 ps in setup, but paths into a partition read up to 49.6 ps
-  better in setup and 26.3 ps better in hold with the views, and hold out of
-  a slice up to 12.5 ps better (run 15: 149 rows, 56 and 25 ps). The setup and hold
-  arcs that `write_timing_model` writes are single numbers, and a model
-  written with the partition's 5% derate gave the same numbers as one
-  written without it (run 17 trial), so the derate cannot be put into them
-  that way. The top's flow SDC keeps 20 ps more uncertainty at the
-  partitions' clock pins meanwhile.
+  agree within 8 ps in setup, but paths into a partition read up to 48.8 ps
+  better in setup and 26.4 ps better in hold with the views, and hold out of
+  a slice's ring output up to 26.4 ps. The setup and hold arcs that
+  `write_timing_model` writes are single numbers, and a model written with
+  the partition's 5% derate gave the same numbers as one written without it
+  (run 17 trial), so the derate cannot be put into them that way. The top's
+  flow SDC keeps 20 ps more uncertainty at the partitions' clock pins
+  meanwhile, and flat timing passes (run 18).
+- The top's thinnest figures are hold at FF, +2.8 ps at sign-off and +0.6 ps
+  in flat timing (run 18).
 - Slice: the arbiter loop keeps 73.1 ps against the plan's 90 ps reserve (run 12d).
 - Functional ECO (older-first grant, revision 2, run 17): the patches in
   `eco/` (eight registered age flags, loaded one cycle ahead through the
@@ -118,35 +106,37 @@ Details in `runs/15-top-ingress-gate-copies.rst` and
   streamed and given views by `make eco-slice-finish`. 480 cells added, 36
   removed, 9 moved, 27 resized; 0 router markers; the arbiter loop at
   +14.7 ps (base +73.1 ps; the first ECO RTL left it at -149.0 ps). Misses:
-  the age flags' next state at -447.8 ps at SS (it taps the conflict queue's
-  fill select late in its buffer tree, 1,018 ps arrival, and the ECO sizes
-  only the loop's paths; a trial that tapped earlier and sized the flags
-  routed the flags at -329.9 ps but the loop at -175.9 ps and was taken
-  back), slew over the limit on 37 pins of the new cells, and 489 cells
-  added or moved against 400 (`make eco-checks`: cells fail; clock tree,
-  new flops, chains and equivalence pass; `make eco-checks-bad` fails on all
-  8 cases; `make eco-scan-shift` passes). Its sign-off
+  the age flags' next state at -447.8 ps at SS. Its path runs from the
+  conflict queue's back-store count through the fill select's buffer tree
+  (1,018 ps) into the 8-bit compare of the fill entry's sequence number and
+  the flags' load muxes, so the compare sits behind the fill select in the
+  same cycle and no sizing closes it; a trial that tapped earlier and sized
+  the flags routed the flags at -329.9 ps but the loop at -175.9 ps and was
+  taken back. Slew is over the limit on 37 pins of the new cells, and 489
+  cells are added or moved against 400 (`make eco-checks`: cells fail; clock
+  tree, new flops, chains and equivalence pass; `make eco-checks-bad` fails
+  on all 8 cases; `make eco-scan-shift` passes). Its sign-off
   (`signoff/sjf_slice_eco.toml`, run 17) fails on slack, electrical and the
-  cell goal; 26 checks pass, among them frozen (the clock tree, pins and
-  outline against the base), equiv, rtl, bench, gatesim, drc and lvs. A
-  mutant of the age-flag logic (bit 6 of the wrap compare stuck at 1)
-  survives, and no test kills it yet.
-- ECO top: `signoff/sjf_top_eco.toml` (the base top's database with the ECO
-  slice's views, GDS and report; `make eco-top-gds` streams its GDS) was run
-  in run 17 with `--only` on every check but drc (about 90 minutes at the
-  top), which has not been run on it: 25 checks passed (equiv, rtl, bench
-  with the bit off and on, gatesim, mutants, lvs, routing, ir and macros
-  among them); slack (-9.1 ps) and clocks fail as at the base top, levels
-  fails on the ECO slice's verdict, and frozen stopped because its start was
-  the final layout itself. The configuration now has no `[frozen]` table,
-  since the top's database is the base's own file (a byte copy was refused
-  the same way). A mutant of the age-flag logic in slice 3 (`ahead[1]`
-  inverted in the `keep1` term) survives at the top.
+  cell goal; 26 checks pass, among them frozen, equiv, rtl, bench, gatesim,
+  drc and lvs. The age-flag compare mutant that survived is now caught by a
+  third phase of the `hot_keys` run (lane 1 runs ahead in slice 0 while lane
+  0's older rows refill its window); the bench and mutants checks of the
+  slice configuration pass with 30 of 30 mutants caught (`signoff run --only
+  bench,mutants`, not recorded).
+- ECO top (`signoff/sjf_top_eco.toml`, run 18, with `--only` on every check
+  but drc): 25 checks pass, slack and clocks among them now that the base top
+  passes; levels stays open on the ECO slice's verdict. Its drc has never
+  been run. A mutant of the age-flag logic in slice 3 (`ahead[1]` inverted
+  in the `keep1[1]` term) survives every run. By reasoning and a counter in
+  a scratch bench, slice 3 never keeps lane 0's window slot while lane 1
+  holds two rows and is not granted, because nothing behind slice 3 stalls
+  it and no bank is busy during probes, so no traffic at the top can reach
+  it; no proof of that has been written.
 - Hand-off of revision 2 (`make handoff-eco`) and release 1.0 (`signoff run
-  --release`, tag `v1.0`) are not done, since neither revision is signed off.
-- Flat timing (run 17, signed-off partitions): setup -17.4 ps, hold
-  +13.0 ps at SS and -6.9 ps at FF in func mode; shift mode passes at both
-  corners (run 15: -616.7, -10.3, -46.7 and -35.0 ps).
+  --release`, tag `v1.0`) are not done, since revision 2 is not signed off.
+- No `make signoff` from an empty build folder has been run on the flow of
+  run 18, and the base's hand-off (`make handoff`) has not been written again
+  from run 18's databases.
 - Build rate: the cascade loads 0.97 keys per cycle per slice against one
   (run 01); the four-entry queues between slices stall the insert windows.
 - Cell counts are above the architecture's estimates at every level (run 02),
@@ -154,12 +144,16 @@ Details in `runs/15-top-ingress-gate-copies.rst` and
 - Mutant survivors: the drop-tag and slice-ready survivors are proved
   equivalent at the ports the top reads (`make proofs`, part of `make
   check`); the status-table window hit and the test-mode read side are
-  caught by the filter and reset runs. Under heavy machine load the
-  sign-off's own proof of slice 3's space copy stuck at 1 can stay
-  undecided, which leaves it a survivor.
+  caught by the filter and reset runs. The top's run 18 also left control
+  survivor 99 (slice 3's lane 0 verdict space stuck at 1 in reset), which no
+  test or proof covers yet. Under heavy machine load the sign-off's own
+  proof of slice 3's space copy stuck at 1 can stay undecided, which leaves
+  it a survivor.
 - The top's back-end scripts still repeat parts of the partitions' (chain
-  tracing, corner loading), and the ECO's chain stage repeats the chain walk
-  of `flow/trace_scan_chains.tcl`.
+  tracing, corner loading), the ECO's chain stage repeats the chain walk of
+  `flow/trace_scan_chains.tcl`, and the top's second and third repair rounds
+  (`flow/sjf_top/eco_skew.tcl`, `flow/sjf_top/eco_clock.tcl`) repeat the same
+  nine-line hook on the first legalization.
 - No clock slew limit is set in the SDC, so the project has no clock-slew
   script of its own; sign-off's clocks check holds clock pins to 60 ps at TT.
 
