@@ -192,6 +192,18 @@ every check but drc (``build/signoff/sjf_top_eco_18``): 25 checks pass, slack
 and clocks among them, whose pending rows (the base top's misses of run 17)
 are removed; levels stays open on the ECO slice's verdict.
 
+Release runs
+------------
+
+``signoff run --release`` on the base's three levels, from the databases
+above (``build/signoff/release_sjf_*``)::
+
+    SIGNOFF PASS sjf_reorder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sjf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sjf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make handoff`` then wrote the base revision's 23 hand-off files.
+
 Not run or not checked
 ----------------------
 
@@ -201,3 +213,5 @@ Not run or not checked
 - The 887 sized buffers were not judged one by one; their area and leakage
   are in the sign-off figures.
 - No clean ``make signoff`` from an empty build folder was run.
+- The revision-2 configurations were not run with ``--release``, and the
+  revision-2 top's drc was not run.

@@ -45,7 +45,10 @@ next state misses setup by 448.6 ps and the ECO adds or moves 489 cells
 against its limit of 400, so its sign-off fails on slack, electrical and that
 goal (run 17). No `make signoff` from an empty build folder has been run, so
 issue-level closure of the flow is open.
-`make check` passed on a clean clone of commit CHECKCOMMIT (13 of 13 steps).
+`signoff run --release` passes on all three base levels: slice and reorder
+partition 29 checks, top 30 checks (run 18, `build/signoff/release_*`). The
+tag `v1.0` is not set, since revision 2 is not signed off.
+`make check` passed on a clean clone of commit c1aaa48 (13 of 13 steps, 8 min 49 s).
 Known misses stand in `signoff/pending`; the figures below name their runs,
 and `runs/index.rst` gives each run's commit.
 
@@ -74,7 +77,7 @@ timing rests on the kit's typical-only fakeram views, so these are estimates.
 | coverage | 90% of lines and branches at every level | 100% of lines and branches at every level | CI from run 06 |
 | mutants | 26 of 30 and 14 of 20 caught | pass at every level; the survivors of the base are caught by a bench run or proved equivalent (`make proofs`), but for control survivor 99 of the top's run 18 (slice 3's verdict space stuck at 1 in reset), which has no test; ECO slice 30 of 30 after the third hot-key phase; ECO top: slice 3's `ahead[1]` mutant survives | CI, 18 |
 | scan shift | every chain flushes and shifts a pattern | final netlists: slice 8 chains and 9,558 flops (run 10), reorder 8 and 1,431 (run 11c), top 9 chains and 50,484 flops through the signed-off partitions (run 18), ECO slice 8 chains and 9,567 flops (run 17) | 10, 11c, 17, 18 |
-| sign-off | SIGNOFF PASS at every level, both revisions | base: slice PASS, 28 checks (run 12e); reorder PASS, 28 checks (run 18); top PASS, 29 checks (run 18). ECO slice not signed off (run 17: slack, slew, cell goal); ECO top not signed off (run 18 without drc: levels on the ECO slice's verdict) | 12, 17, 18 |
+| sign-off | SIGNOFF PASS at every level, both revisions | base: slice PASS, 28 checks (run 12e); reorder PASS, 28 checks (run 18); top PASS, 29 checks (run 18); `--release` passes on all three (run 18). ECO slice not signed off (run 17: slack, slew, cell goal); ECO top not signed off (run 18 without drc: levels on the ECO slice's verdict) | 12, 17, 18 |
 
 Fixed outlines (with the RTL freeze): the top's die 768.2 x 236.5 um
 (181,696 um2, core 766.0 x 234.4 um), the slice 159.6 x 222.5 um
@@ -132,11 +135,13 @@ Details in `runs/17-west-strip-repair-eco.rst` and
   holds two rows and is not granted, because nothing behind slice 3 stalls
   it and no bank is busy during probes, so no traffic at the top can reach
   it; no proof of that has been written.
-- Hand-off of revision 2 (`make handoff-eco`) and release 1.0 (`signoff run
-  --release`, tag `v1.0`) are not done, since revision 2 is not signed off.
+- Hand-off of revision 2 (`make handoff-eco`) and release 1.0 (tag `v1.0`)
+  are not done, since revision 2 is not signed off. `signoff run --release`
+  passes on the base's three levels (run 18) and has not been run on the
+  revision-2 configurations.
 - No `make signoff` from an empty build folder has been run on the flow of
-  run 18, and the base's hand-off (`make handoff`) has not been written again
-  from run 18's databases.
+  run 18. `make handoff` wrote the base revision's hand-off from run 18's
+  databases (23 files with their sha256 in `build/handoff/base`).
 - Build rate: the cascade loads 0.97 keys per cycle per slice against one
   (run 01); the four-entry queues between slices stall the insert windows.
 - Cell counts are above the architecture's estimates at every level (run 02),
