@@ -32,10 +32,12 @@ openroad_for = openroad -no_init -exit -threads $(THREADS_$(1))
 # rewritten only when it differs, so a stage runs again when the content of
 # an input changes and never for a new date alone, as after a fresh checkout
 # over an old build folder. $(1) stamp, $(2) input files, $(3) settings.
+# The new stamp is written under the shell's PID and renamed over the old one,
+# so that makes running side by side can check one stamp at the same time.
 define stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2) || echo "missing input"; echo "$(3)"; } > $(1).new 2>&1
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@{ sha256sum $(2) || echo "missing input"; echo "$(3)"; } > $(1).new.$$$$ 2>&1; \
+	  if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv $(1).new.$$$$ $(1); fi
 endef
 
 FORCE:

@@ -350,7 +350,7 @@ Registers of a slice
    * - 0x00A
      - CONFLICT_CYCLES
      - 0
-     - cycles in which both lanes wanted the same free bank
+     - cycles in which both lanes' candidates were eligible and wanted the same bank
    * - 0x010 to 0x01F
      - DISP0 to DISP15
      - 0
@@ -469,8 +469,11 @@ is always the older, across the wrap from 511 to 0 as well.
 
 While the bit is 0, revision 2 grants exactly as the base revision does,
 cycle for cycle. The rotating priority bit flips after every conflict in
-both settings. When the host clears MODE.older_first (under the host rules
-above), the rotation carries on where the base revision would have it.
+both settings, so it holds the parity of the conflicts since the core reset.
+Clearing MODE.older_first (under the host rules above) leaves it as it is,
+and the next conflict goes to the lane that it names. Because the older-first
+grant can change which rows meet later, that lane need not be the one that
+the base revision would have chosen on the same traffic.
 
 .. list-table::
    :header-rows: 1

@@ -261,13 +261,13 @@ Revision 2 (the functional ECO) adds MODE.older_first. While it is 1, a
 conflict grants the lane with the older row, row a being older than row b
 when (seq_b - seq_a) mod 512 is 1 to 255, and the priority bit still flips
 after every conflict. While it is 0 the arbiter works exactly as in steps 1
-to 4. The arbiter reads the ages from eight flags in flops, one for each pair
-of lane 0's four window entries and lane 1's head and next entry, so that no
-compare lies on the arbiter loop. Each cycle the slice compares every pair
-that the next cycle's shifts and refills can bring together, all from flops,
-and the conflict queues' own load selects pick each flag's next value right
-in front of it. The grant gains one AND with a flag beside the bank terms of
-step 1.
+to 4. Only the two heads can meet in a conflict: lane 0 chooses an entry
+behind its head only behind a build row, and lane 1 then holds build rows,
+which need no bank, since ingress never has build and probe rows in flight
+together. One compare of the heads' sequence numbers, straight from the
+window flops, takes the place of the priority bit in the grant while the mode
+bit is set. It runs beside the busy-bank terms and stays off the path from
+the busy banks to the grant.
 
 Bank pins at cycle t, in order of precedence: the clear (write 0), an insert
 write-back, a grant (read). Grant to a bank also being written is excluded by

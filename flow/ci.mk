@@ -30,7 +30,7 @@ ci-early-sjf_top: build/sjf_top/synth.v
 # ECO proofs on a patched copy of its own, so that a routed ECO in the
 # default folder is left alone
 ci-eco-proofs:
-	$(MAKE) --no-print-directory eco-equiv-off eco-age-flags ECO_DIR=$(CI_OUT)/eco
+	$(MAKE) --no-print-directory eco-equiv-off eco-older-first-grant ECO_DIR=$(CI_OUT)/eco
 
 # Each group runs its steps in order, and the groups run side by side.
 CI_GROUPS := "ci-lock ci-hash" \

@@ -201,10 +201,10 @@ eco-top-signoff: eco-top-gds
 
 # OWN CHECKS OF THE ECO
 # Cells added or moved against the base, the clock tree against the base,
-# and each new flop on a leaf of the base's tree and on a scan chain. The new
-# flops are the mode bit and the eight age flags.
+# and each new flop on a leaf of the base's tree and on a scan chain. The
+# mode bit is the only new flop.
 ECO_CELL_LIMIT = 400
-ECO_FLOP = u_ring.older_first* u_age.older*
+ECO_FLOP = u_ring.older_first*
 ECO_CHECK_ODB ?= $(ECO_SLICE)/named.odb
 ECO_CHECK = ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_ODB=$(ECO_CHECK_ODB) ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) \
   ECO_FLOP='$(ECO_FLOP)' $(ECO_OPENROAD)

@@ -1,10 +1,10 @@
 # ECO REGISTER NAMES
 # The ECO stage names each new flop after its register in the synthesized
-# netlist, as written there (u_age.older[0]$_DFF_P_), while the base's cells
+# netlist, as written there (u_ring.older_first$_SDFFE_PN0P_), while the base's cells
 # carry the escaped form that the flow's netlist reader gives them
 # (g_front\[0\].u_front...). Written out, the plain brackets read as a bus
-# index: sign-off's extraction found no parasitics for the 24 nets on the
-# age flags' pins. This stage gives every cell that the base lacks the
+# index: sign-off's extraction found no parasitics for the nets on such
+# cells' pins. This stage gives every cell that the base lacks the
 # escaped form, and writes the ECO database that the finish stage reads.
 source flow/kit.tcl
 foreach name {ECO_ODB ECO_BASE_ODB ECO_NAMED_ODB} {

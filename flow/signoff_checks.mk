@@ -116,25 +116,48 @@ views-vs-flat:
 # Every level from the checkout to GDS, the sign-off command on each level
 # (partitions first) and the project's own checks. It takes hours, so it runs
 # outside CI. Every step runs, and the summary lists each one.
-# The ECO revision follows: its route, finish and own checks on the base
-# slice, the top's GDS with the ECO slice, and both sign-off runs.
-SIGNOFF_STEPS := slice-final slice-final-views reorder-final reorder-final-views top-final \
-                 slice-signoff reorder-signoff top-signoff \
-                 scan-shift flat-timing views-vs-flat four-state vt-mix-sjf_slice vt-mix-sjf_reorder vt-mix-sjf_top \
-                 eco-slice-route eco-slice-finish eco-checks eco-checks-bad eco-scan-shift eco-top-gds \
-                 eco-slice-signoff eco-top-signoff
+# The steps run as chains side by side, within the 15 cores: the partitions
+# together, then the top's build beside the partitions' sign-off and the ECO
+# slice (which needs only the base slice), then the top's sign-off beside the
+# ECO top and the own checks. The slice's build and the top's build lie on the
+# longest chain. A chain goes on after a failed step, so that every step has a
+# verdict.
+SIGNOFF_PARTITIONS := slice-final slice-final-views : reorder-final reorder-final-views
+SIGNOFF_MIDDLE := top-final : slice-signoff reorder-signoff vt-mix-sjf_slice vt-mix-sjf_reorder \
+                  eco-slice-route eco-slice-finish eco-checks eco-checks-bad eco-scan-shift eco-slice-signoff
+SIGNOFF_LAST := top-signoff : eco-top-gds eco-top-signoff : \
+                scan-shift flat-timing views-vs-flat four-state vt-mix-sjf_top
+SIGNOFF_STEPS := $(filter-out :,$(SIGNOFF_PARTITIONS) $(SIGNOFF_MIDDLE) $(SIGNOFF_LAST))
+SIGNOFF_LOGS := build/signoff/steps
 
 top-signoff: top-final
 	signoff run signoff/sjf_top.toml -j 4 --out build/signoff/sjf_top_full
 
 signoff:
-	@mkdir -p build/signoff
-	@passed=0; failed=0; \
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/*.verdict
+	@run_chain() { \
+	  for step in "$$@"; do \
+	    if $(MAKE) --no-print-directory VT_MIX_DB=final $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
+	      verdict=PASS; else verdict=FAIL; fi; \
+	    echo "$$verdict $$step" > $(SIGNOFF_LOGS)/$$step.verdict; \
+	    echo "$$(date +%H:%M:%S) $$verdict $$step"; \
+	  done; }; \
+	run_wave() { \
+	  chain=(); \
+	  for step in "$$@" :; do \
+	    if [ "$$step" = : ]; then run_chain "$${chain[@]}" & chain=(); else chain+=("$$step"); fi; \
+	  done; \
+	  wait; }; \
+	run_wave $(SIGNOFF_PARTITIONS); \
+	run_wave $(SIGNOFF_MIDDLE); \
+	run_wave $(SIGNOFF_LAST); \
+	passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory VT_MIX_DB=final $$step > build/signoff/$$step.log 2>&1; then \
+	  if grep -q '^PASS' $(SIGNOFF_LOGS)/$$step.verdict 2>/dev/null; then \
 	    passed=$$((passed + 1)); echo "PASS $$step"; \
 	  else \
-	    failed=$$((failed + 1)); echo "FAIL $$step (build/signoff/$$step.log)"; \
+	    failed=$$((failed + 1)); echo "FAIL $$step ($(SIGNOFF_LOGS)/$$step.log)"; \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

@@ -1,7 +1,9 @@
 // Lane back end against its mutant copy, both from one start state and on the same inputs.
 module lane_verdict_proof
   import sjf_pkg::*;
-(
+#(
+  parameter bit SPACE_RESET = 1'b0   // the mutant may load space with 1 in reset
+) (
   input  logic             clk,
   input  logic             reset,
   input  logic             scan_en,
@@ -87,6 +89,12 @@ module lane_verdict_proof
   // Every register and clock-gate latch but the drop tag, which only has to agree while its valid
   // is high. The list is also the induction invariant.
   logic same_state;
+  logic space_after_reset;
+
+  // A space copy loaded with 1 in reset may differ from the gold one until the next clock, while
+  // the buffer and S6 are empty and both room bits are set, so that space reaches no port.
+  assign space_after_reset = SPACE_RESET && u_mutant.space && u_gold.count == 2'd0 && !u_gold.s6_valid
+                          && u_gold.room_by_space == 2'b11;
 
   assign same_state = u_gold.s5_valid == u_mutant.s5_valid
                    && u_gold.s5_row == u_mutant.s5_row
@@ -99,7 +107,7 @@ module lane_verdict_proof
                    && u_gold.s6_word_hit == u_mutant.s6_word_hit
                    && u_gold.s6_key_match == u_mutant.s6_key_match
                    && u_gold.s6_flag == u_mutant.s6_flag
-                   && u_gold.space == u_mutant.space
+                   && (u_gold.space == u_mutant.space || space_after_reset)
                    && u_gold.count == u_mutant.count
                    && u_gold.read_ptr == u_mutant.read_ptr
                    && u_gold.write_ptr == u_mutant.write_ptr

@@ -27,10 +27,18 @@ MUTANTS = {
         (READY_RESET,
          "      in_ready  <= grant ? ready_if_granted : ready_if_waiting;\n"),
     ]),
+    "space_reset_one": (VERDICT, [
+        ("      space     <= 1'b0;\n",
+         "      space     <= 1'b1;\n"),
+    ]),
     # Controls that change what the neighbours see, so the proofs must fail.
     "drop_tag_load_bit3": (VERDICT, [
         (DROP_TAG_LOAD,
          "      drop_tag <= {s6_row[ROW_LAST], s6_row[ROW_SEQ +: SEQ_W]} & 10'h3F7;\n"),
+    ]),
+    "space_always_one": (VERDICT, [
+        ("      space     <= out_space;\n",
+         "      space     <= 1'b1;\n"),
     ]),
     "status_hit_no_valid": (STATUS, [
         ("        assign hit[source] = writer_valid[WRITER] & (writer_seq[8*WRITER +: 8] == 8'(INDEX));\n",

@@ -75,13 +75,13 @@ stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
 # Against the signed-off base: the clock tree (cells, places and sinks), the
-# pins and the outline. The nine new flops (the mode bit and the eight age
-# flags) join leaves of the base's tree, so they are its only new sinks.
+# pins and the outline. The new mode flop joins a leaf of the base's tree, so
+# it is the tree's only new sink.
 [frozen]
 start = "$base"
 keep = ["clock_tree", "pins", "outline"]
-except = ["u_ring.older_first*", "u_age.older*"]
-reason = "the new mode register and the eight age flags join leaves of the base's tree"
+except = ["u_ring.older_first*"]
+reason = "the new mode register joins a leaf of the base's tree"
 
 # The ECO's own target: at most 400 cells added or moved against the base.
 [[goal]]

@@ -179,7 +179,7 @@ Each check that the project writes was seen to fail once on a bad input.
 | `scripts/scan_shift.tcl` | a flush and a pattern through every chain of a level, from its final netlist once it exists, with each partition's chain segment at the top (Verilator) | a cut chain, two swapped flops, a top chain report without one partition segment |
 | `scripts/flat_timing.tcl` | setup and hold across all levels at SS and FF in both modes, every copy with its own parasitics; clk_core insertion and skew by level copy and for the arbiter loop's registers once every level is routed | a missing netlist, a link that does not resolve, constraints whose core clock has another name (no clk_core arrival for the clock report) |
 | `scripts/views_vs_flat.tcl` (`make views-vs-flat`) | worst setup (SS) and hold (FF) slack through every partition port group, with the partitions' views and flat, within 6 ps | a slow slice view with the partition's 5% derate left in (`tests/cases/derated_view.tcl`), missing results, a missing path section, an unmatched port group |
-| older-first age flags (`make eco-age-flags`, `proofs/`) | the ECO's registered age flags equal the sequence-number compare in every reachable cycle, and a conflict grants the older row | a control with lane 1's refill left out (in every run), ten broken copies of the flag or arbiter logic |
+| older-first grant (`make eco-older-first-grant`, `proofs/`) | the ECO's compare of the two heads follows the age rule, a conflict with the mode bit set grants the older row, and with the bit at 0 the grant follows the rotating bit | four controls with broken wiring (in every run), six broken copies of the compare or arbiter, the proof without its assumption on lane 1's head |
 | `make eco-checks` (`scripts/check_eco_*.tcl`, `flow/eco_chains.tcl`) | against the base database: cells added or moved at most 400, the clock tree unchanged, every new flop on a base leaf and on a scan chain, the chains in the base's order with only the new flops between, the ECO database equal to its synthesized netlist | `make eco-checks-bad`: 8 bad databases made from the ECO's (`tests/cases/eco_bad_databases.tcl`), each failing its check |
 | `scripts/bump_sources.tcl` | writes the top's bump feed points from its grid (`signoff/sjf_top.bumps.toml`) | a database with no supply grid |
 | `make handoff`, `make handoff-eco` (`flow/handoff.mk`) | every hand-off file of a revision present and copied unchanged, with its sha256 in a manifest, and the top's GDS streamed with the partition GDS and abstracts handed off beside it | an empty build folder (all 17 build files named), a build folder without one timing view, the ECO revision with no slice files, a top GDS stamp without the slice GDS and one newer than the GDS, a build folder whose top GDS merged older partition GDS and abstracts, a file that grew while it was copied |
@@ -223,7 +223,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. No kit file is copied into the repository
 | `make proofs` | the equivalence proofs of mutant survivors |
 | `make handoff`, `make handoff-eco` | the hand-off files of the base and the ECO revision, with a manifest, into `build/handoff/` |
 | `make views-vs-flat` | the top's timing with the partitions' views against flat timing, by partition port group |
-| `make eco-age-flags` | the proof of the ECO's registered age flags on the patched sources |
+| `make eco-older-first-grant` | the proof of the ECO's older-first grant on the patched sources |
 | `make eco-src`, `make eco-slice-synth`, `make eco-equiv-off` | the ECO revision's patched sources, its slice synthesis, and the proof that its arbiter with the new bit at 0 equals the base's |
 | `make eco-slice-route`, `make eco-slice-finish` | the functional ECO routed into the base's routed slice, then named, chained, finished, streamed and given views in `build/eco/sjf_slice` |
 | `make eco-checks`, `make eco-checks-bad`, `make eco-scan-shift` | the ECO's own checks against the base, each on its bad databases, and the scan shift of the ECO slice |

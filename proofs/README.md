@@ -12,7 +12,7 @@ and that task must fail.
 
 | proof | module | mutants proved equivalent | control (must fail) |
 |---|---|---|---|
-| `lane_verdict` | `sjf_lane_verdict` | `drop_tag_always`, `drop_tag_hold_bit3` | `drop_tag_load_bit3` |
+| `lane_verdict` | `sjf_lane_verdict` | `drop_tag_always`, `drop_tag_hold_bit3`, `space_reset_one` | `drop_tag_load_bit3`, `space_always_one` |
 | `lane_front` | `sjf_lane_front`, lanes 0 and 1 | `ready_no_reset` | `occupancy_no_reset` |
 | `status_tags` | `sjf_reorder_status`, two copies of the original | none (it proves the first assumption below) | `status_hit_no_valid` |
 
@@ -23,8 +23,10 @@ The mutants stand for these sign-off survivors:
 | `drop_tag_always` | `sjf_lane_verdict.sv:217`, dropped stuck at 1 as the condition of the drop tag load | slice |
 | `drop_tag_hold_bit3` | `sjf_lane_verdict.sv:217`, `drop_tag[3]` stuck at 0 at the hold input of the load mux | top (`u_slice3` lane 1) |
 | `ready_no_reset` | `sjf_lane_front.sv:78`, `rst_n_q` stuck at 1 in the reset of `in_ready` | slice |
+| `space_reset_one` | `sjf_lane_verdict.sv:166`, the space copy loaded with 1 in reset | top (`u_slice3` lane 0) |
 
 The controls are `drop_tag_load_bit3` (bit 3 of the loaded tag stuck at 0),
+`space_always_one` (the space copy stuck at 1 out of reset),
 `occupancy_no_reset` (the admission count keeps counting in reset) and
 `status_hit_no_valid` (the status table sets entries from writers whose
 valid is low). `mutate.py` writes every mutant from the frozen RTL, and stops when its
@@ -40,6 +42,12 @@ edit no longer matches the RTL exactly once.
 | The key-set RAM returns any word, the same to both copies | `kit_cells.sv` | Both copies drive the RAM with the same inputs, so a real RAM returns one word to each. A free word covers every content. |
 | The kit's clock gate latches its enable while the clock is low | `kit_cells.sv` | This is the function of `ICGx1_ASAP7_75t_R`. The proofs with clock gates run in multiclock mode. |
 
+The space copy of `space_reset_one` differs from the original's only in the
+cycle after a reset cycle. The buffer and S6 are empty then and both room bits
+are set, so the copy reaches no port, and the wrapper (parameter
+`SPACE_RESET`) lets the two copies differ in that state only. Its control
+runs with the same parameter.
+
 Both copies start from one arbitrary state, as one chip does at power-up. The
 assertions cover every register of the module as well as its ports, so they
 form the induction invariant, and smtbmc (yices) proves them by k-induction.
@@ -53,7 +61,7 @@ that ends with any status but the expected one, including a time-out
 
 | proof | tasks | time on the shared machine |
 |---|---|---|
-| `lane_verdict` | 3 | 7 to 17 s |
+| `lane_verdict` | 5 | 10 to 20 s |
 | `lane_front` | 3 | 4 to 8 s |
 | `status_tags` | 2 | 85 to 96 s |
 
@@ -67,53 +75,96 @@ these inputs:
   slice's own ports,
 - `status_tags` with a 20 s time-out (status TIMEOUT).
 
-## Age flags of the functional ECO
+## Older-first grant of the functional ECO
 
-In revision 2 the bank arbiter takes the age of lane 1's head against each of
-lane 0's window entries from flags in flops (`sjf_age_flags`), which are
-loaded one cycle ahead through the conflict queues' load selects. A flag that
-misses one way in which a window entry or lane 1's head can change would grant
-the younger row in some conflict, which a bench run can miss. So we prove with
-SymbiYosys that the flags are right in every reachable cycle.
+In revision 2 the bank arbiter can settle a conflict by age. While
+`older_first` is set, `sjf_age_compare` compares the sequence numbers of the
+two heads (lane 0's window entry 0 and lane 1's head) straight from the window
+flops, and its `lane1_older` takes the place of the rotating bit
+`lane1_first` in the grant. The rotating bit still flips on every conflict. A
+compare that is wrong for a few pairs of numbers, or a rotation that drifts
+after the mode bit is cleared, can pass a bench run, so we prove the grant
+with SymbiYosys.
 
 The proof runs on the patched sources of the ECO. It wires both conflict
-queues, the flags and the arbiter as the slice does, with entries narrowed to
-the sequence number, bank request and build flag, since the queue moves every
+queues (lane 0 with `WINDOW` 4, lane 1 with `WINDOW` 2 and `SHOWN` 1), the age
+compare and the arbiter as `sjf_slice.sv` does, with entries narrowed to the
+sequence number, bank request and build flag, since the queue moves every
 entry bit alike. Every other input is free: pushes into either queue at any
-time, room of both lanes, write-backs, `older_first` and `scan_en`.
+time, room of both lanes, write-backs, `older_first` and `scan_en`. Lane 0's
+candidate is taken from the arbiter's own select, which the ECO does not
+change. Everything after the select is rebuilt in the proof from the rules
+below.
 
 ### Properties
 
 | property | holds |
 |---|---|
-| flags | the flag of every pair of valid slots (four in lane 0, two in lane 1) equals the compare of the two slots' sequence numbers |
-| rule | for such a pair with an even number in lane 0 and an odd one in lane 1, the flag is set exactly when lane 1's row is the older (Ansan-SJF plan, Arbiter) |
-| grant | a conflict with `older_first` set grants the lane with the older row, for rows that sit in their lanes by seq[0] |
+| rule | for valid heads with an even number in lane 0 and an odd one in lane 1, `lane1_older` is set exactly when lane 1's row is the older, row a being older than row b when (seq_b - seq_a) mod 512 is 1 to 255 |
+| no conflict | `conflict` is set exactly when both candidates are eligible and want the same bank, and without a conflict every eligible lane is granted, in either mode |
+| older first | a conflict with `older_first` set grants the lane with the older row, for rows that sit in their lanes by seq[0] |
+| rotation | a conflict with `older_first` at 0 goes to lane 0 if the number of conflicts since reset (in both modes) is even, and to lane 1 if it is odd |
+| turn | the proof's count of conflicts (its parity) equals the arbiter's `lane1_first` |
 
-The flags property is the induction invariant, and smtbmc (yices) proves all
-three by k-induction.
+The turn property is the induction invariant. Without it the induction starts
+from states where the two disagree. smtbmc (yices) proves all five by
+k-induction with depth 16.
+
+The compare uses bits 8:1 only, which is exact for numbers of two different
+lanes. The rule property shows that.
 
 ### Assumptions
 
 | assumption | why it holds |
 |---|---|
-| reset is asserted in the first cycle | The flags and window slots have no reset. After a reset every window slot is empty, and a row enters a slot only through a fill, which loads its flags from a fresh compare. |
+| reset is asserted in the first cycle | The window valids, `lane1_first` and the proof's count start unknown, and one reset clears all three. |
+| while lane 0's head is a build row with a bank request, lane 1's head requests no bank | Such a head is an insert, so a build beat is in flight, and ingress takes a probe beat only once no sequence number is in flight. Lane 1 then holds only build rows, and a lane-1 build row needs no bank (`needs_bank` in `sjf_lane_front.sv`). |
 | the kit's clock gate latches its enable while the clock is low | as in the other proofs (`kit_cells.sv`), with the proof in multiclock mode |
 
-The compare uses bits 8:1 only, which is exact for numbers of two different
-lanes (lane 0 even, lane 1 odd). The rule and grant properties show that.
+The second assumption carries the arbiter's claim that only the two heads can
+meet in a conflict. Lane 0 selects an entry behind its head only when the head
+is a build row whose bank is busy. End markers also carry the build flag, but
+they need no bank, so a lane 0 head that is an end marker is left free.
+Without the assumption the proof fails: lane 0 selects entry 1 behind a busy
+insert at its head, lane 1's head wants entry 1's bank, and the grant follows
+the age of lane 0's head instead of entry 1's.
 
 ### Running
 
-`make eco-age-flags` (in `flow/proofs.mk`) applies the ECO patches into
-`ECO_DIR`, copies the proof beside the patched sources and runs two tasks.
-The `flags` task must pass. The `control` task leaves lane 1's refill out of
-the flag update and must fail, which it does at the third step. The flags
-task takes about ten seconds, the control about one.
+`make eco-older-first-grant` (in `flow/proofs.mk`) applies the ECO patches into
+`ECO_DIR`, copies the proof into `ECO_DIR/older_first_grant` beside the patched
+sources and runs five tasks. Each task runs in an sby of its own, because sby
+0.68 hangs when several tasks share one run with `-j 2`. When sby stops an engine
+early (the induction of a control whose base case failed), the engine's job slot
+is not released, so the tasks still waiting never start. After their time-out
+the run then waits without end. The controls break the wiring through
+parameters of the proof wrapper and must fail.
 
-Besides the control, the flags task failed on these broken copies of
-`sjf_age_flags.sv` and `sjf_bank_arbiter.sv`: no shift term in lane 0, lane 1's
-shift taking its own slot's flag, lane 0's fill taking slot 3's row, no keep
-or no fill term for lane 1's next entry, no fill term in lane 0, the head flag
-taken from lane 1's next entry, a compare on the wrong bit, and an arbiter that
-reads the flags of entries it did not select.
+| task | wrapper parameter | broken wiring | result | time |
+|---|---|---|---|---|
+| `grant` | none | none | PASS (k-induction) | 1 s |
+| `control_bit` | `WRONG_BIT` | both numbers shifted up one bit, so the compare reads bits 7:0 | FAIL, rule, step 3 | under 1 s |
+| `control_winner` | `WINNER_INVERTED` | `lane1_older` inverted into the arbiter | FAIL, older first, step 3 | under 1 s |
+| `control_entry` | `WRONG_ENTRY` | the compare reads lane 0's entry 1 in place of its head | FAIL, rule, step 3 | under 1 s |
+| `control_mode` | `MODE_IGNORED` | the arbiter sees `older_first` always set | FAIL, rotation, step 3 | under 1 s |
+
+The whole target takes 4 to 5 s on the shared machine. Any status but the
+expected one ends the target with an error. We saw that with the turn
+property removed (UNKNOWN, the induction fails at depth 16), with a 2 s
+time-out (TIMEOUT), with a control given no broken wiring (PASS where FAIL was
+expected) and with the `grant` task given a broken wiring (FAIL).
+
+Besides the controls, the `grant` task failed on these broken copies of the
+patched sources and of the proof wrapper:
+
+- `sjf_bank_arbiter.sv` with `lane1_first` flipping only on conflicts with
+  `older_first` at 0 (turn),
+- `sjf_bank_arbiter.sv` with `conflict` taken from a clash of any window entry
+  rather than the selected one (no conflict),
+- `sjf_bank_arbiter.sv` with `grant0` withheld by `lane1_wins` when there is
+  no conflict (no conflict),
+- `sjf_bank_arbiter.sv` with the two modes swapped in `lane1_wins` (rotation),
+- `sjf_age_compare.sv` with the sign taken from bit 6 of `half` rather than
+  bit 7 (rule),
+- `sjf_age_compare.sv` with the two heads swapped (rule),
+- the wrapper without the assumption on lane 1's head (older first).
