@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before any design work by readers who had no part in
 it and got only the requirements and the plan. Each finding below comes with
 the case that fails, and the fix now in the plan. A second reading of the
-plan added the last four rows. Bench runs are named as in the testbench
+plan added the last four rows of the first table. Bench runs are named as in the testbench
 (``+test=NAME``).
 
 .. list-table::
@@ -99,3 +99,38 @@ plan added the last four rows. Bench runs are named as in the testbench
      - moderate
      - Specified: the host may write settings or start a clear only after ``m_axis`` has delivered the tlast of every frame already sent. A clear taken earlier filters the rows still on their way against the cleared filter.
      - run ``clear`` (key sets probed again after a clear must miss)
+
+Revision 2
+----------
+
+The older-first grant of revision 2 was read the same way, with the
+requirements, the plan and the interface note only. The first design kept
+eight registered age flags, whose refill compare missed setup by 448.6 ps
+(run 17). The reading found the rows below, and the design now compares the
+two heads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - test or run
+   * - The plan gives the arbiter loop no budget, and after base sign-off the ECO has only placement and sizing of at most 400 cells to close it.
+     - serious
+     - The plan states the loop's slack in the base and what revision 2 takes from it, measured on the routed slice.
+     - ECO loop trial (``make eco-slice-route``), setup at sign-off of the ECO slice
+   * - Lane 0 selects an entry behind its head only behind a build row, and lane 1 then holds build rows, which need no bank, so only the heads can meet in a conflict. Compares against window entries 1 to 3 never decide a grant and cost about 90 gates.
+     - moderate
+     - One compare of the two heads' sequence numbers.
+     - proof of the older-first grant (``make eco-older-first-grant``), mutants check of both revision-2 configurations
+   * - After older-first grants the conflicts that follow differ from the base's, so "the rotation carries on where the base revision would have it" is not what the design does.
+     - moderate
+     - The interface note says the priority bit holds the parity of all conflicts since the core reset, in both settings.
+     - run ``hot_keys`` (bit off, on, off again against the model), proof of the older-first grant (rotation property)
+   * - CONFLICT_CYCLES was described as cycles with both lanes wanting one free bank, which also counts cycles where one lane has no room.
+     - minor
+     - Described as cycles in which both candidates were eligible and wanted the same bank.
+     - ring reads of CONFLICT_CYCLES in the bench, compared with the model
+

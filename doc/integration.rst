@@ -436,15 +436,16 @@ These variables change what the targets read and write:
      - 1 hands off a top whose GDS holds other partition layouts
 
 Revision 2 changes the slice alone. Its ports are those of the base, so
-``make handoff-eco`` takes the slice's files from ``build/eco/sjf_slice`` and
-every other file from the base. The flow of revision 2 routes the change into
-the base's routed slice (``make eco-slice-route``), then names, chains,
-finishes, streams and writes the views of the result (``make
-eco-slice-finish``); ``make eco-top-gds`` streams the base top's layout with
-the revision-2 slice into ``build/eco/sjf_top/final.gds``. The base top's
-own GDS holds the base slice, so ``make handoff-eco`` stops on it unless
-``HANDOFF_ACCEPT_STALE_TOP=1``; the hand-off of revision 2 is not done
-(run 17: revision 2 is not signed off).
+``make handoff-eco`` takes the slice's files from ``build/eco/sjf_slice``,
+the top's GDS from ``build/eco/sjf_top`` and every other file from the base.
+The flow of revision 2 routes the change into the base's routed slice
+(``make eco-slice-route``), then names, chains, finishes, streams and writes
+the views of the result (``make eco-slice-finish``). ``make eco-top-gds``
+streams the base top's layout with the revision-2 slice into
+``build/eco/sjf_top/final.gds``. The revision-2 slice
+takes one repair round on its extracted parasitics after the patch
+(``flow/eco_repair.tcl``) and SLVT flavours on its last setup paths
+(``flow/eco_vt.tcl``) before it is named.
 
 Register ring and MODE.older_first
 ----------------------------------
@@ -486,11 +487,14 @@ revisions apart by writing 1 to MODE.older_first, with the other MODE fields
 written back unchanged and MODE.clear at 0, and reading MODE back.
 
 The project's targets keep 90 ps of slack on the arbiter loop after routing
-for this change. The signed-off slice has 73.1 ps (run 12d). Routed into it
-with the registered age flags, revision 2 leaves the loop at +14.7 ps, so
-the change uses 58.4 ps of it; the age flags' own next state misses setup by
-448.6 ps at SS and revision 2 is not signed off (run 17,
-``runs/17-west-strip-repair-eco.rst``).
+for this change. The signed-off slice has 73.1 ps (run 12d). Revision 2
+compares the two heads' sequence numbers straight from the window flops and
+uses the result in place of the rotating bit, so the compare runs beside the
+busy-bank terms. Routed into the signed-off slice and repaired, it leaves the
+loop at +61.3 ps, so the change uses 11.8 ps of it (run 19,
+``runs/19-eco-head-compare.rst``). The first design, eight registered age
+flags, used 58.4 ps and missed setup by 448.6 ps in the flags' own next
+state (run 17).
 
 Open misses
 -----------
@@ -508,10 +512,6 @@ Nothing below is closed.
      - the partitions' views read paths into a partition up to 48.8 ps (setup) and 26.4 ps (hold) better than flat timing
      - within 6 ps
      - run 18
-   * - ``sjf_slice`` revision 2
-     - setup -448.6 ps at SS at the age flags' data pins, slew over 0.32 ns on 37 pins of the new cells, 489 cells added or moved
-     - no negative slack, 0.32 ns, 400 cells
-     - run 17
    * - ``sjf_slice``
      - arbiter loop slack 73.1 ps
      - 90 ps

@@ -75,12 +75,43 @@ $(ECO_SLICE)/route.odb: $(ECO_SLICE)/stamps/route.sha256
 	$(call run_stage,sjf_slice,eco_function,$(ECO_ENV) ECO_NETLIST=$(ECO_SLICE)/synth.v \
 	  $(ECO_OPENROAD) flow/eco_function.tcl,$(ECO_SLICE))
 
+# REPAIR ROUND
+# The patch's cells are sized on placement estimates, which read the new
+# cone's long nets far too short: the loop read +145.9 ps there and +6.2 ps
+# once routed and extracted, and the head compare's path into lane 1's
+# window missed setup by 124.3 ps behind an AOI211x1 on 15.6 fF (run 19).
+# The routed ECO therefore gets one round of the base's own repair stage on
+# its extracted parasitics (flow/eco_repair.tcl).
+$(ECO_SLICE)/stamps/repair.sha256: $(ECO_SLICE)/route.odb FORCE
+	$(call stamp,$@,$(ECO_SLICE)/route.odb flow/extract.tcl flow/eco_repair.tcl flow/eco.tcl $(ECO_FLOW), \
+	  threads $(ECO_THREADS) scan_free $(SJF_SCAN_FREE))
+
+$(ECO_SLICE)/eco.odb: $(ECO_SLICE)/stamps/repair.sha256
+	$(call run_stage,sjf_slice,eco_extract,BUILD_DIR=$(ECO_SLICE) EXTRACT_INPUT=route $(ECO_OPENROAD) \
+	  flow/extract.tcl,$(ECO_SLICE))
+	$(call run_stage,sjf_slice,eco_repair,$(ECO_ENV) ECO_ROUND=1 $(ECO_OPENROAD) flow/eco_repair.tcl,$(ECO_SLICE))
+
+# The round leaves a few picoseconds on lane 1's window loads, which SLVT
+# flavours of the cells on those paths close without new routing
+# (flow/eco_vt.tcl).
+$(ECO_SLICE)/stamps/vt.sha256: $(ECO_SLICE)/eco.odb FORCE
+	$(call stamp,$@,$(ECO_SLICE)/eco.odb $(ECO_SLICE)/eco_after.spef flow/eco_vt.tcl $(ECO_FLOW), \
+	  threads $(ECO_THREADS) scan_free $(SJF_SCAN_FREE))
+
+$(ECO_SLICE)/eco_vt.odb: $(ECO_SLICE)/stamps/vt.sha256
+	$(call run_stage,sjf_slice,eco_vt,$(ECO_ENV) $(ECO_OPENROAD) flow/eco_vt.tcl,$(ECO_SLICE))
+
 # TIMING OF THE BASE AND THE ECO
 # Extracted parasitics, setup and hold at both corners, and the arbiter loop
-# at the SRAM chip enables. loop_trial.txt sets the loop's worst slack in the
-# ECO against the base.
+# at the SRAM chip enables, for the base, the routed patch and the repaired
+# ECO. loop_trial.txt sets the loop's worst slack in the repaired ECO against
+# the base.
+ECO_TIMING_ODB_base = $(ECO_BASE_ODB)
+ECO_TIMING_ODB_function = $(ECO_SLICE)/route.odb
+ECO_TIMING_ODB_repair = $(ECO_SLICE)/eco_vt.odb
+
 $(ECO_SLICE)/stamps/timing_%.sha256: FORCE
-	$(call stamp,$@,$(if $(filter base,$*),$(ECO_BASE_ODB),$(ECO_SLICE)/route.odb) flow/eco_timing.tcl \
+	$(call stamp,$@,$(ECO_TIMING_ODB_$*) flow/eco_timing.tcl \
 	  $(ECO_FLOW),threads $(ECO_THREADS) scan_free $(SJF_SCAN_FREE))
 
 $(ECO_SLICE)/reports/eco_base_loop.rpt: $(ECO_SLICE)/base.odb $(ECO_SLICE)/stamps/timing_base.sha256
@@ -91,14 +122,19 @@ $(ECO_SLICE)/reports/eco_function_loop.rpt: $(ECO_SLICE)/route.odb $(ECO_SLICE)/
 	$(call run_stage,sjf_slice,eco_function_timing,$(ECO_ENV) ECO_CHECKPOINT=route.odb ECO_REPORT=eco_function \
 	  $(ECO_OPENROAD) flow/eco_timing.tcl,$(ECO_SLICE))
 
-$(ECO_SLICE)/reports/loop_trial.txt: $(ECO_SLICE)/reports/eco_base_loop.rpt $(ECO_SLICE)/reports/eco_function_loop.rpt
+$(ECO_SLICE)/reports/eco_repair_loop.rpt: $(ECO_SLICE)/eco_vt.odb $(ECO_SLICE)/stamps/timing_repair.sha256
+	$(call run_stage,sjf_slice,eco_repair_timing,$(ECO_ENV) ECO_CHECKPOINT=eco_vt.odb ECO_REPORT=eco_repair \
+	  $(ECO_OPENROAD) flow/eco_timing.tcl,$(ECO_SLICE))
+
+$(ECO_SLICE)/reports/loop_trial.txt: $(ECO_SLICE)/reports/eco_base_loop.rpt $(ECO_SLICE)/reports/eco_repair_loop.rpt
 	python3 scripts/eco_loop_trial.py $^ > $@
 	@cat $@
 
 eco-slice-base-timing: $(ECO_SLICE)/reports/eco_base_loop.rpt
 
 eco-slice-route: eco-slice-synth
-	@$(MAKE) --no-print-directory $(ECO_SLICE)/route.odb $(ECO_SLICE)/reports/loop_trial.txt
+	@$(MAKE) --no-print-directory $(ECO_SLICE)/route.odb $(ECO_SLICE)/reports/eco_function_loop.rpt \
+	  $(ECO_SLICE)/eco_vt.odb $(ECO_SLICE)/reports/loop_trial.txt
 
 .PHONY: eco-slice-base-timing eco-slice-route
 
@@ -111,11 +147,11 @@ eco-slice-route: eco-slice-synth
 ECO_BASE_CHAINS = $(dir $(ECO_BASE_ODB))reports/scan_chains.txt
 ECO_CHAIN_FILE ?= $(ECO_SLICE)/reports/scan_chains.txt
 
-$(ECO_SLICE)/stamps/named.sha256: $(ECO_SLICE)/route.odb FORCE
-	$(call stamp,$@,$(ECO_SLICE)/route.odb $(ECO_BASE_ODB) flow/eco_names.tcl)
+$(ECO_SLICE)/stamps/named.sha256: $(ECO_SLICE)/eco_vt.odb FORCE
+	$(call stamp,$@,$(ECO_SLICE)/eco_vt.odb $(ECO_BASE_ODB) flow/eco_names.tcl)
 
 $(ECO_SLICE)/named.odb: $(ECO_SLICE)/stamps/named.sha256
-	$(call run_stage,sjf_slice,eco_names,ECO_ODB=$(ECO_SLICE)/route.odb ECO_BASE_ODB=$(ECO_BASE_ODB) \
+	$(call run_stage,sjf_slice,eco_names,ECO_ODB=$(ECO_SLICE)/eco_vt.odb ECO_BASE_ODB=$(ECO_BASE_ODB) \
 	  ECO_NAMED_ODB=$@ $(ECO_OPENROAD) flow/eco_names.tcl,$(ECO_SLICE))
 
 $(ECO_SLICE)/stamps/eco_chains.sha256: $(ECO_SLICE)/named.odb FORCE

@@ -23,9 +23,12 @@ HANDOFF_FILES_base = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level,$(le
   $(foreach sdc,$(HANDOFF_SDC),$(sdc):$(sdc))
 
 # The ECO revision changes the slice alone. Its ports are those of the base,
-# so the top's netlist, parasitics and constraints carry over.
+# so the top's netlist, parasitics and constraints carry over, and the top's
+# GDS is the base layout streamed with the ECO slice (make eco-top-gds).
 HANDOFF_FILES_eco = $(call handoff_level,sjf_slice,$(HANDOFF_ECO_BUILD)) \
-  $(foreach level,sjf_reorder sjf_top,$(call handoff_level,$(level),$(HANDOFF_BUILD))) \
+  $(call handoff_level,sjf_reorder,$(HANDOFF_BUILD)) \
+  $(HANDOFF_ECO_BUILD)/sjf_top/final.gds:sjf_top/final.gds \
+  $(foreach file,final.v final.spef,$(HANDOFF_BUILD)/sjf_top/$(file):sjf_top/$(file)) \
   $(foreach sdc,$(HANDOFF_SDC),$(sdc):$(sdc))
 
 # The top's GDS merges each partition's GDS, and its stamp holds the sha256
@@ -33,9 +36,10 @@ HANDOFF_FILES_eco = $(call handoff_level,sjf_slice,$(HANDOFF_ECO_BUILD)) \
 # was routed again since then would go out twice in two versions, once on its
 # own and once inside the top, so the hand-off stops unless
 # HANDOFF_ACCEPT_STALE_TOP=1, which records the difference in stale_top.txt.
-# In the ECO revision the top's GDS still holds the base slice until the top
-# is streamed again with the ECO slice.
-HANDOFF_TOP_STAMP = $(HANDOFF_BUILD)/sjf_top/stamps/gds.sha256
+HANDOFF_TOP_GDS_base = $(HANDOFF_BUILD)/sjf_top/final.gds
+HANDOFF_TOP_GDS_eco = $(HANDOFF_ECO_BUILD)/sjf_top/final.gds
+HANDOFF_TOP_STAMP_base = $(HANDOFF_BUILD)/sjf_top/stamps/gds.sha256
+HANDOFF_TOP_STAMP_eco = $(HANDOFF_ECO_BUILD)/sjf_top/stamps/gds.sha256
 
 # COPY ONE REVISION
 # Layout runs may rewrite a file while it is copied, so each copy keeps its
@@ -65,13 +69,13 @@ define handoff_copy
 
 	@stage=$(HANDOFF_DIR)/$(1).new; \
 	stale=0; \
-	if [ ! -f $(HANDOFF_TOP_STAMP) ] || [ $(HANDOFF_TOP_STAMP) -nt $(HANDOFF_BUILD)/sjf_top/final.gds ]; then \
-	  echo "handoff $(1): no record of the partitions in $(HANDOFF_BUILD)/sjf_top/final.gds" | tee -a $$stage/stale_top.txt; \
+	if [ ! -f $(HANDOFF_TOP_STAMP_$(1)) ] || [ $(HANDOFF_TOP_STAMP_$(1)) -nt $(HANDOFF_TOP_GDS_$(1)) ]; then \
+	  echo "handoff $(1): no record of the partitions in $(HANDOFF_TOP_GDS_$(1))" | tee -a $$stage/stale_top.txt; \
 	  stale=1; \
 	else \
 	  for key in $(foreach partition,$(HANDOFF_PARTITIONS),$(partition)/final.gds $(partition)/views/$(partition)_final.lef); do \
 	    merged=$$(awk -v key=$$key '$$2 == key || substr($$2, length($$2) - length(key)) == "/" key { print $$1 }' \
-	      $(HANDOFF_TOP_STAMP)); \
+	      $(HANDOFF_TOP_STAMP_$(1))); \
 	    handed=$$(awk -v key=$$key '$$2 == key { print $$1 }' $$stage/manifest.sha256); \
 	    if [ -z "$$merged" ]; then \
 	      echo "handoff $(1): the top's GDS was streamed without $$key" | tee -a $$stage/stale_top.txt; stale=1; \
