@@ -528,3 +528,9 @@ Nothing below is closed.
 The slice (run 12e), the reorder partition (run 18) and the top (run 18) are
 signed off, and flat timing across the levels passes at both corners in both
 modes (run 18, hold at FF +0.6 ps in functional mode).
+
+Revision 2 is signed off at the slice and at the top (run 19): the ECO slice
+with setup +11.1 ps and hold +10.0 ps at FF, the ECO top with the base top's
+figures. Flat timing with the revision-2 slice passes at both corners in
+both modes (setup +11.1 ps at SS and hold +0.7 ps at FF in functional mode,
+a run outside the make rule).

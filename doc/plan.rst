@@ -267,7 +267,10 @@ which need no bank, since ingress never has build and probe rows in flight
 together. One compare of the heads' sequence numbers, straight from the
 window flops, takes the place of the priority bit in the grant while the mode
 bit is set. It runs beside the busy-bank terms and stays off the path from
-the busy banks to the grant.
+the busy banks to the grant. The arbiter loop, from the busy and window
+flops through the grant to the banks' chip enables, keeps 73.1 ps of slack
+at SS in the routed base slice (run 12e), and revision 2 takes 11.8 ps of
+it once routed and repaired (run 19).
 
 Bank pins at cycle t, in order of precedence: the clear (write 0), an insert
 write-back, a grant (read). Grant to a bank also being written is excluded by

@@ -403,3 +403,36 @@ OCV. Figures before routing are estimates.
      - 0 router markers, drc passed
      - 85.5% routed (partitions included)
      - handshake pins beside the egress queue, ring clock leaves mended, gates and early port registers delayed, weak drivers sized up; SIGNOFF PASS, 29 checks; flat timing passes
+   * - 19
+     - efc2974
+     - sjf_slice (ECO)
+     - routed on the signed-off slice, one repair round, Vt swaps, signoff run with ``--record``
+     - +11.1
+     - 0
+     - +10.0 fast
+     -
+     - 0 router markers, drc passed
+     - 166 cells added or moved
+     - compare of the two heads in place of the age flags; loop +61.3 ps (11.8 ps used); SIGNOFF PASS, 29 checks
+   * - 19
+     - efc2974
+     - sjf_top (ECO)
+     - base top with the ECO slice streamed in, signoff run with ``--record``
+     - +28.7
+     - 0
+     - +2.8 fast
+     -
+     - drc passed
+     - as the base top
+     - levels passes on the ECO slice's report; SIGNOFF PASS, 29 checks
+   * - 20
+     - 88841e0
+     - sjf_top views
+     - sta trials on run 18's databases, no rebuild
+     -
+     -
+     -
+     -
+     -
+     -
+     - causes of the views' optimism; check arcs over pin slew with the derate leave 4 groups over 6 ps (148 in run 18); not applied

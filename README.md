@@ -23,32 +23,45 @@ The routed reorder partition (run 09) is in `runs/reorder_final.png`, its drop m
 top placed (run 03) in `runs/top_placed.png`, and the slice after global
 route (run 04) in `runs/slice_grt.png`.
 
-**Status: the base revision is signed off at every level (slice run 12e, reorder partition and top run 18); the ECO revision (revision 2) is routed and not signed off. RTL frozen (tag `rtl-freeze`), outlines fixed.**
-The top is signed off: SIGNOFF PASS, 29 checks (run 18, `build/signoff/sjf_top_18d`,
-flow of commit 8318fde), setup +28.7 ps and hold +2.8 ps, port skew 33.1 ps
-against 45.45 ps, clock slew 52.3 ps at TT against 60 ps, drc clean in the
-370 windows that the deck sampled. The reorder partition is signed off:
-SIGNOFF PASS, 28 checks (run 18, its record files' bar vias redrawn after the
-top's drc found them). The slice is signed off: SIGNOFF PASS, 28 checks (run
-12e, flow of commit bc8ff2d). Flat timing across all levels passes at SS and
-FF in both modes (run 18, hold +0.6 ps at FF in functional mode), and the
-top's scan chains shift (9 chains, 50,484 flops). Run 18's top has the
-egress handshake pins beside the egress queue, a ring clock tree with its
-leaves mended, and four repair rounds on the routed database (the later
-three delay clock gates and early port registers, size up weak drivers of
-long nets and split slow clock leaves); `runs/18-bar-landings-ring-leaves-skew.rst`.
-The partitions' views still read paths into a partition up to 48.8 ps better
-than flat timing (listed below). The ECO revision (older-first grant with
-eight registered age flags) is routed into the signed-off slice with 0 router
-markers and the arbiter loop at +14.7 ps (base +73.1), but the age flags' own
-next state misses setup by 448.6 ps and the ECO adds or moves 489 cells
-against its limit of 400, so its sign-off fails on slack, electrical and that
-goal (run 17). No `make signoff` from an empty build folder has been run, so
-issue-level closure of the flow is open.
-`signoff run --release` passes on all three base levels: slice and reorder
-partition 29 checks, top 30 checks (run 18, `build/signoff/release_*`). The
-tag `v1.0` is not set, since revision 2 is not signed off.
-`make check` passed on a clean clone of commit c1aaa48 (13 of 13 steps, 8 min 49 s).
+**Status: the base revision is signed off at every level (slice run 12e, reorder partition and top run 18), and revision 2 (the functional ECO) is signed off at the slice and at the top (run 19). RTL frozen (tag `rtl-freeze`), outlines fixed. No `make signoff` from an empty build folder has completed, and the partitions' views still read better than flat timing, so the design is not closed.**
+
+The top is signed off: SIGNOFF PASS, 29 checks (run 18, flow of commit
+8318fde), setup +28.7 ps and hold +2.8 ps, port skew 33.1 ps against
+45.45 ps, clock slew 52.3 ps at TT against 60 ps, drc clean in the 370
+windows that the deck sampled. The reorder partition is signed off: SIGNOFF
+PASS, 28 checks (run 18). The slice is signed off: SIGNOFF PASS, 28 checks
+(run 12e, flow of commit bc8ff2d). Flat timing across all levels passes at
+SS and FF in both modes (run 18, hold +0.6 ps at FF in functional mode), and
+the top's scan chains shift (9 chains, 50,484 flops). `signoff run
+--release` passes on all three base levels: slice and reorder partition 29
+checks, top 30 checks (run 18, `build/signoff/release_*`).
+
+Revision 2 compares the two heads' sequence numbers straight from the window
+flops and uses the result in place of the rotating priority bit while
+MODE.older_first is set (run 19, `runs/19-eco-head-compare.rst`). Routed
+into the signed-off slice, with one repair round on its extracted parasitics
+and SLVT flavours on its last setup paths, it adds or moves 166 cells
+against the limit of 400 and leaves the arbiter loop at +61.3 ps (base
++73.1 ps). The ECO slice signs off: SIGNOFF PASS, 29 checks (setup +11.1 ps,
+hold +10.0 ps at FF, `build/signoff/sjf_slice_eco`). The ECO top
+(the base top's database and netlist with the revision-2 slice's views and
+GDS) signs off too: SIGNOFF PASS, 29 checks, setup +28.7 ps and hold
++2.8 ps at FF, drc clean in the 370 windows the deck sampled
+(`build/signoff/sjf_top_eco`), and flat timing with the revision-2 slice
+passes at both corners in both modes (hold +0.7 ps at FF, run 19). The
+revision-2 hand-off (`make handoff-eco`) holds 23 files in
+`build/handoff/eco`. `signoff run --release` passes on the ECO slice (30
+checks, `build/signoff/release_sjf_slice_eco`); on the ECO top it has not
+finished.
+
+The partitions' views read paths into a partition up to 48.8 ps better than
+flat timing (listed below, causes in run 20). A full `make signoff` from an
+empty build folder was started in a fresh clone of 88841e0: it rebuilt the
+reorder partition byte for byte as run 18 (netlist, DEF and views), and the
+slice's detailed route was killed by the kernel for memory beside the ECO
+runs and stopped a second time to keep the ECO's repair round in memory, so
+the run did not finish. The tag `v1.0` is not set.
+`make check` passed on clean clones of commits 69dc8b7 and efc2974 (13 of 13 steps).
 Known misses stand in `signoff/pending`; the figures below name their runs,
 and `runs/index.rst` gives each run's commit.
 
@@ -59,8 +72,8 @@ timing rests on the kit's typical-only fakeram views, so these are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 909 ps at SS, 5% OCV, 25 ps setup uncertainty | slice +15.3 ps (run 12d, after three repair rounds on the routed database; -31.2 ps in run 10); reorder +28.6 ps (run 18; +24.9 ps in run 17); top +28.7 ps (run 18, after four repair rounds; -9.1 ps in run 17, -617.9 ps in run 08); ECO slice -447.8 ps at the age flags (run 17) | 08, 12, 17, 18 |
-| arbiter loop reserve for the ECO | at least 90 ps after routing (plan) | 73.1 ps in the routed slice of run 12d (46.2 ps in run 10), below the plan's 90. Routed ECO on that slice: the first ECO RTL (a 9-bit compare in front of the grant) left the loop at -149.0 ps (run 15's record); the registered age flags leave it at +14.7 ps, 58.4 ps used (run 17) | 10, 12, 15, 17 |
+| core clock | 909 ps at SS, 5% OCV, 25 ps setup uncertainty | slice +15.3 ps (run 12d, after three repair rounds on the routed database; -31.2 ps in run 10); reorder +28.6 ps (run 18; +24.9 ps in run 17); top +28.7 ps (run 18, after four repair rounds; -9.1 ps in run 17, -617.9 ps in run 08); ECO slice +11.1 ps (run 19; -448.6 ps with the age flags of run 17) | 08, 12, 17, 18, 19 |
+| arbiter loop reserve for the ECO | at least 90 ps after routing (plan) | 73.1 ps in the routed slice of run 12d (46.2 ps in run 10), below the plan's 90. Routed ECO on that slice: the first ECO RTL (a 9-bit compare in front of the grant) left the loop at -149.0 ps (run 15's record); the registered age flags left it at +14.7 ps (run 17); the compare of the two heads leaves it at +61.3 ps, 11.8 ps used (run 19) | 10, 12, 15, 17, 19 |
 | throughput | at least 1.8 rows per cycle (goal 1800 per 1000 cycles) | 1830 per 1000 cycles, RTL, CQ_DEPTH 8; 1832 with the ECO's older-first grant on | 01, bench `workload` |
 | build rate | one key per cycle per slice | 0.968 to 0.975 | 01, bench `build` (open) |
 | hold | no negative slack at any corner | slice +9.8 ps at FF (run 12d); reorder +10.2 ps at FF (run 18); top +2.8 ps at FF (run 18; -46.7 ps in run 15); flat timing +0.6 ps at FF in func mode (run 18; -6.9 ps in run 17) | 12, 15, 17, 18 |
@@ -73,11 +86,11 @@ timing rests on the kit's typical-only fakeram views, so these are estimates.
 | routing layers | partitions M6 (supply M7), top M7, M8 and M9 power | every level routed to 0 router markers within those layers | 07, 11c, 12 |
 | static IR drop | 3% per rail (0.5% a partition, 2.5% top) | slice 0.390% VDD and 0.431% VSS (run 10), passing again in run 12d; reorder passes (run 18; 0.26% VDD and 0.29% VSS in run 11c); top 1.44% VDD and 2.05% VSS (run 18; 3.27% and 4.40% in run 08) | 08, 11c, 12, 18 |
 | size | about 118,000 placed cells, 44 macros | 189,400 synthesized cells (4 x 38,495 + 10,607 + 24,813), 44 macros | 02, 09 |
-| cycle-exact model | every port cycle equal to the model, RTL and netlists | bench passes on the RTL at every level and on the ECO RTL with the bit off and on; gate simulation passes on the final netlists of every level (top run 18) and of the ECO slice (run 17) | CI, 12, 17, 18 |
+| cycle-exact model | every port cycle equal to the model, RTL and netlists | bench passes on the RTL at every level and on the ECO RTL with the bit off and on; gate simulation passes on the final netlists of every level (top run 18) and of the ECO slice (run 19) | CI, 12, 18, 19 |
 | coverage | 90% of lines and branches at every level | 100% of lines and branches at every level | CI from run 06 |
-| mutants | 26 of 30 and 14 of 20 caught | pass at every level; the survivors of the base are caught by a bench run or proved equivalent (`make proofs`), but for control survivor 99 of the top's run 18 (slice 3's verdict space stuck at 1 in reset), which has no test; ECO slice 30 of 30 after the third hot-key phase; ECO top: slice 3's `ahead[1]` mutant survives | CI, 18 |
-| scan shift | every chain flushes and shifts a pattern | final netlists: slice 8 chains and 9,558 flops (run 10), reorder 8 and 1,431 (run 11c), top 9 chains and 50,484 flops through the signed-off partitions (run 18), ECO slice 8 chains and 9,567 flops (run 17) | 10, 11c, 17, 18 |
-| sign-off | SIGNOFF PASS at every level, both revisions | base: slice PASS, 28 checks (run 12e); reorder PASS, 28 checks (run 18); top PASS, 29 checks (run 18); `--release` passes on all three (run 18). ECO slice not signed off (run 17: slack, slew, cell goal); ECO top not signed off (run 18 without drc: levels on the ECO slice's verdict) | 12, 17, 18 |
+| mutants | 26 of 30 and 14 of 20 caught | pass at every level and in both revision-2 configurations; every survivor is caught by a bench run or proved equivalent at the ports the top reads (`make proofs`), control survivor 99 of the top (slice 3's verdict space loaded with 1 in reset) included; the revision-2 configurations leave only the base's survivors (run 19) | CI, 18, 19 |
+| scan shift | every chain flushes and shifts a pattern | final netlists: slice 8 chains and 9,558 flops (run 10), reorder 8 and 1,431 (run 11c), top 9 chains and 50,484 flops through the signed-off partitions (run 18), ECO slice 8 chains and 9,559 flops (run 19) | 10, 11c, 18, 19 |
+| sign-off | SIGNOFF PASS at every level, both revisions | base: slice PASS, 28 checks (run 12e); reorder PASS, 28 checks (run 18); top PASS, 29 checks (run 18); `--release` passes on all three (run 18). Revision 2: slice PASS, 29 checks, and `--release` PASS, 30 checks (run 19); top PASS, 29 checks (run 19), its `--release` run not finished | 12, 18, 19 |
 
 Fixed outlines (with the RTL freeze): the top's die 768.2 x 236.5 um
 (181,696 um2, core 766.0 x 234.4 um), the slice 159.6 x 222.5 um
@@ -86,79 +99,65 @@ Fixed outlines (with the RTL freeze): the top's die 768.2 x 236.5 um
 
 ## Open items
 
-Details in `runs/17-west-strip-repair-eco.rst` and
-`runs/18-bar-landings-ring-leaves-skew.rst`.
+Details in `runs/18-bar-landings-ring-leaves-skew.rst`,
+`runs/19-eco-head-compare.rst` and `runs/20-view-check-arcs.rst`.
 
 - Partition views against flat timing (`make views-vs-flat`, run 18): 148
-  of 236 port-group rows differ by more than 6 ps. The clock-to-output arcs
-  agree within 8 ps in setup, but paths into a partition read up to 48.8 ps
-  better in setup and 26.4 ps better in hold with the views, and hold out of
-  a slice's ring output up to 26.4 ps. The setup and hold arcs that
-  `write_timing_model` writes are single numbers, and a model written with
-  the partition's 5% derate gave the same numbers as one written without it
-  (run 17 trial), so the derate cannot be put into them that way. The top's
-  flow SDC keeps 20 ps more uncertainty at the partitions' clock pins
-  meanwhile, and flat timing passes (run 18).
+  of 236 port-group rows differ by more than 6 ps, worst +48.8 ps
+  (`u_slice0/in1_row`, setup). Trials on run 18's databases (run 20) found
+  three causes: `write_timing_model` sets every derate aside (so the derate
+  lines in `flow/final_views.tcl` do nothing and the SRAMs' 10% is not in
+  the views either), it folds the partition SDC's BUFx2 driver into check
+  arcs that have no slew axis, and it gives the fast view the late
+  clock-to-output arcs. Views whose check arcs are measured over the pin's
+  slew with the partition's derate, and whose fast clock-to-output arcs take
+  the early arrival, left 4 groups over 6 ps (worst +8.1 ps, on boundary
+  nets). That writer was not applied, because it rebuilds the whole top,
+  whose hold at FF is +2.8 ps. The top's flow SDC keeps 20 ps more
+  uncertainty at the partitions' clock pins meanwhile, and flat timing
+  passes (run 18).
 - The top's thinnest figures are hold at FF, +2.8 ps at sign-off and +0.6 ps
   in flat timing (run 18).
-- Slice: the arbiter loop keeps 73.1 ps against the plan's 90 ps reserve (run 12d).
-- Functional ECO (older-first grant, revision 2, run 17): the patches in
-  `eco/` (eight registered age flags, loaded one cycle ahead through the
-  conflict queues' selects, and the mode bit) are placed and routed into the
-  signed-off slice by `make eco-slice-route`, then named, chained, finished,
-  streamed and given views by `make eco-slice-finish`. 480 cells added, 36
-  removed, 9 moved, 27 resized; 0 router markers; the arbiter loop at
-  +14.7 ps (base +73.1 ps; the first ECO RTL left it at -149.0 ps). Misses:
-  the age flags' next state at -447.8 ps at SS. Its path runs from the
-  conflict queue's back-store count through the fill select's buffer tree
-  (1,018 ps) into the 8-bit compare of the fill entry's sequence number and
-  the flags' load muxes, so the compare sits behind the fill select in the
-  same cycle and no sizing closes it; a trial that tapped earlier and sized
-  the flags routed the flags at -329.9 ps but the loop at -175.9 ps and was
-  taken back. Slew is over the limit on 37 pins of the new cells, and 489
-  cells are added or moved against 400 (`make eco-checks`: cells fail; clock
-  tree, new flops, chains and equivalence pass; `make eco-checks-bad` fails
-  on all 8 cases; `make eco-scan-shift` passes). Its sign-off
-  (`signoff/sjf_slice_eco.toml`, run 17) fails on slack, electrical and the
-  cell goal; 26 checks pass, among them frozen, equiv, rtl, bench, gatesim,
-  drc and lvs. The age-flag compare mutant that survived is now caught by a
-  third phase of the `hot_keys` run (lane 1 runs ahead in slice 0 while lane
-  0's older rows refill its window); the bench and mutants checks of the
-  slice configuration pass with 30 of 30 mutants caught (`signoff run --only
-  bench,mutants`, not recorded).
-- ECO top (`signoff/sjf_top_eco.toml`, run 18, with `--only` on every check
-  but drc): 25 checks pass, slack and clocks among them now that the base top
-  passes; levels stays open on the ECO slice's verdict. Its drc has never
-  been run. A mutant of the age-flag logic in slice 3 (`ahead[1]` inverted
-  in the `keep1[1]` term) survives every run. By reasoning and a counter in
-  a scratch bench, slice 3 never keeps lane 0's window slot while lane 1
-  holds two rows and is not granted, because nothing behind slice 3 stalls
-  it and no bank is busy during probes, so no traffic at the top can reach
-  it; no proof of that has been written.
-- Hand-off of revision 2 (`make handoff-eco`) and release 1.0 (tag `v1.0`)
-  are not done, since revision 2 is not signed off. `signoff run --release`
-  passes on the base's three levels (run 18) and has not been run on the
-  revision-2 configurations.
-- No `make signoff` from an empty build folder has been run on the flow of
-  run 18. `make handoff` wrote the base revision's hand-off from run 18's
-  databases (23 files with their sha256 in `build/handoff/base`).
+- Slice: the arbiter loop keeps 73.1 ps against the plan's 90 ps reserve
+  (run 12d). Revision 2 takes 11.8 ps of it (run 19).
+- Revision 2 rests on the ingress rule that build and probe rows are never
+  in flight together: only then do conflicts meet at the two heads alone.
+  The proof of the older-first grant assumes it (`proofs/README.md`), and
+  ingress enforces it; a slice driven on its own with build rows in lane 0
+  and probe rows in lane 1 would settle a clash behind lane 0's head by the
+  heads' ages.
+- No `make signoff` from an empty build folder has completed. The one
+  started in this round (a fresh clone of 88841e0, with `build/` empty)
+  rebuilt the reorder partition exactly as run 18, and its slice route was
+  lost for memory beside the ECO runs. The parallel `make signoff` (its
+  chains side by side) has not run whole yet. By the stage times of runs 12e
+  and 18, its longest chain (the slice's build, the top's build and the
+  top's sign-off) takes about 5.5 hours, and it needs the machine to itself
+  (the slice's detailed route holds 23.5 GB).
+- `make handoff` wrote the base revision's hand-off from run 18's databases
+  (23 files with their sha256 in `build/handoff/base`), and `make
+  handoff-eco` the revision-2 hand-off from run 19 (23 files in
+  `build/handoff/eco`, the top's GDS streamed with the revision-2 slice).
+  Release 1.0 (tag `v1.0`) waits for the full `make signoff`.
 - Build rate: the cascade loads 0.97 keys per cycle per slice against one
   (run 01); the four-entry queues between slices stall the insert windows.
 - Cell counts are above the architecture's estimates at every level (run 02),
   below the locked ceilings.
-- Mutant survivors: the drop-tag and slice-ready survivors are proved
-  equivalent at the ports the top reads (`make proofs`, part of `make
-  check`); the status-table window hit and the test-mode read side are
-  caught by the filter and reset runs. The top's run 18 also left control
-  survivor 99 (slice 3's lane 0 verdict space stuck at 1 in reset), which no
-  test or proof covers yet. Under heavy machine load the sign-off's own
-  proof of slice 3's space copy stuck at 1 can stay undecided, which leaves
-  it a survivor.
+- Mutant survivors: the drop-tag, slice-ready and verdict-space survivors
+  are proved equivalent at the ports the top reads (`make proofs`, part of
+  `make check`); the status-table window hit and the test-mode read side are
+  caught by the filter and reset runs. Under heavy machine load the
+  sign-off's own proof of a survivor can stay undecided, which leaves it a
+  survivor in that run.
 - The top's back-end scripts still repeat parts of the partitions' (chain
   tracing, corner loading), the ECO's chain stage repeats the chain walk of
   `flow/trace_scan_chains.tcl`, and the top's second and third repair rounds
   (`flow/sjf_top/eco_skew.tcl`, `flow/sjf_top/eco_clock.tcl`) repeat the same
-  nine-line hook on the first legalization.
+  nine-line hook on the first legalization. Sharing the first two would
+  restamp and rebuild both partitions.
+- `flow/eco_repair.tcl` renames the resizer's `estimate_parasitics` for its
+  round, so that nets changed by repair are estimated from placement, since
+  a net of the patch stopped the resizer on its global route (RSZ-0074).
 - No clock slew limit is set in the SDC, so the project has no clock-slew
   script of its own; sign-off's clocks check holds clock pins to 60 ps at TT.
 
@@ -217,7 +216,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. No kit file is copied into the repository
 | `make slice-final`, `make reorder-final`, `make top-final` | scan chains, clock tree, routing and GDS of a level |
 | `make slice-final-views`, `make reorder-final-views` | the abstract and the slow, typical and fast timing views of a routed partition, one corner a session |
 | `make sjf_slice-final-picture` (and `sjf_reorder`, `sjf_top`) | the layout picture of a finished level from its final DEF |
-| `make signoff` | every level to GDS, the sign-off command on each, and the own checks |
+| `make signoff` | every level to GDS, the sign-off command on each, both revisions and the own checks, in chains side by side (`build/signoff/steps/`) |
 | `make scan-shift`, `make flat-timing` | the scan shift simulation and flat timing across the levels |
 | `make four-state` | the four-state reset simulation in Icarus |
 | `make proofs` | the equivalence proofs of mutant survivors |
@@ -231,9 +230,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. No kit file is copied into the repository
 | `make vt-mix-LEVEL` | the SLVT share of a placed level |
 | `signoff run signoff/LEVEL.toml` | the full sign-off run of a level |
 
-Layout stages run on a fixed thread count per level (eight at every level
-since run 09; the slice ran on four before), since their results depend on
-it; `make THREADS=N` sets every level and reruns its stages.
+Layout stages run on a fixed thread count per level (eight for the slice
+and the top, four for the reorder partition, four for the ECO stages), since
+their results depend on it; `make THREADS=N` sets every level and reruns
+its stages.
 
 `build/` is meant to be a link to a folder outside the checkout (for example
 under `/var/cache`), so that a clean clone starts empty.
