@@ -57,10 +57,10 @@ finished.
 The partitions' views read paths into a partition up to 48.8 ps better than
 flat timing (listed below, causes in run 20). A full `make signoff` from an
 empty build folder was started in a fresh clone of 88841e0: it rebuilt the
-reorder partition byte for byte as run 18 (netlist, DEF and views), and the
-slice's detailed route was killed by the kernel for memory beside the ECO
-runs and stopped a second time to keep the ECO's repair round in memory, so
-the run did not finish. The tag `v1.0` is not set.
+reorder partition exactly as run 18 (netlist, DEF and views byte for byte,
+the SPEF but for its date line), and the slice's detailed route was killed
+by the kernel for memory beside the ECO runs and stopped a second time to
+keep the ECO's repair round in memory, so the run did not finish. The tag `v1.0` is not set.
 `make check` passed on clean clones of commits 69dc8b7 and efc2974 (13 of 13 steps).
 Known misses stand in `signoff/pending`; the figures below name their runs,
 and `runs/index.rst` gives each run's commit.
