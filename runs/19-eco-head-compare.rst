@@ -163,8 +163,8 @@ passes on the 370 windows the deck sampled (3,233 s). Its pending row for
 levels was removed.
 
 ``signoff run --release`` on the ECO slice: SIGNOFF PASS, 30 checks
-(``build/signoff/release_sjf_slice_eco``). The ECO top's ``--release`` run
-did not finish before this record.
+(``build/signoff/release_sjf_slice_eco``). On the ECO top: SIGNOFF PASS,
+30 checks (``build/signoff/release_sjf_top_eco``).
 
 ``make handoff-eco`` wrote 23 files into ``build/handoff/eco``. It first
 failed as it must on a copy of the ECO top's stamp that named the base

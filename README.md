@@ -51,8 +51,8 @@ GDS) signs off too: SIGNOFF PASS, 29 checks, setup +28.7 ps and hold
 passes at both corners in both modes (hold +0.7 ps at FF, run 19). The
 revision-2 hand-off (`make handoff-eco`) holds 23 files in
 `build/handoff/eco`. `signoff run --release` passes on the ECO slice (30
-checks, `build/signoff/release_sjf_slice_eco`); on the ECO top it has not
-finished.
+checks, `build/signoff/release_sjf_slice_eco`) and on the ECO top (30
+checks, `build/signoff/release_sjf_top_eco`).
 
 The partitions' views read paths into a partition up to 48.8 ps better than
 flat timing (listed below, causes in run 20). A full `make signoff` from an
@@ -90,7 +90,7 @@ timing rests on the kit's typical-only fakeram views, so these are estimates.
 | coverage | 90% of lines and branches at every level | 100% of lines and branches at every level | CI from run 06 |
 | mutants | 26 of 30 and 14 of 20 caught | pass at every level and in both revision-2 configurations; every survivor is caught by a bench run or proved equivalent at the ports the top reads (`make proofs`), control survivor 99 of the top (slice 3's verdict space loaded with 1 in reset) included; the revision-2 configurations leave only the base's survivors (run 19) | CI, 18, 19 |
 | scan shift | every chain flushes and shifts a pattern | final netlists: slice 8 chains and 9,558 flops (run 10), reorder 8 and 1,431 (run 11c), top 9 chains and 50,484 flops through the signed-off partitions (run 18), ECO slice 8 chains and 9,559 flops (run 19) | 10, 11c, 18, 19 |
-| sign-off | SIGNOFF PASS at every level, both revisions | base: slice PASS, 28 checks (run 12e); reorder PASS, 28 checks (run 18); top PASS, 29 checks (run 18); `--release` passes on all three (run 18). Revision 2: slice PASS, 29 checks, and `--release` PASS, 30 checks (run 19); top PASS, 29 checks (run 19), its `--release` run not finished | 12, 18, 19 |
+| sign-off | SIGNOFF PASS at every level, both revisions | base: slice PASS, 28 checks (run 12e); reorder PASS, 28 checks (run 18); top PASS, 29 checks (run 18); `--release` passes on all three (run 18). Revision 2: slice PASS, 29 checks, and `--release` PASS, 30 checks (run 19); top PASS, 29 checks, and `--release` PASS, 30 checks (run 19) | 12, 18, 19 |
 
 Fixed outlines (with the RTL freeze): the top's die 768.2 x 236.5 um
 (181,696 um2, core 766.0 x 234.4 um), the slice 159.6 x 222.5 um
