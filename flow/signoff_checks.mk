@@ -116,43 +116,65 @@ views-vs-flat:
 # Every level from the checkout to GDS, the sign-off command on each level
 # (partitions first) and the project's own checks. It takes hours, so it runs
 # outside CI. Every step runs, and the summary lists each one.
-# The steps run as chains side by side, within the 15 cores: the partitions
-# together, then the top's build beside the partitions' sign-off and the ECO
-# slice (which needs only the base slice), then the top's sign-off beside the
-# ECO top and the own checks. The slice's build and the top's build lie on the
-# longest chain. A chain goes on after a failed step, so that every step has a
-# verdict.
-SIGNOFF_PARTITIONS := slice-final slice-final-views : reorder-final reorder-final-views
-SIGNOFF_MIDDLE := top-final : slice-signoff reorder-signoff vt-mix-sjf_slice vt-mix-sjf_reorder \
-                  eco-slice-route eco-slice-finish eco-checks eco-checks-bad eco-scan-shift eco-slice-signoff
-SIGNOFF_LAST := top-signoff : eco-top-gds eco-top-signoff : \
-                scan-shift flat-timing views-vs-flat four-state vt-mix-sjf_top
-SIGNOFF_STEPS := $(filter-out :,$(SIGNOFF_PARTITIONS) $(SIGNOFF_MIDDLE) $(SIGNOFF_LAST))
+# Each step starts as soon as the steps it needs have a verdict, so that the
+# top's build does not wait for the ECO slice, nor the ECO chain for the top.
+# A step runs after a failed step too, so that every step has a verdict.
+# SIGNOFF_AFTER_step lists what a step needs. Steps that would write one
+# folder, or that load much memory together, are put in line: the own checks
+# wait for the ECO slice's repair round (24 GB), the ECO checks run in turn
+# since they share the ECO folder's scratch space. The slice's build, then
+# the top's build and sign-off or the ECO slice and the ECO top's sign-off
+# lie on the longest chains.
+SIGNOFF_STEPS := slice-final slice-final-views reorder-final reorder-final-views \
+  slice-signoff vt-mix-sjf_slice reorder-signoff vt-mix-sjf_reorder \
+  top-final top-signoff \
+  eco-slice-route eco-slice-finish eco-slice-signoff eco-checks eco-checks-bad eco-scan-shift \
+  eco-top-gds eco-top-signoff \
+  scan-shift flat-timing views-vs-flat four-state vt-mix-sjf_top
+SIGNOFF_AFTER_slice-final-views := slice-final
+SIGNOFF_AFTER_reorder-final-views := reorder-final
+SIGNOFF_AFTER_slice-signoff := slice-final-views
+SIGNOFF_AFTER_vt-mix-sjf_slice := slice-final-views
+SIGNOFF_AFTER_reorder-signoff := reorder-final-views
+SIGNOFF_AFTER_vt-mix-sjf_reorder := reorder-final-views
+SIGNOFF_AFTER_top-final := slice-final-views reorder-final-views
+SIGNOFF_AFTER_top-signoff := top-final slice-signoff reorder-signoff
+SIGNOFF_AFTER_eco-slice-route := slice-final-views
+SIGNOFF_AFTER_eco-slice-finish := eco-slice-route
+SIGNOFF_AFTER_eco-slice-signoff := eco-slice-finish
+SIGNOFF_AFTER_eco-checks := eco-slice-finish
+SIGNOFF_AFTER_eco-checks-bad := eco-checks
+SIGNOFF_AFTER_eco-scan-shift := eco-checks-bad
+SIGNOFF_AFTER_eco-top-gds := eco-slice-finish top-final
+SIGNOFF_AFTER_eco-top-signoff := eco-top-gds eco-slice-signoff reorder-signoff
+SIGNOFF_AFTER_scan-shift := top-final eco-slice-route
+SIGNOFF_AFTER_flat-timing := scan-shift
+SIGNOFF_AFTER_views-vs-flat := flat-timing
+SIGNOFF_AFTER_four-state := views-vs-flat
+SIGNOFF_AFTER_vt-mix-sjf_top := four-state
 SIGNOFF_LOGS := build/signoff/steps
+# The command that runs one step; a test of the order sets it to a stand-in.
+SIGNOFF_STEP_RUN ?= $(MAKE) --no-print-directory -j1 VT_MIX_DB=final
 
 top-signoff: top-final
 	signoff run signoff/sjf_top.toml -j 4 --out build/signoff/sjf_top_full
 
+# A step's verdict file is written whatever the step gives; the step's make
+# runs on one job, as each stage sets its own threads.
+$(foreach step,$(SIGNOFF_STEPS),$(eval $(SIGNOFF_LOGS)/$(step).verdict: \
+  $(foreach after,$(SIGNOFF_AFTER_$(step)),$(SIGNOFF_LOGS)/$(after).verdict)))
+
+$(SIGNOFF_LOGS)/%.verdict:
+	@echo "$$(date +%H:%M:%S) start $*"
+	@if $(SIGNOFF_STEP_RUN) $* > $(SIGNOFF_LOGS)/$*.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "$$verdict $*" > $@; \
+	  echo "$$(date +%H:%M:%S) $$verdict $*"
+
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/*.verdict
-	@run_chain() { \
-	  for step in "$$@"; do \
-	    if $(MAKE) --no-print-directory VT_MIX_DB=final $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
-	      verdict=PASS; else verdict=FAIL; fi; \
-	    echo "$$verdict $$step" > $(SIGNOFF_LOGS)/$$step.verdict; \
-	    echo "$$(date +%H:%M:%S) $$verdict $$step"; \
-	  done; }; \
-	run_wave() { \
-	  chain=(); \
-	  for step in "$$@" :; do \
-	    if [ "$$step" = : ]; then run_chain "$${chain[@]}" & chain=(); else chain+=("$$step"); fi; \
-	  done; \
-	  wait; }; \
-	run_wave $(SIGNOFF_PARTITIONS); \
-	run_wave $(SIGNOFF_MIDDLE); \
-	run_wave $(SIGNOFF_LAST); \
-	passed=0; failed=0; \
+	@$(MAKE) --no-print-directory -j $(words $(SIGNOFF_STEPS)) $(foreach step,$(SIGNOFF_STEPS),$(SIGNOFF_LOGS)/$(step).verdict)
+	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if grep -q '^PASS' $(SIGNOFF_LOGS)/$$step.verdict 2>/dev/null; then \
 	    passed=$$((passed + 1)); echo "PASS $$step"; \
