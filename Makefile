@@ -12,6 +12,9 @@ export THREADS := $(or $(THREADS),4)
 
 # The flow leaves scan_en free in the constraints, so shift paths get hold repair.
 export SJF_SCAN_FREE := 1
+# Sign-off reads the constraints without it: functional mode holds scan_en
+# at 0 by case analysis, and shift mode times the scan paths.
+SIGNOFF_RUN := env -u SJF_SCAN_FREE signoff run
 
 .DELETE_ON_ERROR:
 

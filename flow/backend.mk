@@ -130,7 +130,7 @@ $(1)-final-views: $$(FINAL_VIEWS_$(2))
 # SIGN-OFF
 # Run whatever the verdict, so that every failing check is listed.
 $(1)-signoff: $(1)-final
-	signoff run signoff/$(2).toml -j 4 --out build/signoff/$(2)_full
+	$(SIGNOFF_RUN) signoff/$(2).toml -j 4 --out build/signoff/$(2)_full
 
 .PHONY: $(1)-chains $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-final-views $(1)-signoff
 endef

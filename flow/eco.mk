@@ -228,10 +228,10 @@ eco-top-gds: $(ECO_TOP)/final.gds
 # SIGN-OFF OF THE ECO REVISION
 # The ECO slice first, since the ECO top reads its report.
 eco-slice-signoff: eco-slice-finish
-	signoff run signoff/sjf_slice_eco.toml -j 4 --out build/signoff/sjf_slice_eco
+	$(SIGNOFF_RUN) signoff/sjf_slice_eco.toml -j 4 --out build/signoff/sjf_slice_eco
 
 eco-top-signoff: eco-top-gds
-	signoff run signoff/sjf_top_eco.toml -j 4 --out build/signoff/sjf_top_eco
+	$(SIGNOFF_RUN) signoff/sjf_top_eco.toml -j 4 --out build/signoff/sjf_top_eco
 
 .PHONY: eco-top-gds eco-slice-signoff eco-top-signoff
 

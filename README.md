@@ -216,7 +216,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. No kit file is copied into the repository
 | `make slice-final`, `make reorder-final`, `make top-final` | scan chains, clock tree, routing and GDS of a level |
 | `make slice-final-views`, `make reorder-final-views` | the abstract and the slow, typical and fast timing views of a routed partition, one corner a session |
 | `make sjf_slice-final-picture` (and `sjf_reorder`, `sjf_top`) | the layout picture of a finished level from its final DEF |
-| `make signoff` | every level to GDS, the sign-off command on each, both revisions and the own checks, in chains side by side (`build/signoff/steps/`) |
+| `make signoff` | every level to GDS, the sign-off command on each, both revisions and the own checks; each step starts once the steps it needs have a verdict, and every step gets one (`build/signoff/steps/`) |
 | `make scan-shift`, `make flat-timing` | the scan shift simulation and flat timing across the levels |
 | `make four-state` | the four-state reset simulation in Icarus |
 | `make proofs` | the equivalence proofs of mutant survivors |
