@@ -13,19 +13,19 @@ ci-hash:
 
 # The top's mutants are the longest step, so it gets the most cores.
 ci-function-sjf_top:
-	signoff run signoff/sjf_top.toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_OUT)/function_sjf_top
+	$(SIGNOFF_RUN) signoff/sjf_top.toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_OUT)/function_sjf_top
 
 ci-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function_$*
+	$(SIGNOFF_RUN) signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function_$*
 
 ci-early-sjf_slice: build/sjf_slice/gpl.odb
-	signoff run signoff/sjf_slice.toml --early build/sjf_slice/gpl.odb -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_sjf_slice
+	$(SIGNOFF_RUN) signoff/sjf_slice.toml --early build/sjf_slice/gpl.odb -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_sjf_slice
 
 ci-early-sjf_reorder: build/sjf_reorder/synth.v
-	signoff run signoff/sjf_reorder.toml --early build/sjf_reorder/synth.v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_sjf_reorder
+	$(SIGNOFF_RUN) signoff/sjf_reorder.toml --early build/sjf_reorder/synth.v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_sjf_reorder
 
 ci-early-sjf_top: build/sjf_top/synth.v
-	signoff run signoff/sjf_top.toml --early build/sjf_top/synth.v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_sjf_top
+	$(SIGNOFF_RUN) signoff/sjf_top.toml --early build/sjf_top/synth.v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_sjf_top
 
 # ECO proofs on a patched copy of its own, so that a routed ECO in the
 # default folder is left alone

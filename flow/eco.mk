@@ -269,7 +269,7 @@ eco-check-equiv:
 	rm -rf $(ECO_EQUIV_DIR)
 	ECO_ODB=$(ECO_CHECK_ODB) ECO_NETLIST=$(ECO_SLICE)/synth.v OUT_DIR=$(ECO_EQUIV_DIR) \
 	  COPY_PATTERN='u_banks.g_bank*.clear_copy*' $(ECO_OPENROAD) scripts/eco_one_clear_copy.tcl
-	signoff run signoff/sjf_slice_eco.toml --only equiv -D odb=$(ECO_EQUIV_DIR)/one_copy.odb \
+	$(SIGNOFF_RUN) signoff/sjf_slice_eco.toml --only equiv -D odb=$(ECO_EQUIV_DIR)/one_copy.odb \
 	  -D synth=$(ECO_EQUIV_DIR)/one_copy.v --out $(ECO_EQUIV_DIR)/signoff | tee $(ECO_EQUIV_DIR)/verdict.txt
 	@grep -q '^PASS  equiv' $(ECO_EQUIV_DIR)/verdict.txt || { echo "the ECO database is not proved equal"; exit 1; }
 
