@@ -230,8 +230,10 @@ eco-top-gds: $(ECO_TOP)/final.gds
 eco-slice-signoff: eco-slice-finish
 	$(SIGNOFF_RUN) signoff/sjf_slice_eco.toml -j 4 --out build/signoff/sjf_slice_eco
 
+# The ECO top's run comes last in make signoff, with little beside it, so it
+# takes twelve cores; drc is most of its hour on four.
 eco-top-signoff: eco-top-gds
-	$(SIGNOFF_RUN) signoff/sjf_top_eco.toml -j 4 --out build/signoff/sjf_top_eco
+	$(SIGNOFF_RUN) signoff/sjf_top_eco.toml -j 12 --out build/signoff/sjf_top_eco
 
 .PHONY: eco-top-gds eco-slice-signoff eco-top-signoff
 

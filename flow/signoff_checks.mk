@@ -157,7 +157,7 @@ SIGNOFF_LOGS := build/signoff/steps
 SIGNOFF_STEP_RUN ?= $(MAKE) --no-print-directory -j1 VT_MIX_DB=final
 
 top-signoff: top-final
-	$(SIGNOFF_RUN) signoff/sjf_top.toml -j 4 --out build/signoff/sjf_top_full
+	$(SIGNOFF_RUN) signoff/sjf_top.toml -j 6 --out build/signoff/sjf_top_full
 
 # A step's verdict file is written whatever the step gives; the step's make
 # runs on one job, as each stage sets its own threads.
