@@ -1,9 +1,12 @@
 # Thread counts are fixed per level, because placement and routing results
 # depend on them. Only the command line changes them (make THREADS=8 sets every
-# level), and every layout stage of a level then runs again.
-THREADS_sjf_slice := $(or $(THREADS),8)
-THREADS_sjf_reorder := $(or $(THREADS),4)
-THREADS_sjf_top := $(or $(THREADS),8)
+# level), and every layout stage of a level then runs again. THREADS from the
+# environment is the four that this file exports to the checks below, seen
+# again by a make that make runs, so it does not count here.
+LEVEL_THREADS := $(if $(filter command line,$(origin THREADS)),$(THREADS))
+THREADS_sjf_slice := $(or $(LEVEL_THREADS),8)
+THREADS_sjf_reorder := $(or $(LEVEL_THREADS),4)
+THREADS_sjf_top := $(or $(LEVEL_THREADS),8)
 SHELL := /bin/bash
 
 export TMPDIR := /tmp
