@@ -436,3 +436,14 @@ OCV. Figures before routing are estimates.
      -
      -
      - causes of the views' optimism; check arcs over pin slew with the derate leave 4 groups over 6 ps (148 in run 18); not applied
+   * - 21
+     - 7dece53
+     - all levels
+     - ``make signoff`` from an empty build folder (first attempt on 5fbb02b stopped)
+     - +28.6 (reorder)
+     - 0
+     - +10.2 fast (reorder)
+     -
+     - drc passed (reorder)
+     - as run 18 (reorder)
+     - sign-off ran under the flow's scan_en branch and a make run by make took four threads for the slice's eight (both fixed); the rebuild equals runs 18 and 12e file by file so far; not finished, see the record

@@ -23,7 +23,7 @@ The routed reorder partition (run 09) is in `runs/reorder_final.png`, its drop m
 top placed (run 03) in `runs/top_placed.png`, and the slice after global
 route (run 04) in `runs/slice_grt.png`.
 
-**Status: the base revision is signed off at every level (slice run 12e, reorder partition and top run 18), and revision 2 (the functional ECO) is signed off at the slice and at the top (run 19). RTL frozen (tag `rtl-freeze`), outlines fixed. No `make signoff` from an empty build folder has completed, and the partitions' views still read better than flat timing, so the design is not closed.**
+**Status: the base revision is signed off at every level (slice run 12e, reorder partition and top run 18), and revision 2 (the functional ECO) is signed off at the slice and at the top (run 19). RTL frozen (tag `rtl-freeze`), outlines fixed. The full `make signoff` from an empty build folder (run 21, commit 7dece53) has not finished: at the time of writing it has rebuilt and signed off the reorder partition byte for byte as run 18 and is in the slice's build. The partitions' views still read better than flat timing. The design is not closed, and v1.0 is not tagged.**
 
 The top is signed off: SIGNOFF PASS, 29 checks (run 18, flow of commit
 8318fde), setup +28.7 ps and hold +2.8 ps, port skew 33.1 ps against
@@ -55,13 +55,19 @@ checks, `build/signoff/release_sjf_slice_eco`) and on the ECO top (30
 checks, `build/signoff/release_sjf_top_eco`).
 
 The partitions' views read paths into a partition up to 48.8 ps better than
-flat timing (listed below, causes in run 20). A full `make signoff` from an
-empty build folder was started in a fresh clone of 88841e0: it rebuilt the
-reorder partition exactly as run 18 (netlist, DEF and views byte for byte,
-the SPEF but for its date line), and the slice's detailed route was killed
-by the kernel for memory beside the ECO runs and stopped a second time to
-keep the ECO's repair round in memory, so the run did not finish. The tag `v1.0` is not set.
-`make check` passed on clean clones of commits 69dc8b7 and efc2974 (13 of 13 steps).
+flat timing (listed below, causes in run 20), with the revision-2 slice as
+with the base (run 21). The first attempt at a full `make signoff` from an
+empty build folder (run 21) found two faults in the make rules, now fixed:
+sign-off ran under the flow's `SJF_SCAN_FREE=1` (so the functional
+constraints left `scan_en` free, and the reorder partition's record check
+failed), and a make started by make took the checks' four threads for the
+slice's eight. The second attempt started from an empty folder at commit
+7dece53; the state of each step is in run 21's record. The tag `v1.0` is
+not set.
+`make check` passed on clean clones of commits 9794b6c and 81f05d4 (13 of
+13 steps); on 7dece53 it passed 12 of 13, the sign-off command's mutant run
+of the slice stopping with "Text file busy" on its own bench script (listed
+below).
 Known misses stand in `signoff/pending`; the figures below name their runs,
 and `runs/index.rst` gives each run's commit.
 
@@ -91,6 +97,13 @@ timing rests on the kit's typical-only fakeram views, so these are estimates.
 | mutants | 26 of 30 and 14 of 20 caught | pass at every level and in both revision-2 configurations; every survivor is caught by a bench run or proved equivalent at the ports the top reads (`make proofs`), control survivor 99 of the top (slice 3's verdict space loaded with 1 in reset) included; the revision-2 configurations leave only the base's survivors (run 19) | CI, 18, 19 |
 | scan shift | every chain flushes and shifts a pattern | final netlists: slice 8 chains and 9,558 flops (run 10), reorder 8 and 1,431 (run 11c), top 9 chains and 50,484 flops through the signed-off partitions (run 18), ECO slice 8 chains and 9,559 flops (run 19) | 10, 11c, 18, 19 |
 | sign-off | SIGNOFF PASS at every level, both revisions | base: slice PASS, 28 checks (run 12e); reorder PASS, 28 checks (run 18); top PASS, 29 checks (run 18); `--release` passes on all three (run 18). Revision 2: slice PASS, 29 checks, and `--release` PASS, 30 checks (run 19); top PASS, 29 checks, and `--release` PASS, 30 checks (run 19) | 12, 18, 19 |
+
+The runs' commits (all in `runs/index.rst`): 01 6b045c2, 02 and 03
+49da3f4, 06 121c407, 07 25882aa, 08 64674c1, 09 7bc772a (partitions) and
+d7cf3b0 (top), 10 cc204b4,
+11 986b4c2, 12d and 12e bc8ff2d, 15 998d366, 17 b33efbd (reorder),
+af6ec5b (top) and ba1645b (ECO slice), 18 544a371 (reorder) and 8318fde
+(top), 19 efc2974, 21 7dece53.
 
 Fixed outlines (with the RTL freeze): the top's die 768.2 x 236.5 um
 (181,696 um2, core 766.0 x 234.4 um), the slice 159.6 x 222.5 um
@@ -126,14 +139,18 @@ Details in `runs/18-bar-landings-ring-leaves-skew.rst`,
   ingress enforces it; a slice driven on its own with build rows in lane 0
   and probe rows in lane 1 would settle a clash behind lane 0's head by the
   heads' ages.
-- No `make signoff` from an empty build folder has completed. The one
-  started in this round (a fresh clone of 88841e0, with `build/` empty)
-  rebuilt the reorder partition exactly as run 18, and its slice route was
-  lost for memory beside the ECO runs. The parallel `make signoff` (its
-  chains side by side) has not run whole yet. By the stage times of runs 12e
-  and 18, its longest chain (the slice's build, the top's build and the
-  top's sign-off) takes about 5.5 hours, and it needs the machine to itself
-  (the slice's detailed route holds 23.5 GB).
+- No `make signoff` from an empty build folder has completed. By the stage
+  times of the last builds its longest chain takes about 7.5 hours (the
+  slice's build about 4, then the ECO slice and the ECO top's sign-off), and
+  the base's about 6.5 (the slice, the top's build, the top's sign-off), so
+  it does not fit in one working window of the machine. The run of commit
+  7dece53 (run 21) is resumed by running `make signoff` again in the same
+  checkout: finished stages are kept by their stamps, and every sign-off
+  step runs again.
+- The sign-off command's mutant runner once stopped with "Text file busy"
+  on a bench script it had just written (`make check` on 7dece53, slice
+  function step, with the machine loaded by a layout run); the same step
+  passed in the runs before and after. It is a race inside the command.
 - `make handoff` wrote the base revision's hand-off from run 18's databases
   (23 files with their sha256 in `build/handoff/base`), and `make
   handoff-eco` the revision-2 hand-off from run 19 (23 files in
