@@ -99,10 +99,47 @@ line):
        fast views
      - run 18
      - equal
-   * - ``sjf_slice``: ``synth.v``, ``placed.odb``, ``cts.odb``,
-       ``grt.odb``
+   * - ``sjf_slice``: ``synth.v``, ``floorplan.odb``, ``placed.odb``,
+       ``chains.odb``, ``cts.odb``, ``grt.odb``, ``route.odb`` (detailed
+       route 5,032 s), ``eco.odb`` and its SPEF (first repair round
+       2,781 s)
      - run 12e
      - equal
+
+At 13:35 the slice was in its second repair round, the only step running. The steps left are the slice's second and third repair rounds,
+its finish, GDS and views, the top's build, the ECO chain, every sign-off
+but the reorder partition's, and the own checks.
+
+The top rebuilt from the same commit
+------------------------------------
+
+Beside the slice's rounds, and at a lower priority, the top was built with
+``make top-final`` in a scratch checkout whose build folder held copies of
+run 12e's slice and run 18's reorder partition. The stamps of both
+partitions held, so only the top ran (synthesis to GDS, four repair
+rounds). Against run 18's top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - files
+     - result
+   * - ``synth.v``, ``floorplan.odb``, ``placed.odb``, ``chains.odb``,
+       ``cts.odb``
+     - equal
+   * - ``grt.odb``
+     - differs in its bytes, with the same stamp and the same log figures
+       (overflow 0, slow setup -33.0 ps, fast hold -6.3 ps)
+   * - ``route.odb`` and its SPEF, ``eco.odb`` to ``eco4.odb``,
+       ``final.odb``, ``final.v``, ``final.def``, ``final.spef``,
+       ``final.gds``
+     - equal
+
+So the committed files rebuild run 18's top exactly, given those
+partitions. The global route checkpoint is the only file that differs; the
+detailed route that starts from it gives the same database, and so does
+every stage after it. This is
+no part of the ``make signoff`` run.
 
 Views against flat timing with the revision-2 slice
 ---------------------------------------------------
