@@ -68,8 +68,8 @@ slice of run 12e through its first repair round), and the top, rebuilt
 from the same commit in a scratch folder beside it, equals run 18's top
 (netlist, DEF, SPEF and GDS). The tag `v1.0` is
 not set.
-`make check` passed on clean clones of commits 9794b6c and 81f05d4 (13 of
-13 steps); on 7dece53 it passed 12 of 13, the sign-off command's mutant run
+`make check` passed on clean clones of commits 9794b6c, 81f05d4 and e46083f
+(13 of 13 steps); on 7dece53 it passed 12 of 13, the sign-off command's mutant run
 of the slice stopping with "Text file busy" on its own bench script (listed
 below).
 Known misses stand in `signoff/pending`; the figures below name their runs,
