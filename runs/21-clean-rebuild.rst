@@ -102,13 +102,15 @@ line):
    * - ``sjf_slice``: ``synth.v``, ``floorplan.odb``, ``placed.odb``,
        ``chains.odb``, ``cts.odb``, ``grt.odb``, ``route.odb`` (detailed
        route 5,032 s), ``eco.odb`` and its SPEF (first repair round
-       2,781 s)
+       2,781 s), ``eco2.odb`` (second round 2,202 s)
      - run 12e
      - equal
 
-At 13:35 the slice was in its second repair round, the only step running. The steps left are the slice's second and third repair rounds,
+At 13:45 the slice was in its third repair round, the only step running. The steps left are the slice's third repair round,
 its finish, GDS and views, the top's build, the ECO chain, every sign-off
-but the reorder partition's, and the own checks.
+but the reorder partition's, and the own checks. The run goes on by
+``make signoff`` again in the same checkout: the stamps keep every
+finished stage, and every sign-off step runs again.
 
 The top rebuilt from the same commit
 ------------------------------------

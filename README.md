@@ -23,7 +23,7 @@ The routed reorder partition (run 09) is in `runs/reorder_final.png`, its drop m
 top placed (run 03) in `runs/top_placed.png`, and the slice after global
 route (run 04) in `runs/slice_grt.png`.
 
-**Status: the base revision is signed off at every level (slice run 12e, reorder partition and top run 18), and revision 2 (the functional ECO) is signed off at the slice and at the top (run 19). RTL frozen (tag `rtl-freeze`), outlines fixed. The full `make signoff` from an empty build folder (run 21, commit 7dece53) has not finished: at the time of writing it has rebuilt and signed off the reorder partition byte for byte as run 18, and is in the slice's second repair round. The partitions' views still read better than flat timing. The design is not closed, and v1.0 is not tagged.**
+**Status: the base revision is signed off at every level (slice run 12e, reorder partition and top run 18), and revision 2 (the functional ECO) is signed off at the slice and at the top (run 19). RTL frozen (tag `rtl-freeze`), outlines fixed. The full `make signoff` from an empty build folder (run 21, commit 7dece53) has not finished: at the time of writing it has rebuilt and signed off the reorder partition byte for byte as run 18, and is in the slice's third repair round. The partitions' views still read better than flat timing. The design is not closed, and v1.0 is not tagged.**
 
 The top is signed off: SIGNOFF PASS, 29 checks (run 18, flow of commit
 8318fde), setup +28.7 ps and hold +2.8 ps, port skew 33.1 ps against
@@ -64,7 +64,7 @@ failed), and a make started by make took the checks' four threads for the
 slice's eight. The second attempt started from an empty folder at commit
 7dece53; the state of each step is in run 21's record. So far every file
 it wrote equals the earlier builds (the reorder partition of run 18, the
-slice of run 12e through its first repair round), and the top, rebuilt
+slice of run 12e through its second repair round), and the top, rebuilt
 from the same commit in a scratch folder beside it, equals run 18's top
 (netlist, DEF, SPEF and GDS). The tag `v1.0` is
 not set.
