@@ -154,7 +154,10 @@ SIGNOFF_AFTER_four-state := views-vs-flat
 SIGNOFF_AFTER_vt-mix-sjf_top := four-state
 SIGNOFF_LOGS := build/signoff/steps
 # The command that runs one step; a test of the order sets it to a stand-in.
-SIGNOFF_STEP_RUN ?= $(MAKE) --no-print-directory -j1 VT_MIX_DB=final
+# Each step's make picks the top's partition views itself: make signoff
+# starts before the routed views exist and exports the placed choice, which
+# the top's steps would otherwise inherit (run 21).
+SIGNOFF_STEP_RUN ?= env -u PARTITION_VIEWS $(MAKE) --no-print-directory -j1 VT_MIX_DB=final
 
 top-signoff: top-final
 	$(SIGNOFF_RUN) signoff/sjf_top.toml -j 6 --out build/signoff/sjf_top_full
