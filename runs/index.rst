@@ -437,13 +437,13 @@ OCV. Figures before routing are estimates.
      -
      - causes of the views' optimism; check arcs over pin slew with the derate leave 4 groups over 6 ps (148 in run 18); not applied
    * - 21
-     - 7dece53
-     - all levels
-     - ``make signoff`` from an empty build folder (first attempt on 5fbb02b stopped)
-     - +28.6 (reorder)
+     - 7dece53, 5e6f790
+     - all levels, both revisions
+     - ``make signoff`` from an empty build folder (first attempt on 5fbb02b stopped), resumed twice; every level GDS and SIGNOFF PASS
+     - as runs 12e, 18, 19
      - 0
-     - +10.2 fast (reorder)
-     -
-     - drc passed (reorder)
-     - as run 18 (reorder)
-     - sign-off ran under the flow's scan_en branch and a make run by make took four threads for the slice's eight (both fixed); the rebuild equals runs 18 and 12e file by file so far; not finished, see the record
+     - as runs 12e, 18, 19
+     - 0
+     - drc passed at every level
+     - as runs 12e, 18, 19
+     - three make faults found and fixed (sign-off under the flow's scan_en branch, four threads for the slice's eight, the top's partition views fixed when make signoff started); every file equals the signed-off builds; views-vs-flat fails as listed

@@ -23,7 +23,7 @@ The routed reorder partition (run 09) is in `runs/reorder_final.png`, its drop m
 top placed (run 03) in `runs/top_placed.png`, and the slice after global
 route (run 04) in `runs/slice_grt.png`.
 
-**Status: the base revision is signed off at every level (slice run 12e, reorder partition and top run 18), and revision 2 (the functional ECO) is signed off at the slice and at the top (run 19). RTL frozen (tag `rtl-freeze`), outlines fixed. The full `make signoff` from an empty build folder (run 21, commit 7dece53) has not finished: at the time of writing it has rebuilt and signed off the reorder partition byte for byte as run 18, and is in the slice's third repair round. The partitions' views still read better than flat timing. The design is not closed, and v1.0 is not tagged.**
+**Status: release 1.0 (tag `v1.0`). One `make signoff` from an empty build folder (run 21) rebuilt every level of both revisions to GDS, every file equal to the signed-off builds of runs 12e, 18 and 19, and gave SIGNOFF PASS at every level of both revisions with the own checks passing, but for views against flat timing, which stays a listed miss. That run was stopped once by the machine, resumed, and found a third fault in the make rules (fixed in commit 5e6f790); its last `make signoff`, at 5e6f790, ended at 18:40:33. RTL frozen (tag `rtl-freeze`), outlines fixed. The design is not closed: the partitions' views read better than flat timing, and the build rate stays below one key per cycle (both in `signoff/pending`).**
 
 The top is signed off: SIGNOFF PASS, 29 checks (run 18, flow of commit
 8318fde), setup +28.7 ps and hold +2.8 ps, port skew 33.1 ps against
@@ -56,18 +56,35 @@ checks, `build/signoff/release_sjf_top_eco`).
 
 The partitions' views read paths into a partition up to 48.8 ps better than
 flat timing (listed below, causes in run 20), with the revision-2 slice as
-with the base (run 21). The first attempt at a full `make signoff` from an
-empty build folder (run 21) found two faults in the make rules, now fixed:
-sign-off ran under the flow's `SJF_SCAN_FREE=1` (so the functional
+with the base (run 21).
+
+The full `make signoff` from an empty build folder (run 21,
+`runs/21-clean-rebuild.rst`) found three faults in the make rules, all
+fixed: sign-off ran under the flow's `SJF_SCAN_FREE=1` (so the functional
 constraints left `scan_en` free, and the reorder partition's record check
-failed), and a make started by make took the checks' four threads for the
-slice's eight. The second attempt started from an empty folder at commit
-7dece53; the state of each step is in run 21's record. So far every file
-it wrote equals the earlier builds (the reorder partition of run 18, the
-slice of run 12e through its second repair round), and the top, rebuilt
-from the same commit in a scratch folder beside it, equals run 18's top
-(netlist, DEF, SPEF and GDS). The tag `v1.0` is
-not set.
+failed), a make started by make took the checks' four threads for the
+slice's eight, and each step inherited the top's partition views that make
+signoff had chosen when it started, before the slice's routed views
+existed (the placed ones, so the top's chain stage stopped). The second
+attempt started from an empty folder at commit 7dece53, was stopped once by
+the machine and resumed; after the third fault the top was built with
+`make top-final` at 5e6f790, and a last `make signoff` at 5e6f790 gave
+every step its verdict, each finished stage kept by its stamp. Its lines:
+
+    SIGNOFF PASS sjf_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sjf_reorder: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sjf_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS sjf_slice_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sjf_top_eco: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SCAN-SHIFT PASS (slice 8 chains, reorder 8, top 9 with 50,484 flops, ECO slice 8)
+    FLAT fast func: setup WNS 200.0 ps, TNS 0.0 ps; hold WNS 0.6 ps, TNS 0.0 ps (both corners, both modes pass)
+    FOUR-STATE PASS, vt-mix PASS at every level, eco-checks and eco-checks-bad PASS
+    VIEWS-VS-FLAT func: 236 rows, worst difference +48.8 ps (u_slice0/in1_row setup), 148 over 6.0 ps
+
+Every file it wrote equals the signed-off builds byte for byte (GDS and
+SPEF dates aside): the slice of run 12e, the reorder partition and the top
+of run 18, the ECO slice of run 19. The stage times add up to about
+8.5 hours (slice 3.9, reorder partition 0.6, top 1.8, ECO slice 2.2).
 `make check` passed on clean clones of commits 9794b6c, 81f05d4 and e46083f
 (13 of 13 steps); on 7dece53 it passed 12 of 13, the sign-off command's mutant run
 of the slice stopping with "Text file busy" on its own bench script (listed
@@ -100,14 +117,14 @@ timing rests on the kit's typical-only fakeram views, so these are estimates.
 | coverage | 90% of lines and branches at every level | 100% of lines and branches at every level | CI from run 06 |
 | mutants | 26 of 30 and 14 of 20 caught | pass at every level and in both revision-2 configurations; every survivor is caught by a bench run or proved equivalent at the ports the top reads (`make proofs`), control survivor 99 of the top (slice 3's verdict space loaded with 1 in reset) included; the revision-2 configurations leave only the base's survivors (run 19) | CI, 18, 19 |
 | scan shift | every chain flushes and shifts a pattern | final netlists: slice 8 chains and 9,558 flops (run 10), reorder 8 and 1,431 (run 11c), top 9 chains and 50,484 flops through the signed-off partitions (run 18), ECO slice 8 chains and 9,559 flops (run 19) | 10, 11c, 18, 19 |
-| sign-off | SIGNOFF PASS at every level, both revisions | base: slice PASS, 28 checks (run 12e); reorder PASS, 28 checks (run 18); top PASS, 29 checks (run 18); `--release` passes on all three (run 18). Revision 2: slice PASS, 29 checks, and `--release` PASS, 30 checks (run 19); top PASS, 29 checks, and `--release` PASS, 30 checks (run 19) | 12, 18, 19 |
+| sign-off | SIGNOFF PASS at every level, both revisions | base: slice PASS, 28 checks (run 12e); reorder PASS, 28 checks (run 18); top PASS, 29 checks (run 18); `--release` passes on all three (run 18). Revision 2: slice PASS, 29 checks, and `--release` PASS, 30 checks (run 19); top PASS, 29 checks, and `--release` PASS, 30 checks (run 19). Run 21 rebuilt all of them from an empty build folder, file for file equal, and each gave SIGNOFF PASS again | 12, 18, 19, 21 |
 
 The runs' commits (all in `runs/index.rst`): 01 6b045c2, 02 and 03
 49da3f4, 06 121c407, 07 25882aa, 08 64674c1, 09 7bc772a (partitions) and
 d7cf3b0 (top), 10 cc204b4,
 11 986b4c2, 12d and 12e bc8ff2d, 15 998d366, 17 b33efbd (reorder),
 af6ec5b (top) and ba1645b (ECO slice), 18 544a371 (reorder) and 8318fde
-(top), 19 efc2974, 21 7dece53.
+(top), 19 efc2974, 21 7dece53 and 5e6f790.
 
 Fixed outlines (with the RTL freeze): the top's die 768.2 x 236.5 um
 (181,696 um2, core 766.0 x 234.4 um), the slice 159.6 x 222.5 um
@@ -143,14 +160,16 @@ Details in `runs/18-bar-landings-ring-leaves-skew.rst`,
   ingress enforces it; a slice driven on its own with build rows in lane 0
   and probe rows in lane 1 would settle a clash behind lane 0's head by the
   heads' ages.
-- No `make signoff` from an empty build folder has completed. By the stage
-  times of the last builds its longest chain takes about 7.5 hours (the
-  slice's build about 4, then the ECO slice and the ECO top's sign-off), and
-  the base's about 6.5 (the slice, the top's build, the top's sign-off), so
-  it does not fit in one working window of the machine. The run of commit
-  7dece53 (run 21) is resumed by running `make signoff` again in the same
-  checkout: finished stages are kept by their stamps, and every sign-off
-  step runs again.
+- `make signoff` from an empty build folder takes longer than one working
+  window of the machine: its longest chain is about 7.5 hours (the slice's
+  build about 4, then the ECO slice and the ECO top's sign-off). It is
+  resumed by running `make signoff` again in the same checkout: finished
+  stages are kept by their stamps, and every sign-off step runs again. Run
+  21 was resumed so (once after the machine stopped, once after the third
+  make fault).
+- `signoff run --release` was not run on run 21's rebuilt files; it passed
+  on run 18's base levels and run 19's revision-2 levels, whose files they
+  equal.
 - The sign-off command's mutant runner once stopped with "Text file busy"
   on a bench script it had just written (`make check` on 7dece53, slice
   function step, with the machine loaded by a layout run); the same step
@@ -159,7 +178,7 @@ Details in `runs/18-bar-landings-ring-leaves-skew.rst`,
   (23 files with their sha256 in `build/handoff/base`), and `make
   handoff-eco` the revision-2 hand-off from run 19 (23 files in
   `build/handoff/eco`, the top's GDS streamed with the revision-2 slice).
-  Release 1.0 (tag `v1.0`) waits for the full `make signoff`.
+  Release 1.0 is tagged `v1.0`.
 - Build rate: the cascade loads 0.97 keys per cycle per slice against one
   (run 01); the four-entry queues between slices stall the insert windows.
 - Cell counts are above the architecture's estimates at every level (run 02),
