@@ -80,7 +80,7 @@ build/$(2)/eco3.odb: build/$(2)/stamps/eco3.sha256
 
 build/$(2)/stamps/finish.sha256: build/$(2)/$$(ECO_LAST_$(2)).odb FORCE
 	$$(call stamp,$$@,build/$(2)/$$(ECO_LAST_$(2)).odb build/$(2)/reports/scan_chains.txt flow/finish.tcl \
-	  flow/port_nets.tcl flow/trace_scan_chains.tcl $$(BACKEND_$(2)),$$(BACKEND_RUN_$(2)))
+	  flow/port_nets.tcl flow/trace_scan_chains.tcl flow/scan_walk.tcl $$(BACKEND_$(2)),$$(BACKEND_RUN_$(2)))
 
 build/$(2)/final.odb: build/$(2)/stamps/finish.sha256
 	$$(call run_stage,$(2),finish,FINISH_INPUT=$$(ECO_LAST_$(2)) SDC_FILE=$$(SDC_$(2)) $(call openroad_for,$(2)) flow/finish.tcl)

@@ -155,7 +155,7 @@ $(ECO_SLICE)/named.odb: $(ECO_SLICE)/stamps/named.sha256
 	  ECO_NAMED_ODB=$@ $(ECO_OPENROAD) flow/eco_names.tcl,$(ECO_SLICE))
 
 $(ECO_SLICE)/stamps/eco_chains.sha256: $(ECO_SLICE)/named.odb FORCE
-	$(call stamp,$@,$(ECO_SLICE)/named.odb $(ECO_BASE_CHAINS) flow/eco_chains.tcl,flops $(ECO_FLOP))
+	$(call stamp,$@,$(ECO_SLICE)/named.odb $(ECO_BASE_CHAINS) flow/eco_chains.tcl flow/scan_walk.tcl,flops $(ECO_FLOP))
 
 $(ECO_SLICE)/reports/scan_chains.txt: $(ECO_SLICE)/stamps/eco_chains.sha256
 	$(call run_stage,sjf_slice,eco_chains,ECO_ODB=$(ECO_SLICE)/named.odb ECO_BASE_CHAINS=$(ECO_BASE_CHAINS) \
@@ -163,7 +163,7 @@ $(ECO_SLICE)/reports/scan_chains.txt: $(ECO_SLICE)/stamps/eco_chains.sha256
 
 $(ECO_SLICE)/stamps/finish.sha256: $(ECO_SLICE)/named.odb $(ECO_SLICE)/reports/scan_chains.txt FORCE
 	$(call stamp,$@,$(ECO_SLICE)/named.odb $(ECO_SLICE)/reports/scan_chains.txt flow/finish.tcl \
-	  flow/port_nets.tcl flow/trace_scan_chains.tcl $(ECO_FLOW),threads $(ECO_THREADS) scan_free $(SJF_SCAN_FREE))
+	  flow/port_nets.tcl flow/trace_scan_chains.tcl flow/scan_walk.tcl $(ECO_FLOW),threads $(ECO_THREADS) scan_free $(SJF_SCAN_FREE))
 
 $(ECO_SLICE)/final.odb: $(ECO_SLICE)/stamps/finish.sha256
 	$(call run_stage,sjf_slice,eco_finish,$(ECO_ENV) FINISH_INPUT=named $(ECO_OPENROAD) flow/finish.tcl,$(ECO_SLICE))

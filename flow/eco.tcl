@@ -5,11 +5,7 @@ set input [expr {$round == 1 ? "route" : ($round == 2 ? "eco" : "eco[expr {$roun
 set output [expr {$round == 1 ? "eco" : "eco$round"}]
 set checkpoint $input.odb
 set tree_built 1
-if {[file exists flow/$::env(DESIGN)/load_corners.tcl]} {
-  source flow/$::env(DESIGN)/load_corners.tcl
-} else {
-  source flow/load_corners.tcl
-}
+source flow/load_corners.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 if {![design_is_routed]} {

@@ -12,12 +12,10 @@ foreach name {ECO_ODB ECO_BASE_CHAINS ECO_FLOP ECO_CHAINS} {
     utl::error FLW 270 "$name is not set"
   }
 }
+source flow/scan_walk.tcl
 read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
 
-proc plain {name} {
-  return [string map {\\ ""} $name]
-}
 proc is_new {name} {
   foreach pattern $::env(ECO_FLOP) {
     if {[string match $pattern $name]} {
@@ -45,61 +43,25 @@ set out [open $::env(ECO_CHAINS).new w]
 puts $out $header
 set new_flops 0
 dict for {chain wanted} $base_order {
-  set in_name "scan_in\[$chain\]"
-  set out_port [$block findBTerm "scan_out\[$chain\]"]
-  if {$out_port eq "NULL"} {
-    utl::error FLW 272 "scan_out\[$chain\] is missing"
-  }
-  set path {}
-  set seen {}
-  set net [$out_port getNet]
-  while {[lsearch -exact [lmap port [$net getBTerms] {$port getName}] $in_name] < 0} {
-    if {[dict exists $seen [$net getName]]} {
-      utl::error FLW 279 "chain $chain loops at net [$net getName]"
-    }
-    dict set seen [$net getName] 1
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      utl::error FLW 273 "chain $chain breaks at net [$net getName]"
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match SDF* $master]} {
-      lappend path [list flop [plain [$inst getName]]]
-      set net [[$inst findITerm SI] getNet]
-    } elseif {[string match BUF* $master]} {
-      set net [[$inst findITerm A] getNet]
-    } elseif {[string match INV* $master]} {
-      lappend path [list inverter [$inst getName]]
-      set net [[$inst findITerm A] getNet]
-    } else {
-      utl::error FLW 274 "chain $chain passes through [$inst getName] ($master)"
-    }
-    if {$net eq "NULL"} {
-      utl::error FLW 275 "chain $chain ends on an open pin of [$inst getName]"
-    }
-  }
-  set rows {}
+  set out_name "scan_out\[$chain\]"
+  set steps [walk_scan_chain $block $chain $out_name "scan_in\[$chain\]"]
   set base_flops {}
-  set inversions 0
-  foreach step [lreverse $path] {
+  foreach step $steps {
     lassign $step kind name
-    if {$kind eq "flop"} {
-      lappend rows [list $name [expr {$inversions % 2 ? "yes" : "no"}]]
-      if {[is_new $name]} {
-        incr new_flops
-      } else {
-        lappend base_flops $name
-      }
+    if {$kind ne "flop"} {
+      continue
     }
-    incr inversions
+    if {[is_new $name]} {
+      incr new_flops
+    } else {
+      lappend base_flops $name
+    }
   }
-  lappend rows [list "scan_out\[$chain\]" [expr {$inversions % 2 ? "yes" : "no"}]]
   if {$base_flops ne $wanted} {
     utl::error FLW 276 "chain $chain does not keep the base's order of its [llength $wanted] flops"
   }
   set position 0
-  foreach row $rows {
+  foreach row [scan_chain_rows $steps $out_name] {
     puts $out "$chain $position [join $row { }]"
     incr position
   }

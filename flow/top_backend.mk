@@ -2,7 +2,7 @@
 # PARTITION_VIEWS and TOP_VIEWS are set with the top's settings in the
 # Makefile.
 
-TOP_BACKEND := flow/sjf_top/load_corners.tcl flow/sjf_top/backend.tcl $(SETTINGS_sjf_top) \
+TOP_BACKEND := flow/load_corners.tcl flow/sjf_top/backend.tcl $(SETTINGS_sjf_top) \
   $(SDC_INPUTS_sjf_top) $(SIGNOFF_SDC) $(TOP_VIEWS)
 TOP_SCAN := flow/sjf_top/scan_segments.tcl flow/scan_stitch.tcl
 TOP_RUN := threads $(THREADS_sjf_top) scan_free $(SJF_SCAN_FREE) views $(PARTITION_VIEWS)
@@ -51,7 +51,7 @@ build/sjf_top/eco.odb: build/sjf_top/stamps/eco.sha256
 # The second round delays the clock of each gate whose enable misses setup
 # by a little (flow/sjf_top/eco_skew.tcl).
 build/sjf_top/stamps/eco2.sha256: build/sjf_top/eco.odb FORCE
-	$(call stamp,$@,build/sjf_top/eco.odb flow/sjf_top/eco_skew.tcl $(TOP_ECO) $(TOP_BACKEND),$(TOP_RUN))
+	$(call stamp,$@,build/sjf_top/eco.odb flow/sjf_top/eco_skew.tcl flow/sjf_top/round_changes.tcl $(TOP_ECO) $(TOP_BACKEND),$(TOP_RUN))
 
 build/sjf_top/eco2.odb: build/sjf_top/stamps/eco2.sha256
 	$(call run_stage,sjf_top,extract2,EXTRACT_INPUT=eco $(call openroad_for,sjf_top) flow/extract.tcl)
@@ -60,7 +60,7 @@ build/sjf_top/eco2.odb: build/sjf_top/stamps/eco2.sha256
 # The third round splits slow clock leaves and delays early port registers
 # (flow/sjf_top/eco_clock.tcl).
 build/sjf_top/stamps/eco3.sha256: build/sjf_top/eco2.odb FORCE
-	$(call stamp,$@,build/sjf_top/eco2.odb flow/sjf_top/eco_clock.tcl $(TOP_ECO) $(TOP_BACKEND),$(TOP_RUN))
+	$(call stamp,$@,build/sjf_top/eco2.odb flow/sjf_top/eco_clock.tcl flow/sjf_top/round_changes.tcl $(TOP_ECO) $(TOP_BACKEND),$(TOP_RUN))
 
 build/sjf_top/eco3.odb: build/sjf_top/stamps/eco3.sha256
 	$(call run_stage,sjf_top,extract3,EXTRACT_INPUT=eco2 $(call openroad_for,sjf_top) flow/extract.tcl)
@@ -79,7 +79,7 @@ build/sjf_top/eco4.odb: build/sjf_top/stamps/eco4.sha256
 # FILL, NETLIST AND PARASITICS
 build/sjf_top/stamps/finish.sha256: build/sjf_top/$(ECO_LAST_sjf_top).odb FORCE
 	$(call stamp,$@,build/sjf_top/$(ECO_LAST_sjf_top).odb build/sjf_top/reports/scan_chains.txt flow/sjf_top/finish.tcl \
-	  flow/port_nets.tcl flow/sjf_top/trace_scan_chains.tcl $(TOP_BACKEND),$(TOP_RUN))
+	  flow/port_nets.tcl flow/trace_scan_chains.tcl flow/scan_walk.tcl $(TOP_BACKEND),$(TOP_RUN))
 
 build/sjf_top/final.odb: build/sjf_top/stamps/finish.sha256
 	$(call run_stage,sjf_top,finish,FINISH_INPUT=$(ECO_LAST_sjf_top) $(TOP_STAGE) flow/sjf_top/finish.tcl)

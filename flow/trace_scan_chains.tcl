@@ -1,13 +1,19 @@
 # SCAN CHAIN TRACE
-# Each chain is walked back from its scan_out port through buffers and
-# inverters to its scan_in port, and must match the order written when it was
-# stitched, inversions included. Names are kept as in the netlist, without
-# the database's escapes. Every scan flop must lie on exactly one chain.
+# Each chain is walked back from its output port to its input port
+# (flow/scan_walk.tcl) and must match the order written when it was stitched,
+# inversions included. At a level with partitions, a chain runs through them
+# and the partitions' own chains are traced in their own builds. Every scan
+# flop of the level must lie on exactly one chain.
+source flow/scan_walk.tcl
 set chain_file [open $chain_file_name]
 gets $chain_file
 set expected {}
+set out_ports {}
 while {[gets $chain_file line] >= 0} {
   lassign [split $line " "] chain position instance inverted
+  if {[string match scan_*out* $instance]} {
+    dict set out_ports $chain $instance
+  }
   dict lappend expected $chain [list $instance $inverted]
 }
 close $chain_file
@@ -15,55 +21,18 @@ close $chain_file
 set block [ord::get_db_block]
 set traced_flops {}
 dict for {chain rows} $expected {
-  set in_name "scan_in\[$chain\]"
-  set out_port [$block findBTerm "scan_out\[$chain\]"]
-  if {$out_port eq "NULL"} {
-    utl::error FLW 110 "scan_out\[$chain\] is missing"
+  if {![dict exists $out_ports $chain]} {
+    utl::error FLW 123 "chain $chain has no output port in $chain_file_name"
   }
-
-  # Walk back, keeping each flop and each inverter in order from scan_out.
-  set path {}
-  set net [$out_port getNet]
-  while {1} {
-    if {[lsearch -exact [lmap port [$net getBTerms] {$port getName}] $in_name] >= 0} {
-      break
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      utl::error FLW 111 "chain $chain breaks at net [$net getName]"
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match SDF* $master]} {
-      lappend path [list flop [string map {\\ ""} [$inst getName]]]
-      set net [[$inst findITerm SI] getNet]
-    } elseif {[string match BUF* $master]} {
-      set net [[$inst findITerm A] getNet]
-    } elseif {[string match INV* $master]} {
-      lappend path [list inverter [$inst getName]]
-      set net [[$inst findITerm A] getNet]
-    } else {
-      utl::error FLW 112 "chain $chain passes through [$inst getName] ($master)"
-    }
-    if {$net eq "NULL"} {
-      utl::error FLW 113 "chain $chain ends on an open pin of [$inst getName]"
-    }
-  }
-
-  # Forward from scan_in, each flop holds the bit inverted once per flop and
-  # inverter before it.
-  set traced {}
-  set inversions 0
-  foreach step [lreverse $path] {
+  set out_name [dict get $out_ports $chain]
+  set steps [walk_scan_chain $block $chain $out_name [string map {out in} $out_name]]
+  foreach step $steps {
     lassign $step kind name
     if {$kind eq "flop"} {
-      lappend traced [list $name [expr {$inversions % 2 ? "yes" : "no"}]]
       dict incr traced_flops $name
     }
-    incr inversions
   }
-  lappend traced [list "scan_out\[$chain\]" [expr {$inversions % 2 ? "yes" : "no"}]]
-
+  set traced [scan_chain_rows $steps $out_name]
   if {[llength $traced] != [llength $rows]} {
     utl::error FLW 114 "chain $chain has [llength $traced] positions, the chain file [llength $rows]"
   }

@@ -1,6 +1,6 @@
 set checkpoint grt.odb
 set tree_built 1
-source flow/sjf_top/load_corners.tcl
+source flow/load_corners.tcl
 
 # DETAILED ROUTE
 # The layers are named again here, so no signal reaches M8 or M9, which carry

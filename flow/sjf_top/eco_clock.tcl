@@ -18,19 +18,6 @@ set port_early 30.0                       ;# ps, at SS
 set leaf_buffer BUFx8_ASAP7_75t
 set delay_buffer BUFx2_ASAP7_75t
 
-# Both steps run on the extracted layout, at the first legalization of the
-# round, before any net is timed on a global route again.
-rename detailed_placement eco_detailed_placement
-set round_changes_done 0
-proc detailed_placement {args} {
-  if {!$::round_changes_done} {
-    set ::round_changes_done 1
-    eco_detailed_placement {*}$args
-    round_changes
-  }
-  eco_detailed_placement {*}$args
-}
-
 proc group_by_leaf {pins} {
   set groups {}
   foreach pin $pins {
@@ -103,4 +90,5 @@ proc round_changes {} {
     [llength $early] $::port_early $mean $count]
 }
 
+source flow/sjf_top/round_changes.tcl
 source flow/sjf_top/eco.tcl

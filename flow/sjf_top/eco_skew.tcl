@@ -18,20 +18,6 @@ set skew_limit 30.0                       ;# ps
 set drive_slew 120.0                      ;# ps
 set skew_buffer BUFx2_ASAP7_75t
 
-# Both steps below run on the extracted layout, at the first legalization of
-# the round (ahead of its slew splits), before any net is timed on a global
-# route again.
-rename detailed_placement eco_detailed_placement
-set round_changes_done 0
-proc detailed_placement {args} {
-  if {!$::round_changes_done} {
-    set ::round_changes_done 1
-    eco_detailed_placement {*}$args
-    round_changes
-  }
-  eco_detailed_placement {*}$args
-}
-
 proc round_changes {} {
   set skewed 0
   foreach cell [get_cells -quiet -filter "ref_name =~ ICG*"] {
@@ -89,4 +75,5 @@ proc round_changes {} {
   utl::info FLW 287 "$sized buffers on nets with over $::drive_slew ps of slew sized up"
 }
 
+source flow/sjf_top/round_changes.tcl
 source flow/sjf_top/eco.tcl

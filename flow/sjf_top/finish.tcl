@@ -1,6 +1,6 @@
 set checkpoint [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "eco"}].odb
 set tree_built 1
-source flow/sjf_top/load_corners.tcl
+source flow/load_corners.tcl
 
 # FILL
 # Plain fillers only, since the decap cells carry M1 obstructions that the
@@ -23,7 +23,7 @@ write_verilog -remove_cells [concat $tap_cell $fillers] $build_dir/final.v
 
 # SCAN CHAINS
 set chain_file_name $reports/scan_chains.txt
-source flow/sjf_top/trace_scan_chains.tcl
+source flow/trace_scan_chains.tcl
 
 # PARASITICS
 # One extraction rule set serves both corners, and each corner reads it.

@@ -1,6 +1,6 @@
 set checkpoint cts.odb
 set tree_built 1
-source flow/sjf_top/load_corners.tcl
+source flow/load_corners.tcl
 
 # LAYERS
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -1,6 +1,6 @@
 set checkpoint placed.odb
 set tree_built 0
-source flow/sjf_top/load_corners.tcl
+source flow/load_corners.tcl
 source flow/sjf_top/scan_segments.tcl
 
 set db [ord::get_db]

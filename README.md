@@ -189,12 +189,20 @@ Details in `runs/18-bar-landings-ring-leaves-skew.rst`,
   caught by the filter and reset runs. Under heavy machine load the
   sign-off's own proof of a survivor can stay undecided, which leaves it a
   survivor in that run.
-- The top's back-end scripts still repeat parts of the partitions' (chain
-  tracing, corner loading), the ECO's chain stage repeats the chain walk of
-  `flow/trace_scan_chains.tcl`, and the top's second and third repair rounds
-  (`flow/sjf_top/eco_skew.tcl`, `flow/sjf_top/eco_clock.tcl`) repeat the same
-  nine-line hook on the first legalization. Sharing the first two would
-  restamp and rebuild both partitions.
+- The corner loading (`flow/load_corners.tcl`), the chain walk
+  (`flow/scan_walk.tcl`, for the finish stages' chain trace at every level
+  and the ECO's chain stage) and the top's hook on the first legalization of
+  its second and third repair rounds (`flow/sjf_top/round_changes.tcl`) are
+  shared since the commit after `v1.0`. That commit changes the inputs of
+  every stage from each partition's chain stage on, and no `make signoff`
+  from an empty build folder has run on it yet. Loaded with the old and the
+  new loader, the top's route checkpoint (routed and placed views), the
+  top's tree checkpoint and the slice's global route checkpoint gave the
+  same slack and the same path reports; the new chain trace traced every
+  chain of runs 12e, 18 and 19 (slice, reorder partition, top, ECO slice) as
+  the old ones did, and the ECO chain stage wrote the same chain file. The
+  top's finish (`flow/sjf_top/finish.tcl`), power grid and chain stitching
+  still repeat parts of the partitions' scripts.
 - `flow/eco_repair.tcl` renames the resizer's `estimate_parasitics` for its
   round, so that nets changed by repair are estimated from placement, since
   a net of the patch stopped the resizer on its global route (RSZ-0074).
@@ -220,6 +228,7 @@ Each check that the project writes was seen to fail once on a bad input.
 | `scripts/views_vs_flat.tcl` (`make views-vs-flat`) | worst setup (SS) and hold (FF) slack through every partition port group, with the partitions' views and flat, within 6 ps | a slow slice view with the partition's 5% derate left in (`tests/cases/derated_view.tcl`), missing results, a missing path section, an unmatched port group |
 | older-first grant (`make eco-older-first-grant`, `proofs/`) | the ECO's compare of the two heads follows the age rule, a conflict with the mode bit set grants the older row, and with the bit at 0 the grant follows the rotating bit | four controls with broken wiring (in every run), six broken copies of the compare or arbiter, the proof without its assumption on lane 1's head |
 | `make eco-checks` (`scripts/check_eco_*.tcl`, `flow/eco_chains.tcl`) | against the base database: cells added or moved at most 400, the clock tree unchanged, every new flop on a base leaf and on a scan chain, the chains in the base's order with only the new flops between, the ECO database equal to its synthesized netlist | `make eco-checks-bad`: 8 bad databases made from the ECO's (`tests/cases/eco_bad_databases.tcl`), each failing its check |
+| chain trace of every finish stage (`flow/trace_scan_chains.tcl` with `flow/scan_walk.tcl`) | every chain walked from its output port through buffers, inverters, flops and partitions to its input port, in the order and with the inversions of its chain file; every scan flop of the level on exactly one chain | `make chains-bad`: the slice's and the top's own chain files pass, and bad copies fail (two flops swapped, an inversion flipped, a flop dropped, the output port dropped, and at the top two partitions swapped; `tests/cases/bad_chain_files.py`); the walk's loop check on the ECO's unchained-flop database |
 | `scripts/bump_sources.tcl` | writes the top's bump feed points from its grid (`signoff/sjf_top.bumps.toml`) | a database with no supply grid |
 | `make handoff`, `make handoff-eco` (`flow/handoff.mk`) | every hand-off file of a revision present and copied unchanged, with its sha256 in a manifest, and the top's GDS streamed with the partition GDS and abstracts handed off beside it | an empty build folder (all 17 build files named), a build folder without one timing view, the ECO revision with no slice files, a top GDS stamp without the slice GDS and one newer than the GDS, a build folder whose top GDS merged older partition GDS and abstracts, a file that grew while it was copied |
 
