@@ -85,8 +85,8 @@ Every file it wrote equals the signed-off builds byte for byte (GDS and
 SPEF dates aside): the slice of run 12e, the reorder partition and the top
 of run 18, the ECO slice of run 19. The stage times add up to about
 8.5 hours (slice 3.9, reorder partition 0.6, top 1.8, ECO slice 2.2).
-`make check` passed on clean clones of commits 9794b6c, 81f05d4 and e46083f
-(13 of 13 steps); on 7dece53 it passed 12 of 13, the sign-off command's mutant run
+`make check` passed on clean clones of commits 9794b6c, 81f05d4, e46083f
+and 55d3110 (13 of 13 steps); on 7dece53 it passed 12 of 13, the sign-off command's mutant run
 of the slice stopping with "Text file busy" on its own bench script (listed
 below).
 Known misses stand in `signoff/pending`; the figures below name their runs,
