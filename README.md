@@ -23,7 +23,7 @@ The routed reorder partition (run 09) is in `runs/reorder_final.png`, its drop m
 top placed (run 03) in `runs/top_placed.png`, and the slice after global
 route (run 04) in `runs/slice_grt.png`.
 
-**Status: release 1.0 (tag `v1.0`). One `make signoff` from an empty build folder (run 21) rebuilt every level of both revisions to GDS, every file equal to the signed-off builds of runs 12e, 18 and 19, and gave SIGNOFF PASS at every level of both revisions with the own checks passing, but for views against flat timing, which stays a listed miss. That run was stopped once by the machine, resumed, and found a third fault in the make rules (fixed in commit 5e6f790); its last `make signoff`, at 5e6f790, ended at 18:40:33. RTL frozen (tag `rtl-freeze`), outlines fixed. The design is not closed: the partitions' views read better than flat timing, and the build rate stays below one key per cycle (both in `signoff/pending`).**
+**Status: release 1.0 (tag `v1.0`). One `make signoff` from an empty build folder (run 21) rebuilt every level of both revisions to GDS, every file equal to the signed-off builds of runs 12e, 18 and 19, and gave SIGNOFF PASS at every level of both revisions with the own checks passing, but for views against flat timing, which stays a listed miss. That run was stopped once by the machine, resumed, and found a third fault in the make rules (fixed in commit 5e6f790); its last `make signoff`, at 5e6f790, ended at 18:40:33. The commit after `v1.0` (55d3110) shares the corner loading and the chain walk between the levels; no `make signoff` from an empty build folder has run on it yet (open items). RTL frozen (tag `rtl-freeze`), outlines fixed. The design is not closed: the partitions' views read better than flat timing, and the build rate stays below one key per cycle (both in `signoff/pending`).**
 
 The top is signed off: SIGNOFF PASS, 29 checks (run 18, flow of commit
 8318fde), setup +28.7 ps and hold +2.8 ps, port skew 33.1 ps against
@@ -69,7 +69,9 @@ existed (the placed ones, so the top's chain stage stopped). The second
 attempt started from an empty folder at commit 7dece53, was stopped once by
 the machine and resumed; after the third fault the top was built with
 `make top-final` at 5e6f790, and a last `make signoff` at 5e6f790 gave
-every step its verdict, each finished stage kept by its stamp. Its lines:
+every step its verdict, each finished stage kept by its stamp. The
+sign-off command's lines, then the own checks in short (their own lines are
+in run 21's record):
 
     SIGNOFF PASS sjf_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS sjf_reorder: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
