@@ -103,7 +103,7 @@ timing rests on the kit's typical-only fakeram views, so these are estimates.
 |---|---|---|---|
 | core clock | 909 ps at SS, 5% OCV, 25 ps setup uncertainty | slice +15.3 ps (run 12d, after three repair rounds on the routed database; -31.2 ps in run 10); reorder +28.6 ps (run 18; +24.9 ps in run 17); top +28.7 ps (run 18, after four repair rounds; -9.1 ps in run 17, -617.9 ps in run 08); ECO slice +11.1 ps (run 19; -448.6 ps with the age flags of run 17) | 08, 12, 17, 18, 19 |
 | arbiter loop reserve for the ECO | at least 90 ps after routing (plan) | 73.1 ps in the routed slice of run 12d (46.2 ps in run 10), below the plan's 90. Routed ECO on that slice: the first ECO RTL (a 9-bit compare in front of the grant) left the loop at -149.0 ps (run 15's record); the registered age flags left it at +14.7 ps (run 17); the compare of the two heads leaves it at +61.3 ps, 11.8 ps used (run 19) | 10, 12, 15, 17, 19 |
-| throughput | at least 1.8 rows per cycle (goal 1800 per 1000 cycles) | 1830 per 1000 cycles, RTL, CQ_DEPTH 8; 1832 with the ECO's older-first grant on | 01, bench `workload` |
+| throughput | at least 1.8 rows per cycle (goal 1800 per 1000 cycles) | 1830 per 1000 cycles, RTL, CQ_DEPTH 8; 1832 with the ECO's older-first grant on. Sign-off's gate simulation of the final netlists (run 21): base slice and top 1830; ECO slice and top 1830 with the bit off and 1832 with it on | 01, 21, bench `workload` |
 | build rate | one key per cycle per slice | 0.968 to 0.975 | 01, bench `build` (open) |
 | hold | no negative slack at any corner | slice +9.8 ps at FF (run 12d); reorder +10.2 ps at FF (run 18); top +2.8 ps at FF (run 18; -46.7 ps in run 15); flat timing +0.6 ps at FF in func mode (run 18; -6.9 ps in run 17) | 12, 15, 17, 18 |
 | top clock tree | trunk balanced against the partitions' insertion delays | run 18 after the tree, slow corner: 183 gate copies, latest latency 540.7 ps (run 17: 535.1; run 09: 756.5); routed port skew 33.1 ps at SS against 45.45 (48.1 ps before the third repair round; 75.3 ps in run 15); clock slew 52.3 ps at TT at worst (run 17: 111 ring-clock pins over 60 ps, worst 149.9 ps) | 08, 15, 17, 18 |
