@@ -197,7 +197,12 @@ Details in `runs/18-bar-landings-ring-leaves-skew.rst`,
   its second and third repair rounds (`flow/sjf_top/round_changes.tcl`) are
   shared since the commit after `v1.0`. That commit changes the inputs of
   every stage from each partition's chain stage on, and no `make signoff`
-  from an empty build folder has run on it yet. Loaded with the old and the
+  from an empty build folder has run on it to its end. One was started at
+  55d3110 and stopped after about 45 minutes: by then the reorder partition
+  was rebuilt through its views, every file equal to run 18's (each
+  checkpoint, `final.v`, `final.def`, `final.spef` and `final.gds` without
+  their dates, the abstract and the three views), and the slice through
+  global route, equal to run 12e's. The rebuilt reorder partition gave SIGNOFF PASS, 28 checks. Loaded with the old and the
   new loader, the top's route checkpoint (routed and placed views), the
   top's tree checkpoint and the slice's global route checkpoint gave the
   same slack and the same path reports; the new chain trace traced every
