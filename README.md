@@ -198,7 +198,7 @@ Details in `runs/18-bar-landings-ring-leaves-skew.rst`,
   shared since the commit after `v1.0`. That commit changes the inputs of
   every stage from each partition's chain stage on, and no `make signoff`
   from an empty build folder has run on it to its end. One was started at
-  55d3110 and stopped after about 45 minutes: by then the reorder partition
+  55d3110 and stopped after 37 minutes, in the slice's detailed route: by then the reorder partition
   was rebuilt through its views, every file equal to run 18's (each
   checkpoint, `final.v`, `final.def`, `final.spef` and `final.gds` without
   their dates, the abstract and the three views), and the slice through
