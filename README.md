@@ -23,7 +23,7 @@ The routed reorder partition (run 09) is in `runs/reorder_final.png`, its drop m
 top placed (run 03) in `runs/top_placed.png`, and the slice after global
 route (run 04) in `runs/slice_grt.png`.
 
-**Status: release 1.0 (tag `v1.0`). One `make signoff` from an empty build folder (run 21) rebuilt every level of both revisions to GDS, every file equal to the signed-off builds of runs 12e, 18 and 19, and gave SIGNOFF PASS at every level of both revisions with the own checks passing, but for views against flat timing, which stays a listed miss. That run was stopped once by the machine, resumed, and found a third fault in the make rules (fixed in commit 5e6f790); its last `make signoff`, at 5e6f790, ended at 18:40:33. The commit after `v1.0` (55d3110) shares the corner loading and the chain walk between the levels; no `make signoff` from an empty build folder has run on it yet (open items). RTL frozen (tag `rtl-freeze`), outlines fixed. The design is not closed: the partitions' views read better than flat timing, and the build rate stays below one key per cycle (both in `signoff/pending`).**
+**Status: release 1.0 (tag `v1.0`). One `make signoff` from an empty build folder (run 21) rebuilt every level of both revisions to GDS, every file equal to the signed-off builds of runs 12e, 18 and 19, and gave SIGNOFF PASS at every level of both revisions with the own checks passing, but for views against flat timing, which stays a listed miss. That run was stopped once by the machine, resumed, and found a third fault in the make rules (fixed in commit 5e6f790); its last `make signoff`, at 5e6f790, ended at 18:40:33. The commit after `v1.0` (55d3110) shares the corner loading and the chain walk between the levels; no `make signoff` from an empty build folder has run on it to its end yet: one has rebuilt every level of both revisions from an empty folder, file for file equal to runs 12e, 18 and 19, with SIGNOFF PASS at the slice and the reorder partition, and was stopped before the other sign-off runs (open items). RTL frozen (tag `rtl-freeze`), outlines fixed. The design is not closed: the partitions' views read better than flat timing, and the build rate stays below one key per cycle (both in `signoff/pending`).**
 
 The top is signed off: SIGNOFF PASS, 29 checks (run 18, flow of commit
 8318fde), setup +28.7 ps and hold +2.8 ps, port skew 33.1 ps against
@@ -198,11 +198,22 @@ Details in `runs/18-bar-landings-ring-leaves-skew.rst`,
   shared since the commit after `v1.0`. That commit changes the inputs of
   every stage from each partition's chain stage on, and no `make signoff`
   from an empty build folder has run on it to its end. One was started at
-  55d3110 and stopped after 37 minutes, in the slice's detailed route: by then the reorder partition
-  was rebuilt through its views, every file equal to run 18's (each
-  checkpoint, `final.v`, `final.def`, `final.spef` and `final.gds` without
-  their dates, the abstract and the three views), and the slice through
-  global route, equal to run 12e's. The rebuilt reorder partition gave SIGNOFF PASS, 28 checks. Loaded with the old and the
+  55d3110 in a fresh checkout and has run twice, for 37 minutes and then
+  for 5 h 36 min (19:37 to 01:13 the next day, from c6db438, whose changes
+  since 55d3110 are in this README alone), each time stopped before the
+  machine's working window ended. It has rebuilt every stage of the slice,
+  the reorder partition and the top, each file equal to runs 12e and 18
+  (each checkpoint, `final.v`, `final.def`, `final.spef` and `final.gds`
+  without their dates, the abstract and the views), and the ECO slice
+  through its finish and the ECO top's GDS, equal to run 19's. The slice
+  and the reorder partition gave SIGNOFF PASS, 28 checks each, and so did
+  the reorder partition in the first part; the Vt mix of both passed, and
+  the ECO slice's equivalence check and its run on the bad databases
+  passed. Left are the sign-off runs of the top, the ECO slice and the ECO
+  top, the ECO scan shift and the own checks (scan shift, flat timing,
+  views against flat, four-state, the top's Vt mix), which were running or
+  waiting when it was stopped; `make signoff` in the same checkout goes on
+  from there. Loaded with the old and the
   new loader, the top's route checkpoint (routed and placed views), the
   top's tree checkpoint and the slice's global route checkpoint gave the
   same slack and the same path reports; the new chain trace traced every
