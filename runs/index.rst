@@ -447,3 +447,14 @@ OCV. Figures before routing are estimates.
      - drc passed at every level
      - as runs 12e, 18, 19
      - three make faults found and fixed (sign-off under the flow's scan_en branch, four threads for the slice's eight, the top's partition views fixed when make signoff started); every file equals the signed-off builds; views-vs-flat fails as listed
+   * - 22
+     - 212c83f
+     - all levels, both revisions
+     - ``make signoff`` from an empty build folder with sign-off 1.6d, stopped in the top's build and the ECO slice
+     - reorder +28.6, slice +15.3
+     - 0
+     - reorder +10.2 fast, slice +9.8 fast
+     - 0
+     - drc passed at the reorder partition and the slice
+     - as runs 12e and 18
+     - SIGNOFF PASS at the reorder partition (``--release`` too) and the slice; the reorder partition rebuilt on three threads equals the four-thread build; landing checks pass on sign-off 1.6d

@@ -23,7 +23,7 @@ The routed reorder partition (run 09) is in `runs/reorder_final.png`, its drop m
 top placed (run 03) in `runs/top_placed.png`, and the slice after global
 route (run 04) in `runs/slice_grt.png`.
 
-**Status: release 1.0 (tag `v1.0`). One `make signoff` from an empty build folder (run 21) rebuilt every level of both revisions to GDS, every file equal to the signed-off builds of runs 12e, 18 and 19, and gave SIGNOFF PASS at every level of both revisions with the own checks passing, but for views against flat timing, which stays a listed miss. That run was stopped once by the machine, resumed, and found a third fault in the make rules (fixed in commit 5e6f790); its last `make signoff`, at 5e6f790, ended at 18:40:33. The commit after `v1.0` (55d3110) shares the corner loading and the chain walk between the levels; no `make signoff` from an empty build folder has run on it to its end yet: one has rebuilt every level of both revisions from an empty folder, file for file equal to runs 12e, 18 and 19, with SIGNOFF PASS at the slice and the reorder partition, and was stopped before the other sign-off runs (open items). RTL frozen (tag `rtl-freeze`), outlines fixed. The design is not closed: the partitions' views read better than flat timing, and the build rate stays below one key per cycle (both in `signoff/pending`).**
+**Status: release 1.0 (tag `v1.0`). One `make signoff` from an empty build folder (run 21) rebuilt every level of both revisions to GDS, every file equal to the signed-off builds of runs 12e, 18 and 19, and gave SIGNOFF PASS at every level of both revisions with the own checks passing, but for views against flat timing, which stays a listed miss. That run was stopped once by the machine, resumed, and found a third fault in the make rules (fixed in commit 5e6f790). The commit after `v1.0` (55d3110) shares the corner loading and the chain walk between the levels, and no `make signoff` from an empty build folder has run on it to its end. The latest one (run 22, `runs/22-clean-rebuild.rst`) started at 212c83f, whose flow is 55d3110's, with sign-off version 1.6d: the reorder partition and the slice gave SIGNOFF PASS with the figures of runs 18 and 12e, and the top's build and the ECO slice were running when it was stopped; its longest chain is about 7.5 hours, longer than one working window of the machine. RTL frozen (tag `rtl-freeze`), outlines fixed. The design is not closed: the partitions' views read better than flat timing, and the build rate stays below one key per cycle (both in `signoff/pending`).**
 
 The top is signed off: SIGNOFF PASS, 29 checks (run 18, flow of commit
 8318fde), setup +28.7 ps and hold +2.8 ps, port skew 33.1 ps against
@@ -88,7 +88,7 @@ SPEF dates aside): the slice of run 12e, the reorder partition and the top
 of run 18, the ECO slice of run 19. The stage times add up to about
 8.5 hours (slice 3.9, reorder partition 0.6, top 1.8, ECO slice 2.2).
 `make check` passed on clean clones of commits 9794b6c, 81f05d4, e46083f
-and 55d3110 (13 of 13 steps); on 7dece53 it passed 12 of 13, the sign-off command's mutant run
+and 55d3110 (13 of 13 steps), and on 212c83f with sign-off version 1.6d (run 22); on 7dece53 it passed 12 of 13, the sign-off command's mutant run
 of the slice stopping with "Text file busy" on its own bench script (listed
 below).
 Known misses stand in `signoff/pending`; the figures below name their runs,
@@ -168,7 +168,11 @@ Details in `runs/18-bar-landings-ring-leaves-skew.rst`,
   resumed by running `make signoff` again in the same checkout: finished
   stages are kept by their stamps, and every sign-off step runs again. Run
   21 was resumed so (once after the machine stopped, once after the third
-  make fault).
+  make fault). The layout stages tried so far gave the same bytes at
+  another thread count (run 22: the reorder partition on three and four
+  threads; run 21: the slice to global route on four and eight), but the
+  slice's detailed route and repair rounds were not tried, so the counts
+  stay fixed.
 - `signoff run --release` was not run on run 21's rebuilt files; it passed
   on run 18's base levels and run 19's revision-2 levels, whose files they
   equal.
@@ -196,29 +200,19 @@ Details in `runs/18-bar-landings-ring-leaves-skew.rst`,
   and the ECO's chain stage) and the top's hook on the first legalization of
   its second and third repair rounds (`flow/sjf_top/round_changes.tcl`) are
   shared since the commit after `v1.0`. That commit changes the inputs of
-  every stage from each partition's chain stage on, and no `make signoff`
-  from an empty build folder has run on it to its end. One was started at
-  55d3110 in a fresh checkout and has run twice, for 37 minutes and then
-  for 5 h 36 min (19:37 to 01:13 the next day, from c6db438, whose changes
-  since 55d3110 are in this README alone), each time stopped before the
-  machine's working window ended. It has rebuilt every stage of the slice,
-  the reorder partition and the top, each file equal to runs 12e and 18
-  (each checkpoint, `final.v`, `final.def`, `final.spef` and `final.gds`
-  without their dates, the abstract and the views), and the ECO slice
-  through its finish and the ECO top's GDS, equal to run 19's. The slice
-  and the reorder partition gave SIGNOFF PASS, 28 checks each, and so did
-  the reorder partition in the first part; the Vt mix of both passed, and
-  the ECO slice's equivalence check and its run on the bad databases
-  passed. Left are the sign-off runs of the top, the ECO slice and the ECO
-  top, the ECO scan shift and the own checks (scan shift, flat timing,
-  views against flat, four-state, the top's Vt mix), which were running or
-  waiting when it was stopped; `make signoff` in the same checkout goes on
-  from there. Loaded with the old and the
-  new loader, the top's route checkpoint (routed and placed views), the
+  every stage from each partition's chain stage on. Loaded with the old and
+  the new loader, the top's route checkpoint (routed and placed views), the
   top's tree checkpoint and the slice's global route checkpoint gave the
   same slack and the same path reports; the new chain trace traced every
-  chain of runs 12e, 18 and 19 (slice, reorder partition, top, ECO slice) as
-  the old ones did, and the ECO chain stage wrote the same chain file. The
+  chain of runs 12e, 18 and 19 as the old ones did, and the ECO chain stage
+  wrote the same chain file. A first `make signoff` on that commit rebuilt
+  every level of both revisions equal to runs 12e, 18 and 19 and gave
+  SIGNOFF PASS at the slice and the reorder partition before it was
+  stopped; its build folder is no longer on the machine. Run 22 started
+  again from an empty folder: the reorder partition and the slice gave
+  SIGNOFF PASS (`--release` too at the reorder partition), and the top's
+  build, the ECO slice and every later step were still to come when it was
+  stopped. `make signoff` in the same checkout goes on from there. The
   top's finish (`flow/sjf_top/finish.tcl`), power grid and chain stitching
   still repeat parts of the partitions' scripts.
 - `flow/eco_repair.tcl` renames the resizer's `estimate_parasitics` for its
