@@ -66,11 +66,13 @@ not tried at another count, so the Makefile keeps its fixed counts.
 Slice
 -----
 
-Stage times so far, against run 21's::
+Stage times against run 21's::
 
     stage          run 22    run 21
     route          6,464 s   5,032 s
     eco (round 1)  3,617 s   2,781 s
+    eco2           2,920 s   2,202 s
+    eco3           3,105 s   2,275 s
 
 The machine ran about 30% slower than in run 21, partly because the landing
 checks and the second reorder build ran beside the slice's detailed route.
@@ -80,12 +82,10 @@ The first repair round's figures::
     [INFO FLW-0133] ECO sjf_slice: 145 pins over the slew limit on the extracted layout moved behind 7 buffers
     [INFO FLW-0131] ECO sjf_slice: 233 cells added, 469 nets to route again, 45034 cells held
     [INFO FLW-0071] ECO sjf_slice: slow setup -27.0 / -37.1, hold 14.2 / 0.0; fast setup 75.7 / 0.0, hold -4.9 / -7.3
-    eco2           2,920 s   2,202 s
-    eco3           3,105 s   2,275 s
 
-The second and third rounds ended as in run 12e (``-0.5 / -0.5`` after the
-second, then ``slow setup 15.3 / 0.0, hold 21.8 / 0.0; fast setup 75.2 /
-0.0, hold 9.8 / 0.0`` after the third). Step verdicts::
+The second round left ``-0.5 / -0.5`` at the slow corner, as in run 12c,
+and the third ``slow setup 15.3 / 0.0, hold 21.8 / 0.0; fast setup 75.2 /
+0.0, hold 9.8 / 0.0``, the figures of run 12d. Step verdicts::
 
     11:49:05 PASS slice-final
     11:51:25 PASS slice-final-views
