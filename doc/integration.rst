@@ -9,8 +9,12 @@ the ports is in the interface note (Ansan-SJF interface), the
 micro-architecture in the specification (Ansan-SJF plan), and the derivation
 of every port budget in the constraints note (Timing constraints).
 
-The block is not signed off. Every figure below comes with the run that
-measured it, and the misses that are still open are listed at the end.
+Every level of both revisions is signed off (SIGNOFF PASS): the slice in run
+12e, the reorder partition and the top in run 18, and the revision-2 slice and
+top in run 19. Flat timing across the levels passes at both corners in both
+modes with either slice (runs 18 and 19). The block is not closed, because the
+misses listed at the end stay open. Every figure below comes with the run that
+measured it.
 
 Levels
 ------
@@ -112,8 +116,8 @@ each output carries 4 fF.
 The delays count from the mean clock arrival at the block's registers, not
 from the ``clk_core`` pin. The chip's registers on the other side of a port
 must therefore be clocked at that mean arrival, which no run has recorded.
-The top's own flops see ``clk_core`` 489.2 to 702.1 ps after the pin at SS,
-and the port registers spread by 71.7 ps (run 08, see Clocks).
+The arrivals at the top's flops and the skew of its port registers are given
+under Clocks.
 
 ``ring_out`` has no ready. The chip must take one word in every ring cycle in
 which ``ring_out_valid`` is high.
@@ -239,9 +243,10 @@ them under Clocks, resets and modes.
 
 After ``rst_core_n`` rises, ``s_axis_tready`` rises within 20 core cycles.
 The slices then clear their filters for 64 cycles, so the first rows wait at
-the slices. After the last reset rises, ``ring_in_ready`` rises within 8 ring
-cycles. While the logic behind a port is in reset, the port takes no
-transfer.
+the slices. After the last reset rises, ``ring_in_ready`` rises within 7 ring
+cycles, which the interface note derives under Resets. At power-up,
+``rst_core_n`` alone is enough. While the logic behind a port is in reset, the
+port takes no transfer.
 
 The reset pins are bounded at one core period from the pin to the first
 synchronizer stage, which the minimum reset length allows for. Every flop
@@ -271,8 +276,8 @@ stage.
      - 1, from ``scan_ring_in`` to ``scan_ring_out``, through the top's 473 ring-clock flops
      - run 04
    * - flops on the nine chains of the top
-     - 50,456, with the partitions of run 07
-     - run 07
+     - 50,484, with the signed-off partitions
+     - run 18
    * - chains and flops of a slice
      - 8 chains, 9,558 flops
      - run 10
@@ -283,12 +288,12 @@ stage.
      - 10 ns on both clocks
      - interface note, Test modes
    * - length of the longest chain at the top
-     - not recorded
-     -
+     - 6,255 flops
+     - run 21 (25,069 shift cycles, which the scan-shift bench sets to four times the longest chain plus 49)
 
 A flush and a pattern shift through every chain of the final netlists in
-simulation (runs 07, 10 and 11b). The top has not been shifted through the
-current partitions.
+simulation (the slice in run 10, the reorder partition in run 11b, and the
+top with the signed-off partitions in run 18).
 
 The SDC covers functional and shift mode only. No file constrains a capture
 cycle with ``scan_mode`` at 1 and ``scan_en`` at 0. Note also that OpenSTA
@@ -336,14 +341,9 @@ top 2.5% from the bumps.
      - run 11b
    * - ``sjf_top``, from the bumps
      - 2.5%
-     - 3.27% / 4.40%
-     - 439.1 mW
-     - run 08 (drop as in run 07, power against the run-09 partitions)
-
-The top's figure was taken with its M8 and M9 straps at 10.8 um. The flow
-now places them at 5.4 um, and the drop with that grid is not measured. The
-reorder partition's grid of run 11 has 97 M7 pin shapes against 12, and the
-top has not been built against it.
+     - 1.44% / 2.05%
+     - 437.5 mW
+     - run 18
 
 Hand-off
 --------
@@ -382,8 +382,9 @@ any is missing.
      -
      - the sha256 of every file above, for ``sha256sum -c``
 
-The timing views are written without the partition's 5% derate, because the
-top applies its own to their arcs. The SRAMs' 10% derate stays in them.
+The timing views carry no derate, because the view writer
+(``write_timing_model``) sets every derate aside, the SRAMs' 10% included
+(run 20). The top applies its own 5% to their arcs.
 
 Some of this needs care:
 
@@ -397,8 +398,7 @@ Some of this needs care:
   The flow writes views only for the partitions, so the top's pin positions
   are only in its GDS.
 - The partition views of placed databases have no clock tree (their
-  clock-tree paths are set to zero). They are not in the hand-off. Run 08's
-  top database still holds the placed abstracts (see the macros miss below).
+  clock-tree paths are set to zero). They are not in the hand-off.
 - Each SDC reads the sign-off package's SDC procedures (``at_mean_arrival``),
   which the hand-off does not contain. The flow variables ``SJF_SCAN_FREE``
   and ``SJF_VIEW`` must be left unset when the files are read for sign-off.
@@ -407,12 +407,12 @@ Some of this needs care:
   Flat timing reads every partition copy with its own SPEF.
 
 The top's GDS holds the partitions' layout as it was when the top was
-streamed. The latest routed top is run 08's, streamed again after run 10 with
-the run-09 reorder partition and the run-10 slice, and both partitions have
-been routed again since (runs 11b and 12). The targets compare the partition
-GDS and abstracts that the top's stream read with the ones they hand off, and
-stop on any difference. ``HANDOFF_ACCEPT_STALE_TOP=1`` hands off anyway and
-adds ``stale_top.txt``, which names each difference.
+streamed. The latest routed top is run 18's, streamed with the signed-off
+partitions of runs 12e and 18, which are the ones handed off. The targets
+compare the partition GDS and abstracts that the top's stream read with the
+ones they hand off, and stop on any difference.
+``HANDOFF_ACCEPT_STALE_TOP=1`` hands off anyway and adds ``stale_top.txt``,
+which names each difference.
 
 These variables change what the targets read and write:
 
@@ -499,8 +499,6 @@ state (run 17).
 Open misses
 -----------
 
-Nothing below is closed.
-
 .. list-table::
    :header-rows: 1
 
@@ -525,12 +523,7 @@ Nothing below is closed.
      - the estimates
      - runs 02, 07 and 09
 
-The slice (run 12e), the reorder partition (run 18) and the top (run 18) are
-signed off, and flat timing across the levels passes at both corners in both
-modes (run 18, hold at FF +0.6 ps in functional mode).
-
-Revision 2 is signed off at the slice and at the top (run 19): the ECO slice
-with setup +11.1 ps and hold +10.0 ps at FF, the ECO top with the base top's
-figures. Flat timing with the revision-2 slice passes at both corners in
-both modes (setup +11.1 ps at SS and hold +0.7 ps at FF in functional mode,
-a run outside the make rule).
+The thinnest passing figures are hold at FF, +2.8 ps at the top's sign-off
+(run 18) and +0.6 ps in flat timing, or +0.7 ps with the revision-2 slice
+(run 19). The revision-2 slice signs off with setup +11.1 ps and
+hold +10.0 ps at FF (run 19).

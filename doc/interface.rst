@@ -189,7 +189,8 @@ its four keep bits are all set. Other keep patterns of a field count as absent.
 A present row takes one sequence number, row 0 before row 1. A probe beat with
 ``s_axis_tlast`` = 1 and no row present takes one sequence number too, as an end
 marker that carries the end of the frame and makes no look-up. A probe beat
-with neither rows nor ``s_axis_tlast`` is taken and has no effect.
+with neither rows nor ``s_axis_tlast`` is taken, counts in BEATS_ACCEPTED and
+has no other effect.
 
 In a build beat (``s_axis_tuser`` = 1), row 0 carries one key for each
 dimension. Key ``k`` is present when its four keep bits are set, and row 1 must
@@ -269,7 +270,10 @@ Register ring
 
 The ring carries 48-bit words. A word enters at ``ring_in`` when
 ``ring_in_valid`` and ``ring_in_ready`` are high, passes every node in the
-order below, and leaves at ``ring_out`` in the order it entered.
+order below, and leaves at ``ring_out`` in the order it entered. Outside reset
+``ring_in_ready`` stays high, because the core reads the input FIFO in every
+core cycle in which it holds a word. A word can therefore be sent in every ring
+cycle.
 
 .. list-table::
    :header-rows: 1
@@ -306,8 +310,17 @@ done = 0 addressed no node.
    * - reorder partition
      - 5
 
-An address that a node does not decode reads 0 and ignores writes. Counters
-wrap at 2^32, and a write sets a counter to the written value.
+At the rated clocks a word leaves at ``ring_out`` 5 ring cycles (50 ns) after
+the ring edge that took it. It crosses the core in 16 core edges (two
+synchronizer flops, the input FIFO's valid register, two registers in each of
+the six nodes and the output FIFO's write), so it is written 13.6 to 15.5 ns
+after that edge, clear of the ring edges on either side. The output FIFO's two
+synchronizer flops, its valid register and the ``ring_out`` port register take
+the next four ring edges.
+
+An address that a node does not decode reads 0 and ignores writes. Bits that
+a register's table does not list read 0 and ignore writes. Counters wrap at
+2^32, and a write sets a counter to the written value.
 
 Registers of a slice
 ~~~~~~~~~~~~~~~~~~~~
@@ -394,7 +407,7 @@ Registers of the top and the reorder partition
    * - top
      - 0x002
      - BEATS_ACCEPTED
-     - input beats accepted
+     - input beats taken by the tag stage, empty ones included, up to 3 behind the ``s_axis`` transfers
    * - reorder
      - 0x000
      - STATUS
@@ -402,11 +415,11 @@ Registers of the top and the reorder partition
    * - reorder
      - 0x001
      - ROWS_EMITTED
-     - records sent on m_axis
+     - records that the reorder partition has passed towards ``m_axis``, up to 14 ahead of the ``m_axis`` transfers
    * - reorder
      - 0x002
      - BEATS_EMITTED
-     - beats sent on m_axis
+     - beats that the reorder partition has passed towards ``m_axis``, up to 7 ahead of the ``m_axis`` transfers
    * - reorder
      - 0x003
      - ROWS_RETIRED
@@ -445,11 +458,13 @@ Where requests meet
    * - two inserts on one bank and one block
      - the second is granted after the first one's write-back, so both keys are in the block
    * - inserts in build mode
-     - lane 0 grants the oldest of its four oldest waiting inserts whose bank is free, so inserts can complete out of order; inserts are ORs, so the result does not depend on the order
+     - lane 0 grants the first, in queue order, of its first four waiting inserts whose bank is free, so inserts can complete out of order. Inserts are ORs, and the result does not depend on the order
    * - ring write to a register that rows are using
      - the new value applies from some pipeline stage on, so part of the traffic in flight can use either value; the host rules above avoid this
    * - ring read of a counter during traffic
      - returns the count at the cycle the node performs the read
+   * - ring write to a counter in a cycle in which it counts
+     - the counter takes the written value, and that cycle's count is lost
    * - clear during traffic
      - the clear waits until the slice is empty and takes no row until it ends; no row is lost, but rows waiting in front of the slice are filtered against the cleared filter
    * - release pointer and a new beat at the window edge
@@ -535,13 +550,22 @@ its own domain. Both clocks must run during a reset.
      - 60 ns
      - both of the above
 
+At power-up, ``rst_core_n`` alone is enough, because a core reset also resets
+the ring sides of both ring FIFOs.
+
 While the logic behind a port is in reset, the port takes no transfer:
 ``s_axis_tready`` and ``ring_in_ready`` are low and ``m_axis_tvalid`` and
 ``ring_out_valid`` are low. After ``rst_core_n`` rises, ``s_axis_tready`` rises
 within 20 core cycles and a beat can be taken in its first cycle. The slices
 then clear their filters for 64 cycles, so the first rows wait at the slices.
-After the last reset rises, ``ring_in_ready`` rises within 8 ring cycles and
-the first word taken is handled normally.
+After the last reset rises, ``ring_in_ready`` rises within 7 ring cycles and
+the first word taken is handled normally. The release passes two ring
+synchronizer flops, the flop that holds the ring sides down, the core's
+synchronizer and acknowledgement (at most four core cycles, so the
+acknowledgement settles well before the next ring edge), two more ring
+synchronizer flops and the input FIFO's ready register, which is 6 ring edges.
+A seventh is needed when the release reaches the first ring synchronizer just
+at a ring edge, as when ``rst_core_n`` rises less than 2.7 ns before one.
 
 A core reset does not reach the ring side until that side has stopped, so no
 word is taken by ``ring_in`` once the core has begun to reset. A word taken

@@ -243,8 +243,9 @@ with space granted every cycle flows at one row a cycle.
 At each cycle t:
 
 1. Lane L's candidate is its head entry. In lane 0, when the head is a build
-   row, the candidate is instead the oldest of the first four entries that is
-   a build row and either needs no bank or wants a bank that is not busy.
+   row, the candidate is instead the first, in queue order, of the first four
+   entries that is a build row and either needs no bank or wants a bank that
+   is not busy.
 2. A candidate is eligible when the lane has room and it needs no bank or its
    bank is not busy.
 3. A conflict is both candidates eligible, both needing a bank, with the same
