@@ -57,7 +57,7 @@
       "+test=filter +seed=2 +then=backlog",
       "+test=window +seed=3",
       "+test=frames +seed=4",
-      "+test=build +seed=5",
+      "+test=build +seed=5 +then=build_long",
       "+test=keyset +seed=6",
       "+test=clear +seed=7",
       "+test=reset +seed=8 +then=scan_ring",

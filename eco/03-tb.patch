@@ -1,6 +1,6 @@
 diff -ruN a/tb/sjf_top_tb.sv b/tb/sjf_top_tb.sv
---- a/tb/sjf_top_tb.sv	2026-12-25 21:48:41.307779876 +0000
-+++ b/tb/sjf_top_tb.sv	2026-12-25 21:48:48.738951439 +0000
+--- a/tb/sjf_top_tb.sv	2026-12-27 19:35:22.817549220 +0000
++++ b/tb/sjf_top_tb.sv	2026-12-27 19:35:22.820103328 +0000
 @@ -9,6 +9,7 @@
    int    seed        = 1;
    real   period_ns   = 0.909;
@@ -9,7 +9,7 @@ diff -ruN a/tb/sjf_top_tb.sv b/tb/sjf_top_tb.sv
  
    // Core reset reaches the ports within 49 ns of the pin (ring handshake and reset pipeline),
    // ring reset within three ring cycles. Port checks start after these margins.
-@@ -319,6 +320,9 @@
+@@ -321,6 +322,9 @@
    endfunction
  
    task automatic finish_run();
@@ -19,7 +19,7 @@ diff -ruN a/tb/sjf_top_tb.sv b/tb/sjf_top_tb.sv
      $display("FIGURE cycles %0d", cycle);
      if (errors == 0 && model.total_violations() == 0)
        $display("BENCH PASS");
-@@ -869,7 +873,7 @@
+@@ -874,7 +878,7 @@
          if (!pending.lossy) begin
            if (is_setting(hop, address)) begin
              if (address == MODE) begin
@@ -28,7 +28,7 @@ diff -ruN a/tb/sjf_top_tb.sv b/tb/sjf_top_tb.sv
                if (data[4])
                  clear_busy[hop] = 1'b1;
              end else begin
-@@ -1139,13 +1143,18 @@
+@@ -1144,13 +1148,18 @@
    task automatic timed_clear(input int slice, input logic [1:0] dim, input logic [3:0] enables);
      int          id;
      logic [31:0] data;
@@ -49,7 +49,7 @@ diff -ruN a/tb/sjf_top_tb.sv b/tb/sjf_top_tb.sv
    endtask
  
    task automatic set_seeds(input int slice, input logic [31:0] seed0, input logic [31:0] seed1,
-@@ -1383,6 +1392,159 @@
+@@ -1388,6 +1397,159 @@
      $display("rows %0d in, records %0d out, frames %0d", probe_rows_accepted, records_out, frames_out);
    endtask
  
@@ -209,7 +209,7 @@ diff -ruN a/tb/sjf_top_tb.sv b/tb/sjf_top_tb.sv
    // FILTER
    // Every slice filters, and in each phase another slice drops most rows, so that the drop tags of every
    // slice and lane land on every status entry, between survivors, over several laps of the sequence
-@@ -2017,7 +2179,7 @@
+@@ -2076,7 +2238,7 @@
      wait_quiet();
      all_survive = 1'b0;
      for (int slice = 0; slice < 4; slice++)
@@ -218,7 +218,7 @@ diff -ruN a/tb/sjf_top_tb.sv b/tb/sjf_top_tb.sv
      ring_drain();
      wait_clears();
      for (int slice = 0; slice < 4; slice++) begin
-@@ -2063,12 +2225,12 @@
+@@ -2122,12 +2284,12 @@
        begin
          while (probe_rows_accepted < 2 * 64 + 200)
            @(negedge clk_core);
@@ -235,7 +235,7 @@ diff -ruN a/tb/sjf_top_tb.sv b/tb/sjf_top_tb.sv
          wait_clears();
          $display("clears of slices 1 and 2 ended at cycle %0d, %0d rows accepted", cycle, probe_rows_accepted);
          wait_quiet(8000);
-@@ -2326,11 +2488,11 @@
+@@ -2385,11 +2547,11 @@
      end
      $display("%0d ring words, every register written and read back", ring_words_out);
  
@@ -250,15 +250,15 @@ diff -ruN a/tb/sjf_top_tb.sv b/tb/sjf_top_tb.sv
      ring_drain();
      wait_clears();
  
-@@ -2610,6 +2772,7 @@
-     case (then_test)
-       "backlog":   test_backlog();
-       "scan_ring": test_scan_ring();
-+      "hot_keys":  test_hot_keys();
-       default:     fail($sformatf("unknown test %s", then_test));
+@@ -2670,6 +2832,7 @@
+       "backlog":    test_backlog();
+       "scan_ring":  test_scan_ring();
+       "build_long": test_build_long();
++      "hot_keys":   test_hot_keys();
+       default:      fail($sformatf("unknown test %s", then_test));
      endcase
    endtask
-@@ -2754,6 +2917,7 @@
+@@ -2814,6 +2977,7 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("period_ns=%f", period_ns));
@@ -266,7 +266,7 @@ diff -ruN a/tb/sjf_top_tb.sv b/tb/sjf_top_tb.sv
      void'($urandom(seed));
  
      core_high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
-@@ -2778,7 +2942,8 @@
+@@ -2838,7 +3002,8 @@
      join_none
  
      image_reset();
@@ -276,7 +276,7 @@ diff -ruN a/tb/sjf_top_tb.sv b/tb/sjf_top_tb.sv
  
      // power-up reset of both domains
      #100.0;
-@@ -2802,6 +2967,7 @@
+@@ -2863,6 +3028,7 @@
        "ring":        test_ring();
        "slots":       test_slots();
        "bloom":       test_bloom();

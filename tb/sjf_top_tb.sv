@@ -244,6 +244,8 @@ module sjf_top_tb;
   longint      seqs_accepted = 0;
   longint      probe_rows_accepted = 0;
   longint      build_beats_accepted = 0;
+  longint      build_first_cycle = -1;        // cycles of the first and last build beat taken
+  longint      build_last_cycle = -1;
   longint      frames_sent = 0;
   logic [31:0] next_row_id = 32'h0100_0000;
 
@@ -504,6 +506,9 @@ module sjf_top_tb;
     if (beat.user) begin
       rows = 2;
       build_beats_accepted++;
+      if (build_first_cycle < 0)
+        build_first_cycle = cycle;
+      build_last_cycle = cycle;
     end else begin
       rows = int'(present[0]) + int'(present[1]);
       probe_rows_accepted += rows;
@@ -1838,6 +1843,60 @@ module sjf_top_tb;
     $display("inserts into one block and one bank found again in every slice");
   endtask
 
+  // LONG BUILD STREAM
+  // A core reset and its clear, then build beats of random keys offered in every cycle. Each slice loads
+  // one key per cycle, so every cycle from the first transfer to the last must take a beat.
+  localparam int LONG_BUILD_BEATS = 8000;
+
+  task automatic test_build_long();
+    logic [3:0] bloom_slices;
+    longint     base;
+    longint     beats;
+    longint     span;
+    longint     idle;
+
+    // core reset and clear
+    // The pin falls between core edges, so that the bench has noted the fall when it next samples the ports.
+    @(posedge clk_core);
+    #(core_high_ns / 2.0);
+    rst_core_n = 1'b0;
+    #(CORE_RESET_MIN_NS);
+    rst_core_n = 1'b1;
+    wait (aligned);
+    wait (ring_ready_seen);
+    wait_clears();
+
+    // slice settings
+    for (int slice = 0; slice < 4; slice++) begin
+      bloom_slices[slice] = 1'($urandom_range(1));
+      set_seeds(slice, $urandom(), $urandom(), $urandom());
+      set_mode(slice, 2'(slice), bloom_slices[slice] ? BLOOM_EN : 4'b0000);
+    end
+    ring_drain();
+
+    // stream
+    egress_mode = EGRESS_OPEN;
+    base = build_beats_accepted;
+    build_first_cycle = -1;
+    start_traffic();
+    for (int index = 0; index < LONG_BUILD_BEATS; index++)
+      send(build_beat(random_keys(), 4'hF, index == LONG_BUILD_BEATS - 1, 0));
+    wait_quiet(2 * LONG_BUILD_BEATS);
+
+    // rate
+    beats = build_beats_accepted - base;
+    span  = build_last_cycle - build_first_cycle + 1;
+    idle  = span - beats;
+    $display("long build stream, bloom_en in slices %b (3 to 0): %0d beats in %0d cycles", bloom_slices, beats,
+             span);
+    $display("FIGURE build_long_keys_per_kcycle %0d", beats * 1000 / span);
+    $display("FIGURE build_long_keys_per_100kcycle %0d", beats * 100000 / span);
+    $display("FIGURE build_long_idle_cycles %0d", idle);
+    if (idle > 0)
+      fail($sformatf("long build stream: %0d of %0d cycles without a transfer, below one key per cycle per slice",
+                     idle, span));
+  endtask
+
   // KEYSET
   task automatic test_keyset();
     logic [31:0] words [0:528];
@@ -2608,9 +2667,10 @@ module sjf_top_tb;
     ring_drain();
     $display("then test %s", then_test);
     case (then_test)
-      "backlog":   test_backlog();
-      "scan_ring": test_scan_ring();
-      default:     fail($sformatf("unknown test %s", then_test));
+      "backlog":    test_backlog();
+      "scan_ring":  test_scan_ring();
+      "build_long": test_build_long();
+      default:      fail($sformatf("unknown test %s", then_test));
     endcase
   endtask
 
@@ -2795,6 +2855,7 @@ module sjf_top_tb;
       "window":      test_window();
       "frames":      test_frames();
       "build":       test_build();
+      "build_long":  test_build_long();
       "keyset":      test_keyset();
       "clear":       test_clear();
       "reset":       test_reset();
