@@ -25,12 +25,12 @@ plan added the last four rows of the first table. Bench runs are named as in the
      - run ``frames``
    * - R3. Two-entry queues with ready registered on both sides of a boundary carry 0.5 rows per lane-cycle, and stages after the bank read cannot stop.
      - serious
-     - Verdict buffer of two with a grant rule that keeps it from overflowing, four-entry queues with a space rule of count at most D-3, a six-entry egress queue with D-4.
-     - runs ``workload`` (1830 rows per 1000 cycles) and ``clear`` (clears during traffic, timed to the model's cycle, and egress stalls; no row lost)
+     - Verdict buffer of two with a grant rule that keeps it from overflowing, queues with a space rule of count at most D-3 (four entries, six between slices), a six-entry egress queue with D-4.
+     - runs ``workload`` (1847 rows per 1000 cycles) and ``clear`` (clears during traffic, timed to the model's cycle, and egress stalls; no row lost)
    * - R4. In-order inserts load 0.74 keys per cycle per slice against one.
      - serious
-     - Lane 0 issues the oldest of its four oldest waiting inserts whose bank is free. A build row leaves only after its insert is granted.
-     - run ``build`` (build rate figure, back-to-back inserts into one bank and block)
+     - An insert writes back in the cycle after its read. An insert whose bank is busy is parked in a four-slot insert buffer, which issues on lane 1's bank port, and its row goes on.
+     - run ``build`` (build rate figure, back-to-back inserts into one bank and block, and ``build_long``, 8000 beats of random keys with no cycle lost)
    * - R5. An affine hash cannot be re-seeded out of a key-set collision.
      - serious
      - One AND-NOT step per round makes the hash nonlinear.

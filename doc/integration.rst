@@ -9,12 +9,15 @@ the ports is in the interface note (Ansan-SJF interface), the
 micro-architecture in the specification (Ansan-SJF plan), and the derivation
 of every port budget in the constraints note (Timing constraints).
 
-Every level of both revisions is signed off (SIGNOFF PASS): the slice in run
-12e, the reorder partition and the top in run 18, and the revision-2 slice and
-top in run 19. Flat timing across the levels passes at both corners in both
-modes with either slice (runs 18 and 19). The block is not closed, because the
-misses listed at the end stay open. Every figure below comes with the run that
-measured it.
+Release 1.0 (tag ``v1.0``) is signed off at every level of both revisions
+(SIGNOFF PASS): the slice in run 12e, the reorder partition and the top in run
+18, and the revision-2 slice and top in run 19. Flat timing across the levels
+passes at both corners in both modes with either slice (runs 18 and 19). The
+RTL after it adds the slices' insert buffer and six-entry queues between the
+slices, so that a build stream loads one key per cycle per slice (run 23).
+That RTL is not yet routed or signed off at any level, and every layout
+figure below is release 1.0's. The misses listed at the end stay open. Every
+figure below comes with the run that measured it.
 
 Levels
 ------
@@ -514,14 +517,14 @@ Open misses
      - arbiter loop slack 73.1 ps
      - 90 ps
      - run 12d
-   * - cascade
-     - build rate 0.968 to 0.975 keys per cycle per slice
-     - one key per cycle per slice
-     - run 01
    * - all
-     - cell counts above the architecture's estimates (38,495 a slice, 10,607 reorder, 24,813 top), below the locked ceilings
+     - the RTL after release 1.0 is not routed or signed off
+     - SIGNOFF PASS at every level
+     - run 23
+   * - all
+     - cell counts above the architecture's estimates (38,133 a slice, 10,611 reorder, 30,157 top, synthesized), below the locked ceilings
      - the estimates
-     - runs 02, 07 and 09
+     - run 23
 
 The thinnest passing figures are hold at FF, +2.8 ps at the top's sign-off
 (run 18) and +0.6 ps in flat timing, or +0.7 ps with the revision-2 slice

@@ -371,14 +371,14 @@ Registers of a slice
 
 Writing 1 to MODE.clear starts a clear, and writing 0 to it has no effect.
 MODE.clear reads 1 from the write until the clear has ended. A clear waits
-until the slice holds no row and no pending write, stops taking rows from
-that moment, writes zero to every Bloom filter row (64 cycles) and clears every
-key-set valid flag. Rows waiting in front of the slice stay there and are
+until the slice holds no row, no parked insert and no pending write, stops
+taking rows from that moment, writes zero to every Bloom filter row (64
+cycles) and clears every key-set valid flag. Rows waiting in front of the slice stay there and are
 filtered after the clear. A clear also runs after every core reset.
 
 STATUS.idle is set when no row is in the slice's pipeline, conflict queues
-or verdict buffers and no bank is busy with a write-back, which is the
-condition for a clear to start. A clear written while a clear runs starts the
+or verdict buffers, no insert is parked and no bank is busy with a write-back,
+which is the condition for a clear to start. A clear written while a clear runs starts the
 64 rows again.
 
 MODE.older_first exists from revision 2 of the slice (the functional ECO),
@@ -452,13 +452,13 @@ Where requests meet
    * - both lanes of a slice want the same free Bloom bank
      - one is granted, chosen by a rotating priority bit that starts at lane 0 and flips after each such conflict; the other bids again the next cycle. In revision 2 with MODE.older_first set, the older row is granted instead
    * - a lane wants a bank that is writing back an insert
-     - the lane waits until the bank is free; no other lane can be granted it in those two cycles either
+     - a probe row waits for the next cycle, in which the bank is free; an insert is parked in the slice's insert buffer and its row goes on
    * - an insert and a probe on one bank
      - cannot meet: ingress switches between build and probe beats only with no sequence number in flight
    * - two inserts on one bank and one block
-     - the second is granted after the first one's write-back, so both keys are in the block
+     - the second reads the block only after the first one's write-back, so both keys are in the block
    * - inserts in build mode
-     - lane 0 grants the first, in queue order, of its first four waiting inserts whose bank is free, so inserts can complete out of order. Inserts are ORs, and the result does not depend on the order
+     - an insert whose bank is busy is parked in one of the slice's four insert slots and written in a later cycle, so lane 0's rows do not wait for banks and inserts can complete out of order. Inserts are ORs, and the result does not depend on the order. A probe row that needs a bank waits until no insert is parked
    * - ring write to a register that rows are using
      - the new value applies from some pipeline stage on, so part of the traffic in flight can use either value; the host rules above avoid this
    * - ring read of a counter during traffic

@@ -118,6 +118,8 @@ Partition ports are registered on both sides. Two kinds of link follow.
   senders' copies to 0. The queue sets
   ``space(t+1) = count(t+1) <= D - 3``, and with D = 4 it carries one row per
   cycle. With two entries it would carry at most one row every two cycles.
+  Q1 to Q3 have D = 6, so that each can hold rows that the next slice has not
+  yet taken while the slice in front keeps sending, and Q4 has D = 4.
   EQ has one more stage on the way (the record read), so it uses
   ``space(t+1) = count(t+1) <= D - 4`` with D = 6.
 
@@ -229,10 +231,20 @@ Arbiter
 
 A row needs a bank when key_valid[dim] is set and either it is a probe row and
 bloom_en is set, or it is a build row in lane 0. A lane-1 build row and every
-row without a valid key needs none. An insert (a lane-0 build row with a valid
-key) granted at cycle t reads its block at t, ORs the mask at t+1 and writes
-the block back at t+2. Its bank is busy at t+1 and t+2, and no request is
-granted to a busy bank.
+row without a valid key needs none. An insert is a lane-0 build row that needs
+a bank. An insert that reads its block at cycle t ORs its mask into the block
+as it leaves the bank and writes it back at t+1, so its bank is busy at t+1.
+No read is issued to a busy bank.
+
+An insert does not wait for its bank. When its row is granted and the bank is
+busy, the insert is parked in the insert buffer, four slots that each hold a
+bank, a block row and eight bit positions, and the row goes on at once. Inserts
+commute, so the buffer issues them in any order. It issues at most one a cycle
+on lane 1's bank port, which carries no read in build mode, so a slice can
+start two inserts in one cycle and make up the cycles in which the head's bank
+was busy. A row stalls for its insert only when the buffer is full, which the
+queue model did not show in three runs of 2 million cycles with uniform random
+keys.
 
 Each lane has a verdict buffer of two entries. With n5 and n6 the rows in S5
 and S6 of a lane, B its buffer count and S its registered copy of the queue's
@@ -242,40 +254,54 @@ with space granted every cycle flows at one row a cycle.
 
 At each cycle t:
 
-1. Lane L's candidate is its head entry. In lane 0, when the head is a build
-   row, the candidate is instead the first, in queue order, of the first four
-   entries that is a build row and either needs no bank or wants a bank that
-   is not busy.
-2. A candidate is eligible when the lane has room and it needs no bank or its
-   bank is not busy.
+1. Lane L's candidate is its head entry.
+2. A candidate is eligible when the lane has room and one of these holds:
+
+   - it needs no bank
+   - it is an insert, and its bank is not busy or the insert buffer has a free
+     slot at t
+   - it is a probe row, its bank is not busy, and the insert buffer is empty
+     at t
+
 3. A conflict is both candidates eligible, both needing a bank, with the same
    bank. On a conflict the lane named by the priority bit (0: lane 0) is
    granted and the other is not. The bit starts at 0 and flips after every
    conflict. CONFLICT_CYCLES counts conflicts.
 4. Every other eligible candidate is granted. A granted row leaves the
-   conflict queue, drives its bank's ce and address (read) at t, reads its
-   key-set copy at ``slot`` (probe with a valid key), or writes its key to its
-   key-set copy at ``slot`` (build with a valid key, lane 0 also setting valid
-   flag ``slot``), and enters S5 at t+1.
+   conflict queue, reads its key-set copy at ``slot`` (probe with a valid
+   key), or writes its key to its key-set copy at ``slot`` (build with a valid
+   key, lane 0 also setting valid flag ``slot``), and enters S5 at t+1. A
+   granted probe row that needs a bank drives its bank's ce and address (read)
+   at t. A granted insert reads its block at t if its bank is not busy, and
+   otherwise takes the lowest slot of the insert buffer that is free at t,
+   which holds it from t+1.
+5. The insert buffer issues the lowest occupied slot whose bank is neither
+   busy nor the bank of an insert at lane 0's head. It reads that block at t
+   on lane 1's bank port, and the slot is free at t+1. A slot taken at t can
+   issue from t+1.
+
+The two reads of one cycle never meet on a bank. A probe row waits for an empty
+insert buffer, so the buffer and lane 1's probe rows never read together, and
+the buffer steers clear of an insert at lane 0's head. A busy bank takes no read, so every
+read of a block follows the write-back of any earlier insert into it.
 
 Revision 2 (the functional ECO) adds MODE.older_first. While it is 1, a
 conflict grants the lane with the older row, row a being older than row b
 when (seq_b - seq_a) mod 512 is 1 to 255, and the priority bit still flips
 after every conflict. While it is 0 the arbiter works exactly as in steps 1
-to 4. Only the two heads can meet in a conflict: lane 0 chooses an entry
-behind its head only behind a build row, and lane 1 then holds build rows,
-which need no bank, since ingress never has build and probe rows in flight
-together. One compare of the heads' sequence numbers, straight from the
-window flops, takes the place of the priority bit in the grant while the mode
-bit is set. It runs beside the busy-bank terms and stays off the path from
-the busy banks to the grant. The arbiter loop, from the busy and window
-flops through the grant to the banks' chip enables, keeps 73.1 ps of slack
-at SS in the routed base slice (run 12e), and revision 2 takes 11.8 ps of
-it once routed and repaired (run 19).
+to 5. Only the two heads can meet in a conflict, because each lane's
+candidate is its head. One compare of the heads' sequence numbers, straight
+from the queues' head flops, takes the place of the priority bit in the grant
+while the mode bit is set. It runs beside the busy-bank terms and stays off
+the path from the busy banks to the grant. The arbiter loop runs from the
+busy, insert-buffer and head flops through the grant to the banks' chip
+enables. In the routed slice of release 1.0, which chose lane 0's candidate
+from a four-entry window, it kept 73.1 ps of slack at SS (run 12e), and
+revision 2 took 11.8 ps of it (run 19).
 
 Bank pins at cycle t, in order of precedence: the clear (write 0), an insert
-write-back, a grant (read). Grant to a bank also being written is excluded by
-the busy rule.
+write-back, a read (a granted row's or the insert buffer's). A read of a bank
+being written is excluded by the busy rule.
 
 Verdict and output
 ~~~~~~~~~~~~~~~~~~
@@ -294,7 +320,7 @@ Clear
 
 ``clear_pending`` is set by a ring write of 1 to MODE.clear and by reset. The
 cycle after a cycle with clear_pending set, no row in S1 to S6, the conflict
-queue or the verdict buffer, no bank busy and no row taken, ``clearing`` is
+queue, the verdict buffer or the insert buffer, no bank busy and no row taken, ``clearing`` is
 set for 64 cycles and clear_pending is cleared. In those cycles the slice
 writes zero to row 0, 1 and so on of all eight banks at once. The valid flags
 are cleared in the first of them. After reset, clearing runs at cycles 1 to 64
@@ -309,7 +335,7 @@ the eight copies apart (``keep_registers`` in the slice's settings).
 Top after the slices
 --------------------
 
-- Q1 to Q3: per lane, 4 entries, push from a slice's R7, pop into the next
+- Q1 to Q3: per lane, 6 entries, push from a slice's R7, pop into the next
   slice. Q4: per lane, 4 entries, 75 bits, into the reorder partition, whose
   ready is high from the first cycle after reset.
 - Drop tags: the tag of slice k passes ``4 - k`` registers in the north
@@ -602,13 +628,15 @@ reorder partition and 12,000 for the top's own logic. The first synthesis
      - none
 
 Every ASAP7 scan flop has only an inverted output, so about one flop in two
-brings an inverter (about 5,900 in all), and 4-entry queues of 207-bit rows
-make the top's flop count. The slice count depends on CQ_DEPTH (30,662 cells
+brings an inverter (about 5,900 in all), and the queues of 207-bit rows make
+the top's flop count. The slice count depends on CQ_DEPTH (30,662 cells
 at 4, 33,750 at 6, about 37,000 at 8), but the queue model gives 1.448, 1.770 and
 1.841 rows per cycle at those depths, and only depths of 7 and above reach
 1.8. We keep CQ_DEPTH at 8, where the requirement states the throughput, and
-take the synthesized counts as the corrected estimates. Each count stays
-below its locked ceiling.
+take the synthesized counts as the corrected estimates. With the insert
+buffer and six-entry queues between the slices, synthesis gives 38,133 cells
+(9,517 flops) a slice and 30,157 cells (13,329 flops) for the top's own logic
+(run 23). Each count stays below its locked ceiling.
 
 Utilization is (standard cells + macros) / core area = 56% in both
 partitions.

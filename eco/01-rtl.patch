@@ -1,6 +1,6 @@
 diff -ruN a/rtl/slice/sjf_age_compare.sv b/rtl/slice/sjf_age_compare.sv
 --- a/rtl/slice/sjf_age_compare.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/slice/sjf_age_compare.sv	2026-12-26 02:43:21.874443322 +0000
++++ b/rtl/slice/sjf_age_compare.sv	2026-12-27 19:13:41.766813142 +0000
 @@ -0,0 +1,19 @@
 +// Age compare of the two lanes' head rows.
 +module sjf_age_compare
@@ -22,8 +22,8 @@ diff -ruN a/rtl/slice/sjf_age_compare.sv b/rtl/slice/sjf_age_compare.sv
 +
 +endmodule
 diff -ruN a/rtl/slice/sjf_bank_arbiter.sv b/rtl/slice/sjf_bank_arbiter.sv
---- a/rtl/slice/sjf_bank_arbiter.sv	2026-12-26 02:27:19.487230092 +0000
-+++ b/rtl/slice/sjf_bank_arbiter.sv	2026-12-26 02:43:21.990311674 +0000
+--- a/rtl/slice/sjf_bank_arbiter.sv	2026-12-27 19:13:34.078852524 +0000
++++ b/rtl/slice/sjf_bank_arbiter.sv	2026-12-27 19:13:41.991808324 +0000
 @@ -14,6 +14,10 @@
    input  logic [7:0]  bank1,
    input  logic        room1,
@@ -32,34 +32,31 @@ diff -ruN a/rtl/slice/sjf_bank_arbiter.sv b/rtl/slice/sjf_bank_arbiter.sv
 +  input  logic        older_first,
 +  input  logic        lane1_older,      // lane 1's head older than lane 0's head
 +
-   // WRITE-BACK IN THE NEXT CYCLE
-   input  logic [7:0]  write_back_bank,
- 
-@@ -74,9 +78,17 @@
-   assign eligible1 = room1 & valid1 & ~|(bank1 & busy);
+   // INSERT BUFFER
+   input  logic        buffer_empty,
+   input  logic        buffer_full,
+@@ -50,9 +54,14 @@
+   assign eligible1 = room1 & valid1 & (~|bank1 | (~|(bank1 & busy) & buffer_empty));
  
    // GRANT
--  assign conflict = eligible0 & eligible1 & (|(select0 & clash));
+-  assign conflict = eligible0 & eligible1 & (|(bank0 & bank1));
 -  assign grant0   = eligible0 & !(conflict & lane1_first);
 -  assign grant1   = eligible1 & !(conflict & !lane1_first);
-+  // Only the two heads can meet in a conflict. Lane 0 selects an entry behind
-+  // its head only behind a build row, and lane 1 then holds build rows, which
-+  // need no bank, because ingress never has build and probe rows in flight
-+  // together. lane1_first flips on every conflict even while older_first
-+  // decides, so that the rotation goes on once the bit is cleared.
++  // lane1_first flips on every conflict even while older_first decides, so
++  // that the rotation goes on once the bit is cleared.
 +  logic lane1_wins;
 +
 +  assign lane1_wins = older_first ? lane1_older : lane1_first;
-+  assign conflict   = eligible0 & eligible1 & (|(select0 & clash));
++  assign conflict   = eligible0 & eligible1 & (|(bank0 & bank1));
 +  assign grant0     = eligible0 & !(conflict & lane1_wins);
 +  assign grant1     = eligible1 & !(conflict & !lane1_wins);
  
-   assign bank_grant0 = chosen0 & {8{grant0}};
+   assign bank_grant0 = bank0 & {8{grant0 & free0}};
    assign bank_grant1 = bank1 & {8{grant1}};
 diff -ruN a/rtl/slice/sjf_slice.sv b/rtl/slice/sjf_slice.sv
---- a/rtl/slice/sjf_slice.sv	2026-12-26 02:27:19.487663113 +0000
-+++ b/rtl/slice/sjf_slice.sv	2026-12-26 02:43:21.990670516 +0000
-@@ -70,6 +70,7 @@
+--- a/rtl/slice/sjf_slice.sv	2026-12-27 19:13:34.079253561 +0000
++++ b/rtl/slice/sjf_slice.sv	2026-12-27 19:13:41.992115504 +0000
+@@ -69,6 +69,7 @@
    logic [31:0]  bloom_seed1;
    logic [31:0]  keyset_seed;
    logic [511:0] displacement;
@@ -67,7 +64,7 @@ diff -ruN a/rtl/slice/sjf_slice.sv b/rtl/slice/sjf_slice.sv
    logic         clear_command;
    logic         clear_pending;
    logic         clearing;
-@@ -97,6 +98,7 @@
+@@ -96,6 +97,7 @@
      .bloom_seed1    (bloom_seed1),
      .keyset_seed    (keyset_seed),
      .displacement   (displacement),
@@ -75,34 +72,34 @@ diff -ruN a/rtl/slice/sjf_slice.sv b/rtl/slice/sjf_slice.sv
      .clear_command  (clear_command),
      .clearing       (clearing),
      .clear_pending  (clear_pending),
-@@ -203,6 +205,15 @@
-     .head_entry   (head1_entry)
+@@ -199,6 +201,15 @@
+     .head_entry   (candidate[1])
    );
  
 +  // AGE COMPARE
 +  logic lane1_older;
 +
 +  sjf_age_compare u_age (
-+    .head0_seq   (window0_entry[E_ROW + ROW_SEQ +: SEQ_W]),
-+    .head1_seq   (head1_entry[E_ROW + ROW_SEQ +: SEQ_W]),
++    .head0_seq   (candidate[0][E_ROW + ROW_SEQ +: SEQ_W]),
++    .head1_seq   (candidate[1][E_ROW + ROW_SEQ +: SEQ_W]),
 +    .lane1_older (lane1_older)
 +  );
 +
-   // CANDIDATES
-   logic [1:0][ENTRY_W-1:0] candidate;
-   logic [31:0]             window0_bank;
-@@ -239,6 +250,8 @@
-     .valid1          (head1_valid),
-     .bank1           (head1_entry[E_BANK +: 8]),
-     .room1           (room[1]),
-+    .older_first     (older_first),
-+    .lane1_older     (lane1_older),
-     .write_back_bank (write_back_bank),
-     .select0         (select0),
-     .grant0          (grant[0]),
+   // BANK ARBITER
+   logic [1:0]  room;
+   logic [7:0]  bank_grant0;
+@@ -222,6 +233,8 @@
+     .valid1            (head_valid[1]),
+     .bank1             (candidate[1][E_BANK +: 8]),
+     .room1             (room[1]),
++    .older_first       (older_first),
++    .lane1_older       (lane1_older),
+     .buffer_empty      (buffer_empty),
+     .buffer_full       (buffer_full),
+     .buffer_issue_bank (issue_bank),
 diff -ruN a/rtl/slice/sjf_slice_ring.sv b/rtl/slice/sjf_slice_ring.sv
---- a/rtl/slice/sjf_slice_ring.sv	2026-12-26 02:27:19.487721432 +0000
-+++ b/rtl/slice/sjf_slice_ring.sv	2026-12-26 02:27:19.496105575 +0000
+--- a/rtl/slice/sjf_slice_ring.sv	2026-12-27 19:13:34.079397267 +0000
++++ b/rtl/slice/sjf_slice_ring.sv	2026-12-27 19:13:41.767930752 +0000
 @@ -20,6 +20,7 @@
    output logic [31:0]       bloom_seed1,
    output logic [31:0]       keyset_seed,

@@ -1,7 +1,7 @@
 diff -ruN pristine/model/sjf_model.sv edit/model/sjf_model.sv
---- pristine/model/sjf_model.sv	2026-12-25 03:09:57.653602615 +0000
-+++ edit/model/sjf_model.sv	2026-12-25 04:08:18.932356464 +0000
-@@ -230,6 +230,33 @@
+--- pristine/model/sjf_model.sv	2026-12-27 19:13:08.626452119 +0000
++++ edit/model/sjf_model.sv	2026-12-27 19:15:40.746079902 +0000
+@@ -231,6 +231,33 @@
      endcase
    endfunction
  
@@ -36,9 +36,9 @@ diff -ruN pristine/model/sjf_model.sv edit/model/sjf_model.sv
      case (slice)
        0: return u_slice0.stat_inserts;
 diff -ruN pristine/model/sjf_model_slice.sv edit/model/sjf_model_slice.sv
---- pristine/model/sjf_model_slice.sv	2026-12-25 03:09:57.653602615 +0000
-+++ edit/model/sjf_model_slice.sv	2026-12-25 04:08:24.923606974 +0000
-@@ -46,6 +46,7 @@
+--- pristine/model/sjf_model_slice.sv	2026-12-27 19:13:20.708320711 +0000
++++ edit/model/sjf_model_slice.sv	2026-12-27 19:15:40.746377563 +0000
+@@ -54,6 +54,7 @@
    logic [1:0]  dim;
    logic        bloom_en;
    logic        keyset_en;
@@ -46,9 +46,9 @@ diff -ruN pristine/model/sjf_model_slice.sv edit/model/sjf_model_slice.sv
    logic [31:0] bloom_seed0;
    logic [31:0] bloom_seed1;
    logic [31:0] keyset_seed;
-@@ -91,6 +92,9 @@
-   longint cycle;
-   longint stat_inserts;
+@@ -102,6 +103,9 @@
+   longint stat_inserts;         // counted at the block read, from lane 0 or the buffer
+   longint stat_parked;
    longint stat_conflicts;
 +  longint stat_age_grants;       // conflicts settled by age
 +  longint stat_age_overrides;    // of those, against the rotating choice
@@ -56,7 +56,7 @@ diff -ruN pristine/model/sjf_model_slice.sv edit/model/sjf_model_slice.sv
    longint stat_probes;
    longint stat_drops;
    longint stat_grants [2];
-@@ -124,7 +128,7 @@
+@@ -138,7 +142,7 @@
      logic idle;
      idle = slice_empty();
      case (address)
@@ -65,8 +65,8 @@ diff -ruN pristine/model/sjf_model_slice.sv edit/model/sjf_model_slice.sv
        'h001: return {29'b0, idle, clear_pending, clearing};
        'h002: return bloom_seed0;
        'h003: return bloom_seed1;
-@@ -149,6 +153,13 @@
-     return bloom_en;
+@@ -177,6 +181,13 @@
+     last_insert_cycle = cycle;
    endfunction
  
 +  // Row a is older than row b when b - a, modulo 512, lies in 1 to 255.
@@ -79,15 +79,15 @@ diff -ruN pristine/model/sjf_model_slice.sv edit/model/sjf_model_slice.sv
    function automatic void fail(input string message);
      violations++;
      $error("sjf_model_slice %m cycle %0d: %s", cycle, message);
-@@ -163,6 +174,7 @@
-     logic [1:0]  room;
-     logic [7:0]  busy;
+@@ -195,6 +206,7 @@
+     logic        buffer_empty;
+     logic        buffer_free;
      logic        conflict;
 +    logic        winner;
      logic        launch_estimate;
      logic        survivor;
      logic        start_clear;
-@@ -191,6 +203,7 @@
+@@ -224,6 +236,7 @@
        dim             <= 2'd0;
        bloom_en        <= 1'b0;
        keyset_en       <= 1'b0;
@@ -95,7 +95,7 @@ diff -ruN pristine/model/sjf_model_slice.sv edit/model/sjf_model_slice.sv
        bloom_seed0     <= '0;
        bloom_seed1     <= '0;
        keyset_seed     <= '0;
-@@ -262,13 +275,24 @@
+@@ -300,13 +313,24 @@
        end
  
        // GRANT
@@ -122,7 +122,7 @@ diff -ruN pristine/model/sjf_model_slice.sv edit/model/sjf_model_slice.sv
        end
  
        // OCCUPANCY IN FRONT OF THE ARBITER
-@@ -454,9 +478,10 @@
+@@ -535,9 +559,10 @@
        while (pending_writes.size() > 0) begin
          case (pending_writes[0].address)
            11'h000: begin
@@ -136,9 +136,9 @@ diff -ruN pristine/model/sjf_model_slice.sv edit/model/sjf_model_slice.sv
            end
            11'h002: bloom_seed0     <= pending_writes[0].data;
            11'h003: bloom_seed1     <= pending_writes[0].data;
-@@ -483,6 +508,9 @@
-     last_insert_cycle  = -1;
+@@ -565,6 +590,9 @@
      stat_inserts       = 0;
+     stat_parked        = 0;
      stat_conflicts     = 0;
 +    stat_age_grants    = 0;
 +    stat_age_overrides = 0;

@@ -20,9 +20,10 @@ module sjf_model
   input  logic         m_axis_tready
 );
 
-  localparam int QUEUE_DEPTH  = 4;
-  localparam int EGRESS_DEPTH = 6;
-  localparam int WINDOW       = 256;
+  localparam int QUEUE_DEPTH       = 4;   // Q0 and Q4
+  localparam int INNER_QUEUE_DEPTH = 6;   // Q1 to Q3
+  localparam int EGRESS_DEPTH      = 6;
+  localparam int WINDOW            = 256;
 
   // SLICE LINKS
   logic [1:0]            slice_in_valid [4];
@@ -239,6 +240,15 @@ module sjf_model
     endcase
   endfunction
 
+  function automatic longint parked(input int slice);
+    case (slice)
+      0: return u_slice0.stat_parked;
+      1: return u_slice1.stat_parked;
+      2: return u_slice2.stat_parked;
+      default: return u_slice3.stat_parked;
+    endcase
+  endfunction
+
   function automatic int total_violations();
     return violations + u_slice0.violations + u_slice1.violations + u_slice2.violations +
            u_slice3.violations + u_reorder.violations;
@@ -250,14 +260,18 @@ module sjf_model
     $display("sjf_model: records emitted %0d in cycles %0d to %0d, %.3f rows per cycle",
              stat_rows_emitted, first_emit_cycle, last_emit_cycle, emitted_rows_per_cycle());
     for (int slice = 0; slice < 4; slice++)
-      $display("sjf_model: slice %0d conflicts %0d, inserts %0d, %.3f build keys per cycle",
-               slice, conflicts(slice), inserts(slice), build_keys_per_cycle(slice));
+      $display("sjf_model: slice %0d conflicts %0d, inserts %0d (%0d parked), %.3f build keys per cycle",
+               slice, conflicts(slice), inserts(slice), parked(slice), build_keys_per_cycle(slice));
     $display("sjf_model: most sequence numbers in flight %0d, violations %0d", max_in_flight, total_violations());
   endtask
 
   function automatic void fail(input string message);
     violations++;
     $error("sjf_model cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic int slice_queue_depth(input int slice);
+    return slice == 0 ? QUEUE_DEPTH : INNER_QUEUE_DEPTH;
   endfunction
 
   function automatic row_t probe_row(input beat_t head, input int index, input logic [8:0] seq, input logic is_last);
@@ -406,7 +420,7 @@ module sjf_model
           end else if (slice_out_valid[slice - 1][lane]) begin
             slice_queue[slice][lane].push_back(slice_out_row[slice - 1][lane]);
           end
-          if (slice_queue[slice][lane].size() > QUEUE_DEPTH)
+          if (slice_queue[slice][lane].size() > slice_queue_depth(slice))
             fail($sformatf("Q%0d lane %0d overflows", slice, lane));
         end
       end
@@ -428,7 +442,7 @@ module sjf_model
           if (slice_queue[slice][lane].size() > 0)
             slice_in_row[slice][lane] <= slice_queue[slice][lane][0];
           if (slice < 3)
-            slice_out_space[slice][lane] <= slice_queue[slice + 1][lane].size() <= QUEUE_DEPTH - 3;
+            slice_out_space[slice][lane] <= slice_queue[slice + 1][lane].size() <= slice_queue_depth(slice + 1) - 3;
           else
             slice_out_space[slice][lane] <= final_queue[lane].size() <= QUEUE_DEPTH - 3;
         end

@@ -1,4 +1,4 @@
-// Cycle model of one filter slice with its two lanes, bank arbiter and clear.
+// Cycle model of one filter slice with its two lanes, bank arbiter, insert buffer and clear.
 module sjf_model_slice
   import sjf_pkg::*;
   import sjf_model_pkg::*;
@@ -42,6 +42,14 @@ module sjf_model_slice
     logic         stored_valid;
   } read_stage_t;
 
+  typedef struct packed {
+    logic [2:0]   bank;
+    logic [5:0]   block_row;
+    logic [255:0] mask;
+  } parked_insert_t;
+
+  localparam int BUFFER_SLOTS = 4;
+
   // REGISTERS ON THE RING
   logic [1:0]  dim;
   logic        bloom_en;
@@ -75,12 +83,14 @@ module sjf_model_slice
   row_t        verdict_buffer [2][$];
   logic        space_copy [2];
 
-  // ARBITER AND INSERT WRITE-BACK
-  logic         priority_lane;
-  logic         insert_valid [2];   // [0] granted last cycle, [1] writes back this cycle
-  logic [2:0]   insert_bank [2];
-  logic [5:0]   insert_row [2];
-  logic [255:0] insert_data [2];
+  // ARBITER, INSERT BUFFER AND WRITE-BACK
+  logic           priority_lane;
+  logic           insert_buffer_valid [BUFFER_SLOTS];
+  parked_insert_t insert_buffer [BUFFER_SLOTS];
+  logic           insert_valid [2];   // by bank port, read last cycle and written back this cycle
+  logic [2:0]     insert_bank [2];
+  logic [5:0]     insert_row [2];
+  logic [255:0]   insert_data [2];
 
   // MACROS
   logic [255:0] bloom [8][64];
@@ -89,7 +99,8 @@ module sjf_model_slice
 
   // MODEL STATISTICS
   longint cycle;
-  longint stat_inserts;
+  longint stat_inserts;         // counted at the block read, from lane 0 or the buffer
+  longint stat_parked;
   longint stat_conflicts;
   longint stat_probes;
   longint stat_drops;
@@ -117,6 +128,9 @@ module sjf_model_slice
       if (conflict_queue[lane].size() != 0 || verdict_buffer[lane].size() != 0)
         return 1'b0;
     end
+    for (int slot = 0; slot < BUFFER_SLOTS; slot++)
+      if (insert_buffer_valid[slot])
+        return 1'b0;
     return !(insert_valid[0] || insert_valid[1]);
   endfunction
 
@@ -149,6 +163,20 @@ module sjf_model_slice
     return bloom_en;
   endfunction
 
+  function automatic int lowest_free_slot();
+    for (int slot = 0; slot < BUFFER_SLOTS; slot++)
+      if (!insert_buffer_valid[slot])
+        return slot;
+    return -1;
+  endfunction
+
+  function automatic void count_insert();
+    stat_inserts++;
+    if (first_insert_cycle < 0)
+      first_insert_cycle = cycle;
+    last_insert_cycle = cycle;
+  endfunction
+
   function automatic void fail(input string message);
     violations++;
     $error("sjf_model_slice %m cycle %0d: %s", cycle, message);
@@ -162,6 +190,10 @@ module sjf_model_slice
     logic [1:0]  wants_bank;
     logic [1:0]  room;
     logic [7:0]  busy;
+    logic [1:0]  reads_bank;
+    logic [1:0][7:0] read_banks;
+    logic        buffer_empty;
+    logic        buffer_free;
     logic        conflict;
     logic        launch_estimate;
     logic        survivor;
@@ -169,10 +201,10 @@ module sjf_model_slice
     logic        clear_pending_next;
     logic        clearing_next;
     logic        write_clear;
-    logic        new_insert;
-    logic [2:0]  new_insert_bank;
-    logic [5:0]  new_insert_row;
-    logic [255:0] new_insert_data;
+    logic [1:0]  new_insert;
+    logic [2:0]  new_insert_bank [2];
+    logic [5:0]  new_insert_row [2];
+    logic [255:0] new_insert_data [2];
     logic        bloom_hit;
     logic        keyset_hit;
     logic [31:0] h1;
@@ -180,8 +212,9 @@ module sjf_model_slice
     logic [31:0] h3;
     int          probes;
     int          drops;
-    int          candidate [2];
     int          occupancy [2];
+    int          park_slot;
+    int          issue_slot;
     entry_t      chosen [2];
     row_t        verdict_row;
     hash_stage_t hashed;
@@ -214,6 +247,8 @@ module sjf_model_slice
         conflict_queue[lane].delete();
         verdict_buffer[lane].delete();
       end
+      for (int slot = 0; slot < BUFFER_SLOTS; slot++)
+        insert_buffer_valid[slot] <= 1'b0;
       in_ready   <= 2'b00;
       out_valid  <= 2'b00;
       drop_valid <= 2'b00;
@@ -225,9 +260,19 @@ module sjf_model_slice
 
       // BUSY BANKS
       busy = '0;
-      for (int age = 0; age < 2; age++)
-        if (insert_valid[age])
-          busy[insert_bank[age]] = 1'b1;
+      for (int port = 0; port < 2; port++)
+        if (insert_valid[port])
+          busy[insert_bank[port]] = 1'b1;
+
+      // INSERT BUFFER STATE
+      buffer_empty = 1'b1;
+      buffer_free  = 1'b0;
+      for (int slot = 0; slot < BUFFER_SLOTS; slot++) begin
+        if (insert_buffer_valid[slot])
+          buffer_empty = 1'b0;
+        else
+          buffer_free = 1'b1;
+      end
 
       // ROOM BEHIND THE BANK READ
       for (int lane = 0; lane < 2; lane++) begin
@@ -237,27 +282,20 @@ module sjf_model_slice
       end
 
       // CANDIDATES
+      // An insert to a busy bank is eligible while a slot is free, since it parks there. A probe row
+      // waits for an empty buffer, so that it reads every insert that went before it.
       for (int lane = 0; lane < 2; lane++) begin
-        candidate[lane]  = -1;
         eligible[lane]   = 1'b0;
         wants_bank[lane] = 1'b0;
         if (conflict_queue[lane].size() > 0) begin
-          candidate[lane] = 0;
-
-          // Lane 0 inserts commute, so the oldest of the first four whose bank is free goes first.
-          if (lane == 0 && conflict_queue[0][0].row.build) begin
-            for (int index = 0; index < 4 && index < conflict_queue[0].size(); index++) begin
-              if (conflict_queue[0][index].row.build &&
-                  (!needs_bank(conflict_queue[0][index], 0) || !busy[conflict_queue[0][index].bank])) begin
-                candidate[0] = index;
-                break;
-              end
-            end
-          end
-
-          chosen[lane]     = conflict_queue[lane][candidate[lane]];
+          chosen[lane]     = conflict_queue[lane][0];
           wants_bank[lane] = needs_bank(chosen[lane], lane);
-          eligible[lane]   = room[lane] && (!wants_bank[lane] || !busy[chosen[lane].bank]);
+          if (!wants_bank[lane])
+            eligible[lane] = room[lane];
+          else if (chosen[lane].row.build)
+            eligible[lane] = room[lane] && (!busy[chosen[lane].bank] || buffer_free);
+          else
+            eligible[lane] = room[lane] && !busy[chosen[lane].bank] && buffer_empty;
         end
       end
 
@@ -348,14 +386,20 @@ module sjf_model_slice
       end
 
       // GRANTED ROWS TO S5
-      new_insert = 1'b0;
+      // A granted insert to a busy bank parks instead of reading.
+      new_insert = 2'b00;
+      read_banks = '0;
       for (int lane = 0; lane < 2; lane++) begin
         s5_valid[lane] <= grant[lane];
+        reads_bank[lane] = grant[lane] && wants_bank[lane] &&
+                           !(chosen[lane].row.build && busy[chosen[lane].bank]);
+        if (reads_bank[lane])
+          read_banks[lane][chosen[lane].bank] = 1'b1;
         if (grant[lane]) begin
-          conflict_queue[lane].delete(candidate[lane]);
+          void'(conflict_queue[lane].pop_front());
           stat_grants[lane]++;
           s5[lane].entry        <= chosen[lane];
-          s5[lane].block        <= wants_bank[lane] ? bloom[chosen[lane].bank][chosen[lane].block_row] : '0;
+          s5[lane].block        <= reads_bank[lane] ? bloom[chosen[lane].bank][chosen[lane].block_row] : '0;
           s5[lane].stored_key   <= keyset[lane][chosen[lane].slot];
           s5[lane].stored_valid <= keyset_valid[chosen[lane].slot];
           if (chosen[lane].row.build && chosen[lane].key_ok) begin
@@ -363,30 +407,67 @@ module sjf_model_slice
             if (lane == 0)
               keyset_valid[chosen[lane].slot] <= 1'b1;
           end
-          if (lane == 0 && chosen[0].row.build && wants_bank[0]) begin
-            new_insert      = 1'b1;
-            new_insert_bank = chosen[0].bank;
-            new_insert_row  = chosen[0].block_row;
-            new_insert_data = bloom[chosen[0].bank][chosen[0].block_row] | chosen[0].mask;
-            stat_inserts++;
-            if (first_insert_cycle < 0)
-              first_insert_cycle = cycle;
-            last_insert_cycle = cycle;
-          end
         end
       end
 
+      // LANE 0 INSERT
+      if (grant[0] && chosen[0].row.build && wants_bank[0]) begin
+        if (reads_bank[0]) begin
+          new_insert[0]      = 1'b1;
+          new_insert_bank[0] = chosen[0].bank;
+          new_insert_row[0]  = chosen[0].block_row;
+          new_insert_data[0] = bloom[chosen[0].bank][chosen[0].block_row] | chosen[0].mask;
+          count_insert();
+        end else begin
+          park_slot = lowest_free_slot();
+          if (park_slot < 0) begin
+            fail("insert buffer overflows");
+          end else begin
+            insert_buffer_valid[park_slot] <= 1'b1;
+            insert_buffer[park_slot]       <= {chosen[0].bank, chosen[0].block_row, chosen[0].mask};
+          end
+          stat_parked++;
+        end
+      end
+
+      // INSERT BUFFER ISSUE
+      // The slot never takes the bank of an insert at lane 0's head, granted or not, so that the
+      // issue does not depend on the grant. A slot parked in this cycle is held only from the next one.
+      issue_slot = -1;
+      for (int slot = 0; slot < BUFFER_SLOTS; slot++) begin
+        if (insert_buffer_valid[slot] && !busy[insert_buffer[slot].bank] &&
+            !(wants_bank[0] && chosen[0].row.build && insert_buffer[slot].bank == chosen[0].bank)) begin
+          issue_slot = slot;
+          break;
+        end
+      end
+      if (issue_slot >= 0) begin
+        if (reads_bank[1])
+          fail("insert buffer and lane 1 read in one cycle");
+        insert_buffer_valid[issue_slot] <= 1'b0;
+        read_banks[1][insert_buffer[issue_slot].bank] = 1'b1;
+        new_insert[1]      = 1'b1;
+        new_insert_bank[1] = insert_buffer[issue_slot].bank;
+        new_insert_row[1]  = insert_buffer[issue_slot].block_row;
+        new_insert_data[1] = bloom[new_insert_bank[1]][new_insert_row[1]] | insert_buffer[issue_slot].mask;
+        count_insert();
+      end
+
+      // READ CHECKS
+      if ((read_banks[0] & read_banks[1]) != 8'b0)
+        fail("two reads on one bank");
+      if (((read_banks[0] | read_banks[1]) & busy) != 8'b0)
+        fail("read of a busy bank");
+
       // INSERT WRITE-BACK
-      if (insert_valid[1])
-        bloom[insert_bank[1]][insert_row[1]] <= insert_data[1];
-      insert_valid[1] <= insert_valid[0];
-      insert_bank[1]  <= insert_bank[0];
-      insert_row[1]   <= insert_row[0];
-      insert_data[1]  <= insert_data[0];
-      insert_valid[0] <= new_insert;
-      insert_bank[0]  <= new_insert_bank;
-      insert_row[0]   <= new_insert_row;
-      insert_data[0]  <= new_insert_data;
+      for (int port = 0; port < 2; port++) begin
+        if (insert_valid[port])
+          bloom[insert_bank[port]][insert_row[port]] <= insert_data[port];
+        insert_valid[port] <= new_insert[port];
+        insert_bank[port]  <= new_insert_bank[port];
+        insert_row[port]   <= new_insert_row[port];
+        insert_data[port]  <= new_insert_data[port];
+      end
 
       // CLEAR WRITES
       if (clearing) begin
@@ -482,6 +563,7 @@ module sjf_model_slice
     first_insert_cycle = -1;
     last_insert_cycle  = -1;
     stat_inserts       = 0;
+    stat_parked        = 0;
     stat_conflicts     = 0;
     stat_probes        = 0;
     stat_drops         = 0;

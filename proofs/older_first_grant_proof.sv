@@ -3,7 +3,7 @@ module older_first_grant_proof
   import sjf_pkg::*;
 #(
   parameter bit  WRONG_BIT       = 1'b0,
-  parameter bit  WRONG_ENTRY     = 1'b0,
+  parameter bit  WRONG_ENTRY     = 1'b0,   // the compare reads lane 0's head number of the cycle before
   parameter bit  WINNER_INVERTED = 1'b0,
   parameter bit  MODE_IGNORED    = 1'b0,
   localparam int WIDTH           = SEQ_W + 9
@@ -16,7 +16,9 @@ module older_first_grant_proof
   input  logic [WIDTH-1:0] push_entry1,
   input  logic [1:0]       room,
   input  logic             older_first,
-  input  logic [7:0]       write_back_bank
+  input  logic             buffer_empty,
+  input  logic             buffer_full,
+  input  logic [7:0]       buffer_issue_bank
 );
 
   // ENTRY
@@ -37,26 +39,26 @@ module older_first_grant_proof
       assume (reset);
 
   // CONFLICT QUEUES
-  logic [3:0]         window0_valid;
-  logic [4*WIDTH-1:0] window0_entry;
-  logic               head1_valid;
-  logic [WIDTH-1:0]   head1_entry;
-  logic [3:0]         select0;
-  logic [1:0]         grant;
+  logic             head0_valid;
+  logic [WIDTH-1:0] head0_entry;
+  logic             head1_valid;
+  logic [WIDTH-1:0] head1_entry;
+  logic [1:0]       grant;
 
   sjf_conflict_queue #(
     .DEPTH  (8),
-    .WINDOW (4),
-    .WIDTH  (WIDTH)
+    .WINDOW (2),
+    .WIDTH  (WIDTH),
+    .SHOWN  (1)
   ) u_queue0 (
     .clk        (clk),
     .reset      (reset),
     .scan_en    (scan_en),
     .push_valid (push_valid[0]),
     .push_entry (push_entry0),
-    .pop        (select0 & {4{grant[0]}}),
-    .head_valid (window0_valid),
-    .head_entry (window0_entry)
+    .pop        ({1'b0, grant[0]}),
+    .head_valid (head0_valid),
+    .head_entry (head0_entry)
   );
 
   sjf_conflict_queue #(
@@ -75,47 +77,42 @@ module older_first_grant_proof
     .head_entry (head1_entry)
   );
 
-  // HEADS THAT CAN MEET
-  // Lane 0 selects an entry behind its head only while the head is a build
-  // row whose bank is busy, so the head is an insert. Ingress never has build
-  // and probe rows in flight together, and lane 1's build rows need no bank,
-  // so lane 1's head then requests none. End markers also carry the build
-  // flag, but they need no bank and are left free here.
-  logic [31:0] window0_bank;
-  logic [3:0]  window0_build;
-  logic [7:0]  head1_bank;
+  // HEADS
+  logic [7:0]       head0_bank;
+  logic             head0_build;
+  logic [SEQ_W-1:0] head0_seq;
+  logic [7:0]       head1_bank;
+  logic [SEQ_W-1:0] head1_seq;
 
-  for (genvar i = 0; i < 4; i++) begin : g_bank0
-    assign window0_bank[8*i +: 8] = window0_entry[WIDTH*i + E_BANK +: 8];
-    assign window0_build[i]       = window0_entry[WIDTH*i + E_BUILD];
-  end
+  assign head0_bank  = head0_entry[E_BANK +: 8];
+  assign head0_build = head0_entry[E_BUILD];
+  assign head0_seq   = head0_entry[E_SEQ +: SEQ_W];
+  assign head1_bank  = head1_entry[E_BANK +: 8];
+  assign head1_seq   = head1_entry[E_SEQ +: SEQ_W];
 
-  assign head1_bank = head1_entry[E_BANK +: 8];
-
+  // INSERT AT LANE 0'S HEAD
+  // A build row with a bank request at lane 0's head means a build beat is in
+  // flight. Ingress takes a probe beat only once no sequence number is in
+  // flight, so lane 1 then holds build rows, and those need no bank. End
+  // markers also carry the build flag, but they need no bank and are left free.
   always_comb
-    if (window0_valid[0] && window0_build[0] && |window0_bank[7:0] && head1_valid)
+    if (head0_valid && head0_build && |head0_bank && head1_valid)
       assume (head1_bank == '0);
 
   // AGE COMPARE
   // The controls break the wiring around the compare and the arbiter, so that
   // the patched sources are read as they are. WRONG_BIT shifts both numbers
   // up by one bit, which makes the compare read bits 7:0.
-  logic [4*SEQ_W-1:0] window0_seq;
-  logic [SEQ_W-1:0]   head0_seq;
-  logic [SEQ_W-1:0]   head1_seq;
-  logic [SEQ_W-1:0]   compare0_seq;
-  logic [SEQ_W-1:0]   compare1_seq;
-  logic               lane1_older;
+  logic [SEQ_W-1:0] head0_seq_before;
+  logic [SEQ_W-1:0] compare0_seq;
+  logic [SEQ_W-1:0] compare1_seq;
+  logic             lane1_older;
 
-  for (genvar i = 0; i < 4; i++) begin : g_seq0
-    assign window0_seq[SEQ_W*i +: SEQ_W] = window0_entry[WIDTH*i + E_SEQ +: SEQ_W];
-  end
-
-  assign head0_seq = window0_seq[SEQ_W-1:0];
-  assign head1_seq = head1_entry[E_SEQ +: SEQ_W];
+  always_ff @(posedge clk)
+    head0_seq_before <= head0_seq;
 
   always_comb begin
-    compare0_seq = WRONG_ENTRY ? window0_seq[SEQ_W +: SEQ_W] : head0_seq;
+    compare0_seq = WRONG_ENTRY ? head0_seq_before : head0_seq;
     compare1_seq = head1_seq;
     if (WRONG_BIT) begin
       compare0_seq = {compare0_seq[SEQ_W-2:0], 1'b0};
@@ -130,57 +127,72 @@ module older_first_grant_proof
   );
 
   // BANK ARBITER
-  logic [7:0]  bank_grant0;
-  logic [7:0]  bank_grant1;
-  logic        insert;
-  logic        conflict;
-  logic [7:0]  busy;
+  logic [7:0] bank_grant0;
+  logic [7:0] bank_grant1;
+  logic       insert;
+  logic       park;
+  logic       conflict;
+  logic [7:0] busy;
 
   sjf_bank_arbiter u_arbiter (
-    .clk             (clk),
-    .reset           (reset),
-    .valid0          (window0_valid),
-    .build0          (window0_build),
-    .bank0           (window0_bank),
-    .room0           (room[0]),
-    .valid1          (head1_valid),
-    .bank1           (head1_bank),
-    .room1           (room[1]),
-    .older_first     (older_first | MODE_IGNORED),
-    .lane1_older     (lane1_older ^ WINNER_INVERTED),
-    .write_back_bank (write_back_bank),
-    .select0         (select0),
-    .grant0          (grant[0]),
-    .grant1          (grant[1]),
-    .bank_grant0     (bank_grant0),
-    .bank_grant1     (bank_grant1),
-    .insert          (insert),
-    .conflict        (conflict),
-    .busy            (busy)
+    .clk               (clk),
+    .reset             (reset),
+    .valid0            (head0_valid),
+    .build0            (head0_build),
+    .bank0             (head0_bank),
+    .room0             (room[0]),
+    .valid1            (head1_valid),
+    .bank1             (head1_bank),
+    .room1             (room[1]),
+    .older_first       (older_first | MODE_IGNORED),
+    .lane1_older       (lane1_older ^ WINNER_INVERTED),
+    .buffer_empty      (buffer_empty),
+    .buffer_full       (buffer_full),
+    .buffer_issue_bank (buffer_issue_bank),
+    .grant0            (grant[0]),
+    .grant1            (grant[1]),
+    .bank_grant0       (bank_grant0),
+    .bank_grant1       (bank_grant1),
+    .insert            (insert),
+    .park              (park),
+    .conflict          (conflict),
+    .busy              (busy)
   );
 
+  // REFERENCE BUSY BANKS
+  logic [7:0] busy_banks;
+  logic       needs0;
+  logic       needs1;
+  logic       free0;
+  logic       free1;
+  logic       insert_read;
+
+  assign needs0      = |head0_bank;
+  assign needs1      = |head1_bank;
+  assign free0       = ~|(head0_bank & busy_banks);
+  assign free1       = ~|(head1_bank & busy_banks);
+  assign insert_read = grant[0] & head0_build & needs0 & free0;
+
+  always_ff @(posedge clk)
+    if (reset)
+      busy_banks <= '0;
+    else
+      busy_banks <= (head0_bank & {8{insert_read}}) | buffer_issue_bank;
+
   // REFERENCE GRANT
-  // Lane 0's candidate comes from the arbiter's select, which the ECO leaves
-  // as it was. Everything after it is rebuilt here from the rule.
-  logic [7:0]       chosen0_bank;
-  logic [SEQ_W-1:0] chosen0_seq;
-  logic             eligible0;
-  logic             eligible1;
-  logic             contest;
-  logic             lane1_turn;      // lane 1 wins the next rotating conflict
+  // A lane-1 head with a bank request is taken as a probe row, because lane
+  // 1's build rows never request a bank.
+  logic eligible0;
+  logic eligible1;
+  logic contest;
+  logic lane1_turn;      // lane 1 wins the next rotating conflict
 
-  always_comb begin
-    chosen0_bank = '0;
-    chosen0_seq  = '0;
-    for (int i = 0; i < 4; i++) begin
-      chosen0_bank = chosen0_bank | (window0_bank[8*i +: 8] & {8{select0[i]}});
-      chosen0_seq  = chosen0_seq | (window0_seq[SEQ_W*i +: SEQ_W] & {SEQ_W{select0[i]}});
-    end
-  end
-
-  assign eligible0 = room[0] & (|select0);
-  assign eligible1 = room[1] & head1_valid & ~|(head1_bank & busy);
-  assign contest   = eligible0 & eligible1 & (|(chosen0_bank & head1_bank));
+  assign eligible0 = room[0] & head0_valid
+                   & (!needs0
+                      | (head0_build & (free0 | !buffer_full))
+                      | (!head0_build & free0 & buffer_empty));
+  assign eligible1 = room[1] & head1_valid & (!needs1 | (free1 & buffer_empty));
+  assign contest   = eligible0 & eligible1 & needs0 & needs1 & (|(head0_bank & head1_bank));
 
   always_ff @(posedge clk)
     if (reset)
@@ -199,8 +211,15 @@ module older_first_grant_proof
   // In the slice lane 0 holds even numbers and lane 1 odd ones, and the
   // compare is exact only for such a pair.
   always_comb
-    if (started && window0_valid[0] && head1_valid && !head0_seq[0] && head1_seq[0])
+    if (started && head0_valid && head1_valid && !head0_seq[0] && head1_seq[0])
       assert (lane1_older == older(head1_seq, head0_seq));
+
+  // BUSY
+  // The reference eligibility reads the proof's own busy banks, so these must
+  // equal the arbiter's flops.
+  always_comb
+    if (started)
+      assert (busy == busy_banks);
 
   // NO CONFLICT
   always_comb
@@ -214,9 +233,9 @@ module older_first_grant_proof
 
   // OLDER FIRST
   always_comb
-    if (started && contest && older_first && !chosen0_seq[0] && head1_seq[0]) begin
-      assert (grant[1] == older(head1_seq, chosen0_seq));
-      assert (grant[0] == older(chosen0_seq, head1_seq));
+    if (started && contest && older_first && !head0_seq[0] && head1_seq[0]) begin
+      assert (grant[1] == older(head1_seq, head0_seq));
+      assert (grant[0] == older(head0_seq, head1_seq));
     end
 
   // ROTATION

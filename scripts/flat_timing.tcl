@@ -151,7 +151,7 @@ foreach instance {u_slice0 u_slice1 u_slice2 u_slice3 u_reorder} {
 # the only view of the whole tree. It needs every level's tree.
 if {$::clock_tree_built && $mode eq "func"} {
   set loop_patterns {u_queue0.g_slot* u_queue0.window_valid* u_queue1.g_slot* u_queue1.window_valid*
-    u_arbiter.* u_banks.*}
+    u_arbiter.* u_inserts.* u_banks.*}
   set groups {}
   foreach pin [get_pins -quiet [all_registers -clock_pins]] {
     set name [get_full_name $pin]

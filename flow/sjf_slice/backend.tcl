@@ -1,8 +1,8 @@
 # CLOCK TREE
-# Registers of the bank arbiter loop: the conflict queue windows, the arbiter
-# and the bank port. Their skew is reported apart after the tree.
+# Registers of the bank arbiter loop: the conflict queue windows, the arbiter,
+# the insert buffer and the bank port. Their skew is reported apart after the tree.
 set loop_sinks {u_queue0.g_slot* u_queue0.window_valid* u_queue1.g_slot* u_queue1.window_valid*
-  u_arbiter.* u_banks.*}
+  u_arbiter.* u_inserts.* u_banks.*}
 
 # REPAIR
 set setup_margin_post_cts 10

@@ -1,12 +1,12 @@
-// Bank arbiter that picks each lane's candidate, settles same-bank conflicts and grants.
+// Bank arbiter that checks both lanes' heads against the busy banks, settles same-bank conflicts and grants.
 module sjf_bank_arbiter (
   input  logic        clk,
   input  logic        reset,
 
-  // LANE 0 WINDOW
-  input  logic [3:0]  valid0,
-  input  logic [3:0]  build0,
-  input  logic [31:0] bank0,            // one-hot request per entry, zero when none
+  // LANE 0 HEAD
+  input  logic        valid0,
+  input  logic        build0,
+  input  logic [7:0]  bank0,            // one-hot request, zero when none
   input  logic        room0,
 
   // LANE 1 HEAD
@@ -14,15 +14,17 @@ module sjf_bank_arbiter (
   input  logic [7:0]  bank1,
   input  logic        room1,
 
-  // WRITE-BACK IN THE NEXT CYCLE
-  input  logic [7:0]  write_back_bank,
+  // INSERT BUFFER
+  input  logic        buffer_empty,
+  input  logic        buffer_full,
+  input  logic [7:0]  buffer_issue_bank,
 
-  output logic [3:0]  select0,          // one-hot window position of the lane 0 candidate
   output logic        grant0,
   output logic        grant1,
   output logic [7:0]  bank_grant0,
   output logic [7:0]  bank_grant1,
   output logic        insert,
+  output logic        park,
   output logic        conflict,
   output logic [7:0]  busy
 );
@@ -31,66 +33,40 @@ module sjf_bank_arbiter (
   logic lane1_first;   // rotating priority, lane 1 wins the next conflict
 
   // LANE 0 CANDIDATE
-  // Behind a build row at the head, any of the first four entries that is a
-  // build row with a free bank may go first, because inserts commute.
-  logic [3:0] free0;
-  logic [3:0] clash;
-  logic [3:0] qualify;
-  logic       head_build;
-  logic       eligible0;
-  logic [7:0] chosen0;
-  logic       chosen_build;
+  // An insert to a busy bank is parked, so it needs only a free slot. A probe
+  // row waits until the buffer has drained, so that it reads every insert.
+  logic needs0;
+  logic free0;
+  logic eligible0;
 
-  assign head_build = valid0[0] & build0[0];
-
-  for (genvar i = 0; i < 4; i++) begin : g_entry
-    assign free0[i] = ~|(bank0[8*i +: 8] & busy);
-    assign clash[i] = |(bank0[8*i +: 8] & bank1);
-  end
-
-  assign qualify[0] = valid0[0] & free0[0];
-  assign qualify[1] = valid0[1] & build0[1] & head_build & free0[1];
-  assign qualify[2] = valid0[2] & build0[2] & head_build & free0[2];
-  assign qualify[3] = valid0[3] & build0[3] & head_build & free0[3];
-
-  assign select0[0] = qualify[0];
-  assign select0[1] = qualify[1] & !qualify[0];
-  assign select0[2] = qualify[2] & !qualify[1] & !qualify[0];
-  assign select0[3] = qualify[3] & !qualify[2] & !qualify[1] & !qualify[0];
-
-  assign eligible0 = room0 & (|qualify);
-
-  always_comb begin
-    chosen0 = '0;
-    for (int i = 0; i < 4; i++)
-      chosen0 = chosen0 | (bank0[8*i +: 8] & {8{select0[i]}});
-  end
-
-  assign chosen_build = |(select0 & build0);
+  assign needs0    = |bank0;
+  assign free0     = ~|(bank0 & busy);
+  assign eligible0 = room0 & valid0 & (!needs0 | (free0 & (build0 | buffer_empty)) | (build0 & !buffer_full));
 
   // LANE 1 CANDIDATE
+  // Only probe rows need a bank in lane 1.
   logic eligible1;
 
-  assign eligible1 = room1 & valid1 & ~|(bank1 & busy);
+  assign eligible1 = room1 & valid1 & (~|bank1 | (~|(bank1 & busy) & buffer_empty));
 
   // GRANT
-  assign conflict = eligible0 & eligible1 & (|(select0 & clash));
+  assign conflict = eligible0 & eligible1 & (|(bank0 & bank1));
   assign grant0   = eligible0 & !(conflict & lane1_first);
   assign grant1   = eligible1 & !(conflict & !lane1_first);
 
-  assign bank_grant0 = chosen0 & {8{grant0}};
+  assign bank_grant0 = bank0 & {8{grant0 & free0}};
   assign bank_grant1 = bank1 & {8{grant1}};
-  assign insert      = grant0 & chosen_build & (|chosen0);
+  assign insert      = grant0 & build0 & needs0 & free0;
+  assign park        = grant0 & build0 & needs0 & !free0;
 
   // BUSY BANKS
-  // A bank is busy in the two cycles after an insert's grant, while its block
-  // is merged and written back.
+  // A bank is busy in the cycle after an insert reads it, while its block is written back.
   always_ff @(posedge clk) begin
     if (reset) begin
       busy        <= '0;
       lane1_first <= 1'b0;
     end else begin
-      busy        <= (chosen0 & {8{insert}}) | write_back_bank;
+      busy        <= (bank0 & {8{insert}}) | buffer_issue_bank;
       lane1_first <= lane1_first ^ conflict;
     end
   end

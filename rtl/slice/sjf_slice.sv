@@ -47,8 +47,7 @@ module sjf_slice
   localparam int E_BIT_POS   = E_BLOCK_ROW + 6;
   localparam int E_SLOT      = E_BIT_POS + 40;
   localparam int ENTRY_W     = E_SLOT + 8;
-  localparam int WINDOW0     = 4;
-  localparam int WINDOW1     = 2;
+  localparam int WINDOW      = 2;
 
   assign scan_out = '0;
 
@@ -164,32 +163,29 @@ module sjf_slice
   end
 
   // CONFLICT QUEUES
-  // Lane 0 shows four entries for the build-mode insert window. Lane 1 keeps
-  // its head and next entry in flops and shows only the head.
-  logic [WINDOW0-1:0]         window0_valid;
-  logic [WINDOW0*ENTRY_W-1:0] window0_entry;
-  logic                       head1_valid;
-  logic [ENTRY_W-1:0]         head1_entry;
-  logic [WINDOW0-1:0]         select0;
+  // Each keeps its head and next entry in flops and shows only the head.
+  logic [1:0]              head_valid;
+  logic [1:0][ENTRY_W-1:0] candidate;
 
   sjf_conflict_queue #(
     .DEPTH  (CQ_DEPTH),
-    .WINDOW (WINDOW0),
-    .WIDTH  (ENTRY_W)
+    .WINDOW (WINDOW),
+    .WIDTH  (ENTRY_W),
+    .SHOWN  (1)
   ) u_queue0 (
     .clk          (clk),
     .reset        (reset),
     .scan_en      (scan_en),
     .push_valid   (push_valid[0]),
     .push_entry   (push_entry[0]),
-    .pop          (select0 & {WINDOW0{grant[0]}}),
-    .head_valid   (window0_valid),
-    .head_entry   (window0_entry)
+    .pop          ({1'b0, grant[0]}),
+    .head_valid   (head_valid[0]),
+    .head_entry   (candidate[0])
   );
 
   sjf_conflict_queue #(
     .DEPTH  (CQ_DEPTH),
-    .WINDOW (WINDOW1),
+    .WINDOW (WINDOW),
     .WIDTH  (ENTRY_W),
     .SHOWN  (1)
   ) u_queue1 (
@@ -199,76 +195,84 @@ module sjf_slice
     .push_valid   (push_valid[1]),
     .push_entry   (push_entry[1]),
     .pop          ({1'b0, grant[1]}),
-    .head_valid   (head1_valid),
-    .head_entry   (head1_entry)
+    .head_valid   (head_valid[1]),
+    .head_entry   (candidate[1])
   );
 
-  // CANDIDATES
-  logic [1:0][ENTRY_W-1:0] candidate;
-  logic [31:0]             window0_bank;
-  logic [3:0]              window0_build;
-
-  always_comb begin
-    candidate[0] = '0;
-    for (int i = 0; i < WINDOW0; i++)
-      candidate[0] = candidate[0] | (window0_entry[i*ENTRY_W +: ENTRY_W] & {ENTRY_W{select0[i]}});
-  end
-
-  assign candidate[1] = head1_entry;
-
-  for (genvar i = 0; i < WINDOW0; i++) begin : g_window0
-    assign window0_bank[8*i +: 8] = window0_entry[i*ENTRY_W + E_BANK +: 8];
-    assign window0_build[i]       = window0_entry[i*ENTRY_W + E_ROW + ROW_BUILD];
-  end
-
   // BANK ARBITER
-  logic [1:0] room;
-  logic [7:0] bank_grant0;
-  logic [7:0] bank_grant1;
-  logic       insert;
-  logic [7:0] busy;
-  logic [7:0] write_back_bank;
+  logic [1:0]  room;
+  logic [7:0]  bank_grant0;
+  logic [7:0]  bank_grant1;
+  logic        insert;
+  logic        park;
+  logic [7:0]  busy;
+  logic        buffer_empty;
+  logic        buffer_full;
+  logic [7:0]  issue_bank;
+  logic [5:0]  issue_row;
+  logic [39:0] issue_bit_pos;
 
   sjf_bank_arbiter u_arbiter (
-    .clk             (clk),
-    .reset           (reset),
-    .valid0          (window0_valid),
-    .build0          (window0_build),
-    .bank0           (window0_bank),
-    .room0           (room[0]),
-    .valid1          (head1_valid),
-    .bank1           (head1_entry[E_BANK +: 8]),
-    .room1           (room[1]),
-    .write_back_bank (write_back_bank),
-    .select0         (select0),
-    .grant0          (grant[0]),
-    .grant1          (grant[1]),
-    .bank_grant0     (bank_grant0),
-    .bank_grant1     (bank_grant1),
-    .insert          (insert),
-    .conflict        (conflict),
-    .busy            (busy)
+    .clk               (clk),
+    .reset             (reset),
+    .valid0            (head_valid[0]),
+    .build0            (candidate[0][E_ROW + ROW_BUILD]),
+    .bank0             (candidate[0][E_BANK +: 8]),
+    .room0             (room[0]),
+    .valid1            (head_valid[1]),
+    .bank1             (candidate[1][E_BANK +: 8]),
+    .room1             (room[1]),
+    .buffer_empty      (buffer_empty),
+    .buffer_full       (buffer_full),
+    .buffer_issue_bank (issue_bank),
+    .grant0            (grant[0]),
+    .grant1            (grant[1]),
+    .bank_grant0       (bank_grant0),
+    .bank_grant1       (bank_grant1),
+    .insert            (insert),
+    .park              (park),
+    .conflict          (conflict),
+    .busy              (busy)
+  );
+
+  // INSERT BUFFER
+  sjf_insert_buffer u_inserts (
+    .clk           (clk),
+    .reset         (reset),
+    .park          (park),
+    .park_bank     (candidate[0][E_BANK +: 8]),
+    .park_row      (candidate[0][E_BLOCK_ROW +: 6]),
+    .park_bit_pos  (candidate[0][E_BIT_POS +: 40]),
+    .busy          (busy),
+    .head_bank     (candidate[0][E_BANK +: 8] & {8{head_valid[0] & candidate[0][E_ROW + ROW_BUILD]}}),
+    .issue_bank    (issue_bank),
+    .issue_row     (issue_row),
+    .issue_bit_pos (issue_bit_pos),
+    .empty         (buffer_empty),
+    .full          (buffer_full)
   );
 
   // BLOOM FILTER BANKS
   logic [1:0][7:0] word_hit;
 
   sjf_bank_port u_banks (
-    .clk             (clk),
-    .reset           (reset),
-    .scan_en         (scan_en),
-    .clearing_next   (clearing_next),
-    .clear_row       (clear_row),
-    .bank_grant0     (bank_grant0),
-    .bank_grant1     (bank_grant1),
-    .block_row0      (candidate[0][E_BLOCK_ROW +: 6]),
-    .block_row1      (candidate[1][E_BLOCK_ROW +: 6]),
-    .bit_pos0        (candidate[0][E_BIT_POS +: 40]),
-    .bit_pos1        (candidate[1][E_BIT_POS +: 40]),
-    .insert          (insert),
-    .word_hit0       (word_hit[0]),
-    .word_hit1       (word_hit[1]),
-    .write_back_bank (write_back_bank)
+    .clk           (clk),
+    .reset         (reset),
+    .clearing_next (clearing_next),
+    .clear_row     (clear_row),
+    .bank_grant0   (bank_grant0),
+    .bank_grant1   (bank_grant1),
+    .block_row0    (candidate[0][E_BLOCK_ROW +: 6]),
+    .block_row1    (candidate[1][E_BLOCK_ROW +: 6]),
+    .bit_pos0      (candidate[0][E_BIT_POS +: 40]),
+    .bit_pos1      (candidate[1][E_BIT_POS +: 40]),
+    .insert        (insert),
+    .issue_bank    (issue_bank),
+    .issue_row     (issue_row),
+    .issue_bit_pos (issue_bit_pos),
+    .buffer_empty  (buffer_empty),
+    .word_hit0     (word_hit[0]),
+    .word_hit1     (word_hit[1])
   );
 
   // KEY-SET VALID FLAGS
@@ -333,6 +337,6 @@ module sjf_slice
   assign drop1_tag   = drop_tag[1];
 
   // IDLE
-  assign idle = (&front_empty) & (&back_empty) & (busy == 8'd0);
+  assign idle = (&front_empty) & (&back_empty) & (busy == 8'd0) & buffer_empty;
 
 endmodule

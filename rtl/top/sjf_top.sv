@@ -264,7 +264,7 @@ module sjf_top
   );
 
   // Q1 TO Q3
-  // space(t+1) = count(t+1) <= 1 because up to three pushes are already on their way when it falls.
+  // space(t+1) = count(t+1) <= 3 because up to three pushes are already on their way when it falls.
   for (genvar link = 1; link < 4; link++) begin : channel
     for (genvar lane = 0; lane < 2; lane++) begin : lane_queue
       logic       push;
@@ -279,7 +279,7 @@ module sjf_top
 
       sjf_fifo #(
         .WIDTH (ROW_W),
-        .DEPTH (4)
+        .DEPTH (6)
       ) u_queue (
         .clk        (clk_core),
         .rst_n      (top_rst_n),
@@ -296,7 +296,7 @@ module sjf_top
         if (!top_rst_n)
           space <= 1'b1;
         else
-          space <= count_next <= 3'd1;
+          space <= count_next <= 3'd3;
       end
 
       assign slice_out_space[link-1][lane] = space;

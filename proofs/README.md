@@ -79,36 +79,38 @@ these inputs:
 
 In revision 2 the bank arbiter can settle a conflict by age. While
 `older_first` is set, `sjf_age_compare` compares the sequence numbers of the
-two heads (lane 0's window entry 0 and lane 1's head) straight from the window
-flops, and its `lane1_older` takes the place of the rotating bit
+two lanes' heads straight from the queues' head flops, and its `lane1_older`
+takes the place of the rotating bit
 `lane1_first` in the grant. The rotating bit still flips on every conflict. A
 compare that is wrong for a few pairs of numbers, or a rotation that drifts
 after the mode bit is cleared, can pass a bench run, so we prove the grant
 with SymbiYosys.
 
 The proof runs on the patched sources of the ECO. It wires both conflict
-queues (lane 0 with `WINDOW` 4, lane 1 with `WINDOW` 2 and `SHOWN` 1), the age
-compare and the arbiter as `sjf_slice.sv` does, with entries narrowed to the
-sequence number, bank request and build flag, since the queue moves every
-entry bit alike. Every other input is free: pushes into either queue at any
-time, room of both lanes, write-backs, `older_first` and `scan_en`. Lane 0's
-candidate is taken from the arbiter's own select, which the ECO does not
-change. Everything after the select is rebuilt in the proof from the rules
-below.
+queues (`WINDOW` 2 and `SHOWN` 1, popped at the head), the age compare and the
+arbiter as `sjf_slice.sv` does, with entries narrowed to the sequence number,
+bank request and build flag, since the queue moves every entry bit alike.
+Every other input is free: pushes into either queue at any time, room of both
+lanes, the insert buffer's `buffer_empty`, `buffer_full` and
+`buffer_issue_bank`, `older_first` and `scan_en`. Each lane's candidate is its
+head, and the busy banks, the eligibility of both heads and the grant are
+rebuilt in the proof from the rules below.
 
 ### Properties
 
 | property | holds |
 |---|---|
 | rule | for valid heads with an even number in lane 0 and an odd one in lane 1, `lane1_older` is set exactly when lane 1's row is the older, row a being older than row b when (seq_b - seq_a) mod 512 is 1 to 255 |
-| no conflict | `conflict` is set exactly when both candidates are eligible and want the same bank, and without a conflict every eligible lane is granted, in either mode |
+| busy | the proof's busy banks, the banks read in the cycle before by a granted insert whose bank was not busy or by the insert buffer's issue, equal the arbiter's `busy` |
+| no conflict | `conflict` is set exactly when both heads are eligible and want the same bank, and without a conflict every eligible lane is granted, in either mode. A head is eligible when its lane has room and it needs no bank, or it is an insert whose bank is not busy or which finds a free slot, or it is a probe row whose bank is not busy while the buffer is empty |
 | older first | a conflict with `older_first` set grants the lane with the older row, for rows that sit in their lanes by seq[0] |
 | rotation | a conflict with `older_first` at 0 goes to lane 0 if the number of conflicts since reset (in both modes) is even, and to lane 1 if it is odd |
 | turn | the proof's count of conflicts (its parity) equals the arbiter's `lane1_first` |
 
-The turn property is the induction invariant. Without it the induction starts
-from states where the two disagree. smtbmc (yices) proves all five by
-k-induction with depth 16.
+The busy and turn properties are the induction invariants. Without either
+the induction starts from states where the proof and the arbiter disagree, and
+it fails at depth 16 (UNKNOWN). smtbmc (yices) proves all six by k-induction
+with depth 16.
 
 The compare uses bits 8:1 only, which is exact for numbers of two different
 lanes. The rule property shows that.
@@ -117,17 +119,20 @@ lanes. The rule property shows that.
 
 | assumption | why it holds |
 |---|---|
-| reset is asserted in the first cycle | The window valids, `lane1_first` and the proof's count start unknown, and one reset clears all three. |
+| reset is asserted in the first cycle | The window valids, `busy`, `lane1_first` and the proof's copies of the last two start unknown, and one reset clears them all. |
 | while lane 0's head is a build row with a bank request, lane 1's head requests no bank | Such a head is an insert, so a build beat is in flight, and ingress takes a probe beat only once no sequence number is in flight. Lane 1 then holds only build rows, and a lane-1 build row needs no bank (`needs_bank` in `sjf_lane_front.sv`). |
 | the kit's clock gate latches its enable while the clock is low | as in the other proofs (`kit_cells.sv`), with the proof in multiclock mode |
 
-The second assumption carries the arbiter's claim that only the two heads can
-meet in a conflict. Lane 0 selects an entry behind its head only when the head
-is a build row whose bank is busy. End markers also carry the build flag, but
-they need no bank, so a lane 0 head that is an end marker is left free.
-Without the assumption the proof fails: lane 0 selects entry 1 behind a busy
-insert at its head, lane 1's head wants entry 1's bank, and the grant follows
-the age of lane 0's head instead of entry 1's.
+End markers also carry the build flag, but they need no bank, so a lane 0
+head that is an end marker is left free by the second assumption. With each
+lane's candidate at its head, the grant needs the second assumption no more:
+the `grant` task also passes without it. With it, no conflict of an insert
+and a probe row is checked, and the slice has none.
+
+The insert buffer's three outputs take no assumption. The properties hold for
+any values of them, including those the buffer never drives, such as
+`buffer_empty` and `buffer_full` set together or an issue bank with more than
+one bit.
 
 ### Running
 
@@ -145,26 +150,28 @@ parameters of the proof wrapper and must fail.
 | `grant` | none | none | PASS (k-induction) | 1 s |
 | `control_bit` | `WRONG_BIT` | both numbers shifted up one bit, so the compare reads bits 7:0 | FAIL, rule, step 3 | under 1 s |
 | `control_winner` | `WINNER_INVERTED` | `lane1_older` inverted into the arbiter | FAIL, older first, step 3 | under 1 s |
-| `control_entry` | `WRONG_ENTRY` | the compare reads lane 0's entry 1 in place of its head | FAIL, rule, step 3 | under 1 s |
+| `control_entry` | `WRONG_ENTRY` | the compare reads lane 0's head number of the cycle before in place of the current one | FAIL, rule, step 3 | under 1 s |
 | `control_mode` | `MODE_IGNORED` | the arbiter sees `older_first` always set | FAIL, rotation, step 3 | under 1 s |
 
-The whole target takes 4 to 5 s on the shared machine. Any status but the
+The whole target takes about 5 s on the shared machine. Any status but the
 expected one ends the target with an error. We saw that with the turn
-property removed (UNKNOWN, the induction fails at depth 16), with a 2 s
-time-out (TIMEOUT), with a control given no broken wiring (PASS where FAIL was
-expected) and with the `grant` task given a broken wiring (FAIL).
+property removed (UNKNOWN, the induction fails at depth 16), with a control
+given no broken wiring (PASS where FAIL was expected) and with the `grant` task
+given a broken wiring (FAIL).
 
 Besides the controls, the `grant` task failed on these broken copies of the
 patched sources and of the proof wrapper:
 
 - `sjf_bank_arbiter.sv` with `lane1_first` flipping only on conflicts with
   `older_first` at 0 (turn),
-- `sjf_bank_arbiter.sv` with `conflict` taken from a clash of any window entry
-  rather than the selected one (no conflict),
 - `sjf_bank_arbiter.sv` with `grant0` withheld by `lane1_wins` when there is
   no conflict (no conflict),
 - `sjf_bank_arbiter.sv` with the two modes swapped in `lane1_wins` (rotation),
+- `sjf_bank_arbiter.sv` with lane 1's probe rows eligible while the buffer
+  holds inserts (no conflict),
+- `sjf_bank_arbiter.sv` with an insert to a busy bank held back although the
+  buffer has a free slot (no conflict),
+- `sjf_bank_arbiter.sv` with the buffer's issue bank left out of `busy` (busy),
 - `sjf_age_compare.sv` with the sign taken from bit 6 of `half` rather than
   bit 7 (rule),
-- `sjf_age_compare.sv` with the two heads swapped (rule),
-- the wrapper without the assumption on lane 1's head (older first).
+- `sjf_age_compare.sv` with the two heads swapped (rule).
