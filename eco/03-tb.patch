@@ -1,6 +1,6 @@
 diff -ruN a/tb/sjf_top_tb.sv b/tb/sjf_top_tb.sv
---- a/tb/sjf_top_tb.sv	2026-12-27 19:35:22.817549220 +0000
-+++ b/tb/sjf_top_tb.sv	2026-12-27 19:35:22.820103328 +0000
+--- a/tb/sjf_top_tb.sv	2026-12-27 22:54:26.939380471 +0000
++++ b/tb/sjf_top_tb.sv	2026-12-27 22:54:26.939380471 +0000
 @@ -9,6 +9,7 @@
    int    seed        = 1;
    real   period_ns   = 0.909;
@@ -209,7 +209,7 @@ diff -ruN a/tb/sjf_top_tb.sv b/tb/sjf_top_tb.sv
    // FILTER
    // Every slice filters, and in each phase another slice drops most rows, so that the drop tags of every
    // slice and lane land on every status entry, between survivors, over several laps of the sequence
-@@ -2076,7 +2238,7 @@
+@@ -2516,7 +2678,7 @@
      wait_quiet();
      all_survive = 1'b0;
      for (int slice = 0; slice < 4; slice++)
@@ -218,7 +218,7 @@ diff -ruN a/tb/sjf_top_tb.sv b/tb/sjf_top_tb.sv
      ring_drain();
      wait_clears();
      for (int slice = 0; slice < 4; slice++) begin
-@@ -2122,12 +2284,12 @@
+@@ -2562,12 +2724,12 @@
        begin
          while (probe_rows_accepted < 2 * 64 + 200)
            @(negedge clk_core);
@@ -235,7 +235,7 @@ diff -ruN a/tb/sjf_top_tb.sv b/tb/sjf_top_tb.sv
          wait_clears();
          $display("clears of slices 1 and 2 ended at cycle %0d, %0d rows accepted", cycle, probe_rows_accepted);
          wait_quiet(8000);
-@@ -2385,11 +2547,11 @@
+@@ -2825,11 +2987,11 @@
      end
      $display("%0d ring words, every register written and read back", ring_words_out);
  
@@ -250,7 +250,7 @@ diff -ruN a/tb/sjf_top_tb.sv b/tb/sjf_top_tb.sv
      ring_drain();
      wait_clears();
  
-@@ -2670,6 +2832,7 @@
+@@ -3110,6 +3272,7 @@
        "backlog":    test_backlog();
        "scan_ring":  test_scan_ring();
        "build_long": test_build_long();
@@ -258,7 +258,7 @@ diff -ruN a/tb/sjf_top_tb.sv b/tb/sjf_top_tb.sv
        default:      fail($sformatf("unknown test %s", then_test));
      endcase
    endtask
-@@ -2814,6 +2977,7 @@
+@@ -3254,6 +3417,7 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("period_ns=%f", period_ns));
@@ -266,7 +266,7 @@ diff -ruN a/tb/sjf_top_tb.sv b/tb/sjf_top_tb.sv
      void'($urandom(seed));
  
      core_high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
-@@ -2838,7 +3002,8 @@
+@@ -3278,7 +3442,8 @@
      join_none
  
      image_reset();
@@ -276,7 +276,7 @@ diff -ruN a/tb/sjf_top_tb.sv b/tb/sjf_top_tb.sv
  
      // power-up reset of both domains
      #100.0;
-@@ -2863,6 +3028,7 @@
+@@ -3303,6 +3468,7 @@
        "ring":        test_ring();
        "slots":       test_slots();
        "bloom":       test_bloom();

@@ -1841,6 +1841,402 @@ module sjf_top_tb;
     wait_quiet();
     all_survive = 1'b0;
     $display("inserts into one block and one bank found again in every slice");
+
+    walk_parked_masks();
+    // Dense block b is on bank b % 8, so bank k frees k + 8j + offset (j < 4), all 32 over offsets 0 to 7.
+    for (int offset = 0; offset < 8; offset++)
+      dense_near_misses(offset);
+    build_behind_slow_slice();
+  endtask
+
+  // bit position of word w in bits [5w+4:5w]
+  function automatic logic [39:0] bloom_positions(input int slice, input logic [31:0] key);
+    logic [31:0] h1;
+    logic [31:0] h2;
+    h1 = key_hash(key, image[slice + 1][BLOOM_SEED0]);
+    h2 = key_hash(key, image[slice + 1][BLOOM_SEED1]);
+    return {h2[19:0], h1[28:9]};
+  endfunction
+
+  function automatic logic [31:0] key_on_bank(input int slice, input int bank);
+    logic [31:0] key;
+    do
+      key = $urandom();
+    while (bloom_hash(slice, key) % 8 != bank);
+    return key;
+  endfunction
+
+  task automatic clear_filters();
+    for (int slice = 0; slice < 4; slice++)
+      reg_write(slice + 1, MODE, {27'b0, 1'b1, BLOOM_EN | 4'(slice)});
+    ring_drain();
+    wait_clears();
+  endtask
+
+  // PARKED INSERT MASKS
+  // Each walk key follows a lead key of its bank, so it finds the bank busy and is parked in the insert
+  // buffer. Walk key j of a slice sets bit j % 32 of word j / 32 and is alone in its block of a cleared
+  // filter, so a bit lost on the buffer's bank port shows as a member that misses.
+  task automatic walk_parked_masks();
+    logic [31:0]  walk [4][256];
+    logic [31:0]  lead [4][256];
+    bit           walk_block [4][512];
+    logic [31:0]  candidate;
+    logic [31:0]  h1;
+    logic [39:0]  positions;
+    logic [127:0] keys;
+    longint       parked_before [4];
+    row_t         rows [2];
+
+    clear_filters();
+
+    // walk and lead keys
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int block = 0; block < 512; block++)
+        walk_block[slice][block] = 1'b0;
+      for (int index = 0; index < 256; index++) begin
+        do begin
+          candidate = key_on_bank(slice, index % 8);
+          h1        = bloom_hash(slice, candidate);
+          positions = bloom_positions(slice, candidate);
+        end while (walk_block[slice][h1[8:0]] || positions[5 * (index / 32) +: 5] != 5'(index % 32));
+        walk[slice][index] = candidate;
+        walk_block[slice][h1[8:0]] = 1'b1;
+      end
+      for (int index = 0; index < 256; index++) begin
+        do begin
+          candidate = key_on_bank(slice, index % 8);
+          h1        = bloom_hash(slice, candidate);
+        end while (walk_block[slice][h1[8:0]]);
+        lead[slice][index] = candidate;
+      end
+    end
+
+    // leads before walk keys
+    for (int slice = 0; slice < 4; slice++)
+      parked_before[slice] = model.parked(slice);
+    start_traffic();
+    for (int index = 0; index < 256; index++) begin
+      for (int slice = 0; slice < 4; slice++)
+        keys[32 * slice +: 32] = lead[slice][index];
+      send(build_beat(keys, 4'hF, 1'b0, 0));
+      for (int slice = 0; slice < 4; slice++)
+        keys[32 * slice +: 32] = walk[slice][index];
+      send(build_beat(keys, 4'hF, index == 255, 0));
+    end
+    wait_quiet();
+    for (int slice = 0; slice < 4; slice++)
+      if (model.parked(slice) - parked_before[slice] < 256)
+        fail($sformatf("slice %0d parked %0d inserts for 256 walk keys", slice,
+                       model.parked(slice) - parked_before[slice]));
+
+    // walk keys found again
+    all_survive = 1'b1;
+    start_traffic();
+    for (int index = 0; index < 256; index += 2) begin
+      for (int half = 0; half < 2; half++) begin
+        for (int slice = 0; slice < 4; slice++)
+          keys[32 * slice +: 32] = walk[slice][index + half];
+        rows[half] = probe_row(keys, 4'hF);
+      end
+      send(probe_beat(rows[0], rows[1], index % 64 == 62, 0));
+    end
+    wait_quiet();
+    all_survive = 1'b0;
+    $display("256 parked walk keys per slice found again");
+  endtask
+
+  // NEAR MISSES
+  // Dense block b of a slice holds 64 members, none of them at its free position (b + offset) % 32 in any
+  // word, and every second member is parked behind a member of its bank. Near miss (b, w) is at the free
+  // position in word w and at positions that the members set in the seven other words, so a bit that an
+  // insert sets outside its mask shows as a near miss that hits.
+  //
+  // Each pass starts with a clear and ends by reading the densest block of every bank, and a bank's
+  // output holds its last read while the clear writes. Each pass moves the free positions by one, onto
+  // positions that the blocks of the pass before fill, so that its near misses see any bit of that last
+  // read that the clear left set. Every member is probed again after the build, so that a bit that a
+  // write-back drops from the old block shows as an earlier member of that block that misses.
+  localparam int DENSE_BLOCKS   = 32;
+  localparam int DENSE_MEMBERS  = 64;
+  localparam int DENSE_KEYS     = DENSE_BLOCKS * DENSE_MEMBERS;
+  localparam int CLEARED_PROBES = 256;
+
+  task automatic dense_near_misses(input int offset);
+    int           dense_of [4][512];            // dense block of each block, -1 for none
+    logic [31:0]  members [4][8][$];            // by bank
+    bit           covered [4][DENSE_BLOCKS][256];
+    int           member_count [4][DENSE_BLOCKS];
+    logic [31:0]  near [4][DENSE_BLOCKS][8];
+    bit           found [4][DENSE_BLOCKS][8];
+    logic [31:0]  order [4][DENSE_KEYS];
+    logic [31:0]  candidate;
+    logic [31:0]  h1;
+    logic [39:0]  positions;
+    logic [4:0]   position;
+    int           slice;
+    int           dense;
+    int           missing;
+    int           attempts;
+    int           word;
+    int           at_dense;
+    int           hits;
+    int           block;
+    int           pick;
+    int           density [DENSE_BLOCKS];
+    int           densest [8];
+    logic [127:0] keys;
+    logic [127:0] keys_last [8];
+    longint       parked_before [4];
+    row_t         rows [2];
+
+    clear_filters();
+
+    // non-members after the clear
+    // Only the slice under test filters, so that every row reaches it.
+    for (int target = 0; target < 4; target++) begin
+      for (slice = 0; slice < 4; slice++)
+        set_mode(slice, 2'(slice), slice == target ? BLOOM_EN : 4'b0000);
+      ring_drain();
+      start_traffic();
+      for (int index = 0; index < CLEARED_PROBES; index += 2) begin
+        for (int half = 0; half < 2; half++) begin
+          for (slice = 0; slice < 4; slice++)
+            keys[32 * slice +: 32] = key_on_bank(slice, (index + half) % 8);
+          rows[half] = probe_row(keys, 4'hF);
+          must_drop[rows[half].id] = 1'b1;
+        end
+        send(probe_beat(rows[0], rows[1], index % 32 == 30, 0));
+      end
+      wait_quiet();
+    end
+    for (slice = 0; slice < 4; slice++)
+      set_mode(slice, 2'(slice), BLOOM_EN);
+    ring_drain();
+    $display("offset %0d: %0d non-members per slice dropped after the clear", offset, CLEARED_PROBES);
+
+    // dense blocks, four on each bank
+    for (int index = 0; index < 4 * 512; index++)
+      dense_of[index / 512][index % 512] = -1;
+    for (int index = 0; index < 4 * DENSE_BLOCKS; index++) begin
+      slice = index / DENSE_BLOCKS;
+      dense = index % DENSE_BLOCKS;
+      do
+        block = 8 * $urandom_range(63) + dense % 8;
+      while (dense_of[slice][block] >= 0);
+      dense_of[slice][block] = dense;
+      member_count[slice][dense] = 0;
+      for (int bit_index = 0; bit_index < 256; bit_index++)
+        covered[slice][dense][bit_index] = 1'b0;
+      for (word = 0; word < 8; word++)
+        found[slice][dense][word] = 1'b0;
+    end
+
+    // members
+    missing  = 4 * DENSE_KEYS;
+    attempts = 0;
+    while (missing > 0 && attempts < 2000000) begin
+      candidate = $urandom();
+      attempts++;
+      for (slice = 0; slice < 4; slice++) begin
+        h1    = bloom_hash(slice, candidate);
+        dense = dense_of[slice][h1[8:0]];
+        if (dense < 0 || member_count[slice][dense] == DENSE_MEMBERS)
+          continue;
+        positions = bloom_positions(slice, candidate);
+        at_dense  = 0;
+        for (word = 0; word < 8; word++)
+          if (positions[5 * word +: 5] == 5'(dense + offset))
+            at_dense++;
+        if (at_dense != 0)
+          continue;
+        for (word = 0; word < 8; word++)
+          covered[slice][dense][32 * word + int'(positions[5 * word +: 5])] = 1'b1;
+        members[slice][dense % 8].push_back(candidate);
+        member_count[slice][dense]++;
+        missing--;
+      end
+    end
+    if (missing > 0) begin
+      fail($sformatf("%0d dense members not found", missing));
+      return;
+    end
+
+    // near misses
+    missing  = 4 * DENSE_BLOCKS * 8;
+    attempts = 0;
+    while (missing > 0 && attempts < 2000000) begin
+      candidate = $urandom();
+      attempts++;
+      for (slice = 0; slice < 4; slice++) begin
+        h1    = bloom_hash(slice, candidate);
+        dense = dense_of[slice][h1[8:0]];
+        if (dense < 0)
+          continue;
+        positions = bloom_positions(slice, candidate);
+        at_dense  = 0;
+        hits      = 0;
+        for (int other = 0; other < 8; other++) begin
+          position = positions[5 * other +: 5];
+          if (position == 5'(dense + offset)) begin
+            at_dense++;
+            word = other;
+          end else if (covered[slice][dense][32 * other + int'(position)]) begin
+            hits++;
+          end
+        end
+        if (at_dense == 1 && hits == 7 && !found[slice][dense][word]) begin
+          near[slice][dense][word]  = candidate;
+          found[slice][dense][word] = 1'b1;
+          missing--;
+        end
+      end
+    end
+    if (missing > 0) begin
+      fail($sformatf("%0d near misses not found", missing));
+      return;
+    end
+
+    // members in bank pairs
+    for (slice = 0; slice < 4; slice++)
+      for (int index = 0; index < DENSE_KEYS; index++)
+        order[slice][index] = members[slice][(index / 2) % 8][2 * (index / 16) + index % 2];
+    for (slice = 0; slice < 4; slice++)
+      parked_before[slice] = model.parked(slice);
+    start_traffic();
+    for (int index = 0; index < DENSE_KEYS; index++) begin
+      for (slice = 0; slice < 4; slice++)
+        keys[32 * slice +: 32] = order[slice][index];
+      send(build_beat(keys, 4'hF, index == DENSE_KEYS - 1, 0));
+    end
+    wait_quiet();
+    for (slice = 0; slice < 4; slice++)
+      if (model.parked(slice) - parked_before[slice] < DENSE_KEYS / 2)
+        fail($sformatf("slice %0d parked %0d of %0d dense members", slice,
+                       model.parked(slice) - parked_before[slice], DENSE_KEYS));
+
+    // every member found again
+    // Each beat pairs members of two neighbouring banks, so that its two reads never share a bank.
+    all_survive = 1'b1;
+    start_traffic();
+    for (int index = 0; index < DENSE_KEYS / 2; index++) begin
+      for (int half = 0; half < 2; half++) begin
+        pick = 4 * (index / 2) + index % 2 + 2 * half;
+        for (slice = 0; slice < 4; slice++)
+          keys[32 * slice +: 32] = order[slice][pick];
+        rows[half] = probe_row(keys, 4'hF);
+      end
+      send(probe_beat(rows[0], rows[1], index % 32 == 31, 0));
+    end
+    wait_quiet();
+    all_survive = 1'b0;
+
+    // near misses dropped
+    // Each row carries members in the other dimensions, so it reaches the slice that tests it.
+    start_traffic();
+    for (int index = 0; index < 4 * DENSE_BLOCKS * 4; index++) begin
+      slice = index / (4 * DENSE_BLOCKS);
+      dense = index / 4 % DENSE_BLOCKS;
+      word  = 2 * (index % 4);
+      for (int half = 0; half < 2; half++) begin
+        pick = $urandom_range(DENSE_KEYS - 1);
+        for (int other = 0; other < 4; other++)
+          keys[32 * other +: 32] = order[other][pick];
+        keys[32 * slice +: 32] = near[slice][dense][word + half];
+        rows[half] = probe_row(keys, 4'hF);
+        must_drop[rows[half].id] = 1'b1;
+      end
+      send(probe_beat(rows[0], rows[1], index % 4 == 3, 0));
+    end
+    wait_quiet();
+    $display("offset %0d: %0d members in %0d dense blocks per slice, %0d near misses per slice dropped", offset,
+             DENSE_KEYS, DENSE_BLOCKS, DENSE_BLOCKS * 8);
+
+    // densest block of each bank read last
+    for (slice = 0; slice < 4; slice++) begin
+      for (dense = 0; dense < DENSE_BLOCKS; dense++) begin
+        density[dense] = 0;
+        for (int bit_index = 0; bit_index < 256; bit_index++)
+          density[dense] += int'(covered[slice][dense][bit_index]);
+        if (dense < 8 || density[dense] > density[densest[dense % 8]])
+          densest[dense % 8] = dense;
+      end
+      for (int bank = 0; bank < 8; bank++)
+        foreach (members[slice][bank][index]) begin
+          h1 = bloom_hash(slice, members[slice][bank][index]);
+          if (dense_of[slice][h1[8:0]] == densest[bank])
+            keys_last[bank][32 * slice +: 32] = members[slice][bank][index];
+        end
+    end
+    all_survive = 1'b1;
+    start_traffic();
+    for (int bank = 0; bank < 8; bank += 2) begin
+      for (int half = 0; half < 2; half++)
+        rows[half] = probe_row(keys_last[bank + half], 4'hF);
+      send(probe_beat(rows[0], rows[1], bank == 6, 0));
+    end
+    wait_quiet();
+    all_survive = 1'b0;
+  endtask
+
+  // BUILD BEHIND A SLOW SLICE
+  // The slow slice inserts keys of one bank, so its insert buffer stays full and it takes a key every
+  // other cycle. The slices in front then run out of space while their own inserts, drawn from two
+  // banks, wait on a busy bank or sit in a buffer that is nearly full.
+  localparam int SLOW_BEATS = 400;
+
+  task automatic build_behind_slow_slice();
+    logic [31:0]  built [4][$];
+    logic [127:0] keys;
+    int           banks [4][2];
+    row_t         rows [2];
+    longint       parked_before [4];
+    longint       cycle_start;
+
+    for (int slow = 1; slow < 4; slow++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        built[slice].delete();
+        banks[slice][0] = $urandom_range(7);
+        banks[slice][1] = (banks[slice][0] + $urandom_range(1, 7)) % 8;
+        parked_before[slice] = model.parked(slice);
+      end
+
+      start_traffic();
+      cycle_start = cycle;
+      for (int index = 0; index < SLOW_BEATS; index++) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          if (slice == slow)
+            keys[32 * slice +: 32] = key_on_bank(slice, banks[slice][0]);
+          else if (slice < slow)
+            keys[32 * slice +: 32] = key_on_bank(slice, banks[slice][$urandom_range(1)]);
+          else
+            keys[32 * slice +: 32] = $urandom();
+          built[slice].push_back(keys[32 * slice +: 32]);
+        end
+        send(build_beat(keys, 4'hF, index == SLOW_BEATS - 1, 0));
+      end
+      wait_quiet();
+      $display("%0d build beats in %0d cycles behind slow slice %0d, parked in slices 0 to 3: %0d %0d %0d %0d",
+               SLOW_BEATS, cycle - cycle_start, slow, model.parked(0) - parked_before[0],
+               model.parked(1) - parked_before[1], model.parked(2) - parked_before[2],
+               model.parked(3) - parked_before[3]);
+      if (cycle - cycle_start < 3 * SLOW_BEATS / 2)
+        fail($sformatf("slice %0d was not slow: %0d build beats in %0d cycles", slow, SLOW_BEATS,
+                       cycle - cycle_start));
+
+      all_survive = 1'b1;
+      start_traffic();
+      for (int index = 0; index < 100; index++) begin
+        for (int half = 0; half < 2; half++) begin
+          for (int slice = 0; slice < 4; slice++)
+            keys[32 * slice +: 32] = built[slice][$urandom_range(SLOW_BEATS - 1)];
+          rows[half] = probe_row(keys, 4'hF);
+        end
+        send(probe_beat(rows[0], rows[1], index % 25 == 24, 0));
+      end
+      wait_quiet();
+      all_survive = 1'b0;
+    end
   endtask
 
   // LONG BUILD STREAM
@@ -1911,6 +2307,10 @@ module sjf_top_tb;
     int          other;
     row_t        rows [2];
     logic [127:0] probe_keys;
+    int          bank_keys [8][$];
+    int          bank;
+    int          pick;
+    longint      conflicts_before;
 
     for (int index = 0; index <= 528; index++)
       words[index] = 32'hFFFF_FFFF;
@@ -1980,6 +2380,46 @@ module sjf_top_tb;
       send(probe_beat(rows[0], no_row(), index == 15, 0));
     end
     wait_quiet();
+
+    // backlog behind one bank
+    // Slices 3, 2 and 1 in turn switch on their Bloom filter, which the build has filled as well, and both
+    // lanes probe keys on one of its banks. The slice then grants one row a cycle, and the slices in front
+    // hold rows in their conflict queues.
+    for (int slow = 3; slow > 0; slow--) begin
+      for (bank = 0; bank < 8; bank++)
+        bank_keys[bank].delete();
+      for (int index = 0; index < 256; index++)
+        bank_keys[bloom_hash(slow, keys[index]) % 8].push_back(index);
+      bank = 0;
+      for (other = 1; other < 8; other++)
+        if (bank_keys[other].size() > bank_keys[bank].size())
+          bank = other;
+      set_mode(slow, 2'(slow), BLOOM_EN | KEYSET_EN);
+      ring_drain();
+
+      conflicts_before = model.conflicts(slow);
+      all_survive = 1'b1;
+      start_traffic();
+      for (int index = 0; index < 96; index++) begin
+        for (int half = 0; half < 2; half++) begin
+          pick = bank_keys[bank][$urandom_range(bank_keys[bank].size() - 1)];
+          rows[half] = probe_row({4{keys[pick]}}, 4'hF);
+          slot_expect[rows[half].id] = {4{slots[pick]}};
+        end
+        send(probe_beat(rows[0], rows[1], index % 32 == 31, 0));
+      end
+      wait_quiet();
+      all_survive = 1'b0;
+      set_mode(slow, 2'(slow), KEYSET_EN);
+      ring_drain();
+
+      $display("slice %0d probed %0d keys of bank %0d: %0d conflicts", slow, bank_keys[bank].size(), bank,
+               model.conflicts(slow) - conflicts_before);
+      if (model.conflicts(slow) - conflicts_before < 96)
+        fail($sformatf("slice %0d: %0d conflicts for 192 rows on one bank", slow,
+                       model.conflicts(slow) - conflicts_before));
+    end
+
     for (int slice = 0; slice < 4; slice++) begin
       reg_read(slice + 1, ROWS_PROBED);
       reg_read(slice + 1, ROWS_DROPPED);
