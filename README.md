@@ -23,9 +23,9 @@ The routed reorder partition (run 09) is in `runs/reorder_final.png`, its drop m
 top placed (run 03) in `runs/top_placed.png`, and the slice after global
 route (run 04) in `runs/slice_grt.png`.
 
-**Status: release 1.0 (tag `v1.0`). One `make signoff` from an empty build folder (run 21) rebuilt every level of both revisions to GDS, every file equal to the signed-off builds of runs 12e, 18 and 19, and gave SIGNOFF PASS at every level of both revisions with the own checks passing, but for views against flat timing, which stays a listed miss. That run was stopped once by the machine, resumed, and found a third fault in the make rules (fixed in commit 5e6f790). The commit after `v1.0` (55d3110) shares the corner loading and the chain walk between the levels, and no `make signoff` from an empty build folder has run on it to its end. The latest one (run 22, `runs/22-clean-rebuild.rst`) started at 212c83f, whose flow is 55d3110's, with sign-off version 1.6d: the reorder partition and the slice gave SIGNOFF PASS with the figures of runs 18 and 12e, and the top's build and the ECO slice were running when it was stopped; its longest chain is about 7.5 hours, longer than one working window of the machine. RTL frozen (tag `rtl-freeze`), outlines fixed. The design is not closed: the partitions' views read better than flat timing, and the build rate stays below one key per cycle (both in `signoff/pending`).**
+**Status: the RTL of this commit adds an insert buffer to each slice and six-entry queues between the slices, so that a build stream loads one key per cycle per slice: 8,000 build beats of random keys pass in 8,000 cycles, against 8,239 in release 1.0 (run 23, `runs/23-insert-buffer.rst`). Its function checks pass at every level and in revision 2. Its slice reached global route (worst setup +6.7 ps at SS, arbiter loop +66.5 ps, no congestion) and its top placement; no level of this RTL is routed or signed off, so the design is not closed. Release 1.0 (tag `v1.0`, RTL of tag `rtl-freeze`) is the signed-off design, and every layout and sign-off figure below that names runs 01 to 22 is its own. For release 1.0, one `make signoff` from an empty build folder (run 21) rebuilt every level of both revisions to GDS, every file equal to the signed-off builds of runs 12e, 18 and 19, and gave SIGNOFF PASS at every level of both revisions with the own checks passing, but for views against flat timing, which stays a listed miss. No `make signoff` from an empty build folder has run to its end on any commit after `v1.0`; run 22 (212c83f) stopped after SIGNOFF PASS at the reorder partition and the slice, because the longest chain of a rebuild (about 7.5 hours) is longer than one working window of the machine. Outlines fixed. The partitions' views read better than flat timing (`signoff/pending`).**
 
-The top is signed off: SIGNOFF PASS, 29 checks (run 18, flow of commit
+In release 1.0, the top is signed off: SIGNOFF PASS, 29 checks (run 18, flow of commit
 8318fde), setup +28.7 ps and hold +2.8 ps, port skew 33.1 ps against
 45.45 ps, clock slew 52.3 ps at TT against 60 ps, drc clean in the 370
 windows that the deck sampled. The reorder partition is signed off: SIGNOFF
@@ -88,7 +88,7 @@ SPEF dates aside): the slice of run 12e, the reorder partition and the top
 of run 18, the ECO slice of run 19. The stage times add up to about
 8.5 hours (slice 3.9, reorder partition 0.6, top 1.8, ECO slice 2.2).
 `make check` passed on clean clones of commits 9794b6c, 81f05d4, e46083f
-and 55d3110 (13 of 13 steps), and on 212c83f with sign-off version 1.6d (run 22); on 7dece53 it passed 12 of 13, the sign-off command's mutant run
+and 55d3110 (13 of 13 steps), on 212c83f with sign-off version 1.6d (run 22), and on dd1853c (run 23); on 7dece53 it passed 12 of 13, the sign-off command's mutant run
 of the slice stopping with "Text file busy" on its own bench script (listed
 below).
 Known misses stand in `signoff/pending`; the figures below name their runs,
@@ -103,21 +103,21 @@ timing rests on the kit's typical-only fakeram views, so these are estimates.
 |---|---|---|---|
 | core clock | 909 ps at SS, 5% OCV, 25 ps setup uncertainty | slice +15.3 ps (run 12d, after three repair rounds on the routed database; -31.2 ps in run 10); reorder +28.6 ps (run 18; +24.9 ps in run 17); top +28.7 ps (run 18, after four repair rounds; -9.1 ps in run 17, -617.9 ps in run 08); ECO slice +11.1 ps (run 19; -448.6 ps with the age flags of run 17) | 08, 12, 17, 18, 19 |
 | arbiter loop reserve for the ECO | at least 90 ps after routing (plan) | 73.1 ps in the routed slice of run 12d (46.2 ps in run 10), below the plan's 90. Routed ECO on that slice: the first ECO RTL (a 9-bit compare in front of the grant) left the loop at -149.0 ps (run 15's record); the registered age flags left it at +14.7 ps (run 17); the compare of the two heads leaves it at +61.3 ps, 11.8 ps used (run 19) | 10, 12, 15, 17, 19 |
-| throughput | at least 1.8 rows per cycle (goal 1800 per 1000 cycles) | 1830 per 1000 cycles, RTL, CQ_DEPTH 8; 1832 with the ECO's older-first grant on. Sign-off's gate simulation of the final netlists (run 21): base slice and top 1830; ECO slice and top 1830 with the bit off and 1832 with it on | 01, 21, bench `workload` |
-| build rate | one key per cycle per slice | 0.968 to 0.975 | 01, bench `build` (open) |
+| throughput | at least 1.8 rows per cycle (goal 1800 per 1000 cycles) | 1847 per 1000 cycles on the RTL of this commit, CQ_DEPTH 8 (run 23). Release 1.0: 1830, 1832 with the ECO's older-first grant on, and the same in sign-off's gate simulation of its final netlists (run 21) | 01, 21, 23, bench `workload` |
+| build rate | one key per cycle per slice | RTL of this commit: 8,000 beats in 8,000 cycles in `build_long`, 1000 per 1000 cycles in the build run's window (run 23). Release 1.0: 8,000 beats in 8,239 cycles (0.971) | 23, bench `build` |
 | hold | no negative slack at any corner | slice +9.8 ps at FF (run 12d); reorder +10.2 ps at FF (run 18); top +2.8 ps at FF (run 18; -46.7 ps in run 15); flat timing +0.6 ps at FF in func mode (run 18; -6.9 ps in run 17) | 12, 15, 17, 18 |
 | top clock tree | trunk balanced against the partitions' insertion delays | run 18 after the tree, slow corner: 183 gate copies, latest latency 540.7 ps (run 17: 535.1; run 09: 756.5); routed port skew 33.1 ps at SS against 45.45 (48.1 ps before the third repair round; 75.3 ps in run 15); clock slew 52.3 ps at TT at worst (run 17: 111 ring-clock pins over 60 ps, worst 149.9 ps) | 08, 15, 17, 18 |
 | port budgets | ingress 410 ps, egress 365 ps, ring 5 ns | in the SDC, early sign-off passes at every level | CI |
 | SLVT share | at most 28% of cells | 4.29% (routed slice), 12.40% (routed reorder), 1.1% (placed top) | 11c, 12 |
-| utilization | 56% in both partitions | 59% routed slice, 61% routed reorder (56% placed) | 12, 17 |
+| utilization | 56% in both partitions | RTL of this commit: slice 56.9% placed (run 23). Release 1.0: 59% routed slice, 61% routed reorder (56% placed) | 12, 17, 23 |
 | top channels | at most 10 um | 9.97 um widest between partitions; the west strip 19.9 um and no east strip, the two edge strips together within the die's 20 um (run 17) | 17, top floorplan check |
 | aspect ratios | top 3.5:1, slice 1:1.5, reorder 1:1, each within 10% | 3.25, 1.40, 1.00 | 03 |
 | routing layers | partitions M6 (supply M7), top M7, M8 and M9 power | every level routed to 0 router markers within those layers | 07, 11c, 12 |
 | static IR drop | 3% per rail (0.5% a partition, 2.5% top) | slice 0.390% VDD and 0.431% VSS (run 10), passing again in run 12d; reorder passes (run 18; 0.26% VDD and 0.29% VSS in run 11c); top 1.44% VDD and 2.05% VSS (run 18; 3.27% and 4.40% in run 08) | 08, 11c, 12, 18 |
-| size | about 118,000 placed cells, 44 macros | 189,400 synthesized cells (4 x 38,495 + 10,607 + 24,813), 44 macros | 02, 09 |
-| cycle-exact model | every port cycle equal to the model, RTL and netlists | bench passes on the RTL at every level and on the ECO RTL with the bit off and on; gate simulation passes on the final netlists of every level (top run 18) and of the ECO slice (run 19) | CI, 12, 18, 19 |
+| size | about 118,000 placed cells, 44 macros | RTL of this commit: 193,300 synthesized cells (4 x 38,133 + 10,611 + 30,157), 44 macros (run 23). Release 1.0: 189,400 (4 x 38,495 + 10,607 + 24,813) | 02, 09, 23 |
+| cycle-exact model | every port cycle equal to the model, RTL and netlists | bench passes on the RTL of this commit at every level and on its ECO RTL (run 23); gate simulation passes on release 1.0's final netlists of every level (top run 18) and of the ECO slice (run 19), and has not run on this commit's RTL, which has no final netlist | CI, 12, 18, 19, 23 |
 | coverage | 90% of lines and branches at every level | 100% of lines and branches at every level | CI from run 06 |
-| mutants | 26 of 30 and 14 of 20 caught | pass at every level and in both revision-2 configurations; every survivor is caught by a bench run or proved equivalent at the ports the top reads (`make proofs`), control survivor 99 of the top (slice 3's verdict space loaded with 1 in reset) included; the revision-2 configurations leave only the base's survivors (run 19) | CI, 18, 19 |
+| mutants | 26 of 30 and 14 of 20 caught | RTL of this commit: slice 30 of 30 and 18 of 20, top 30 of 30 and 20 of 20, and the reorder partition passes (run 23). Every survivor of the insert buffer, the write-back and the back stores is caught by a bench run; the slice's two left are of the drop-tag and in-ready kinds that `make proofs` proves equivalent at the ports the top reads. Release 1.0: pass at every level and in both revision-2 configurations (runs 18, 19) | CI, 18, 19, 23 |
 | scan shift | every chain flushes and shifts a pattern | final netlists: slice 8 chains and 9,558 flops (run 10), reorder 8 and 1,431 (run 11c), top 9 chains and 50,484 flops through the signed-off partitions (run 18), ECO slice 8 chains and 9,559 flops (run 19) | 10, 11c, 18, 19 |
 | sign-off | SIGNOFF PASS at every level, both revisions | base: slice PASS, 28 checks (run 12e); reorder PASS, 28 checks (run 18); top PASS, 29 checks (run 18); `--release` passes on all three (run 18). Revision 2: slice PASS, 29 checks, and `--release` PASS, 30 checks (run 19); top PASS, 29 checks, and `--release` PASS, 30 checks (run 19). Run 21 rebuilt all of them from an empty build folder, file for file equal, and each gave SIGNOFF PASS again | 12, 18, 19, 21 |
 
@@ -126,7 +126,7 @@ The runs' commits (all in `runs/index.rst`): 01 6b045c2, 02 and 03
 d7cf3b0 (top), 10 cc204b4,
 11 986b4c2, 12d and 12e bc8ff2d, 15 998d366, 17 b33efbd (reorder),
 af6ec5b (top) and ba1645b (ECO slice), 18 544a371 (reorder) and 8318fde
-(top), 19 efc2974, 21 7dece53 and 5e6f790.
+(top), 19 efc2974, 21 7dece53 and 5e6f790, 22 212c83f, 23 dd1853c.
 
 Fixed outlines (with the RTL freeze): the top's die 768.2 x 236.5 um
 (181,696 um2, core 766.0 x 234.4 um), the slice 159.6 x 222.5 um
@@ -155,13 +155,12 @@ Details in `runs/18-bar-landings-ring-leaves-skew.rst`,
 - The top's thinnest figures are hold at FF, +2.8 ps at sign-off and +0.6 ps
   in flat timing (run 18).
 - Slice: the arbiter loop keeps 73.1 ps against the plan's 90 ps reserve
-  (run 12d). Revision 2 takes 11.8 ps of it (run 19).
-- Revision 2 rests on the ingress rule that build and probe rows are never
-  in flight together: only then do conflicts meet at the two heads alone.
-  The proof of the older-first grant assumes it (`proofs/README.md`), and
-  ingress enforces it; a slice driven on its own with build rows in lane 0
-  and probe rows in lane 1 would settle a clash behind lane 0's head by the
-  heads' ages.
+  in release 1.0 (run 12d), and revision 2 takes 11.8 ps of it (run 19). The
+  slice of this commit keeps 66.5 ps at global route (run 23).
+- The proof of the older-first grant assumes the ingress rule that build
+  and probe rows are never in flight together (`proofs/README.md`), which
+  ingress enforces. Since lane 0's candidate is always its head, a conflict
+  meets the two heads with or without that rule.
 - `make signoff` from an empty build folder takes longer than one working
   window of the machine: its longest chain is about 7.5 hours (the slice's
   build about 4, then the ECO slice and the ECO top's sign-off). It is
@@ -185,8 +184,13 @@ Details in `runs/18-bar-landings-ring-leaves-skew.rst`,
   handoff-eco` the revision-2 hand-off from run 19 (23 files in
   `build/handoff/eco`, the top's GDS streamed with the revision-2 slice).
   Release 1.0 is tagged `v1.0`.
-- Build rate: the cascade loads 0.97 keys per cycle per slice against one
-  (run 01); the four-entry queues between slices stall the insert windows.
+- The RTL of this commit (run 23) is laid out only as trials: the slice to
+  global route and the top to placement, against the slice's placed views.
+  Its slice, reorder partition (whose RTL is release 1.0's), top and both
+  revision-2 levels still have to be routed, repaired and signed off, and
+  the runs' figures recorded (`signoff run --record`). `runs/signoff.csv`
+  holds release 1.0's figures, so sign-off's record check reads the new
+  bench figures against them until then.
 - Cell counts are above the architecture's estimates at every level (run 02),
   below the locked ceilings.
 - Mutant survivors: the drop-tag, slice-ready and verdict-space survivors
@@ -238,7 +242,7 @@ Each check that the project writes was seen to fail once on a bad input.
 | `scripts/scan_shift.tcl` | a flush and a pattern through every chain of a level, from its final netlist once it exists, with each partition's chain segment at the top (Verilator) | a cut chain, two swapped flops, a top chain report without one partition segment |
 | `scripts/flat_timing.tcl` | setup and hold across all levels at SS and FF in both modes, every copy with its own parasitics; clk_core insertion and skew by level copy and for the arbiter loop's registers once every level is routed | a missing netlist, a link that does not resolve, constraints whose core clock has another name (no clk_core arrival for the clock report) |
 | `scripts/views_vs_flat.tcl` (`make views-vs-flat`) | worst setup (SS) and hold (FF) slack through every partition port group, with the partitions' views and flat, within 6 ps | a slow slice view with the partition's 5% derate left in (`tests/cases/derated_view.tcl`), missing results, a missing path section, an unmatched port group |
-| older-first grant (`make eco-older-first-grant`, `proofs/`) | the ECO's compare of the two heads follows the age rule, a conflict with the mode bit set grants the older row, and with the bit at 0 the grant follows the rotating bit | four controls with broken wiring (in every run), six broken copies of the compare or arbiter, the proof without its assumption on lane 1's head |
+| older-first grant (`make eco-older-first-grant`, `proofs/`) | the ECO's compare of the two heads follows the age rule, a conflict with the mode bit set grants the older row, and with the bit at 0 the grant follows the rotating bit | four controls with broken wiring (in every run), eight broken copies of the compare or arbiter (among them probe rows eligible beside parked inserts and the buffer's issue left out of the busy banks) |
 | `make eco-checks` (`scripts/check_eco_*.tcl`, `flow/eco_chains.tcl`) | against the base database: cells added or moved at most 400, the clock tree unchanged, every new flop on a base leaf and on a scan chain, the chains in the base's order with only the new flops between, the ECO database equal to its synthesized netlist | `make eco-checks-bad`: 8 bad databases made from the ECO's (`tests/cases/eco_bad_databases.tcl`), each failing its check |
 | chain trace of every finish stage (`flow/trace_scan_chains.tcl` with `flow/scan_walk.tcl`) | every chain walked from its output port through buffers, inverters, flops and partitions to its input port, in the order and with the inversions of its chain file; every scan flop of the level on exactly one chain | `make chains-bad`: the slice's and the top's own chain files pass, and bad copies fail (two flops swapped, an inversion flipped, a flop dropped, the output port dropped, and at the top two partitions swapped; `tests/cases/bad_chain_files.py`); the walk's loop check on the ECO's unchained-flop database |
 | `scripts/bump_sources.tcl` | writes the top's bump feed points from its grid (`signoff/sjf_top.bumps.toml`) | a database with no supply grid |
