@@ -15,8 +15,9 @@ Release 1.0 (tag ``v1.0``) is signed off at every level of both revisions
 passes at both corners in both modes with either slice (runs 18 and 19). The
 RTL after it adds the slices' insert buffer and six-entry queues between the
 slices, so that a build stream loads one key per cycle per slice (run 23).
-That RTL is not yet routed or signed off at any level, and every layout
-figure below is release 1.0's. The misses listed at the end stay open. Every
+The slice and the top of that RTL are not yet routed or signed off, and
+every layout figure below is release 1.0's. The reorder partition, whose RTL
+did not change, signs off with the new bench (run 23). The misses listed at the end stay open. Every
 figure below comes with the run that measured it.
 
 Levels
@@ -518,7 +519,7 @@ Open misses
      - 90 ps
      - run 12d
    * - all
-     - the RTL after release 1.0 is not routed or signed off
+     - the slice and the top of the RTL after release 1.0 are not routed or signed off, nor is revision 2 on it
      - SIGNOFF PASS at every level
      - run 23
    * - all

@@ -1,9 +1,10 @@
 Run 23: insert buffer and six-entry queues between the slices
 ==============================================================
 
-RTL, model and plan of the commit of this record, on sign-off 1.6d. The
-slice and the top were taken to global route and placement as trials; no
-level of this RTL is routed or signed off.
+RTL and model of commit dd1853c, bench of 0779618, on sign-off 1.6d. The
+slice and the top were taken to global route and placement as trials, and
+neither is routed or signed off. The reorder partition, whose RTL did not
+change, was signed off with the new bench.
 
 Cause
 -----
@@ -200,3 +201,16 @@ With that stimulus the mutants check catches 30 of 30 and 18 of 20 at the
 slice (survivors 103 and 105, the drop-tag and in-ready kinds that ``make
 proofs`` covers) and 30 of 30 and 20 of 20 at the top, with 100% of lines
 and branches at both. The build run takes 8.5 s of the bench's 40 s.
+
+Reorder partition
+-----------------
+
+Its RTL and flow are release 1.0's, rebuilt in the same build folder
+(``make reorder-final``, four threads). ``signoff run --record`` at 0779618::
+
+    figures: bench_rows_per_kcycle=1847 bench_cycles=4558 bench_build_keys_per_kcycle=1000 ... setup_slack_ns=0.028639 hold_slack_ns=0.010226 timed_endpoints=6900
+    SIGNOFF PASS sjf_reorder: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The slack figures are run 18's. Its rows of ``runs/signoff.csv`` now hold
+the new bench figures (and 43.26 mW against 43.24). ``.ci/run`` in a clean
+clone of 5fc3f82, the commit before the record: ``13 passed, 0 failed``.

@@ -460,7 +460,7 @@ OCV. Figures before routing are estimates.
      - SIGNOFF PASS at the reorder partition (``--release`` too) and the slice; the reorder partition rebuilt on three threads equals the four-thread build; landing checks pass on sign-off 1.6d
    * - 23
      - dd1853c
-     - slice, top (trials)
+     - slice, top (trials), reorder
      - slice global route, top placement
      - slice +6.7, top -1.4 (placement)
      - 0
@@ -468,4 +468,4 @@ OCV. Figures before routing are estimates.
      - none
      -
      - slice 56.9% placed; 38,133 / 30,157 synthesized cells
-     - insert buffer and six-entry queues between the slices: 8000 build beats in 8000 cycles (8239 before); function checks pass at every level; not routed or signed off
+     - insert buffer and six-entry queues between the slices: 8000 build beats in 8000 cycles (8239 before); function checks pass at every level; slice and top not routed; SIGNOFF PASS at the reorder partition (unchanged RTL) with the new bench

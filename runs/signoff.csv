@@ -1,7 +1,10 @@
 name,figure,value
-sjf_reorder,bench_build_keys_per_kcycle,975
-sjf_reorder,bench_cycles,4580
-sjf_reorder,bench_rows_per_kcycle,1830
+sjf_reorder,bench_build_keys_per_kcycle,1000
+sjf_reorder,bench_build_long_idle_cycles,0
+sjf_reorder,bench_build_long_keys_per_100kcycle,100000
+sjf_reorder,bench_build_long_keys_per_kcycle,1000
+sjf_reorder,bench_cycles,4558
+sjf_reorder,bench_rows_per_kcycle,1847
 sjf_reorder,cell_area_um2,1666.58
 sjf_reorder,core_area_um2,4336.62
 sjf_reorder,die_area_um2,4625.77
@@ -9,7 +12,7 @@ sjf_reorder,excepted_endpoints,0
 sjf_reorder,exceptions,2
 sjf_reorder,hold_slack_ns,0.010226
 sjf_reorder,period_ns,0.909
-sjf_reorder,power_mw,43.2438
+sjf_reorder,power_mw,43.2642
 sjf_reorder,setup_slack_ns,0.028639
 sjf_reorder,synth_cells,10607
 sjf_reorder,timed_endpoints,6900

@@ -23,7 +23,7 @@ The routed reorder partition (run 09) is in `runs/reorder_final.png`, its drop m
 top placed (run 03) in `runs/top_placed.png`, and the slice after global
 route (run 04) in `runs/slice_grt.png`.
 
-**Status: the RTL of this commit adds an insert buffer to each slice and six-entry queues between the slices, so that a build stream loads one key per cycle per slice: 8,000 build beats of random keys pass in 8,000 cycles, against 8,239 in release 1.0 (run 23, `runs/23-insert-buffer.rst`). Its function checks pass at every level and in revision 2. Its slice reached global route (worst setup +6.7 ps at SS, arbiter loop +66.5 ps, no congestion) and its top placement; no level of this RTL is routed or signed off, so the design is not closed. Release 1.0 (tag `v1.0`, RTL of tag `rtl-freeze`) is the signed-off design, and every layout and sign-off figure below that names runs 01 to 22 is its own. For release 1.0, one `make signoff` from an empty build folder (run 21) rebuilt every level of both revisions to GDS, every file equal to the signed-off builds of runs 12e, 18 and 19, and gave SIGNOFF PASS at every level of both revisions with the own checks passing, but for views against flat timing, which stays a listed miss. No `make signoff` from an empty build folder has run to its end on any commit after `v1.0`; run 22 (212c83f) stopped after SIGNOFF PASS at the reorder partition and the slice, because the longest chain of a rebuild (about 7.5 hours) is longer than one working window of the machine. Outlines fixed. The partitions' views read better than flat timing (`signoff/pending`).**
+**Status: the RTL of this commit adds an insert buffer to each slice and six-entry queues between the slices, so that a build stream loads one key per cycle per slice: 8,000 build beats of random keys pass in 8,000 cycles, against 8,239 in release 1.0 (run 23, `runs/23-insert-buffer.rst`). Its function checks pass at every level and in revision 2. Its slice reached global route (worst setup +6.7 ps at SS, arbiter loop +66.5 ps, no congestion) and its top placement, and neither is routed or signed off, so the design is not closed. The reorder partition, whose RTL did not change, signs off on this commit with the new bench (SIGNOFF PASS, 28 checks, +28.6 ps setup and +10.2 ps hold, figures recorded, run 23). Release 1.0 (tag `v1.0`, RTL of tag `rtl-freeze`) is the signed-off design, and every layout and sign-off figure below that names runs 01 to 22 is its own. For release 1.0, one `make signoff` from an empty build folder (run 21) rebuilt every level of both revisions to GDS, every file equal to the signed-off builds of runs 12e, 18 and 19, and gave SIGNOFF PASS at every level of both revisions with the own checks passing, but for views against flat timing, which stays a listed miss. No `make signoff` from an empty build folder has run to its end on any commit after `v1.0`; run 22 (212c83f) stopped after SIGNOFF PASS at the reorder partition and the slice, because the longest chain of a rebuild (about 7.5 hours) is longer than one working window of the machine. Outlines fixed. The partitions' views read better than flat timing (`signoff/pending`).**
 
 In release 1.0, the top is signed off: SIGNOFF PASS, 29 checks (run 18, flow of commit
 8318fde), setup +28.7 ps and hold +2.8 ps, port skew 33.1 ps against
@@ -119,7 +119,7 @@ timing rests on the kit's typical-only fakeram views, so these are estimates.
 | coverage | 90% of lines and branches at every level | 100% of lines and branches at every level | CI from run 06 |
 | mutants | 26 of 30 and 14 of 20 caught | RTL of this commit: slice 30 of 30 and 18 of 20, top 30 of 30 and 20 of 20, and the reorder partition passes (run 23). Every survivor of the insert buffer, the write-back and the back stores is caught by a bench run; the slice's two left are of the drop-tag and in-ready kinds that `make proofs` proves equivalent at the ports the top reads. Release 1.0: pass at every level and in both revision-2 configurations (runs 18, 19) | CI, 18, 19, 23 |
 | scan shift | every chain flushes and shifts a pattern | final netlists: slice 8 chains and 9,558 flops (run 10), reorder 8 and 1,431 (run 11c), top 9 chains and 50,484 flops through the signed-off partitions (run 18), ECO slice 8 chains and 9,559 flops (run 19) | 10, 11c, 18, 19 |
-| sign-off | SIGNOFF PASS at every level, both revisions | base: slice PASS, 28 checks (run 12e); reorder PASS, 28 checks (run 18); top PASS, 29 checks (run 18); `--release` passes on all three (run 18). Revision 2: slice PASS, 29 checks, and `--release` PASS, 30 checks (run 19); top PASS, 29 checks, and `--release` PASS, 30 checks (run 19). Run 21 rebuilt all of them from an empty build folder, file for file equal, and each gave SIGNOFF PASS again | 12, 18, 19, 21 |
+| sign-off | SIGNOFF PASS at every level, both revisions | RTL of this commit: reorder PASS, 28 checks (run 23); slice, top and revision 2 not yet. Release 1.0: base: slice PASS, 28 checks (run 12e); reorder PASS, 28 checks (run 18); top PASS, 29 checks (run 18); `--release` passes on all three (run 18). Revision 2: slice PASS, 29 checks, and `--release` PASS, 30 checks (run 19); top PASS, 29 checks, and `--release` PASS, 30 checks (run 19). Run 21 rebuilt all of them from an empty build folder, file for file equal, and each gave SIGNOFF PASS again | 12, 18, 19, 21, 23 |
 
 The runs' commits (all in `runs/index.rst`): 01 6b045c2, 02 and 03
 49da3f4, 06 121c407, 07 25882aa, 08 64674c1, 09 7bc772a (partitions) and
@@ -186,11 +186,11 @@ Details in `runs/18-bar-landings-ring-leaves-skew.rst`,
   Release 1.0 is tagged `v1.0`.
 - The RTL of this commit (run 23) is laid out only as trials: the slice to
   global route and the top to placement, against the slice's placed views.
-  Its slice, reorder partition (whose RTL is release 1.0's), top and both
-  revision-2 levels still have to be routed, repaired and signed off, and
-  the runs' figures recorded (`signoff run --record`). `runs/signoff.csv`
-  holds release 1.0's figures, so sign-off's record check reads the new
-  bench figures against them until then.
+  Its slice, top and both revision-2 levels still have to be routed,
+  repaired and signed off, and their figures recorded (`signoff run
+  --record`). `runs/signoff.csv` holds the reorder partition's figures of
+  this commit and release 1.0's for the other levels, so sign-off's record
+  check reads their new bench figures against release 1.0's until then.
 - Cell counts are above the architecture's estimates at every level (run 02),
   below the locked ceilings.
 - Mutant survivors: the drop-tag, slice-ready and verdict-space survivors
@@ -231,7 +231,7 @@ Each check that the project writes was seen to fail once on a bad input.
 
 | check | holds | seen to fail on |
 |---|---|---|
-| testbench (`tb/`) | every core-clock port equal to the model each cycle, ring words by content and order, resets, ring latency across a test-mode ring reset | a flipped slot bit, a dropped beat, a ready high in reset, corrupted ring data, a missing key-set file (planted in a stand-in top); the mutants |
+| testbench (`tb/`) | every core-clock port equal to the model each cycle, ring words by content and order, resets, ring latency across a test-mode ring reset | a flipped slot bit, a dropped beat, a ready high in reset, corrupted ring data, a missing key-set file (planted in a stand-in top); release 1.0's RTL in `build_long` (239 cycles without a transfer, run 23); the mutants |
 | equivalence proofs (`proofs/`) | mutant survivors equal to the RTL at the ports the top reads, under stated assumptions | a control mutant per proof in every run, a survivor replaced by a control, an assumption left out, a time-out |
 | model assertions | at most 256 in flight, no queue overflow, each sequence number retired once | broken copies of the model |
 | flow checks through global placement | no unconstrained endpoint, no constraint that matches nothing, legal macros, every supply pin connected | the real SDC before the scan-enable fix (9,587 endpoints), a misspelled port, a macro off its tracks and one overlapping |
