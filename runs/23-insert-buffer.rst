@@ -136,7 +136,9 @@ The RTL of this commit, on the flow's eight threads::
     [INFO FLW-0071] GRT sjf_slice: slow setup 6.7 / 0.0, hold 21.2 / 0.0; fast setup 78.9 / 0.0, hold 9.3 / 0.0
 
 Global route wrote no congestion report (no overflow), and the design area
-after its repair is 59% of the core. The arbiter loop at global route, worst
+after its repair is 59% of the core. The picture (``runs/slice_grt_23.png``,
+``make slice-picture``) shows the banks in the west and east columns and the
+key-set copies at the ends of the centre column, as in release 1.0. The arbiter loop at global route, worst
 bank first::
 
     u_banks.g_bank[3].u_ram.u_ram/ce_in (fakeram7_64x256) 1257.18 1190.69   66.48 (MET)
