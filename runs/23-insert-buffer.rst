@@ -24,8 +24,8 @@ up, both visible in the queue model:
   in front and added up back to ingress.
 
 Deeper queues alone gave 0.984 to 0.991 in the queue model, and a one-cycle
-write-back alone 0.997 with four-entry queues and 0.9992 with eight on a
-long stream. Neither reaches one key per cycle, because a lane that can
+write-back alone, in a variant of it outside the project, 0.997 over 8000
+beats with four-entry queues and 0.9992 over 40,000 beats with eight. Neither reaches one key per cycle, because a lane that can
 grant at most one row a cycle can never make up a lost cycle.
 
 Fix
