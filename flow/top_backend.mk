@@ -9,7 +9,9 @@ TOP_RUN := threads $(THREADS_sjf_top) scan_free $(SJF_SCAN_FREE) views $(PARTITI
 TOP_STAGE := SDC_FILE=$(SDC_sjf_top) PARTITION_VIEWS=$(PARTITION_VIEWS) $(call openroad_for,sjf_top)
 
 # SCAN CHAINS
-build/sjf_top/stamps/chains.sha256: build/sjf_top/placed.odb FORCE
+# From here on each stage reads the partitions' fast views too, which
+# placement leaves out.
+build/sjf_top/stamps/chains.sha256: build/sjf_top/placed.odb $(filter %_fast.lib,$(TOP_VIEWS)) FORCE
 	$(call stamp,$@,build/sjf_top/placed.odb flow/sjf_top/scan_chains.tcl $(TOP_SCAN) $(TOP_BACKEND),$(TOP_RUN))
 
 build/sjf_top/chains.odb: build/sjf_top/stamps/chains.sha256
