@@ -469,3 +469,14 @@ OCV. Figures before routing are estimates.
      -
      - slice 56.9% placed; 38,133 / 30,157 synthesized cells
      - insert buffer and six-entry queues between the slices: 8000 build beats in 8000 cycles (8239 before); function checks pass at every level; slice and top not routed; SIGNOFF PASS at the reorder partition (unchanged RTL) with the new bench
+   * - 24
+     - 98757db
+     - slice
+     - detailed route stopped in its fourth pass; three placement trials
+     - +6.7 (global route, run 23's); trials +0.9, +2.3, +3.7 at placement
+     - 0
+     - +9.3 fast (global route)
+     - none at global route
+     - 54,838 markers after the first pass, 32,351 after the third
+     - as run 23
+     - the slice's detailed route does not converge: its markers lie in a band at mid-height where the banks' control pins and the write-back gates meet; padding the write-data drivers, a density of 0.48 and the router's layers in global placement leave the band (run 24 record)

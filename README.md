@@ -24,7 +24,7 @@ top placed (run 03) in `runs/top_placed.png`, and the slice after global
 route in `runs/slice_grt.png` (run 04) and, with the insert buffer, in
 `runs/slice_grt_23.png` (run 23, `make slice-picture`).
 
-**Status: the RTL of this commit adds an insert buffer to each slice and six-entry queues between the slices, so that a build stream loads one key per cycle per slice: 8,000 build beats of random keys pass in 8,000 cycles, against 8,239 in release 1.0 (run 23, `runs/23-insert-buffer.rst`). Its function checks pass at every level and in revision 2. Its slice reached global route (worst setup +6.7 ps at SS, arbiter loop +66.5 ps, no congestion) and its top placement, and neither is routed or signed off, so the design is not closed. The reorder partition, whose RTL did not change, signs off on this commit with the new bench (SIGNOFF PASS, 28 checks, +28.6 ps setup and +10.2 ps hold, figures recorded, run 23). Release 1.0 (tag `v1.0`, RTL of tag `rtl-freeze`) is the signed-off design, and every layout and sign-off figure below that names runs 01 to 22 is its own. For release 1.0, one `make signoff` from an empty build folder (run 21) rebuilt every level of both revisions to GDS, every file equal to the signed-off builds of runs 12e, 18 and 19, and gave SIGNOFF PASS at every level of both revisions with the own checks passing, but for views against flat timing, which stays a listed miss. No `make signoff` from an empty build folder has run to its end on any commit after `v1.0`; run 22 (212c83f) stopped after SIGNOFF PASS at the reorder partition and the slice, because the longest chain of a rebuild (about 7.5 hours) is longer than one working window of the machine. Outlines fixed. The partitions' views read better than flat timing (`signoff/pending`).**
+**Status: the RTL of this commit adds an insert buffer to each slice and six-entry queues between the slices, so that a build stream loads one key per cycle per slice: 8,000 build beats of random keys pass in 8,000 cycles, against 8,239 in release 1.0 (run 23, `runs/23-insert-buffer.rst`). Its function checks pass at every level and in revision 2. Its slice reached global route (worst setup +6.7 ps at SS, arbiter loop +66.5 ps, no overflow) and its top placement, but the slice's detailed route does not converge in a working window: about 30,000 router markers after three passes of 33 to 46 minutes, in a band at mid-height where the banks' control pins and the one-cycle write-back's gates meet, and three placement trials did not take the band apart (run 24, `runs/24-slice-route-band.rst`). No level of the new RTL but the reorder partition is routed or signed off, so the design is not closed. The reorder partition, whose RTL did not change, signs off on this commit with the new bench (SIGNOFF PASS, 28 checks, +28.6 ps setup and +10.2 ps hold, figures recorded, run 23). Release 1.0 (tag `v1.0`, RTL of tag `rtl-freeze`) is the signed-off design, and every layout and sign-off figure below that names runs 01 to 22 is its own. For release 1.0, one `make signoff` from an empty build folder (run 21) rebuilt every level of both revisions to GDS, every file equal to the signed-off builds of runs 12e, 18 and 19, and gave SIGNOFF PASS at every level of both revisions with the own checks passing, but for views against flat timing, which stays a listed miss. No `make signoff` from an empty build folder has run to its end on any commit after `v1.0`; run 22 (212c83f) stopped after SIGNOFF PASS at the reorder partition and the slice, because the longest chain of a rebuild (about 7.5 hours) is longer than one working window of the machine. Outlines fixed. The partitions' views read better than flat timing (`signoff/pending`).**
 
 In release 1.0, the top is signed off: SIGNOFF PASS, 29 checks (run 18, flow of commit
 8318fde), setup +28.7 ps and hold +2.8 ps, port skew 33.1 ps against
@@ -247,6 +247,8 @@ Each check that the project writes was seen to fail once on a bad input.
 | `make eco-checks` (`scripts/check_eco_*.tcl`, `flow/eco_chains.tcl`) | against the base database: cells added or moved at most 400, the clock tree unchanged, every new flop on a base leaf and on a scan chain, the chains in the base's order with only the new flops between, the ECO database equal to its synthesized netlist | `make eco-checks-bad`: 8 bad databases made from the ECO's (`tests/cases/eco_bad_databases.tcl`), each failing its check |
 | chain trace of every finish stage (`flow/trace_scan_chains.tcl` with `flow/scan_walk.tcl`) | every chain walked from its output port through buffers, inverters, flops and partitions to its input port, in the order and with the inversions of its chain file; every scan flop of the level on exactly one chain | `make chains-bad`: the slice's and the top's own chain files pass, and bad copies fail (two flops swapped, an inversion flipped, a flop dropped, the output port dropped, and at the top two partitions swapped; `tests/cases/bad_chain_files.py`); the walk's loop check on the ECO's unchained-flop database |
 | `scripts/bump_sources.tcl` | writes the top's bump feed points from its grid (`signoff/sjf_top.bumps.toml`) | a database with no supply grid |
+| `scripts/pin_density_map.tcl` | a report with no verdict: signal pins per um2 in 5 um bins of a placed database, the bins of 20 and more, and the banks' write-data drivers and read-data loads in them (run 24) | a missing database |
+| `scripts/marker_map.py` | a report with no verdict: the detailed route's markers (its `-output_drc` report) in 5 um bins and by layer (run 24) | a missing report, a report without a marker, a marker line that does not parse |
 | `make handoff`, `make handoff-eco` (`flow/handoff.mk`) | every hand-off file of a revision present and copied unchanged, with its sha256 in a manifest, and the top's GDS streamed with the partition GDS and abstracts handed off beside it | an empty build folder (all 17 build files named), a build folder without one timing view, the ECO revision with no slice files, a top GDS stamp without the slice GDS and one newer than the GDS, a build folder whose top GDS merged older partition GDS and abstracts, a file that grew while it was copied |
 
 ## Layout of the repository
@@ -260,7 +262,7 @@ Each check that the project writes was seen to fail once on a bad input.
 | `tests/` | test inputs the project writes (`cases/`) and the four-state reset bench |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with per-level settings and floorplans |
-| `scripts/` | the project's own checks (floorplan, four-state reset, Vt mix, scan shift, flat timing) and the bump-source generator |
+| `scripts/` | the project's own checks (floorplan, four-state reset, Vt mix, scan shift, flat timing), the bump-source generator and two layout reports (pin density, router markers) |
 | `proofs/` | formal equivalence proofs of mutant survivors (SymbiYosys) and the generator of their mutants |
 | `signoff/` | sign-off configurations and the locked limits |
 | `designs/` | the design description of each level for the sign-off command |
