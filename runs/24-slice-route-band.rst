@@ -4,8 +4,8 @@ Run 24: the slice with the insert buffer does not route in a working window
 RTL of commit dd1853c, flow of 98757db (the flow of 4eb69b6 with the top's
 chain-stage prerequisite), eight threads. The slice's detailed route was
 started from run 23's global route and stopped when it did not converge.
-Three placement changes were tried as trials and judged at placement and at
-the first pass of the detailed route. No level of the new RTL but the
+Four placement and floorplan changes were tried as trials, judged at
+placement and, for one, at the first pass of the detailed route. No level of the new RTL but the
 reorder partition is routed or signed off.
 
 Detailed route of run 23's global route
@@ -140,11 +140,22 @@ the detailed route was run only where the table gives it.
      - 18, 34.7
      - 1,293
      - not run
+   * - the bank columns' spare 32.9 um moved from above and below the
+       columns to a gap between the second and third banks, the outer banks
+       flush with the core's north and south edges
+     - +2.0 (arbiter loop +138.7 ps, against +139.0)
+     - 26, 28.7
+     - 828
+     - not run
 
-None of them takes the band apart: the cells stay where the control and
-write-data pins of the middle banks meet, and lowering the density moved
-cells in the rest of the core more than in the band. The first pass at
-density 0.48 left 8% fewer markers, in the same band.
+None of the first three takes the band apart: the cells stay where the
+control and write-data pins of the middle banks meet, and lowering the
+density moved cells in the rest of the core more than in the band. The first
+pass at density 0.48 left 8% fewer markers, in the same band. The gap between
+the middle banks lowers the peak and lets the band's cells and wires pass
+into the bank columns at mid-height (its pin map shows cells from x 10 um at
+95 to 125 um up), at no cost to the loop at placement; it is the candidate
+to route next, from a floorplan change that was not committed.
 
 What was not done
 -----------------
@@ -155,12 +166,12 @@ What was not done
 - The markers of run 23's own placement were not mapped: its router stopped
   in its fourth pass without writing a report, and a first pass started
   again for the map was stopped to free memory for a trial.
-- A fix has to spread the wiring of the band, not only the cells: the
-  candidates are the floorplan's mid-height meeting of the control pins (an
-  order of the banks in which the write-data pins of the middle banks stand
-  away from the control pins) and global-route layer adjustments that make
-  the band show as overflow, so that a change can be judged at global route
-  instead of after 35 minutes of detailed route.
+- A fix has to spread the wiring of the band, not only the cells. The gap
+  between the middle banks was judged at placement only. Global route with
+  twice the layer adjustments was started, to find settings under which the
+  band shows as overflow so that a change can be judged at global route
+  instead of after 35 minutes of detailed route; its overflow passes took
+  about two minutes each, and it was stopped after seven of fifty.
 
 Reorder partition
 -----------------

@@ -472,11 +472,11 @@ OCV. Figures before routing are estimates.
    * - 24
      - 98757db
      - slice
-     - detailed route stopped in its fourth pass; three placement trials
-     - +6.7 (global route, run 23's); trials +0.9, +2.3, +3.7 at placement
+     - detailed route stopped in its fourth pass; four placement trials
+     - +6.7 (global route, run 23's); trials +0.9, +2.3, +3.7, +2.0 at placement
      - 0
      - +9.3 fast (global route)
      - none at global route
      - 54,838 markers after the first pass, 32,351 after the third
      - as run 23
-     - the slice's detailed route does not converge: its markers lie in a band at mid-height where the banks' control pins and the write-back gates meet; padding the write-data drivers, a density of 0.48 and the router's layers in global placement leave the band (run 24 record)
+     - the slice's detailed route does not converge: its markers lie in a band at mid-height where the banks' control pins and the write-back gates meet; padding the write-data drivers, a density of 0.48 and the router's layers in global placement leave the band; a gap between the middle banks lowers the peak pin density from 32.6 to 28.7 per um2, not routed (run 24 record)

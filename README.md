@@ -24,7 +24,7 @@ top placed (run 03) in `runs/top_placed.png`, and the slice after global
 route in `runs/slice_grt.png` (run 04) and, with the insert buffer, in
 `runs/slice_grt_23.png` (run 23, `make slice-picture`).
 
-**Status: the RTL of this commit adds an insert buffer to each slice and six-entry queues between the slices, so that a build stream loads one key per cycle per slice: 8,000 build beats of random keys pass in 8,000 cycles, against 8,239 in release 1.0 (run 23, `runs/23-insert-buffer.rst`). Its function checks pass at every level and in revision 2. Its slice reached global route (worst setup +6.7 ps at SS, arbiter loop +66.5 ps, no overflow) and its top placement, but the slice's detailed route does not converge in a working window: about 30,000 router markers after three passes of 33 to 46 minutes, in a band at mid-height where the banks' control pins and the one-cycle write-back's gates meet, and three placement trials did not take the band apart (run 24, `runs/24-slice-route-band.rst`). No level of the new RTL but the reorder partition is routed or signed off, so the design is not closed. The reorder partition, whose RTL did not change, signs off on this commit with the new bench (SIGNOFF PASS, 28 checks, +28.6 ps setup and +10.2 ps hold, figures recorded, run 23). Release 1.0 (tag `v1.0`, RTL of tag `rtl-freeze`) is the signed-off design, and every layout and sign-off figure below that names runs 01 to 22 is its own. For release 1.0, one `make signoff` from an empty build folder (run 21) rebuilt every level of both revisions to GDS, every file equal to the signed-off builds of runs 12e, 18 and 19, and gave SIGNOFF PASS at every level of both revisions with the own checks passing, but for views against flat timing, which stays a listed miss. No `make signoff` from an empty build folder has run to its end on any commit after `v1.0`; run 22 (212c83f) stopped after SIGNOFF PASS at the reorder partition and the slice, because the longest chain of a rebuild (about 7.5 hours) is longer than one working window of the machine. Outlines fixed. The partitions' views read better than flat timing (`signoff/pending`).**
+**Status: the RTL of this commit adds an insert buffer to each slice and six-entry queues between the slices, so that a build stream loads one key per cycle per slice: 8,000 build beats of random keys pass in 8,000 cycles, against 8,239 in release 1.0 (run 23, `runs/23-insert-buffer.rst`). Its function checks pass at every level and in revision 2. Its slice reached global route (worst setup +6.7 ps at SS, arbiter loop +66.5 ps, no overflow) and its top placement, but the slice's detailed route does not converge in a working window: about 30,000 router markers after three passes of 33 to 46 minutes, in a band at mid-height where the banks' control pins and the one-cycle write-back's gates meet, and three placement trials did not take the band apart; a gap between the middle banks lowers its pin density at placement and is not yet routed (run 24, `runs/24-slice-route-band.rst`). No level of the new RTL but the reorder partition is routed or signed off, so the design is not closed. The reorder partition, whose RTL did not change, signs off on this commit with the new bench (SIGNOFF PASS, 28 checks, +28.6 ps setup and +10.2 ps hold, figures recorded, run 23). Release 1.0 (tag `v1.0`, RTL of tag `rtl-freeze`) is the signed-off design, and every layout and sign-off figure below that names runs 01 to 22 is its own. For release 1.0, one `make signoff` from an empty build folder (run 21) rebuilt every level of both revisions to GDS, every file equal to the signed-off builds of runs 12e, 18 and 19, and gave SIGNOFF PASS at every level of both revisions with the own checks passing, but for views against flat timing, which stays a listed miss. No `make signoff` from an empty build folder has run to its end on any commit after `v1.0`; run 22 (212c83f) stopped after SIGNOFF PASS at the reorder partition and the slice, because the longest chain of a rebuild (about 7.5 hours) is longer than one working window of the machine. Outlines fixed. The partitions' views read better than flat timing (`signoff/pending`).**
 
 In release 1.0, the top is signed off: SIGNOFF PASS, 29 checks (run 18, flow of commit
 8318fde), setup +28.7 ps and hold +2.8 ps, port skew 33.1 ps against
