@@ -29,7 +29,7 @@ plan added the last four rows of the first table. Bench runs are named as in the
      - runs ``workload`` (1847 rows per 1000 cycles) and ``clear`` (clears during traffic, timed to the model's cycle, and egress stalls; no row lost)
    * - R4. In-order inserts load 0.74 keys per cycle per slice against one.
      - serious
-     - An insert writes back in the cycle after its read. An insert whose bank is busy is parked in a four-slot insert buffer, which issues on lane 1's bank port, and its row goes on.
+     - An insert writes back in the cycle after its read. An insert whose bank is busy is parked in a four-slot insert buffer, which issues on lane 1's bank port, and its row goes on while a slot is free.
      - run ``build`` (build rate figure, back-to-back inserts into one bank and block, and ``build_long``, 8000 beats of random keys with no cycle lost)
    * - R5. An affine hash cannot be re-seeded out of a key-set collision.
      - serious

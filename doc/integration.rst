@@ -14,7 +14,8 @@ Release 1.0 (tag ``v1.0``) is signed off at every level of both revisions
 18, and the revision-2 slice and top in run 19. Flat timing across the levels
 passes at both corners in both modes with either slice (runs 18 and 19). The
 RTL after it adds the slices' insert buffer and six-entry queues between the
-slices, so that a build stream loads one key per cycle per slice (run 23).
+slices, so that a build stream of uniform random keys loads one key per cycle
+per slice (run 23).
 The slice and the top of that RTL are not yet routed or signed off, and
 every layout figure below is release 1.0's. The reorder partition, whose RTL
 did not change, signs off with the new bench (run 23). The misses listed at the end stay open. Every

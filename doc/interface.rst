@@ -263,7 +263,7 @@ Throughput
 
 With uniform random keys, ``m_axis_tready`` held high and every row surviving
 every slice, the cascade accepts at least 1.8 rows per cycle. A build stream
-loads one key per cycle per slice.
+of uniform random keys loads one key per cycle per slice.
 
 Register ring
 -------------
@@ -452,13 +452,13 @@ Where requests meet
    * - both lanes of a slice want the same free Bloom bank
      - one is granted, chosen by a rotating priority bit that starts at lane 0 and flips after each such conflict; the other bids again the next cycle. In revision 2 with MODE.older_first set, the older row is granted instead
    * - a lane wants a bank that is writing back an insert
-     - a probe row waits for the next cycle, in which the bank is free; an insert is parked in the slice's insert buffer and its row goes on
+     - a probe row waits for the next cycle, in which the bank is free; an insert is parked in the slice's insert buffer and its row goes on; with all four slots taken it waits until one is free
    * - an insert and a probe on one bank
      - cannot meet: ingress switches between build and probe beats only with no sequence number in flight
    * - two inserts on one bank and one block
      - the second reads the block only after the first one's write-back, so both keys are in the block
    * - inserts in build mode
-     - an insert whose bank is busy is parked in one of the slice's four insert slots and written in a later cycle, so lane 0's rows do not wait for banks and inserts can complete out of order. Inserts are ORs, and the result does not depend on the order. A probe row that needs a bank waits until no insert is parked
+     - an insert whose bank is busy is parked in one of the slice's four insert slots and written in a later cycle, so inserts can complete out of order. Inserts are ORs, and the result does not depend on the order. A probe row that needs a bank waits until no insert is parked
    * - ring write to a register that rows are using
      - the new value applies from some pipeline stage on, so part of the traffic in flight can use either value; the host rules above avoid this
    * - ring read of a counter during traffic
