@@ -10,9 +10,12 @@
 # Across the core the bank columns take 2 x 33.25 = 66.5 um at the west and
 # east edges, leaving 90.9 um in the middle for both lanes, the arbiter and the
 # key-set copies. Up the core four banks take 187.2 um of the 220.4 um. The
-# spare 33.2 um is split above and below each column, which brings the outer
-# banks' control pins 16.6 um closer to the middle than a column flush with the
-# corners.
+# spare 33.2 um stands between the second and third bank of each column, and
+# the outer banks are flush with the north and south core edges. The gap keeps
+# the middle banks' control pins and the second banks' write-data pins apart,
+# where the write-back gates of both lanes meet them; with the spare split
+# above and below the columns, that band at mid-height held twice the pin
+# density of the rest of the slice and did not route.
 #
 # The fakeram pins all lie on the west edge in R0, with addr, we, ce and clk
 # 39.0 to 46.6 um above the bottom. The west column is mirrored to face east
@@ -60,7 +63,8 @@ set bank_width [ord::dbu_to_microns [$bank_master_db getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master_db getHeight]]
 set track_gap 0.048
 set column_height [expr {4 * $bank_height + 3 * $track_gap}]
-set y [expr {$core_middle - $column_height / 2}]
+set middle_gap [expr {$core_top - $core_bottom - $column_height - 2 * $track_gap}]
+set y [expr {$core_bottom + $track_gap}]
 set east_left [expr {$core_right - $bank_width}]
 
 for {set slot 0} {$slot < 4} {incr slot} {
@@ -72,7 +76,7 @@ for {set slot 0} {$slot < 4} {incr slot} {
   place_macro -macro_name $east -location [list $east_left $y] \
     -orientation [expr {$upper ? "MX" : "R0"}]
   set top [expr {max([[[$block findInst $west] getBBox] yMax], [[[$block findInst $east] getBBox] yMax])}]
-  set y [expr {[ord::dbu_to_microns $top] + $track_gap}]
+  set y [expr {[ord::dbu_to_microns $top] + $track_gap + ($slot == 1 ? $middle_gap : 0)}]
 }
 
 # KEY-SET COPIES
@@ -85,6 +89,68 @@ place_macro -macro_name [dict get $keysets 0] \
   -location [list $keyset_left [expr {$core_top - $keyset_height}]] -orientation MX
 place_macro -macro_name [dict get $keysets 1] \
   -location [list $keyset_left $core_bottom] -orientation R0
+
+# WRITE-BACK FENCES
+# Each bank's 256 write-data pins are driven by the AND-OR gates that merge an
+# insert into the block read from the same bank's read-data pins. Left free,
+# global placement put them 27 to 80 um from their bank, near the lanes' read
+# muxes at mid-height, so that 2,048 write-data wires crossed the centre
+# column back to the banks and the detailed route did not converge there. An
+# exclusive fence in front of each bank's data pins, the macro halo away,
+# holds its write-data drivers beside both pin groups. Only those gates
+# belong to the fences; buffers that repair adds stay outside them.
+set fence_grid 0.054
+foreach index [lsort -integer [dict keys $banks]] {
+  set inst [$block findInst [dict get $banks $index]]
+  set drivers {}
+  set pin_low {}
+  set pin_high {}
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match {wd_in*} $pin] && ![string match {rd_out*} $pin]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set pin_low [expr {$pin_low eq "" ? [$box yMin] : min($pin_low, [$box yMin])}]
+    set pin_high [expr {$pin_high eq "" ? [$box yMax] : max($pin_high, [$box yMax])}]
+    if {![string match {wd_in*} $pin]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW 32 "[$inst getName]/$pin is not connected"
+    }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [$other getInst] ne $inst} {
+        lappend drivers [$other getInst]
+      }
+    }
+  }
+  set drivers [lsort -unique $drivers]
+  if {[llength $drivers] != 256} {
+    utl::error FLW 33 "[$inst getName] has [llength $drivers] write-data drivers, expected 256"
+  }
+  set bank_box [$inst getBBox]
+  if {$index < 4} {
+    set left [expr {[ord::dbu_to_microns [$bank_box xMax]] + $macro_halo}]
+    set left [expr {$core_left + ceil(($left - $core_left) / $fence_grid) * $fence_grid}]
+    set right [expr {$left + $write_back_fence_width}]
+  } else {
+    set right [expr {[ord::dbu_to_microns [$bank_box xMin]] - $macro_halo}]
+    set right [expr {$core_left + floor(($right - $core_left) / $fence_grid) * $fence_grid}]
+    set left [expr {$right - $write_back_fence_width}]
+  }
+  set name "write_back_fence_$index"
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu $left] $pin_low [ord::microns_to_dbu $right] $pin_high
+  set group [odb::dbGroup_create $region $name]
+  foreach driver $drivers {
+    $group addInst $driver
+  }
+  utl::info FLW 34 [format "%s: %d write-data drivers fenced in %.2f to %.2f um across, %.2f to %.2f um up" \
+    $name [llength $drivers] $left $right [ord::dbu_to_microns $pin_low] [ord::dbu_to_microns $pin_high]]
+}
 
 # PINS
 # Rows enter on the west edge and leave on the east edge, each lane on its own

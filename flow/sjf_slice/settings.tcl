@@ -10,6 +10,7 @@ set core_height 220.4
 set core_margin 1.08
 set target_utilization 56.0
 set macro_halo 2.0
+set write_back_fence_width 4.0           ;# um, in front of each bank's data pins
 set tap_distance 25
 set signal_layers M2-M6
 set clock_layers M4-M6
