@@ -645,7 +645,12 @@ partitions.
   702 um2 (two key-set copies of 8.36 x 42 um). The first placement held
   6,272 um2 of standard cells and taps after scan swap and repair, so the core
   needs (6,272 + 13,151) / 0.56 = 34,680 um2, which is 157.4 x 220.4 um at
-  1:1.40 (allowed 1.35 to 1.65).
+  1:1.40 (allowed 1.35 to 1.65). With the insert buffer the slice places at
+  57.0% on that outline (run 25). The bank columns stand flush with the
+  north and south core edges, with their spare 32.9 um between the second
+  and third banks, and each bank's 256 write-data gates are held in a 4 um
+  fence in front of its data pins, so that the write-back's wires stay
+  beside the bank (run 25).
 - Reorder partition. Four record files take 936 um2. With its standard cells
   the core is 65.8 x 65.8 um. The files stand in a 2 x 2 group on the west
   side: one column flush with the west edge, mirrored, and one 14 um further

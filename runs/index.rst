@@ -480,3 +480,14 @@ OCV. Figures before routing are estimates.
      - 54,838 markers after the first pass, 32,351 after the third
      - as run 23
      - the slice's detailed route does not converge: its markers lie in a band at mid-height where the banks' control pins and the write-back gates meet; padding the write-data drivers, a density of 0.48 and the router's layers in global placement leave the band; a gap between the middle banks lowers the peak pin density from 32.6 to 28.7 per um2, not routed (run 24 record)
+   * - 25
+     - ee5a793
+     - slice
+     - detailed route (in progress at this record)
+     - +10.6 (global route)
+     - 0
+     - +7.3 fast (global route)
+     - none at global route
+     - 30,891 markers after the first pass, 9,725 after the second
+     - 56.97% at global placement
+     - each bank's write-data drivers in a 4 um fence in front of its data pins, with the middle-bank gap: drivers 5.6 to 6.5 um from their pins against 27 to 80 um, and the route follows release 1.0's course; a 6 um fence placed at 57.001%, over the floorplan check (run 25 record)

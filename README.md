@@ -22,9 +22,10 @@ over the macros in colour.](runs/slice_final.png)
 The routed reorder partition (run 09) is in `runs/reorder_final.png`, its drop maps before and after the grid change (runs 09 and 11b) in `runs/reorder_ir_run09.png` and `runs/reorder_ir_run11.png`, the
 top placed (run 03) in `runs/top_placed.png`, and the slice after global
 route in `runs/slice_grt.png` (run 04) and, with the insert buffer, in
-`runs/slice_grt_23.png` (run 23, `make slice-picture`).
+`runs/slice_grt_23.png` (run 23) and with the write-back fences in
+`runs/slice_grt_25.png` (run 25, `make slice-picture`).
 
-**Status: the RTL of this commit adds an insert buffer to each slice and six-entry queues between the slices, so that a build stream loads one key per cycle per slice: 8,000 build beats of random keys pass in 8,000 cycles, against 8,239 in release 1.0 (run 23, `runs/23-insert-buffer.rst`). Its function checks pass at every level and in revision 2. Its slice reached global route (worst setup +6.7 ps at SS, arbiter loop +66.5 ps, no overflow) and its top placement, but the slice's detailed route does not converge in a working window: about 30,000 router markers after three passes of 33 to 46 minutes, in a band at mid-height where the banks' control pins and the one-cycle write-back's gates meet, and three placement trials did not take the band apart; a gap between the middle banks lowers its pin density at placement and is not yet routed (run 24, `runs/24-slice-route-band.rst`). No level of the new RTL but the reorder partition is routed or signed off, so the design is not closed. The reorder partition, whose RTL did not change, signs off on this commit with the new bench (SIGNOFF PASS, 28 checks, +28.6 ps setup and +10.2 ps hold, figures recorded, run 23). Release 1.0 (tag `v1.0`, RTL of tag `rtl-freeze`) is the signed-off design, and every layout and sign-off figure below that names runs 01 to 22 is its own. For release 1.0, one `make signoff` from an empty build folder (run 21) rebuilt every level of both revisions to GDS, every file equal to the signed-off builds of runs 12e, 18 and 19, and gave SIGNOFF PASS at every level of both revisions with the own checks passing, but for views against flat timing, which stays a listed miss. No `make signoff` from an empty build folder has run to its end on any commit after `v1.0`; run 22 (212c83f) stopped after SIGNOFF PASS at the reorder partition and the slice, because the longest chain of a rebuild (about 7.5 hours) is longer than one working window of the machine. Outlines fixed. The partitions' views read better than flat timing (`signoff/pending`).**
+**Status: the RTL of this commit adds an insert buffer to each slice and six-entry queues between the slices, so that a build stream loads one key per cycle per slice: 8,000 build beats of random keys pass in 8,000 cycles, against 8,239 in release 1.0 (run 23, `runs/23-insert-buffer.rst`). Its function checks pass at every level and in revision 2. Its slice first did not route: global placement put the one-cycle write-back's gates near the lanes' read muxes, 27 to 80 um from the banks they write, and the detailed route of that placement stood at about 30,000 markers after three passes (run 24, `runs/24-slice-route-band.rst`). The slice floorplan now holds each bank's write-data drivers in a fence in front of its data pins, with the bank columns' spare height between the middle banks. Its global route has no overflow, +10.6 ps worst setup at SS, +7.3 ps hold at FF and the arbiter loop at +94.9 ps, and its detailed route left 30,891 and 9,725 markers after its first two passes, the course of release 1.0's slice (run 25, `runs/25-write-back-fences.rst`). No level of the new RTL but the reorder partition is routed or signed off, so the design is not closed. The reorder partition, whose RTL did not change, signs off on this commit with the new bench (SIGNOFF PASS, 28 checks, +28.6 ps setup and +10.2 ps hold, figures recorded, run 23). Release 1.0 (tag `v1.0`, RTL of tag `rtl-freeze`) is the signed-off design, and every layout and sign-off figure below that names runs 01 to 22 is its own. For release 1.0, one `make signoff` from an empty build folder (run 21) rebuilt every level of both revisions to GDS, every file equal to the signed-off builds of runs 12e, 18 and 19, and gave SIGNOFF PASS at every level of both revisions with the own checks passing, but for views against flat timing, which stays a listed miss. No `make signoff` from an empty build folder has run to its end on any commit after `v1.0`; run 22 (212c83f) stopped after SIGNOFF PASS at the reorder partition and the slice, because the longest chain of a rebuild (about 7.5 hours) is longer than one working window of the machine. Outlines fixed. The partitions' views read better than flat timing (`signoff/pending`).**
 
 In release 1.0, the top is signed off: SIGNOFF PASS, 29 checks (run 18, flow of commit
 8318fde), setup +28.7 ps and hold +2.8 ps, port skew 33.1 ps against
@@ -110,7 +111,7 @@ timing rests on the kit's typical-only fakeram views, so these are estimates.
 | top clock tree | trunk balanced against the partitions' insertion delays | run 18 after the tree, slow corner: 183 gate copies, latest latency 540.7 ps (run 17: 535.1; run 09: 756.5); routed port skew 33.1 ps at SS against 45.45 (48.1 ps before the third repair round; 75.3 ps in run 15); clock slew 52.3 ps at TT at worst (run 17: 111 ring-clock pins over 60 ps, worst 149.9 ps) | 08, 15, 17, 18 |
 | port budgets | ingress 410 ps, egress 365 ps, ring 5 ns | in the SDC, early sign-off passes at every level | CI |
 | SLVT share | at most 28% of cells | 4.29% (routed slice), 12.40% (routed reorder), 1.1% (placed top) | 11c, 12 |
-| utilization | 56% in both partitions | RTL of this commit: slice 56.9% placed (run 23). Release 1.0: 59% routed slice, 61% routed reorder (56% placed) | 12, 17, 23 |
+| utilization | 56% in both partitions | RTL of this commit: slice 57.0% placed (56.98%, run 25). Release 1.0: 59% routed slice, 61% routed reorder (56% placed) | 12, 17, 25 |
 | top channels | at most 10 um | 9.97 um widest between partitions; the west strip 19.9 um and no east strip, the two edge strips together within the die's 20 um (run 17) | 17, top floorplan check |
 | aspect ratios | top 3.5:1, slice 1:1.5, reorder 1:1, each within 10% | 3.25, 1.40, 1.00 | 03 |
 | routing layers | partitions M6 (supply M7), top M7, M8 and M9 power | every level routed to 0 router markers within those layers | 07, 11c, 12 |
