@@ -43,13 +43,25 @@ CI_GROUPS := "ci-lock ci-hash" \
              "proofs ci-eco-proofs" \
              "four-state"
 
+# A step that runs longer than CI_STEP_TIMEOUT seconds is stopped, with every
+# process it started, and fails. Each step's end is printed as it comes, so
+# that a run stopped from outside still shows which steps had ended.
+CI_STEP_TIMEOUT ?= 2700
+
 check:
 	@mkdir -p $(CI_OUT)
 	@rm -f $(CI_OUT)/*.status
+	@echo "$$(date +%H:%M:%S) start, each step stopped after $(CI_STEP_TIMEOUT) s"
 	@for group in $(CI_GROUPS); do \
 	  ( for step in $$group; do \
-	      if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then echo 0 > $(CI_OUT)/$$step.status; \
-	      else echo 1 > $(CI_OUT)/$$step.status; break; fi; \
+	      start=$$(date +%s); \
+	      timeout --kill-after=60 $(CI_STEP_TIMEOUT) $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; \
+	      status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	      if [ $$status -eq 0 ]; then echo 0 > $(CI_OUT)/$$step.status; echo "$$(date +%H:%M:%S) end $$step ($$seconds s)"; \
+	      elif [ $$status -eq 124 ] || [ $$status -eq 137 ]; then \
+	        echo "$(CI_STEP_TIMEOUT) s time-out: stopped" >> $(CI_OUT)/$$step.log; echo 1 > $(CI_OUT)/$$step.status; \
+	        echo "$$(date +%H:%M:%S) timed out $$step ($$seconds s)"; break; \
+	      else echo 1 > $(CI_OUT)/$$step.status; echo "$$(date +%H:%M:%S) failed $$step ($$seconds s)"; break; fi; \
 	    done ) & \
 	done; \
 	wait; \

@@ -174,6 +174,12 @@ Details in `runs/18-bar-landings-ring-leaves-skew.rst`,
   threads; run 21: the slice to global route on four and eight), but the
   slice's detailed route and repair rounds were not tried, so the counts
   stay fixed.
+- On commit 5fd8d96 the landing checks once ran past their 3-hour limit
+  and were stopped, without a line that named the step; a clean clone of
+  the same commit passed 13 of 13 in about 18 minutes on this machine, with
+  its standard input left open and a repair round beside it. The cause was
+  not found. `make check` now stops and fails a step after 2,700 s and
+  prints each step's end as it comes (seen to fail on a 1 s limit).
 - `signoff run --release` was not run on run 21's rebuilt files; it passed
   on run 18's base levels and run 19's revision-2 levels, whose files they
   equal.
@@ -280,7 +286,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. No kit file is copied into the repository
 
 | command | what it does |
 |---|---|
-| `make check` | the landing checks (this is the test command); ends with `N passed, N failed` |
+| `make check` | the landing checks (this is the test command); prints each step's end as it comes, stops and fails a step after 2,700 s (`CI_STEP_TIMEOUT`), and ends with `N passed, N failed` |
 | `make slice-place`, `make reorder-place`, `make top-place` | a level through detailed placement, each stage checkpointed under `build/LEVEL/` |
 | `make slice-final`, `make reorder-final`, `make top-final` | scan chains, clock tree, routing and GDS of a level |
 | `make slice-final-views`, `make reorder-final-views` | the abstract and the slow, typical and fast timing views of a routed partition, one corner a session |
