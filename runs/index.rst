@@ -483,11 +483,11 @@ OCV. Figures before routing are estimates.
    * - 25
      - ee5a793
      - slice
-     - detailed route (in progress at this record)
+     - detailed route
      - +10.6 (global route)
      - 0
      - +7.3 fast (global route)
      - none at global route
-     - 30,891 markers after the first pass, 9,725 after the second
+     - clean after 15 passes (30,891 markers after the first, 9,725 after the second), 11,645 s
      - 56.97% at global placement
      - each bank's write-data drivers in a 4 um fence in front of its data pins, with the middle-bank gap: drivers 5.6 to 6.5 um from their pins against 27 to 80 um, and the route follows release 1.0's course; a 6 um fence placed at 57.001%, over the floorplan check (run 25 record)
