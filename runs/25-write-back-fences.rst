@@ -3,8 +3,9 @@ Run 25: write-back fences in front of the bank data pins
 
 RTL of commit dd1853c, flow of ee5a793, eight threads. The slice was laid
 out again with the middle-bank gap of run 24 and a fence for each bank's
-write-data drivers, and taken into detailed routing. The top and both
-revision-2 levels of the new RTL are not yet laid out or signed off.
+write-data drivers, routed, repaired on its routed database, finished and
+signed off (SIGNOFF PASS, 28 checks). The top and both revision-2 levels of
+the new RTL are not yet routed or signed off.
 
 Cause
 -----
@@ -132,9 +133,59 @@ peak of 25.1 GB. Markers after each pass, from its log::
 
 It laid 672,237 um of wire and 646,641 vias, none above M6.
 
+Repair, finish and sign-off
+---------------------------
+
+``make slice-final slice-final-views`` at ed389c7 (flow files as ee5a793)
+ran the three repair rounds on the extracted routed database, the finish
+and the views. The flow's own timing after each stage, slow setup and fast
+hold (worst, ps)::
+
+    global route    +10.6 / +7.3
+    before round 1  -38.4 / -6.1   (on the extracted route)
+    round 1         -0.8  / +9.7   47 cells resized, 313 hold buffers, 45 slew buffers; 815 nets routed again, 4,865 s
+    round 2         +1.2  / +9.6   8 resized, 6 hold buffers; 31 nets, 3,626 s
+    round 3         +16.1 / +9.4   9 cells added; 131 nets, 3,484 s
+    finish          +16.1 / +9.4   8 chains traced, 9,517 flops, 136 s
+
+Each round's incremental route takes most of its time in the router's first
+passes over the whole slice (round 1: 26 and 23 minutes for its first two),
+about 1.4 to 1.8 times release 1.0's rounds in run 21 (2,781 and 2,202 s).
+The arbiter loop through the banks' ce pins keeps 82.9 ps at the final
+stage (bank 0; release 1.0: 73.1 ps), against the plan's 90 ps. The SLVT
+share is 10.53% of 45,485 cells (``make vt-mix-sjf_slice``).
+
+``make signoff`` at ed389c7, with ``SIGNOFF_RUN`` set to add ``--record``,
+signed the slice off (``build/signoff/sjf_slice_full``)::
+
+    figures: bench_rows_per_kcycle=1847 bench_cycles=4558 bench_build_keys_per_kcycle=1000 bench_build_long_keys_per_kcycle=1000 bench_build_long_keys_per_100kcycle=1e+05 bench_build_long_idle_cycles=0 synth_cells=38123 die_area_um2=35501 core_area_um2=34681 cell_area_um2=7288.3 wire_length_um=6.7225e+05 power_mw=95.099 period_ns=0.909 setup_slack_ns=0.023231 hold_slack_ns=0.010017 timed_endpoints=43528 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS sjf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +23.2 ps and hold +10.0 ps (release 1.0's slice: +15.3 and +9.9).
+Gate simulation passed 24 of 24 items on the final netlist, and drc passed.
+The run wrote the slice's figures to ``runs/signoff.csv``. The same make
+signed off the reorder partition again with the same figures (SIGNOFF PASS,
+28 checks). The routed slice is in ``runs/slice_final_25.png``
+(``make sjf_slice-final-picture``).
+
 What was not done
 -----------------
 
 - The marker map of the fenced slice was not made: the flow's router writes
   its report only every fifth pass, and a separate first pass for the map
   would not fit in memory beside the route.
+- The top and both revision-2 levels of the new RTL. The same ``make
+  signoff`` built the top on the slice's final views through its clock
+  tree (-22.6 ps slow setup, +9.8 ps fast hold) and global route, and was
+  stopped in the first passes of its detailed route. After global route's
+  repair the top stands at -135.7 ps (TNS -691.9 ps) slow setup and
+  -6.5 ps hold, against -33.0 ps for release 1.0's top in run 18. Its four
+  worst paths run from ``top_rst_n`` in the north2 clock region through
+  about 700 ps of buffered wire to the enable of ``u_egress_gate.u_icg`` in
+  strip 5.
+- The revision-2 patch of the new slice was not found. ``flow/eco_function.tcl``
+  counted 1,220 changed endpoints. Its rounds made 70, 1,137, 983, 1,137 and
+  1,187 cells, and in each the proof found a difference whose counterexample
+  went into the next round. On release 1.0's slice it was proved in round 2
+  with 133 cells (run 19). The make was stopped in round 6, to land. A patch
+  of that size would be far over the ECO's limit of 400 cells.

@@ -481,13 +481,13 @@ OCV. Figures before routing are estimates.
      - as run 23
      - the slice's detailed route does not converge: its markers lie in a band at mid-height where the banks' control pins and the write-back gates meet; padding the write-data drivers, a density of 0.48 and the router's layers in global placement leave the band; a gap between the middle banks lowers the peak pin density from 32.6 to 28.7 per um2, not routed (run 24 record)
    * - 25
-     - ee5a793
+     - ee5a793, ed389c7
      - slice
-     - detailed route
-     - +10.6 (global route)
+     - slice sign-off (SIGNOFF PASS, 28 checks); top to global route (-135.7 ps), revision-2 patch not converged
+     - +23.2 (sign-off)
      - 0
-     - +7.3 fast (global route)
+     - +10.0 fast (sign-off)
      - none at global route
-     - clean after 15 passes (30,891 markers after the first, 9,725 after the second), 11,645 s
-     - 56.97% at global placement
-     - each bank's write-data drivers in a 4 um fence in front of its data pins, with the middle-bank gap: drivers 5.6 to 6.5 um from their pins against 27 to 80 um, and the route follows release 1.0's course; a 6 um fence placed at 57.001%, over the floorplan check (run 25 record)
+     - clean after 15 passes (30,891 markers after the first, 9,725 after the second), 11,645 s; drc passes at sign-off
+     - 56.97% at global placement, 59% routed
+     - each bank's write-data drivers in a 4 um fence in front of its data pins, with the middle-bank gap: drivers 5.6 to 6.5 um from their pins against 27 to 80 um, and the route follows release 1.0's course; a 6 um fence placed at 57.001%, over the floorplan check; three repair rounds took 3.3 hours; the new RTL's slice signs off, arbiter loop 82.9 ps (run 25 record)

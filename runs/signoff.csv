@@ -17,21 +17,24 @@ sjf_reorder,setup_slack_ns,0.028639
 sjf_reorder,synth_cells,10607
 sjf_reorder,timed_endpoints,6900
 sjf_reorder,wire_length_um,125734
-sjf_slice,bench_build_keys_per_kcycle,975
-sjf_slice,bench_cycles,4580
-sjf_slice,bench_rows_per_kcycle,1830
-sjf_slice,cell_area_um2,7048.06
+sjf_slice,bench_build_keys_per_kcycle,1000
+sjf_slice,bench_build_long_idle_cycles,0
+sjf_slice,bench_build_long_keys_per_100kcycle,100000
+sjf_slice,bench_build_long_keys_per_kcycle,1000
+sjf_slice,bench_cycles,4558
+sjf_slice,bench_rows_per_kcycle,1847
+sjf_slice,cell_area_um2,7288.34
 sjf_slice,core_area_um2,34680.6
 sjf_slice,die_area_um2,35501.1
 sjf_slice,excepted_endpoints,0
 sjf_slice,exceptions,2
-sjf_slice,hold_slack_ns,0.009923
+sjf_slice,hold_slack_ns,0.010017
 sjf_slice,period_ns,0.909
-sjf_slice,power_mw,94.8639
-sjf_slice,setup_slack_ns,0.015304
-sjf_slice,synth_cells,38485
-sjf_slice,timed_endpoints,43690
-sjf_slice,wire_length_um,699209
+sjf_slice,power_mw,95.0992
+sjf_slice,setup_slack_ns,0.023231
+sjf_slice,synth_cells,38123
+sjf_slice,timed_endpoints,43528
+sjf_slice,wire_length_um,672251
 sjf_slice_eco,bench_build_keys_per_kcycle,975
 sjf_slice_eco,bench_cycles,4580
 sjf_slice_eco,bench_rows_per_kcycle,1830

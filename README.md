@@ -23,9 +23,11 @@ The routed reorder partition (run 09) is in `runs/reorder_final.png`, its drop m
 top placed (run 03) in `runs/top_placed.png`, and the slice after global
 route in `runs/slice_grt.png` (run 04) and, with the insert buffer, in
 `runs/slice_grt_23.png` (run 23) and with the write-back fences in
-`runs/slice_grt_25.png` (run 25, `make slice-picture`).
+`runs/slice_grt_25.png` (run 25, `make slice-picture`). The slice of this
+commit's RTL, routed and signed off, is in `runs/slice_final_25.png` (run
+25, `make sjf_slice-final-picture`).
 
-**Status: the RTL of this commit adds an insert buffer to each slice and six-entry queues between the slices, so that a build stream loads one key per cycle per slice: 8,000 build beats of random keys pass in 8,000 cycles, against 8,239 in release 1.0 (run 23, `runs/23-insert-buffer.rst`). Its function checks pass at every level and in revision 2. Its slice first did not route: global placement put the one-cycle write-back's gates near the lanes' read muxes, 27 to 80 um from the banks they write, and the detailed route of that placement stood at about 30,000 markers after three passes (run 24, `runs/24-slice-route-band.rst`). The slice floorplan now holds each bank's write-data drivers in a fence in front of its data pins, with the bank columns' spare height between the middle banks. Its global route has no overflow, +10.6 ps worst setup at SS, +7.3 ps hold at FF and the arbiter loop at +94.9 ps, and its detailed route left 30,891 and 9,725 markers after its first two passes, the course of release 1.0's slice (run 25, `runs/25-write-back-fences.rst`). No level of the new RTL but the reorder partition is routed or signed off, so the design is not closed. The reorder partition, whose RTL did not change, signs off on this commit with the new bench (SIGNOFF PASS, 28 checks, +28.6 ps setup and +10.2 ps hold, figures recorded, run 23). Release 1.0 (tag `v1.0`, RTL of tag `rtl-freeze`) is the signed-off design, and every layout and sign-off figure below that names runs 01 to 22 is its own. For release 1.0, one `make signoff` from an empty build folder (run 21) rebuilt every level of both revisions to GDS, every file equal to the signed-off builds of runs 12e, 18 and 19, and gave SIGNOFF PASS at every level of both revisions with the own checks passing, but for views against flat timing, which stays a listed miss. No `make signoff` from an empty build folder has run to its end on any commit after `v1.0`; run 22 (212c83f) stopped after SIGNOFF PASS at the reorder partition and the slice, because the longest chain of a rebuild (about 7.5 hours) is longer than one working window of the machine. Outlines fixed. The partitions' views read better than flat timing (`signoff/pending`).**
+**Status: the RTL of this commit adds an insert buffer to each slice and six-entry queues between the slices, so that a build stream loads one key per cycle per slice: 8,000 build beats of random keys pass in 8,000 cycles, against 8,239 in release 1.0 (run 23, `runs/23-insert-buffer.rst`). Its function checks pass at every level and in revision 2. Its slice first did not route: global placement put the one-cycle write-back's gates near the lanes' read muxes, 27 to 80 um from the banks they write, and the detailed route of that placement stood at about 30,000 markers after three passes (run 24, `runs/24-slice-route-band.rst`). The slice floorplan now holds each bank's write-data drivers in a fence in front of its data pins, with the bank columns' spare height between the middle banks. Its detailed route ends clean after 15 passes, three repair rounds on the routed database follow, and the slice of the new RTL signs off: SIGNOFF PASS, 28 checks, setup +23.2 ps, hold +10.0 ps, arbiter loop 82.9 ps, figures recorded (run 25, `runs/25-write-back-fences.rst`). The reorder partition, whose RTL did not change, signs off again with the same figures (SIGNOFF PASS, 28 checks, +28.6 ps setup and +10.2 ps hold, runs 23 and 25). The top and both revision-2 levels of the new RTL are not yet routed or signed off, so the design of this commit is not closed: the top was built through global route on the slice's final views, where it stands at -135.7 ps at SS (release 1.0: -33.0 ps) on paths from `top_rst_n` to the egress clock gate's enable, and the revision-2 patch of the new slice did not converge in five rounds (run 25). Release 1.0 (tag `v1.0`, RTL of tag `rtl-freeze`) is the signed-off design, and every layout and sign-off figure below that names runs 01 to 22 is its own. For release 1.0, one `make signoff` from an empty build folder (run 21) rebuilt every level of both revisions to GDS, every file equal to the signed-off builds of runs 12e, 18 and 19, and gave SIGNOFF PASS at every level of both revisions with the own checks passing, but for views against flat timing, which stays a listed miss. No `make signoff` from an empty build folder has run to its end on any commit after `v1.0`; run 22 (212c83f) stopped after SIGNOFF PASS at the reorder partition and the slice, because the longest chain of a rebuild (about 7.5 hours) is longer than one working window of the machine. Outlines fixed. The partitions' views read better than flat timing (`signoff/pending`).**
 
 In release 1.0, the top is signed off: SIGNOFF PASS, 29 checks (run 18, flow of commit
 8318fde), setup +28.7 ps and hold +2.8 ps, port skew 33.1 ps against
@@ -103,32 +105,33 @@ timing rests on the kit's typical-only fakeram views, so these are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 909 ps at SS, 5% OCV, 25 ps setup uncertainty | slice +15.3 ps (run 12d, after three repair rounds on the routed database; -31.2 ps in run 10); reorder +28.6 ps (run 18; +24.9 ps in run 17); top +28.7 ps (run 18, after four repair rounds; -9.1 ps in run 17, -617.9 ps in run 08); ECO slice +11.1 ps (run 19; -448.6 ps with the age flags of run 17) | 08, 12, 17, 18, 19 |
-| arbiter loop reserve for the ECO | at least 90 ps after routing (plan) | 73.1 ps in the routed slice of run 12d (46.2 ps in run 10), below the plan's 90. Routed ECO on that slice: the first ECO RTL (a 9-bit compare in front of the grant) left the loop at -149.0 ps (run 15's record); the registered age flags left it at +14.7 ps (run 17); the compare of the two heads leaves it at +61.3 ps, 11.8 ps used (run 19) | 10, 12, 15, 17, 19 |
+| core clock | 909 ps at SS, 5% OCV, 25 ps setup uncertainty | RTL of this commit: slice +23.2 ps at sign-off (run 25); reorder as release 1.0. Release 1.0: slice +15.3 ps (run 12d, after three repair rounds on the routed database; -31.2 ps in run 10); reorder +28.6 ps (run 18; +24.9 ps in run 17); top +28.7 ps (run 18, after four repair rounds; -9.1 ps in run 17, -617.9 ps in run 08); ECO slice +11.1 ps (run 19; -448.6 ps with the age flags of run 17) | 08, 12, 17, 18, 19, 25 |
+| arbiter loop reserve for the ECO | at least 90 ps after routing (plan) | RTL of this commit: 82.9 ps in the signed-off slice (run 25), below the plan's 90. Release 1.0: 73.1 ps in the routed slice of run 12d (46.2 ps in run 10), below the plan's 90. Routed ECO on that slice: the first ECO RTL (a 9-bit compare in front of the grant) left the loop at -149.0 ps (run 15's record); the registered age flags left it at +14.7 ps (run 17); the compare of the two heads leaves it at +61.3 ps, 11.8 ps used (run 19) | 10, 12, 15, 17, 19, 25 |
 | throughput | at least 1.8 rows per cycle (goal 1800 per 1000 cycles) | 1847 per 1000 cycles on the RTL of this commit, CQ_DEPTH 8 (run 23). Release 1.0: 1830, 1832 with the ECO's older-first grant on, and the same in sign-off's gate simulation of its final netlists (run 21) | 01, 21, 23, bench `workload` |
 | build rate | one key per cycle per slice | RTL of this commit: 8,000 beats in 8,000 cycles in `build_long`, 1000 per 1000 cycles in the build run's window (run 23). Release 1.0: 8,000 beats in 8,239 cycles (0.971) | 23, bench `build` |
-| hold | no negative slack at any corner | slice +9.8 ps at FF (run 12d); reorder +10.2 ps at FF (run 18); top +2.8 ps at FF (run 18; -46.7 ps in run 15); flat timing +0.6 ps at FF in func mode (run 18; -6.9 ps in run 17) | 12, 15, 17, 18 |
+| hold | no negative slack at any corner | RTL of this commit: slice +10.0 ps at FF at sign-off (run 25). Release 1.0: slice +9.8 ps at FF (run 12d); reorder +10.2 ps at FF (run 18); top +2.8 ps at FF (run 18; -46.7 ps in run 15); flat timing +0.6 ps at FF in func mode (run 18; -6.9 ps in run 17) | 12, 15, 17, 18, 25 |
 | top clock tree | trunk balanced against the partitions' insertion delays | run 18 after the tree, slow corner: 183 gate copies, latest latency 540.7 ps (run 17: 535.1; run 09: 756.5); routed port skew 33.1 ps at SS against 45.45 (48.1 ps before the third repair round; 75.3 ps in run 15); clock slew 52.3 ps at TT at worst (run 17: 111 ring-clock pins over 60 ps, worst 149.9 ps) | 08, 15, 17, 18 |
 | port budgets | ingress 410 ps, egress 365 ps, ring 5 ns | in the SDC, early sign-off passes at every level | CI |
-| SLVT share | at most 28% of cells | 4.29% (routed slice), 12.40% (routed reorder), 1.1% (placed top) | 11c, 12 |
-| utilization | 56% in both partitions | RTL of this commit: slice 57.0% placed (56.98%, run 25). Release 1.0: 59% routed slice, 61% routed reorder (56% placed) | 12, 17, 25 |
+| SLVT share | at most 28% of cells | RTL of this commit: 10.53% (routed slice, run 25). Release 1.0: 4.29% (routed slice), 12.40% (routed reorder), 1.1% (placed top) | 11c, 12, 25 |
+| utilization | 56% in both partitions | RTL of this commit: slice 57.0% placed (56.98%), 59% routed (run 25). Release 1.0: 59% routed slice, 61% routed reorder (56% placed) | 12, 17, 25 |
 | top channels | at most 10 um | 9.97 um widest between partitions; the west strip 19.9 um and no east strip, the two edge strips together within the die's 20 um (run 17) | 17, top floorplan check |
 | aspect ratios | top 3.5:1, slice 1:1.5, reorder 1:1, each within 10% | 3.25, 1.40, 1.00 | 03 |
 | routing layers | partitions M6 (supply M7), top M7, M8 and M9 power | every level routed to 0 router markers within those layers | 07, 11c, 12 |
 | static IR drop | 3% per rail (0.5% a partition, 2.5% top) | slice 0.390% VDD and 0.431% VSS (run 10), passing again in run 12d; reorder passes (run 18; 0.26% VDD and 0.29% VSS in run 11c); top 1.44% VDD and 2.05% VSS (run 18; 3.27% and 4.40% in run 08) | 08, 11c, 12, 18 |
 | size | about 118,000 placed cells, 44 macros | RTL of this commit: 193,300 synthesized cells (4 x 38,133 + 10,611 + 30,157), 44 macros (run 23). Release 1.0: 189,400 (4 x 38,495 + 10,607 + 24,813) | 02, 09, 23 |
-| cycle-exact model | every port cycle equal to the model, RTL and netlists | bench passes on the RTL of this commit at every level and on its ECO RTL (run 23); gate simulation passes on release 1.0's final netlists of every level (top run 18) and of the ECO slice (run 19), and has not run on this commit's RTL, which has no final netlist | CI, 12, 18, 19, 23 |
+| cycle-exact model | every port cycle equal to the model, RTL and netlists | bench passes on the RTL of this commit at every level and on its ECO RTL (run 23); gate simulation passes on release 1.0's final netlists of every level (top run 18) and of the ECO slice (run 19), and on this commit's final slice netlist at sign-off (run 25); the top and revision 2 of this commit have no final netlist yet | CI, 12, 18, 19, 23, 25 |
 | coverage | 90% of lines and branches at every level | 100% of lines and branches at every level | CI from run 06 |
 | mutants | 26 of 30 and 14 of 20 caught | RTL of this commit: slice 30 of 30 and 18 of 20, top 30 of 30 and 20 of 20, and the reorder partition passes (run 23). Every survivor of the insert buffer, the write-back and the back stores is caught by a bench run; the slice's two left are of the drop-tag and in-ready kinds that `make proofs` proves equivalent at the ports the top reads. Release 1.0: pass at every level and in both revision-2 configurations (runs 18, 19) | CI, 18, 19, 23 |
 | scan shift | every chain flushes and shifts a pattern | final netlists: slice 8 chains and 9,558 flops (run 10), reorder 8 and 1,431 (run 11c), top 9 chains and 50,484 flops through the signed-off partitions (run 18), ECO slice 8 chains and 9,559 flops (run 19) | 10, 11c, 18, 19 |
-| sign-off | SIGNOFF PASS at every level, both revisions | RTL of this commit: reorder PASS, 28 checks (run 23); slice, top and revision 2 not yet. Release 1.0: base: slice PASS, 28 checks (run 12e); reorder PASS, 28 checks (run 18); top PASS, 29 checks (run 18); `--release` passes on all three (run 18). Revision 2: slice PASS, 29 checks, and `--release` PASS, 30 checks (run 19); top PASS, 29 checks, and `--release` PASS, 30 checks (run 19). Run 21 rebuilt all of them from an empty build folder, file for file equal, and each gave SIGNOFF PASS again | 12, 18, 19, 21, 23 |
+| sign-off | SIGNOFF PASS at every level, both revisions | RTL of this commit: slice PASS, 28 checks (run 25); reorder PASS, 28 checks (runs 23 and 25); top and revision 2 not yet. Release 1.0: base: slice PASS, 28 checks (run 12e); reorder PASS, 28 checks (run 18); top PASS, 29 checks (run 18); `--release` passes on all three (run 18). Revision 2: slice PASS, 29 checks, and `--release` PASS, 30 checks (run 19); top PASS, 29 checks, and `--release` PASS, 30 checks (run 19). Run 21 rebuilt all of them from an empty build folder, file for file equal, and each gave SIGNOFF PASS again | 12, 18, 19, 21, 23, 25 |
 
 The runs' commits (all in `runs/index.rst`): 01 6b045c2, 02 and 03
 49da3f4, 06 121c407, 07 25882aa, 08 64674c1, 09 7bc772a (partitions) and
 d7cf3b0 (top), 10 cc204b4,
 11 986b4c2, 12d and 12e bc8ff2d, 15 998d366, 17 b33efbd (reorder),
 af6ec5b (top) and ba1645b (ECO slice), 18 544a371 (reorder) and 8318fde
-(top), 19 efc2974, 21 7dece53 and 5e6f790, 22 212c83f, 23 dd1853c.
+(top), 19 efc2974, 21 7dece53 and 5e6f790, 22 212c83f, 23 dd1853c, 24 98757db,
+25 ee5a793 and ed389c7.
 
 Fixed outlines (with the RTL freeze): the top's die 768.2 x 236.5 um
 (181,696 um2, core 766.0 x 234.4 um), the slice 159.6 x 222.5 um
@@ -158,7 +161,7 @@ Details in `runs/18-bar-landings-ring-leaves-skew.rst`,
   in flat timing (run 18).
 - Slice: the arbiter loop keeps 73.1 ps against the plan's 90 ps reserve
   in release 1.0 (run 12d), and revision 2 takes 11.8 ps of it (run 19). The
-  slice of this commit keeps 66.5 ps at global route (run 23).
+  signed-off slice of this commit keeps 82.9 ps (run 25).
 - The proof of the older-first grant assumes the ingress rule that build
   and probe rows are never in flight together (`proofs/README.md`), which
   ingress enforces. Since lane 0's candidate is always its head, a conflict
@@ -192,13 +195,20 @@ Details in `runs/18-bar-landings-ring-leaves-skew.rst`,
   handoff-eco` the revision-2 hand-off from run 19 (23 files in
   `build/handoff/eco`, the top's GDS streamed with the revision-2 slice).
   Release 1.0 is tagged `v1.0`.
-- The RTL of this commit (run 23) is laid out only as trials: the slice to
-  global route and the top to placement, against the slice's placed views.
-  Its slice, top and both revision-2 levels still have to be routed,
-  repaired and signed off, and their figures recorded (`signoff run
-  --record`). `runs/signoff.csv` holds the reorder partition's figures of
-  this commit and release 1.0's for the other levels, so sign-off's record
-  check reads their new bench figures against release 1.0's until then.
+- The RTL of this commit: its slice and the reorder partition are signed
+  off and recorded (run 25). Its top and both revision-2 levels still have
+  to be routed, repaired and signed off, and their figures recorded
+  (`signoff run --record`); `runs/signoff.csv` holds release 1.0's figures
+  for them, so sign-off's record check reads their new bench figures
+  against release 1.0's until then. The top was built through global route
+  on the slice's final views (-135.7 ps at SS after repair, the worst paths
+  from `top_rst_n` to the egress clock gate's enable) and stopped in
+  detailed routing. The revision-2 patch of the new slice did not converge:
+  `flow/eco_function.tcl` made 70 to 1,187 cells in five rounds and found a
+  difference in each, where release 1.0's patch was proved in round 2 with
+  133 cells (run 19). `make signoff` goes on from the finished stages. The slice's three repair rounds took 3.3 hours (run
+  25), so the chain from the slice's route to the ECO top's sign-off is
+  longer than one working window of the machine.
 - Cell counts are above the architecture's estimates at every level (run 02),
   below the locked ceilings.
 - Mutant survivors: the drop-tag, slice-ready and verdict-space survivors
