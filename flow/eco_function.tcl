@@ -77,10 +77,17 @@ utl::info FLW 151 "[llength $changed] endpoints changed against $eco_netlist"
 # counterexample joins the words of the next: random words miss differences
 # that a mask hides (the MODE read-back bit sits behind an OR of wider
 # terms), and two rare decodes can share one word.
+# Every round draws the same random words, from seed 1, and adds the
+# counterexamples so far. Words drawn anew in each round (seed = round) let
+# the plan find the grant's cut in one round and miss it in the next: on the
+# slice with the insert buffer, round 1 replaced 3 base nets (70 cells) and
+# rounds 2 to 5 replaced 229 to 278 (983 to 1,187 cells), each failing with a
+# new counterexample; with round 1's words and its counterexample, round 2
+# replaced 4 base nets and was proved with 93 cells.
 set eco_inverter INVx2_ASAP7_75t_$primary_vt
 for {set round 1} {1} {incr round} {
   if {$round > 1} {
-    start_simulation $round
+    start_simulation 1
   }
   hold_new_registers
   odb::dbDatabase_beginEco $block
