@@ -805,6 +805,14 @@ estimate_parasitics -placement
 # fed straight from the net's driver, so that the design repair after global
 # route buffers a few straight wires. In the trial run 16 this took the reset
 # loads off the worst list at global route.
+# A strip's buffer is fed in turn by a buffer of its own in the north
+# channel, above the strip's gap, as the strip's clock root is. Fed straight
+# from the driver, the strips' buffers at the middle of the die made the net's
+# Steiner tree run across the partitions, where no buffer stands: on the
+# RTL with six-entry queues between the slices the repair laid the reset
+# down strip 2, east along the die's south edge and up strip 4, 740 ps from
+# the register to the egress clock gates' enables (-135.7 ps at global
+# route, run 25).
 set reset_flop [$block findInst {top_rst_n$_DFF_P_}]
 if {$reset_flop eq "NULL"} {
   utl::error FLW 256 "no top_rst_n register"
@@ -814,6 +822,7 @@ set reset_nets [list [[$reset_flop findITerm QN] getNet]]
 set removed 0
 set regrouped 0
 set buffer_count 0
+set feeds 0
 while {[llength $reset_nets] > 0} {
   set reset_net [lindex $reset_nets 0]
   set reset_nets [lrange $reset_nets 1 end]
@@ -863,9 +872,19 @@ while {[llength $reset_nets] > 0} {
     }
     set name reset_${buffer_count}_$region
     incr buffer_count
+    set feed_net $reset_net
+    if {[string match strip* $region]} {
+      set feed [odb::dbInst_create $block [$db findMaster $trunk_buffer] reset_feed_$name]
+      set feed_net [odb::dbNet_create $block reset_feed_${name}_net]
+      [$feed findITerm A] connect $reset_net
+      [$feed findITerm Y] connect $feed_net
+      $feed setLocation [expr {int([dict get $region_x $region])}] [expr {int($trunk_y)}]
+      $feed setPlacementStatus PLACED
+      incr feeds
+    }
     set buffer [odb::dbInst_create $block [$db findMaster $trunk_buffer] $name]
     set net [odb::dbNet_create $block ${name}_net]
-    [$buffer findITerm A] connect $reset_net
+    [$buffer findITerm A] connect $feed_net
     [$buffer findITerm Y] connect $net
     $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
       [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
@@ -877,7 +896,7 @@ while {[llength $reset_nets] > 0} {
   incr removed [llength $buffers]
   incr regrouped [llength $sinks]
 }
-utl::info FLW 257 "reset: $removed repair buffers removed, $regrouped loads behind $buffer_count region buffers"
+utl::info FLW 257 "reset: $removed repair buffers removed, $regrouped loads behind $buffer_count region buffers, $feeds fed from the north channel"
 detailed_placement {*}$legalize_args
 global_connect
 
