@@ -38,4 +38,17 @@ proc detailed_route {args} {
     utl::warn FLW 282 "detailed route stopped on $pin_name without access point, net [$net getName] taken off to route again"
   }
 }
+
+# The setup repair removes no buffer at the top. On the top with six-entry
+# queues between the slices, its first buffer removal stopped round 1 with
+# GRT-0013 (a net missing from the incremental global route when its
+# buffer's two nets were merged), after the slew splits had placed 24
+# buffers (run 26).
+rename repair_timing eco_repair_timing_all_moves
+proc repair_timing {args} {
+  if {"-setup" in $args} {
+    lappend args -skip_buffer_removal
+  }
+  eco_repair_timing_all_moves {*}$args
+}
 source flow/eco.tcl
