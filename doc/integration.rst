@@ -16,7 +16,8 @@ passes at both corners in both modes with either slice (runs 18 and 19). The
 RTL after it adds the slices' insert buffer and six-entry queues between the
 slices, so that a build stream of uniform random keys loads one key per cycle
 per slice (run 23).
-The slice and the top of that RTL are not yet routed or signed off, and
+The slice of that RTL is signed off (run 25); its top is routed and its
+revision-2 slice patched and routed, neither signed off yet (run 26), and
 every layout figure below is release 1.0's. The reorder partition, whose RTL
 did not change, signs off with the new bench (run 23). The misses listed at the end stay open. Every
 figure below comes with the run that measured it.

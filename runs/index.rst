@@ -491,3 +491,14 @@ OCV. Figures before routing are estimates.
      - clean after 15 passes (30,891 markers after the first, 9,725 after the second), 11,645 s; drc passes at sign-off
      - 56.97% at global placement, 59% routed
      - each bank's write-data drivers in a 4 um fence in front of its data pins, with the middle-bank gap: drivers 5.6 to 6.5 um from their pins against 27 to 80 um, and the route follows release 1.0's course; a 6 um fence placed at 57.001%, over the floorplan check; three repair rounds took 3.3 hours; the new RTL's slice signs off, arbiter loop 82.9 ps (run 25 record)
+   * - 26
+     - 110cace, f0e6990
+     - top, ECO slice
+     - top routed, first repair round running; revision-2 slice patched, routed, repair round running
+     - +12.4 (top, global route); -58.1 (top, routed, before repair); +1.8 (ECO slice, routed)
+     - 0 (top, global route); -99.7 (top, routed)
+     - -1.7 slow, +0.5 fast (top, global route); +9.3 fast (ECO slice, routed)
+     - none at global route
+     - top clean after detailed route, 2,358 s
+     - as run 25
+     - each strip's reset buffer fed from a buffer in the north channel: the reset no longer runs along the south edge, top from -135.7 to +12.4 ps at global route; the patcher keeps the same words in every round: revision 2 proved in round 2 with 93 cells, where new words each round gave 983 to 1,187 cells and no proof; the top's setup repair stopped with GRT-0013 in buffer removal, now left out at the top (run 26 record)

@@ -1,0 +1,120 @@
+Run 26: reset feeds in the north channel, and the same words in every patch round
+==================================================================================
+
+RTL of commit dd1853c, eight threads for the top and four for the ECO
+slice, side by side. The top of the new RTL was built again from its clock
+tree on the signed-off slice's final views, and routed. The revision-2
+patch of the new slice was found, proved, routed and repaired.
+
+The top: reset feeds
+--------------------
+
+Run 25's top stood at -135.7 ps after global route, on four paths from
+``top_rst_n`` to the enables of the egress clock gate and its copies. The
+reset distribution of the tree stage (``flow/sjf_top/cts.tcl``) hangs each
+region's reset loads on a buffer at their middle, fed straight from the
+register in the middle of the north channel. The strips' buffers stand at
+mid-height in the channels between the partitions, so the net's Steiner tree
+ran across the partitions, where no buffer can stand. Placed, the repair
+buffers of run 25 read::
+
+    top_rst_n$_DFF_P_   384.8, 230.3   north channel
+    rebuffer7068        356.1,  87.5   strip 2
+    wire10774           522.1,   3.8   strip 3, south edge
+    wire10769           690.3,   3.2   strip 4, south edge
+    reset_6_strip5      756.0, 144.2   strip 5, under the reorder partition
+
+The reset ran down strip 2, east along the die's south edge, up strip 4
+and into strip 5: 743 ps from the register's output to the clock gates'
+enables, where the north channel's direct path is about 460 um.
+
+Each strip's reset buffer is now fed by a buffer of its own in the north
+channel above the strip's gap, where the strip's clock root is fed from
+(12 feed buffers, ``FLW-0257``). The repair then buffers straight wires
+along the north channel and down each strip.
+
+.. list-table:: Top of the new RTL, slow corner unless named (ps); flow figures with the flow SDC
+   :header-rows: 1
+
+   * - stage
+     - run 25
+     - run 26
+     - release 1.0 (run 18)
+   * - after the tree
+     - -22.6
+     - +11.9
+     - -9.5
+   * - global route after repair: setup / TNS
+     - -135.7 / -691.9
+     - +12.4 / 0.0
+     - -33.0 / -236.3
+   * - global route: hold SS / FF
+     - -6.5 (SS)
+     - -1.7 / +0.5
+     -
+   * - tree, global route, detailed route (s)
+     - 709, about 3,600, stopped
+     - 806, 781, 2,358
+     - -, 303, 814
+
+Global route left no overflowed gcell. Detailed route ended with no marker
+and no antenna violation in 2,358 s. Extracted, before the first repair
+round, the top read -58.1 ps slow setup (TNS -99.7 ps, four endpoints, the
+worst at ``release_pipe[0][7]``) and -6.0 ps fast hold (release 1.0:
+-28.3 ps before its first round).
+
+The first repair round
+----------------------
+
+The round first split 25 input pins that were over the slew limit on the
+extracted layout behind 24 buffers, each buffer placed through the
+legalizer (about 2.5 minutes a buffer with the ECO slice routing beside it).
+Then the setup repair stopped at its first buffer removal::
+
+    [ERROR GRT-0013] Net net4985 is not present in FastRouteCore structures when trying to merge with net net4984
+
+The top's repair stage (``flow/sjf_top/eco.tcl``) now calls the setup
+repair without buffer removal, and the round was started again from the
+routed database.
+
+The revision-2 patch
+--------------------
+
+``flow/eco_function.tcl`` drew new random words in each round (the seed
+was the round's number). On the slice with the insert buffer it found
+1,220 changed endpoints, 1,078 of them the conflict queues' slot entries,
+which the grant decides. Run 25's rounds::
+
+    round 1:    3 base nets replaced,   70 cells, differs at u_ring.ring_out_data[5]
+    round 2:  247 base nets replaced, 1,137 cells, differs at a bank address
+    round 3:  229 base nets replaced,   983 cells, differs at a lane front's occupancy
+    round 4:  260 base nets replaced, 1,137 cells, differs at a lane front's in_ready
+    round 5:  278 base nets replaced, 1,187 cells, differs at read_bank1[0]
+
+Round 1 had found the grant's cut (the rotating priority bit's loads in
+the grant, 3 nets) and missed only the MODE read-back bit, a rare decode
+that the words did not reach. A script outside the flow ran the same
+rounds with the seed held at 1: round 2 kept the cut, copied the read-back
+bit's cone, replaced 4 base nets and was proved with 93 cells. The patcher
+now draws the same words from seed 1 in every round and adds the
+counterexamples so far (commit 110cace). ``make eco-slice-route``::
+
+    [INFO FLW-0151] 1220 endpoints changed against build/eco/sjf_slice/synth.v
+    [INFO FLW-0164] 3 base nets replaced, 1 endpoints left to copy
+    [INFO FLW-0152] round 1: 70 cells made, 20 pins moved to new cones
+    [INFO FLW-0169] the patch differs at u_ring.ring_out_data[5]$_SDFF_PN0_/D, its counterexample joins the words
+    [INFO FLW-0164] 4 base nets replaced, 1 endpoints left to copy
+    [INFO FLW-0152] round 2: 93 cells made, 21 pins moved to new cones
+    [INFO FLW-0155] the patch is proved equal to build/eco/sjf_slice/synth.v in round 2
+    [INFO FLW-0153] 17 base cells left dead and removed
+    [INFO FLW-0172] 17 buffers at base drivers for new loads over 30.0 um away
+    [INFO FLW-0175] loop sizing round 3: 52 cells on the paths, loop slack 125.5 to 153.2 ps
+    [INFO FLW-0071] ECO_FUNCTION sjf_slice: slow setup 1.8 / 0.0, hold 25.3 / 0.0; fast setup 80.3 / 0.0, hold 9.3 / 0.0
+
+Routed and extracted, the patched slice met setup (+1.8 ps) and hold
+(+9.3 ps at FF) before its repair round, which added 12 cells and routed
+34 nets again.
+
+The routed top, before its repair rounds, is in ``runs/top_route_26.png``
+(``flow/picture.py`` on a DEF written from ``build/sjf_top/route.odb``,
+with the top's picture LEFs, size 1600x520 and ``routed=1``).

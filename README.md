@@ -27,7 +27,7 @@ route in `runs/slice_grt.png` (run 04) and, with the insert buffer, in
 commit's RTL, routed and signed off, is in `runs/slice_final_25.png` (run
 25, `make sjf_slice-final-picture`).
 
-**Status: the RTL of this commit adds an insert buffer to each slice and six-entry queues between the slices, so that a build stream loads one key per cycle per slice: 8,000 build beats of random keys pass in 8,000 cycles, against 8,239 in release 1.0 (run 23, `runs/23-insert-buffer.rst`). Its function checks pass at every level and in revision 2. Its slice first did not route: global placement put the one-cycle write-back's gates near the lanes' read muxes, 27 to 80 um from the banks they write, and the detailed route of that placement stood at about 30,000 markers after three passes (run 24, `runs/24-slice-route-band.rst`). The slice floorplan now holds each bank's write-data drivers in a fence in front of its data pins, with the bank columns' spare height between the middle banks. Its detailed route ends clean after 15 passes, three repair rounds on the routed database follow, and the slice of the new RTL signs off: SIGNOFF PASS, 28 checks, setup +23.2 ps, hold +10.0 ps, arbiter loop 82.9 ps, figures recorded (run 25, `runs/25-write-back-fences.rst`). The reorder partition, whose RTL did not change, signs off again with the same figures (SIGNOFF PASS, 28 checks, +28.6 ps setup and +10.2 ps hold, runs 23 and 25). The top and both revision-2 levels of the new RTL are not yet routed or signed off, so the design of this commit is not closed: the top was built through global route on the slice's final views, where it stands at -135.7 ps at SS (release 1.0: -33.0 ps) on paths from `top_rst_n` to the egress clock gate's enable, and the revision-2 patch of the new slice did not converge in five rounds (run 25). Release 1.0 (tag `v1.0`, RTL of tag `rtl-freeze`) is the signed-off design, and every layout and sign-off figure below that names runs 01 to 22 is its own. For release 1.0, one `make signoff` from an empty build folder (run 21) rebuilt every level of both revisions to GDS, every file equal to the signed-off builds of runs 12e, 18 and 19, and gave SIGNOFF PASS at every level of both revisions with the own checks passing, but for views against flat timing, which stays a listed miss. No `make signoff` from an empty build folder has run to its end on any commit after `v1.0`; run 22 (212c83f) stopped after SIGNOFF PASS at the reorder partition and the slice, because the longest chain of a rebuild (about 7.5 hours) is longer than one working window of the machine. Outlines fixed. The partitions' views read better than flat timing (`signoff/pending`).**
+**Status: the RTL of this commit adds an insert buffer to each slice and six-entry queues between the slices, so that a build stream loads one key per cycle per slice: 8,000 build beats of random keys pass in 8,000 cycles, against 8,239 in release 1.0 (run 23, `runs/23-insert-buffer.rst`). Its function checks pass at every level and in revision 2. Its slice first did not route: global placement put the one-cycle write-back's gates near the lanes' read muxes, 27 to 80 um from the banks they write, and the detailed route of that placement stood at about 30,000 markers after three passes (run 24, `runs/24-slice-route-band.rst`). The slice floorplan now holds each bank's write-data drivers in a fence in front of its data pins, with the bank columns' spare height between the middle banks. Its detailed route ends clean after 15 passes, three repair rounds on the routed database follow, and the slice of the new RTL signs off: SIGNOFF PASS, 28 checks, setup +23.2 ps, hold +10.0 ps, arbiter loop 82.9 ps, figures recorded (run 25, `runs/25-write-back-fences.rst`). The reorder partition, whose RTL did not change, signs off again with the same figures (SIGNOFF PASS, 28 checks, +28.6 ps setup and +10.2 ps hold, runs 23 and 25). The top and both revision-2 levels of the new RTL are not yet signed off, so the design of this commit is not closed. The top, built on the slice's final views with each strip's reset buffer fed from the north channel, stands at +12.4 ps at SS after global route (release 1.0: -33.0 ps) and routes clean; it reads -58.1 ps on four endpoints before its repair rounds, and its first round had not ended (run 26, `runs/26-reset-feeds-eco-words.rst`). The revision-2 patch of the new slice is proved in round 2 with 93 cells, once every round of the patcher draws the same words, and routes at +1.8 ps setup and +9.3 ps hold at FF before its repair round (run 26); its finish, sign-off and the revision-2 top are still to come. Release 1.0 (tag `v1.0`, RTL of tag `rtl-freeze`) is the signed-off design, and every layout and sign-off figure below that names runs 01 to 22 is its own. For release 1.0, one `make signoff` from an empty build folder (run 21) rebuilt every level of both revisions to GDS, every file equal to the signed-off builds of runs 12e, 18 and 19, and gave SIGNOFF PASS at every level of both revisions with the own checks passing, but for views against flat timing, which stays a listed miss. No `make signoff` from an empty build folder has run to its end on any commit after `v1.0`; run 22 (212c83f) stopped after SIGNOFF PASS at the reorder partition and the slice, because the longest chain of a rebuild (about 7.5 hours) is longer than one working window of the machine. Outlines fixed. The partitions' views read better than flat timing (`signoff/pending`).**
 
 In release 1.0, the top is signed off: SIGNOFF PASS, 29 checks (run 18, flow of commit
 8318fde), setup +28.7 ps and hold +2.8 ps, port skew 33.1 ps against
@@ -197,18 +197,20 @@ Details in `runs/18-bar-landings-ring-leaves-skew.rst`,
   Release 1.0 is tagged `v1.0`.
 - The RTL of this commit: its slice and the reorder partition are signed
   off and recorded (run 25). Its top and both revision-2 levels still have
-  to be routed, repaired and signed off, and their figures recorded
+  to be repaired, finished and signed off, and their figures recorded
   (`signoff run --record`); `runs/signoff.csv` holds release 1.0's figures
   for them, so sign-off's record check reads their new bench figures
-  against release 1.0's until then. The top was built through global route
-  on the slice's final views (-135.7 ps at SS after repair, the worst paths
-  from `top_rst_n` to the egress clock gate's enable) and stopped in
-  detailed routing. The revision-2 patch of the new slice did not converge:
-  `flow/eco_function.tcl` made 70 to 1,187 cells in five rounds and found a
-  difference in each, where release 1.0's patch was proved in round 2 with
-  133 cells (run 19). `make signoff` goes on from the finished stages. The slice's three repair rounds took 3.3 hours (run
-  25), so the chain from the slice's route to the ECO top's sign-off is
-  longer than one working window of the machine.
+  against release 1.0's until then. The top is routed clean at flow commit
+  f0e6990 (run 26); its first repair round stopped with GRT-0013 in the
+  setup repair's buffer removal, and ran again without buffer removal,
+  unfinished at the end of run 26. The revision-2 slice is patched (93
+  cells, proved), routed and was in its repair round at the end of run 26.
+  `make signoff` goes on from the finished stages. The top's first repair
+  round spends most of its time splitting pins over the slew limit, each
+  buffer placed through the legalizer (about 1.3 to 2.6 minutes a buffer
+  for 24 buffers, run 26), and the slice's three repair rounds took 3.3
+  hours (run 25), so the chain from the slice's route to the ECO top's
+  sign-off is longer than one working window of the machine.
 - Cell counts are above the architecture's estimates at every level (run 02),
   below the locked ceilings.
 - Mutant survivors: the drop-tag, slice-ready and verdict-space survivors
