@@ -4,7 +4,7 @@ Run 26: reset feeds in the north channel, and the same words in every patch roun
 RTL of commit dd1853c, eight threads for the top and four for the ECO
 slice, side by side. The top of the new RTL was built again from its clock
 tree on the signed-off slice's final views, and routed. The revision-2
-patch of the new slice was found, proved, routed and repaired.
+patch of the new slice was found, proved, routed, repaired and finished.
 
 The top: reset feeds
 --------------------
@@ -113,8 +113,69 @@ counterexamples so far (commit 110cace). ``make eco-slice-route``::
 
 Routed and extracted, the patched slice met setup (+1.8 ps) and hold
 (+9.3 ps at FF) before its repair round, which added 12 cells and routed
-34 nets again.
+34 nets again (0 markers at the end). The Vt stage then found nothing to
+swap, and the finish, GDS and the three views followed
+(``make eco-slice-finish``).
+
+.. list-table:: Revision-2 slice of the new RTL, extracted (ps)
+   :header-rows: 1
+
+   * - stage
+     - slow setup
+     - slow hold
+     - fast hold
+   * - base (run 25's signed-off slice)
+     - +16.1
+     - +25.0
+     - +9.4
+   * - routed patch
+     - +1.8
+     - +25.3
+     - +9.3
+   * - repair round, final
+     - +16.0
+     - +26.0
+     - +9.4
+
+The arbiter loop at the banks' chip enables (``loop_trial.txt``): +82.9 ps
+in the base and +146.9 ps in the revision-2 slice (bank 0 in both). The
+patch's loop sizing resized 24 base cells on the loop's paths, which took
+more than the change adds (release 1.0's revision 2 used 11.8 ps of the
+loop, run 19).
+
+Own checks (``make eco-checks``, ``make eco-checks-bad``, ``make
+eco-scan-shift``)::
+
+    ECO CELLS: 122 added, 17 removed, 9 moved, 26 resized
+    ECO CELLS: PASS, 131 added or moved against a limit of 400
+    ECO CLOCK TREE: PASS, the same as in the base
+    ECO FLOP: u_ring.older_first$_SDFFE_PN0P_ on leaf clknet_leaf_45_clk_regs, which clocked 5 flops in the base
+    ECO FLOP: u_ring.older_first$_SDFFE_PN0P_ on the chain from scan_in[3] to scan_out[3]
+    SCAN-SHIFT PASS: 8 chains, 9518 flops, 4813 shift cycles at 10 ns
+
+Each check failed on its bad database, as it must. Release 1.0's
+revision 2 added or moved 166 cells (run 19).
 
 The routed top, before its repair rounds, is in ``runs/top_route_26.png``
 (``flow/picture.py`` on a DEF written from ``build/sjf_top/route.odb``,
 with the top's picture LEFs, size 1600x520 and ``routed=1``).
+
+Sign-off and what was not done
+------------------------------
+
+``make eco-slice-signoff`` with ``SIGNOFF_RUN`` set to add ``--record``
+(``build/signoff/sjf_slice_eco``) passed every check that had ended when
+the run was stopped to land, 2,581 s in: lock, size, structure, design,
+equiv, frozen, placement, crossings, lvs, grid, parasitics, electrical,
+slack, corners, power, macros, coverage, exceptions, clocks, constrained,
+sdc, bench, ir, routing, rtl and gatesim (24 of 24). Mutants and drc had no
+verdict, so the revision-2 slice is not signed off and its figures are not
+recorded.
+
+- The top's first repair round was routing its 2,318 changed nets when the
+  run was stopped (156 markers after its first pass, one restart on a pin
+  without access point). Rounds 2 to 4, the finish and the top's sign-off
+  were not run, nor the revision-2 top, flat timing, views against flat,
+  four-state and the Vt mix on the new top.
+- The top's first repair round split 24 buffers through the legalizer at
+  1.3 to 2.6 minutes each; the cause of that time was not looked into.
