@@ -164,13 +164,14 @@ Sign-off and what was not done
 ------------------------------
 
 ``make eco-slice-signoff`` with ``SIGNOFF_RUN`` set to add ``--record``
-(``build/signoff/sjf_slice_eco``) passed every check that had ended when
-the run was stopped to land, 2,581 s in: lock, size, structure, design,
-equiv, frozen, placement, crossings, lvs, grid, parasitics, electrical,
-slack, corners, power, macros, coverage, exceptions, clocks, constrained,
-sdc, bench, ir, routing, rtl and gatesim (24 of 24). Mutants and drc had no
-verdict, so the revision-2 slice is not signed off and its figures are not
-recorded.
+(``build/signoff/sjf_slice_eco``, 3,333 s beside the top's repair round)::
+
+    SIGNOFF PASS sjf_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +16.0 ps, hold +10.0 ps, 131 cells added or moved, gate simulation
+24 of 24, drc passes on the 74 of 368 windows the deck ran, mutants pass
+with the base's survivors 103 and 105. The run wrote the revision-2
+slice's figures to ``runs/signoff.csv``.
 
 - The top's first repair round was routing its 2,318 changed nets when the
   run was stopped (156 markers after its first pass, one restart on a pin

@@ -494,7 +494,7 @@ OCV. Figures before routing are estimates.
    * - 26
      - 110cace, f0e6990
      - top, ECO slice
-     - top routed, first repair round running; revision-2 slice patched, routed, repaired and finished, own checks pass, sign-off stopped before mutants and drc
+     - top routed, first repair round running; revision-2 slice signed off (SIGNOFF PASS, 29 checks)
      - +12.4 (top, global route); -58.1 (top, routed, before repair); +16.0 (ECO slice, final)
      - 0 (top, global route); -99.7 (top, routed)
      - -1.7 slow, +0.5 fast (top, global route); +9.4 fast (ECO slice, final)

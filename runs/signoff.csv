@@ -35,22 +35,25 @@ sjf_slice,setup_slack_ns,0.023231
 sjf_slice,synth_cells,38123
 sjf_slice,timed_endpoints,43528
 sjf_slice,wire_length_um,672251
-sjf_slice_eco,bench_build_keys_per_kcycle,975
-sjf_slice_eco,bench_cycles,4580
-sjf_slice_eco,bench_rows_per_kcycle,1830
-sjf_slice_eco,cell_area_um2,7065.75
+sjf_slice_eco,bench_build_keys_per_kcycle,1000
+sjf_slice_eco,bench_build_long_idle_cycles,0
+sjf_slice_eco,bench_build_long_keys_per_100kcycle,100000
+sjf_slice_eco,bench_build_long_keys_per_kcycle,1000
+sjf_slice_eco,bench_cycles,4558
+sjf_slice_eco,bench_rows_per_kcycle,1847
+sjf_slice_eco,cell_area_um2,7299.8
 sjf_slice_eco,core_area_um2,34680.6
 sjf_slice_eco,die_area_um2,35501.1
-sjf_slice_eco,eco_cells_added_or_moved,166
+sjf_slice_eco,eco_cells_added_or_moved,131
 sjf_slice_eco,excepted_endpoints,0
 sjf_slice_eco,exceptions,2
-sjf_slice_eco,hold_slack_ns,0.010014
+sjf_slice_eco,hold_slack_ns,0.009981
 sjf_slice_eco,period_ns,0.909
-sjf_slice_eco,power_mw,94.911
-sjf_slice_eco,setup_slack_ns,0.011129
-sjf_slice_eco,synth_cells,38355
-sjf_slice_eco,timed_endpoints,43694
-sjf_slice_eco,wire_length_um,702084
+sjf_slice_eco,power_mw,95.1304
+sjf_slice_eco,setup_slack_ns,0.01604
+sjf_slice_eco,synth_cells,39032
+sjf_slice_eco,timed_endpoints,43532
+sjf_slice_eco,wire_length_um,674188
 sjf_top,bench_build_keys_per_kcycle,975
 sjf_top,bench_cycles,4580
 sjf_top,bench_rows_per_kcycle,1830
