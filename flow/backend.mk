@@ -15,14 +15,14 @@ EMPTY_MACROS := (fakeram7|fakeregfile)_.*
 # so it takes three rounds, each on the last one's extracted layout.
 ECO_LAST_sjf_slice := eco3
 ECO_LAST_sjf_reorder := eco
-# The top's repair stage stopped in the resizer's incremental global route
-# on run 15's database (GRT-0229, after the router's detours round slice 0's
-# north-west corner). On run 17's, with the 20 um west strip, it runs, and
-# took hold at FF from -14.2 ps to +6.1 ps. On run 18 the second round
-# delays the clocks of the gates whose enables miss setup by a little and
-# sizes up weak drivers of long nets, the third splits slow clock leaves and
-# delays early port registers, and the fourth repairs what the third left.
-ECO_LAST_sjf_top := eco4
+# The top takes one round. With its split buffers at their load pins and
+# its routed cells held while the resizer adds cells (flow/sjf_top/eco.tcl),
+# the first round on the routed top of this RTL leaves +1.6 ps of setup at
+# SS and +9.4 ps of hold at FF, no pin over the slew limit, and sign-off's
+# slack, electrical and clocks checks pass on its finished database
+# (run 27). A second round (flow/sjf_top/eco_skew.tcl) gave +7.9 ps and
+# +2.2 ps after routing 8,798 nets again in 3,784 s, and was not kept.
+ECO_LAST_sjf_top := eco
 
 # BACK END PER LEVEL
 # $(1) short name, $(2) design. Each stage reads the checkpoint before it and

@@ -50,33 +50,13 @@ build/sjf_top/eco.odb: build/sjf_top/stamps/eco.sha256
 	$(call run_stage,sjf_top,extract,EXTRACT_INPUT=route $(call openroad_for,sjf_top) flow/extract.tcl)
 	$(call run_stage,sjf_top,eco,ECO_ROUND=1 $(TOP_STAGE) flow/sjf_top/eco.tcl)
 
-# The second round delays the clock of each gate whose enable misses setup
-# by a little (flow/sjf_top/eco_skew.tcl).
-build/sjf_top/stamps/eco2.sha256: build/sjf_top/eco.odb FORCE
-	$(call stamp,$@,build/sjf_top/eco.odb flow/sjf_top/eco_skew.tcl flow/sjf_top/round_changes.tcl $(TOP_ECO) $(TOP_BACKEND),$(TOP_RUN))
-
-build/sjf_top/eco2.odb: build/sjf_top/stamps/eco2.sha256
-	$(call run_stage,sjf_top,extract2,EXTRACT_INPUT=eco $(call openroad_for,sjf_top) flow/extract.tcl)
-	$(call run_stage,sjf_top,eco2,ECO_ROUND=2 $(TOP_STAGE) flow/sjf_top/eco_skew.tcl)
-
-# The third round splits slow clock leaves and delays early port registers
-# (flow/sjf_top/eco_clock.tcl).
-build/sjf_top/stamps/eco3.sha256: build/sjf_top/eco2.odb FORCE
-	$(call stamp,$@,build/sjf_top/eco2.odb flow/sjf_top/eco_clock.tcl flow/sjf_top/round_changes.tcl $(TOP_ECO) $(TOP_BACKEND),$(TOP_RUN))
-
-build/sjf_top/eco3.odb: build/sjf_top/stamps/eco3.sha256
-	$(call run_stage,sjf_top,extract3,EXTRACT_INPUT=eco2 $(call openroad_for,sjf_top) flow/extract.tcl)
-	$(call run_stage,sjf_top,eco3,ECO_ROUND=3 $(TOP_STAGE) flow/sjf_top/eco_clock.tcl)
-
-# A fourth round repairs on the third one's extracted layout, where hold
-# at FF read -0.01 ps on a shift path into a register behind a new leaf
-# buffer (run 18).
-build/sjf_top/stamps/eco4.sha256: build/sjf_top/eco3.odb FORCE
-	$(call stamp,$@,build/sjf_top/eco3.odb $(TOP_ECO) $(TOP_BACKEND),$(TOP_RUN))
-
-build/sjf_top/eco4.odb: build/sjf_top/stamps/eco4.sha256
-	$(call run_stage,sjf_top,extract4,EXTRACT_INPUT=eco3 $(call openroad_for,sjf_top) flow/extract.tcl)
-	$(call run_stage,sjf_top,eco4,ECO_ROUND=4 $(TOP_STAGE) flow/sjf_top/eco.tcl)
+# Release 1.0's top took three more rounds (flow/sjf_top/eco_skew.tcl,
+# flow/sjf_top/eco_clock.tcl with flow/sjf_top/round_changes.tcl, then
+# flow/sjf_top/eco.tcl again) for its clock gates' enables, weak drivers of
+# long nets, slow clock leaves and early port registers. The top of this RTL
+# meets setup, hold, slew and its clock checks after the first round, so
+# those scripts are outside the build; their make rules are those of commit
+# 4e53a09.
 
 # FILL, NETLIST AND PARASITICS
 build/sjf_top/stamps/finish.sha256: build/sjf_top/$(ECO_LAST_sjf_top).odb FORCE
