@@ -22,7 +22,9 @@ ECO_LAST_sjf_reorder := eco
 # slack, electrical and clocks checks pass on its finished database
 # (run 27). A second round (flow/sjf_top/eco_skew.tcl) gave +7.9 ps and
 # +2.2 ps after routing 8,798 nets again in 3,784 s, and was not kept.
-ECO_LAST_sjf_top := eco
+# Flat timing read -3.0 ps on the round's database, so the finish takes it
+# after the Vt stage (flow/sjf_top/eco_vt.tcl).
+ECO_LAST_sjf_top := eco_vt
 
 # BACK END PER LEVEL
 # $(1) short name, $(2) design. Each stage reads the checkpoint before it and

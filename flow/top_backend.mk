@@ -50,6 +50,15 @@ build/sjf_top/eco.odb: build/sjf_top/stamps/eco.sha256
 	$(call run_stage,sjf_top,extract,EXTRACT_INPUT=route $(call openroad_for,sjf_top) flow/extract.tcl)
 	$(call run_stage,sjf_top,eco,ECO_ROUND=1 $(TOP_STAGE) flow/sjf_top/eco.tcl)
 
+# Cells on the last setup paths take their SLVT flavour, which keeps the
+# routing (flow/sjf_top/eco_vt.tcl).
+build/sjf_top/stamps/vt.sha256: build/sjf_top/eco.odb FORCE
+	$(call stamp,$@,build/sjf_top/eco.odb build/sjf_top/eco_after.spef flow/eco_vt.tcl flow/sjf_top/eco_vt.tcl \
+	  $(TOP_BACKEND),$(TOP_RUN))
+
+build/sjf_top/eco_vt.odb: build/sjf_top/stamps/vt.sha256
+	$(call run_stage,sjf_top,eco_vt,$(TOP_STAGE) flow/sjf_top/eco_vt.tcl)
+
 # Release 1.0's top took three more rounds (flow/sjf_top/eco_skew.tcl,
 # flow/sjf_top/eco_clock.tcl with flow/sjf_top/round_changes.tcl, then
 # flow/sjf_top/eco.tcl again) for its clock gates' enables, weak drivers of
