@@ -16,9 +16,11 @@ passes at both corners in both modes with either slice (runs 18 and 19). The
 RTL after it adds the slices' insert buffer and six-entry queues between the
 slices, so that a build stream of uniform random keys loads one key per cycle
 per slice (run 23).
-The slice of that RTL is signed off (run 25); its top is routed and its
-revision-2 slice patched and routed, neither signed off yet (run 26), and
-every layout figure below is release 1.0's. The reorder partition, whose RTL
+The slice of that RTL is signed off (run 25), and so is its revision-2
+slice (run 26). Its top and revision-2 top are repaired, finished and
+streamed to GDS, and pass flat timing at both corners in both modes (run
+27), without a sign-off verdict yet. Every layout figure below is release
+1.0's. The reorder partition, whose RTL
 did not change, signs off with the new bench (run 23). The misses listed at the end stay open. Every
 figure below comes with the run that measured it.
 
@@ -513,17 +515,17 @@ Open misses
      - limit
      - run
    * - ``sjf_top``
-     - the partitions' views read paths into a partition up to 48.8 ps (setup) and 26.4 ps (hold) better than flat timing
+     - the partitions' views read paths into a partition up to 62.7 ps (setup) better than flat timing in the top of the RTL after release 1.0 (run 27), and up to 48.8 ps (setup) and 26.4 ps (hold) in release 1.0's (run 18)
      - within 6 ps
-     - run 18
+     - runs 18, 27
    * - ``sjf_slice``
      - arbiter loop slack 73.1 ps
      - 90 ps
      - run 12d
    * - all
-     - the slice and the top of the RTL after release 1.0 are not routed or signed off, nor is revision 2 on it
+     - the top and the revision-2 top of the RTL after release 1.0 have no sign-off verdict
      - SIGNOFF PASS at every level
-     - run 23
+     - run 27
    * - all
      - cell counts above the architecture's estimates (38,133 a slice, 10,611 reorder, 30,157 top, synthesized), below the locked ceilings
      - the estimates

@@ -502,3 +502,14 @@ OCV. Figures before routing are estimates.
      - top clean after detailed route, 2,358 s
      - as run 25
      - each strip's reset buffer fed from a buffer in the north channel: the reset no longer runs along the south edge, top from -135.7 to +12.4 ps at global route; the patcher keeps the same words in every round: revision 2 proved in round 2 with 93 cells, where new words each round gave 983 to 1,187 cells and no proof; the top's setup repair stopped with GRT-0013 in buffer removal, now left out at the top (run 26 record)
+   * - 27
+     - 4e53a09, 4bf651c, 5308958
+     - top, ECO top
+     - top repaired (one round), Vt stage, finished, GDS; own checks pass but views against flat; sign-off runs without a verdict (drc not ended)
+     - +10.8 (top, flow, final); +6.3 (flat timing)
+     - 0
+     - +9.4 fast (top, flow and flat)
+     - none at global route
+     - repair round's route clean after 6 passes (416 nets)
+     - as run 25
+     - slew splits at their load pins and routed cells held while the resizer adds cells: round 1 routes 416 nets in place of 2,318, -58.1 to +1.6 ps, where run 26's round ended at -117.8 ps with 110 markers; rounds 2 to 4 leave the build; a Vt stage (8 SLVT swaps) takes flat timing from -3.0 to +6.3 ps (run 27 record)

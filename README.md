@@ -25,9 +25,11 @@ route in `runs/slice_grt.png` (run 04) and, with the insert buffer, in
 `runs/slice_grt_23.png` (run 23) and with the write-back fences in
 `runs/slice_grt_25.png` (run 25, `make slice-picture`). The slice of this
 commit's RTL, routed and signed off, is in `runs/slice_final_25.png` (run
-25, `make sjf_slice-final-picture`).
+25, `make sjf_slice-final-picture`) The top of this commit's RTL after its repair
+round, before fill, is in `runs/top_eco_27.png` (run 27, `flow/picture.py`
+on a DEF of `build/sjf_top/eco.odb`).
 
-**Status: the RTL of this commit adds an insert buffer to each slice and six-entry queues between the slices, so that a build stream loads one key per cycle per slice: 8,000 build beats of random keys pass in 8,000 cycles, against 8,239 in release 1.0 (run 23, `runs/23-insert-buffer.rst`). Its function checks pass at every level and in revision 2. Its slice first did not route: global placement put the one-cycle write-back's gates near the lanes' read muxes, 27 to 80 um from the banks they write, and the detailed route of that placement stood at about 30,000 markers after three passes (run 24, `runs/24-slice-route-band.rst`). The slice floorplan now holds each bank's write-data drivers in a fence in front of its data pins, with the bank columns' spare height between the middle banks. Its detailed route ends clean after 15 passes, three repair rounds on the routed database follow, and the slice of the new RTL signs off: SIGNOFF PASS, 28 checks, setup +23.2 ps, hold +10.0 ps, arbiter loop 82.9 ps, figures recorded (run 25, `runs/25-write-back-fences.rst`). The reorder partition, whose RTL did not change, signs off again with the same figures (SIGNOFF PASS, 28 checks, +28.6 ps setup and +10.2 ps hold, runs 23 and 25). The top and the revision-2 top of the new RTL are not yet signed off, so the design of this commit is not closed. The top, built on the slice's final views with each strip's reset buffer fed from the north channel, stands at +12.4 ps at SS after global route (release 1.0: -33.0 ps) and routes clean; it reads -58.1 ps on four endpoints before its repair rounds, and its first round had not ended (run 26, `runs/26-reset-feeds-eco-words.rst`). The revision-2 patch of the new slice is proved in round 2 with 93 cells, once every round of the patcher draws the same words; routed, repaired and finished it reads +16.0 ps setup and +9.4 ps hold at FF, adds or moves 131 cells against the limit of 400, keeps the base's clock tree, shifts its 8 chains and leaves the arbiter loop at +146.9 ps (run 26). It signs off: SIGNOFF PASS, 29 checks, setup +16.0 ps, hold +10.0 ps, figures recorded (run 26). The revision-2 top is still to come. Release 1.0 (tag `v1.0`, RTL of tag `rtl-freeze`) is the signed-off design, and every layout and sign-off figure below that names runs 01 to 22 is its own. For release 1.0, one `make signoff` from an empty build folder (run 21) rebuilt every level of both revisions to GDS, every file equal to the signed-off builds of runs 12e, 18 and 19, and gave SIGNOFF PASS at every level of both revisions with the own checks passing, but for views against flat timing, which stays a listed miss. No `make signoff` from an empty build folder has run to its end on any commit after `v1.0`; run 22 (212c83f) stopped after SIGNOFF PASS at the reorder partition and the slice, because the longest chain of a rebuild (about 7.5 hours) is longer than one working window of the machine. Outlines fixed. The partitions' views read better than flat timing (`signoff/pending`).**
+**Status: the design of this commit is not yet signed off at the top. Its RTL adds an insert buffer to each slice and six-entry queues between the slices, so that a build stream loads one key per cycle per slice: 8,000 build beats of random keys pass in 8,000 cycles, against 8,239 in release 1.0 (run 23, `runs/23-insert-buffer.rst`). SIGNOFF PASS, with the figures recorded in `runs/signoff.csv`: the slice, 28 checks, setup +23.2 ps, hold +10.0 ps (run 25, `runs/25-write-back-fences.rst`); the reorder partition, whose RTL did not change, 28 checks, +28.6 ps and +10.2 ps (runs 23 and 25); the revision-2 slice, 29 checks, +16.0 ps and +10.0 ps, 131 cells added or moved against 400 (run 26, `runs/26-reset-feeds-eco-words.rst`). The top and the revision-2 top are repaired, finished and streamed to GDS (run 27, `runs/27-top-repair-held-cells.rst`, flow commit 5308958): one repair round on the routed top and a Vt stage leave +10.8 ps setup at SS and +9.4 ps hold at FF in the flow, with no pin over the slew or capacitance limit. Their sign-off runs had passed 26 checks each, with 3 not applicable, when this commit was made; drc, levels, goals and record had not ended, so neither top has a verdict yet: the top's run was stopped in drc after 95 of 370 windows, so that the revision-2 top's could end sooner. The own checks pass on this commit's finished levels: flat timing at both corners in both modes, with the base and with the revision-2 slice (+6.3 ps setup at SS and +9.4 ps hold at FF in func mode), scan shift (top 9 chains, 52,828 flops), four-state reset and the Vt mix (top 1.85% SLVT); views against flat timing stays a listed miss (148 of 236 port groups over 6 ps, worst +62.7 ps, run 27). The slice's arbiter loop keeps 82.9 ps, below the plan's 90 ps. Release 1.0 (tag `v1.0`, RTL of tag `rtl-freeze`) is the signed-off design before this RTL, and every layout and sign-off figure below that names runs 01 to 22 is its own. No `make signoff` from an empty build folder has run to its end on any commit after `v1.0`: the levels of this commit were built stage by stage in runs 25 to 27, and the longest chain of a rebuild (about 7.5 hours) is longer than one working window of the machine. Outlines fixed.**
 
 In release 1.0, the top is signed off: SIGNOFF PASS, 29 checks (run 18, flow of commit
 8318fde), setup +28.7 ps and hold +2.8 ps, port skew 33.1 ps against
@@ -105,25 +107,25 @@ timing rests on the kit's typical-only fakeram views, so these are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 909 ps at SS, 5% OCV, 25 ps setup uncertainty | RTL of this commit: slice +23.2 ps at sign-off (run 25); reorder as release 1.0. Release 1.0: slice +15.3 ps (run 12d, after three repair rounds on the routed database; -31.2 ps in run 10); reorder +28.6 ps (run 18; +24.9 ps in run 17); top +28.7 ps (run 18, after four repair rounds; -9.1 ps in run 17, -617.9 ps in run 08); ECO slice +11.1 ps (run 19; -448.6 ps with the age flags of run 17) | 08, 12, 17, 18, 19, 25 |
+| core clock | 909 ps at SS, 5% OCV, 25 ps setup uncertainty | RTL of this commit: slice +23.2 ps at sign-off (run 25); top +10.8 ps in the flow after one repair round and a Vt stage, +6.3 ps in flat timing (run 27); reorder as release 1.0. Release 1.0: slice +15.3 ps (run 12d, after three repair rounds on the routed database; -31.2 ps in run 10); reorder +28.6 ps (run 18; +24.9 ps in run 17); top +28.7 ps (run 18, after four repair rounds; -9.1 ps in run 17, -617.9 ps in run 08); ECO slice +11.1 ps (run 19; -448.6 ps with the age flags of run 17) | 08, 12, 17, 18, 19, 25, 27 |
 | arbiter loop reserve for the ECO | at least 90 ps after routing (plan) | RTL of this commit: 82.9 ps in the signed-off slice (run 25), below the plan's 90; its revision-2 slice, whose patch resized 24 base cells on the loop, 146.9 ps (run 26, signed off). Release 1.0: 73.1 ps in the routed slice of run 12d (46.2 ps in run 10), below the plan's 90. Routed ECO on that slice: the first ECO RTL (a 9-bit compare in front of the grant) left the loop at -149.0 ps (run 15's record); the registered age flags left it at +14.7 ps (run 17); the compare of the two heads leaves it at +61.3 ps, 11.8 ps used (run 19) | 10, 12, 15, 17, 19, 25 |
 | throughput | at least 1.8 rows per cycle (goal 1800 per 1000 cycles) | 1847 per 1000 cycles on the RTL of this commit, CQ_DEPTH 8 (run 23). Release 1.0: 1830, 1832 with the ECO's older-first grant on, and the same in sign-off's gate simulation of its final netlists (run 21) | 01, 21, 23, bench `workload` |
 | build rate | one key per cycle per slice | RTL of this commit: 8,000 beats in 8,000 cycles in `build_long`, 1000 per 1000 cycles in the build run's window (run 23). Release 1.0: 8,000 beats in 8,239 cycles (0.971) | 23, bench `build` |
-| hold | no negative slack at any corner | RTL of this commit: slice +10.0 ps at FF at sign-off (run 25). Release 1.0: slice +9.8 ps at FF (run 12d); reorder +10.2 ps at FF (run 18); top +2.8 ps at FF (run 18; -46.7 ps in run 15); flat timing +0.6 ps at FF in func mode (run 18; -6.9 ps in run 17) | 12, 15, 17, 18, 25 |
-| top clock tree | trunk balanced against the partitions' insertion delays | run 18 after the tree, slow corner: 183 gate copies, latest latency 540.7 ps (run 17: 535.1; run 09: 756.5); routed port skew 33.1 ps at SS against 45.45 (48.1 ps before the third repair round; 75.3 ps in run 15); clock slew 52.3 ps at TT at worst (run 17: 111 ring-clock pins over 60 ps, worst 149.9 ps) | 08, 15, 17, 18 |
+| hold | no negative slack at any corner | RTL of this commit: slice +10.0 ps at FF at sign-off (run 25); top +9.4 ps at FF in the flow and in flat timing (run 27). Release 1.0: slice +9.8 ps at FF (run 12d); reorder +10.2 ps at FF (run 18); top +2.8 ps at FF (run 18; -46.7 ps in run 15); flat timing +0.6 ps at FF in func mode (run 18; -6.9 ps in run 17) | 12, 15, 17, 18, 25, 27 |
+| top clock tree | trunk balanced against the partitions' insertion delays | run 18 after the tree, slow corner: 183 gate copies, latest latency 540.7 ps (run 17: 535.1; run 09: 756.5); routed port skew 33.1 ps at SS against 45.45 (48.1 ps before the third repair round; 75.3 ps in run 15); clock slew 52.3 ps at TT at worst (run 17: 111 ring-clock pins over 60 ps, worst 149.9 ps); this commit's top after one repair round: sign-off's clocks check passes, 16 of 16 items (run 27) | 08, 15, 17, 18, 27 |
 | port budgets | ingress 410 ps, egress 365 ps, ring 5 ns | in the SDC, early sign-off passes at every level | CI |
-| SLVT share | at most 28% of cells | RTL of this commit: 10.53% (routed slice, run 25). Release 1.0: 4.29% (routed slice), 12.40% (routed reorder), 1.1% (placed top) | 11c, 12, 25 |
+| SLVT share | at most 28% of cells | RTL of this commit: 10.53% (routed slice, run 25), 1.85% (routed top, run 27). Release 1.0: 4.29% (routed slice), 12.40% (routed reorder), 1.1% (placed top) | 11c, 12, 25, 27 |
 | utilization | 56% in both partitions | RTL of this commit: slice 57.0% placed (56.98%), 59% routed (run 25). Release 1.0: 59% routed slice, 61% routed reorder (56% placed) | 12, 17, 25 |
 | top channels | at most 10 um | 9.97 um widest between partitions; the west strip 19.9 um and no east strip, the two edge strips together within the die's 20 um (run 17) | 17, top floorplan check |
 | aspect ratios | top 3.5:1, slice 1:1.5, reorder 1:1, each within 10% | 3.25, 1.40, 1.00 | 03 |
 | routing layers | partitions M6 (supply M7), top M7, M8 and M9 power | every level routed to 0 router markers within those layers | 07, 11c, 12 |
-| static IR drop | 3% per rail (0.5% a partition, 2.5% top) | slice 0.390% VDD and 0.431% VSS (run 10), passing again in run 12d; reorder passes (run 18; 0.26% VDD and 0.29% VSS in run 11c); top 1.44% VDD and 2.05% VSS (run 18; 3.27% and 4.40% in run 08) | 08, 11c, 12, 18 |
+| static IR drop | 3% per rail (0.5% a partition, 2.5% top) | slice 0.390% VDD and 0.431% VSS (run 10), passing again in run 12d; reorder passes (run 18; 0.26% VDD and 0.29% VSS in run 11c); top 1.44% VDD and 2.05% VSS (run 18; 3.27% and 4.40% in run 08); this commit's top passes sign-off's ir check, 2 of 2 items (run 27) | 08, 11c, 12, 18, 27 |
 | size | about 118,000 placed cells, 44 macros | RTL of this commit: 193,300 synthesized cells (4 x 38,133 + 10,611 + 30,157), 44 macros (run 23). Release 1.0: 189,400 (4 x 38,495 + 10,607 + 24,813) | 02, 09, 23 |
-| cycle-exact model | every port cycle equal to the model, RTL and netlists | bench passes on the RTL of this commit at every level and on its ECO RTL (run 23); gate simulation passes on release 1.0's final netlists of every level (top run 18) and of the ECO slice (run 19), and on this commit's final slice netlist at sign-off (run 25); the top and revision 2 of this commit have no final netlist yet | CI, 12, 18, 19, 23, 25 |
+| cycle-exact model | every port cycle equal to the model, RTL and netlists | bench passes on the RTL of this commit at every level and on its ECO RTL (run 23); gate simulation passes on release 1.0's final netlists of every level (top run 18) and of the ECO slice (run 19), and on this commit's final slice netlist at sign-off (run 25), its revision-2 slice's (run 26), and its top's and revision-2 top's, 24 of 24 in each sign-off run (run 27) | CI, 12, 18, 19, 23, 25, 26, 27 |
 | coverage | 90% of lines and branches at every level | 100% of lines and branches at every level | CI from run 06 |
 | mutants | 26 of 30 and 14 of 20 caught | RTL of this commit: slice 30 of 30 and 18 of 20, top 30 of 30 and 20 of 20, and the reorder partition passes (run 23). Every survivor of the insert buffer, the write-back and the back stores is caught by a bench run; the slice's two left are of the drop-tag and in-ready kinds that `make proofs` proves equivalent at the ports the top reads. Release 1.0: pass at every level and in both revision-2 configurations (runs 18, 19) | CI, 18, 19, 23 |
-| scan shift | every chain flushes and shifts a pattern | final netlists: slice 8 chains and 9,558 flops (run 10), reorder 8 and 1,431 (run 11c), top 9 chains and 50,484 flops through the signed-off partitions (run 18), ECO slice 8 chains and 9,559 flops (run 19) | 10, 11c, 18, 19 |
-| sign-off | SIGNOFF PASS at every level, both revisions | RTL of this commit: slice PASS, 28 checks (run 25); reorder PASS, 28 checks (runs 23 and 25); revision-2 slice PASS, 29 checks (run 26); top and revision-2 top not yet. Release 1.0: base: slice PASS, 28 checks (run 12e); reorder PASS, 28 checks (run 18); top PASS, 29 checks (run 18); `--release` passes on all three (run 18). Revision 2: slice PASS, 29 checks, and `--release` PASS, 30 checks (run 19); top PASS, 29 checks, and `--release` PASS, 30 checks (run 19). Run 21 rebuilt all of them from an empty build folder, file for file equal, and each gave SIGNOFF PASS again | 12, 18, 19, 21, 23, 25 |
+| scan shift | every chain flushes and shifts a pattern | final netlists of this commit: slice 8 chains and 9,517 flops, reorder 8 and 1,431, top 9 chains and 52,828 flops (run 27), revision-2 slice 8 chains and 9,518 flops (run 26). Release 1.0: slice 8 chains and 9,558 flops (run 10), reorder 8 and 1,431 (run 11c), top 9 chains and 50,484 flops through the signed-off partitions (run 18), ECO slice 8 chains and 9,559 flops (run 19) | 10, 11c, 18, 19, 26, 27 |
+| sign-off | SIGNOFF PASS at every level, both revisions | RTL of this commit: slice PASS, 28 checks (run 25); reorder PASS, 28 checks (runs 23 and 25); revision-2 slice PASS, 29 checks (run 26); top and revision-2 top: 26 checks passed in each sign-off run and 3 not applicable; drc, levels, goals and record had not ended, no verdict (run 27). Release 1.0: base: slice PASS, 28 checks (run 12e); reorder PASS, 28 checks (run 18); top PASS, 29 checks (run 18); `--release` passes on all three (run 18). Revision 2: slice PASS, 29 checks, and `--release` PASS, 30 checks (run 19); top PASS, 29 checks, and `--release` PASS, 30 checks (run 19). Run 21 rebuilt all of them from an empty build folder, file for file equal, and each gave SIGNOFF PASS again | 12, 18, 19, 21, 23, 25, 26, 27 |
 
 The runs' commits (all in `runs/index.rst`): 01 6b045c2, 02 and 03
 49da3f4, 06 121c407, 07 25882aa, 08 64674c1, 09 7bc772a (partitions) and
@@ -131,7 +133,8 @@ d7cf3b0 (top), 10 cc204b4,
 11 986b4c2, 12d and 12e bc8ff2d, 15 998d366, 17 b33efbd (reorder),
 af6ec5b (top) and ba1645b (ECO slice), 18 544a371 (reorder) and 8318fde
 (top), 19 efc2974, 21 7dece53 and 5e6f790, 22 212c83f, 23 dd1853c, 24 98757db,
-25 ee5a793 and ed389c7.
+25 ee5a793 and ed389c7, 26 110cace and f0e6990, 27 4e53a09, 4bf651c and
+5308958 (flow; RTL dd1853c).
 
 Fixed outlines (with the RTL freeze): the top's die 768.2 x 236.5 um
 (181,696 um2, core 766.0 x 234.4 um), the slice 159.6 x 222.5 um
@@ -143,9 +146,10 @@ Fixed outlines (with the RTL freeze): the top's die 768.2 x 236.5 um
 Details in `runs/18-bar-landings-ring-leaves-skew.rst`,
 `runs/19-eco-head-compare.rst` and `runs/20-view-check-arcs.rst`.
 
-- Partition views against flat timing (`make views-vs-flat`, run 18): 148
-  of 236 port-group rows differ by more than 6 ps, worst +48.8 ps
-  (`u_slice0/in1_row`, setup). Trials on run 18's databases (run 20) found
+- Partition views against flat timing (`make views-vs-flat`): on this
+  commit's top 148 of 236 port-group rows differ by more than 6 ps, worst
+  +62.7 ps (`u_slice3/scan_in`, setup; run 27); on release 1.0's, 148,
+  worst +48.8 ps (`u_slice0/in1_row`, setup; run 18). Trials on run 18's databases (run 20) found
   three causes: `write_timing_model` sets every derate aside (so the derate
   lines in `flow/final_views.tcl` do nothing and the SRAMs' 10% is not in
   the views either), it folds the partition SDC's BUFx2 driver into check
@@ -156,9 +160,10 @@ Details in `runs/18-bar-landings-ring-leaves-skew.rst`,
   nets). That writer was not applied, because it rebuilds the whole top,
   whose hold at FF is +2.8 ps. The top's flow SDC keeps 20 ps more
   uncertainty at the partitions' clock pins meanwhile, and flat timing
-  passes (run 18).
-- The top's thinnest figures are hold at FF, +2.8 ps at sign-off and +0.6 ps
-  in flat timing (run 18).
+  passes (runs 18 and 27).
+- The top's thinnest figures: in this commit, flat timing's setup at SS,
+  +6.3 ps, and hold at FF, +9.4 ps (run 27); in release 1.0, hold at FF,
+  +2.8 ps at sign-off and +0.6 ps in flat timing (run 18).
 - Slice: the arbiter loop keeps 73.1 ps against the plan's 90 ps reserve
   in release 1.0 (run 12d), and revision 2 takes 11.8 ps of it (run 19). The
   signed-off slice of this commit keeps 82.9 ps (run 25).
@@ -195,23 +200,18 @@ Details in `runs/18-bar-landings-ring-leaves-skew.rst`,
   handoff-eco` the revision-2 hand-off from run 19 (23 files in
   `build/handoff/eco`, the top's GDS streamed with the revision-2 slice).
   Release 1.0 is tagged `v1.0`.
-- The RTL of this commit: its slice and the reorder partition are signed
-  off and recorded (run 25), and so is its revision-2 slice (run 26). Its
-  top and revision-2 top still have to be repaired, finished and signed
-  off, and their figures recorded (`signoff run --record`);
-  `runs/signoff.csv` holds release 1.0's figures for them, so sign-off's record check reads their new bench figures
-  against release 1.0's until then. The top is routed clean at flow commit
-  f0e6990 (run 26); its first repair round stopped with GRT-0013 in the
-  setup repair's buffer removal, and ran again without buffer removal,
-  unfinished at the end of run 26. The revision-2 slice is patched (93
-  cells, proved), routed, repaired, finished and signed off (SIGNOFF PASS, 29
-  checks, recorded, run 26).
-  `make signoff` goes on from the finished stages. The top's first repair
-  round spends most of its time splitting pins over the slew limit, each
-  buffer placed through the legalizer (about 1.3 to 2.6 minutes a buffer
-  for 24 buffers, run 26), and the slice's three repair rounds took 3.3
-  hours (run 25), so the chain from the slice's route to the ECO top's
-  sign-off is longer than one working window of the machine.
+- The levels of this commit were built stage by stage (runs 25 to 27), not
+  by one `make signoff` from an empty build folder. The slice's three repair
+  rounds took 3.3 hours (run 25) and the top's repair round 2,612 s (run
+  27). The top's repair stage holds every routed cell while the resizer adds
+  cells and places slew splits at their load pins (`flow/sjf_top/eco.tcl`);
+  the partitions' repair stage (`flow/eco.tcl`) still places a split at the
+  middle of its load pins' cells.
+- Release 1.0's second to fourth repair rounds of the top
+  (`flow/sjf_top/eco_skew.tcl`, `flow/sjf_top/eco_clock.tcl`,
+  `flow/sjf_top/round_changes.tcl`) are outside the build; their make rules
+  are those of commit 4e53a09. A second round on this commit's top routed
+  8,798 nets again and left hold at FF at +2.2 ps (run 27).
 - Cell counts are above the architecture's estimates at every level (run 02),
   below the locked ceilings.
 - Mutant survivors: the drop-tag, slice-ready and verdict-space survivors
