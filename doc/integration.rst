@@ -18,8 +18,9 @@ slices, so that a build stream of uniform random keys loads one key per cycle
 per slice (run 23).
 The slice of that RTL is signed off (run 25), and so is its revision-2
 slice (run 26). Its top and revision-2 top are repaired, finished and
-streamed to GDS, and pass flat timing at both corners in both modes (run
-27), without a sign-off verdict yet. Every layout figure below is release
+streamed to GDS, and pass flat timing at both corners in both modes; the
+revision-2 top signs off, and the top has no sign-off verdict yet (run
+27). Every layout figure below is release
 1.0's. The reorder partition, whose RTL
 did not change, signs off with the new bench (run 23). The misses listed at the end stay open. Every
 figure below comes with the run that measured it.
@@ -523,7 +524,7 @@ Open misses
      - 90 ps
      - run 12d
    * - all
-     - the top and the revision-2 top of the RTL after release 1.0 have no sign-off verdict
+     - the top of the RTL after release 1.0 has no sign-off verdict
      - SIGNOFF PASS at every level
      - run 27
    * - all

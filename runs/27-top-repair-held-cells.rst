@@ -133,10 +133,15 @@ groups where the views read worse than flat, worst -21.8 ps at
 ``u_slice0/in1_row``. It was run with the base slice only.
 
 Both sign-off runs passed 26 checks, with frozen, rebuilt and antenna not
-applicable, and were in drc when the runs' verdicts were still to come:
-the top's drc took about 2.5 minutes a window on each of its six jobs with
-370 windows to run. The top's run was stopped after 95 windows, so that
-the revision-2 top's could end sooner.
+applicable, before drc: the top's drc took about 2.5 minutes a window on
+each of its six jobs with 370 windows to run. The top's run was stopped
+after 95 windows, so that the revision-2 top's could end sooner. The
+revision-2 top's run (``build/signoff/sjf_top_eco``)::
+
+    SIGNOFF PASS sjf_top_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +10.8 ps, hold +9.4 ps. The run wrote the revision-2 top's figures to
+``runs/signoff.csv``.
 
 What was not done
 -----------------

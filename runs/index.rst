@@ -505,7 +505,7 @@ OCV. Figures before routing are estimates.
    * - 27
      - 4e53a09, 4bf651c, 5308958
      - top, ECO top
-     - top repaired (one round), Vt stage, finished, GDS; own checks pass but views against flat; sign-off runs without a verdict (drc not ended)
+     - top repaired (one round), Vt stage, finished, GDS; own checks pass but views against flat; revision-2 top SIGNOFF PASS (29 checks); the top's sign-off stopped in drc
      - +10.8 (top, flow, final); +6.3 (flat timing)
      - 0
      - +9.4 fast (top, flow and flat)

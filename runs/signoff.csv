@@ -70,19 +70,22 @@ sjf_top,setup_slack_ns,0.028707
 sjf_top,synth_cells,24808
 sjf_top,timed_endpoints,48427
 sjf_top,wire_length_um,290983
-sjf_top_eco,bench_build_keys_per_kcycle,975
-sjf_top_eco,bench_cycles,4580
-sjf_top_eco,bench_rows_per_kcycle,1830
-sjf_top_eco,cell_area_um2,6543.15
+sjf_top_eco,bench_build_keys_per_kcycle,1000
+sjf_top_eco,bench_build_long_idle_cycles,0
+sjf_top_eco,bench_build_long_keys_per_100kcycle,100000
+sjf_top_eco,bench_build_long_keys_per_kcycle,1000
+sjf_top_eco,bench_cycles,4558
+sjf_top_eco,bench_rows_per_kcycle,1847
+sjf_top_eco,cell_area_um2,7695.25
 sjf_top_eco,core_area_um2,179530
 sjf_top_eco,die_area_um2,181696
 sjf_top_eco,excepted_endpoints,546
 sjf_top_eco,exceptions,16
-sjf_top_eco,hold_slack_ns,0.002831
+sjf_top_eco,hold_slack_ns,0.009377
 sjf_top_eco,max_delays_ns,5.909
 sjf_top_eco,period_ns,0.909
-sjf_top_eco,power_mw,437.686
-sjf_top_eco,setup_slack_ns,0.028707
-sjf_top_eco,synth_cells,24808
-sjf_top_eco,timed_endpoints,48427
-sjf_top_eco,wire_length_um,290983
+sjf_top_eco,power_mw,440.66
+sjf_top_eco,setup_slack_ns,0.010779
+sjf_top_eco,synth_cells,30152
+sjf_top_eco,timed_endpoints,58623
+sjf_top_eco,wire_length_um,396270

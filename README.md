@@ -29,7 +29,7 @@ commit's RTL, routed and signed off, is in `runs/slice_final_25.png` (run
 round, before fill, is in `runs/top_eco_27.png` (run 27, `flow/picture.py`
 on a DEF of `build/sjf_top/eco.odb`).
 
-**Status: the design of this commit is not yet signed off at the top. Its RTL adds an insert buffer to each slice and six-entry queues between the slices, so that a build stream loads one key per cycle per slice: 8,000 build beats of random keys pass in 8,000 cycles, against 8,239 in release 1.0 (run 23, `runs/23-insert-buffer.rst`). SIGNOFF PASS, with the figures recorded in `runs/signoff.csv`: the slice, 28 checks, setup +23.2 ps, hold +10.0 ps (run 25, `runs/25-write-back-fences.rst`); the reorder partition, whose RTL did not change, 28 checks, +28.6 ps and +10.2 ps (runs 23 and 25); the revision-2 slice, 29 checks, +16.0 ps and +10.0 ps, 131 cells added or moved against 400 (run 26, `runs/26-reset-feeds-eco-words.rst`). The top and the revision-2 top are repaired, finished and streamed to GDS (run 27, `runs/27-top-repair-held-cells.rst`, flow commit 5308958): one repair round on the routed top and a Vt stage leave +10.8 ps setup at SS and +9.4 ps hold at FF in the flow, with no pin over the slew or capacitance limit. Their sign-off runs had passed 26 checks each, with 3 not applicable, when this commit was made; drc, levels, goals and record had not ended, so neither top has a verdict yet: the top's run was stopped in drc after 95 of 370 windows, so that the revision-2 top's could end sooner. The own checks pass on this commit's finished levels: flat timing at both corners in both modes, with the base and with the revision-2 slice (+6.3 ps setup at SS and +9.4 ps hold at FF in func mode), scan shift (top 9 chains, 52,828 flops), four-state reset and the Vt mix (top 1.85% SLVT); views against flat timing stays a listed miss (148 of 236 port groups over 6 ps, worst +62.7 ps, run 27). The slice's arbiter loop keeps 82.9 ps, below the plan's 90 ps. Release 1.0 (tag `v1.0`, RTL of tag `rtl-freeze`) is the signed-off design before this RTL, and every layout and sign-off figure below that names runs 01 to 22 is its own. No `make signoff` from an empty build folder has run to its end on any commit after `v1.0`: the levels of this commit were built stage by stage in runs 25 to 27, and the longest chain of a rebuild (about 7.5 hours) is longer than one working window of the machine. Outlines fixed.**
+**Status: the design of this commit is not yet signed off at the top. Its RTL adds an insert buffer to each slice and six-entry queues between the slices, so that a build stream loads one key per cycle per slice: 8,000 build beats of random keys pass in 8,000 cycles, against 8,239 in release 1.0 (run 23, `runs/23-insert-buffer.rst`). SIGNOFF PASS, with the figures recorded in `runs/signoff.csv`: the slice, 28 checks, setup +23.2 ps, hold +10.0 ps (run 25, `runs/25-write-back-fences.rst`); the reorder partition, whose RTL did not change, 28 checks, +28.6 ps and +10.2 ps (runs 23 and 25); the revision-2 slice, 29 checks, +16.0 ps and +10.0 ps, 131 cells added or moved against 400 (run 26, `runs/26-reset-feeds-eco-words.rst`). The top and the revision-2 top are repaired, finished and streamed to GDS (run 27, `runs/27-top-repair-held-cells.rst`, flow commit 5308958): one repair round on the routed top and a Vt stage leave +10.8 ps setup at SS and +9.4 ps hold at FF in the flow, with no pin over the slew or capacitance limit. The revision-2 top signs off: SIGNOFF PASS, 29 checks, setup +10.8 ps, hold +9.4 ps, figures recorded (run 27). The top's sign-off run had passed 26 checks, with 3 not applicable, when it was stopped in drc after 95 of 370 windows, so that the revision-2 top's could end sooner; the top has no verdict yet. The own checks pass on this commit's finished levels: flat timing at both corners in both modes, with the base and with the revision-2 slice (+6.3 ps setup at SS and +9.4 ps hold at FF in func mode), scan shift (top 9 chains, 52,828 flops), four-state reset and the Vt mix (top 1.85% SLVT); views against flat timing stays a listed miss (148 of 236 port groups over 6 ps, worst +62.7 ps, run 27). The slice's arbiter loop keeps 82.9 ps, below the plan's 90 ps. Release 1.0 (tag `v1.0`, RTL of tag `rtl-freeze`) is the signed-off design before this RTL, and every layout and sign-off figure below that names runs 01 to 22 is its own. No `make signoff` from an empty build folder has run to its end on any commit after `v1.0`: the levels of this commit were built stage by stage in runs 25 to 27, and the longest chain of a rebuild (about 7.5 hours) is longer than one working window of the machine. Outlines fixed.**
 
 In release 1.0, the top is signed off: SIGNOFF PASS, 29 checks (run 18, flow of commit
 8318fde), setup +28.7 ps and hold +2.8 ps, port skew 33.1 ps against
@@ -125,7 +125,7 @@ timing rests on the kit's typical-only fakeram views, so these are estimates.
 | coverage | 90% of lines and branches at every level | 100% of lines and branches at every level | CI from run 06 |
 | mutants | 26 of 30 and 14 of 20 caught | RTL of this commit: slice 30 of 30 and 18 of 20, top 30 of 30 and 20 of 20, and the reorder partition passes (run 23). Every survivor of the insert buffer, the write-back and the back stores is caught by a bench run; the slice's two left are of the drop-tag and in-ready kinds that `make proofs` proves equivalent at the ports the top reads. Release 1.0: pass at every level and in both revision-2 configurations (runs 18, 19) | CI, 18, 19, 23 |
 | scan shift | every chain flushes and shifts a pattern | final netlists of this commit: slice 8 chains and 9,517 flops, reorder 8 and 1,431, top 9 chains and 52,828 flops (run 27), revision-2 slice 8 chains and 9,518 flops (run 26). Release 1.0: slice 8 chains and 9,558 flops (run 10), reorder 8 and 1,431 (run 11c), top 9 chains and 50,484 flops through the signed-off partitions (run 18), ECO slice 8 chains and 9,559 flops (run 19) | 10, 11c, 18, 19, 26, 27 |
-| sign-off | SIGNOFF PASS at every level, both revisions | RTL of this commit: slice PASS, 28 checks (run 25); reorder PASS, 28 checks (runs 23 and 25); revision-2 slice PASS, 29 checks (run 26); top and revision-2 top: 26 checks passed in each sign-off run and 3 not applicable; drc, levels, goals and record had not ended, no verdict (run 27). Release 1.0: base: slice PASS, 28 checks (run 12e); reorder PASS, 28 checks (run 18); top PASS, 29 checks (run 18); `--release` passes on all three (run 18). Revision 2: slice PASS, 29 checks, and `--release` PASS, 30 checks (run 19); top PASS, 29 checks, and `--release` PASS, 30 checks (run 19). Run 21 rebuilt all of them from an empty build folder, file for file equal, and each gave SIGNOFF PASS again | 12, 18, 19, 21, 23, 25, 26, 27 |
+| sign-off | SIGNOFF PASS at every level, both revisions | RTL of this commit: slice PASS, 28 checks (run 25); reorder PASS, 28 checks (runs 23 and 25); revision-2 slice PASS, 29 checks (run 26); revision-2 top PASS, 29 checks (run 27); top: 26 checks passed and 3 not applicable when its run was stopped in drc, no verdict (run 27). Release 1.0: base: slice PASS, 28 checks (run 12e); reorder PASS, 28 checks (run 18); top PASS, 29 checks (run 18); `--release` passes on all three (run 18). Revision 2: slice PASS, 29 checks, and `--release` PASS, 30 checks (run 19); top PASS, 29 checks, and `--release` PASS, 30 checks (run 19). Run 21 rebuilt all of them from an empty build folder, file for file equal, and each gave SIGNOFF PASS again | 12, 18, 19, 21, 23, 25, 26, 27 |
 
 The runs' commits (all in `runs/index.rst`): 01 6b045c2, 02 and 03
 49da3f4, 06 121c407, 07 25882aa, 08 64674c1, 09 7bc772a (partitions) and
