@@ -90,15 +90,6 @@ module older_first_grant_proof
   assign head1_bank  = head1_entry[E_BANK +: 8];
   assign head1_seq   = head1_entry[E_SEQ +: SEQ_W];
 
-  // INSERT AT LANE 0'S HEAD
-  // A build row with a bank request at lane 0's head means a build beat is in
-  // flight. Ingress takes a probe beat only once no sequence number is in
-  // flight, so lane 1 then holds build rows, and those need no bank. End
-  // markers also carry the build flag, but they need no bank and are left free.
-  always_comb
-    if (head0_valid && head0_build && |head0_bank && head1_valid)
-      assume (head1_bank == '0);
-
   // AGE COMPARE
   // The controls break the wiring around the compare and the arbiter, so that
   // the patched sources are read as they are. WRONG_BIT shifts both numbers

@@ -120,14 +120,11 @@ lanes. The rule property shows that.
 | assumption | why it holds |
 |---|---|
 | reset is asserted in the first cycle | The window valids, `busy`, `lane1_first` and the proof's copies of the last two start unknown, and one reset clears them all. |
-| while lane 0's head is a build row with a bank request, lane 1's head requests no bank | Such a head is an insert, so a build beat is in flight, and ingress takes a probe beat only once no sequence number is in flight. Lane 1 then holds only build rows, and a lane-1 build row needs no bank (`needs_bank` in `sjf_lane_front.sv`). |
 | the kit's clock gate latches its enable while the clock is low | as in the other proofs (`kit_cells.sv`), with the proof in multiclock mode |
 
-End markers also carry the build flag, but they need no bank, so a lane 0
-head that is an end marker is left free by the second assumption. With each
-lane's candidate at its head, the grant needs the second assumption no more:
-the `grant` task also passes without it. With it, no conflict of an insert
-and a probe row is checked, and the slice has none.
+The heads of both lanes are free, so the proof also covers an insert at
+lane 0's head against a probe row at lane 1's, which ingress never lets meet
+in the slice.
 
 The insert buffer's three outputs take no assumption. The properties hold for
 any values of them, including those the buffer never drives, such as
