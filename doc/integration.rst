@@ -9,21 +9,17 @@ the ports is in the interface note (Ansan-SJF interface), the
 micro-architecture in the specification (Ansan-SJF plan), and the derivation
 of every port budget in the constraints note (Timing constraints).
 
-Release 1.0 (tag ``v1.0``) is signed off at every level of both revisions
-(SIGNOFF PASS): the slice in run 12e, the reorder partition and the top in run
-18, and the revision-2 slice and top in run 19. Flat timing across the levels
-passes at both corners in both modes with either slice (runs 18 and 19). The
-RTL after it adds the slices' insert buffer and six-entry queues between the
-slices, so that a build stream of uniform random keys loads one key per cycle
-per slice (run 23).
-The slice of that RTL is signed off (run 25), and so is its revision-2
-slice (run 26). Its top and revision-2 top are repaired, finished and
-streamed to GDS, and pass flat timing at both corners in both modes; the
-revision-2 top signs off, and the top has no sign-off verdict yet (run
-27). Every layout figure below is release
-1.0's. The reorder partition, whose RTL
-did not change, signs off with the new bench (run 23). The misses listed at the end stay open. Every
-figure below comes with the run that measured it.
+The slices hold an insert buffer, and the queues between the slices hold
+six rows, so that a build stream of uniform random keys loads one key per
+cycle per slice (run 23). The slice (run 25), the reorder partition (run
+23), the revision-2 slice (run 26) and the revision-2 top (run 27) are
+signed off (SIGNOFF PASS). The top of the base revision is routed,
+repaired, finished and streamed to GDS, and passes flat timing at both
+corners in both modes (run 27), but it has no sign-off verdict. The clock
+latencies of the top and the IR drop of every level were measured only on
+the layouts of release 1.0 (tag ``v1.0``, runs 09, 11b and 18), and the
+tables below give them with those runs. The misses listed at the end stay
+open. Every figure below comes with the run that measured it.
 
 Levels
 ------
@@ -31,9 +27,8 @@ Levels
 The block is one top, ``sjf_top``, with four copies of one hardened slice and
 one reorder partition. Each slice copy is placed in R0 orientation, west to
 east, and the reorder partition stands at the east end under the north
-channel, its east edge on the core's (from run 17; up to run 15 a 10 um
-strip lay east of it, and the west strip was 10 um instead of 20). The
-outlines were fixed at RTL freeze.
+channel, its east edge on the core's. The outlines were fixed at RTL
+freeze.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +56,8 @@ outlines were fixed at RTL freeze.
 
 The block holds 44 macros. The slice master has no parameter override and no
 instance number, because the ring addresses its nodes by hop count. Every
-level routed to 0 router markers within these layers (runs 05 and 07). The
+level routed to 0 router markers within these layers (the slice in run 25,
+the reorder partition in run 18 and the top in run 27). The
 partition abstracts block every layer that holds a partition shape, so only
 the top's M8 and M9 pass over a partition.
 
@@ -147,9 +143,9 @@ pins on the north edge on M5.
    * - ``s_axis`` row 1 (``s_axis_tdata[319:160]``, ``s_axis_tkeep[39:20]``)
      - west, below the middle of the slices
    * - ``m_axis_tdata[127:0]``, ``m_axis_tkeep[15:0]``, then ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready`` at the north end
-     - east, below the reorder partition (the handshake at the south end up to run 17)
+     - east, below the reorder partition
    * - ``scan_out[7:0]``
-     - east, below the reorder partition, after ``m_axis_*`` (beside it up to run 15)
+     - east, below the reorder partition, after ``m_axis_*``
    * - ``ring_in_*``, ``ring_in_ready``, ``scan_ring_in``
      - north, at the west corner
    * - ``ring_out_*``, ``scan_ring_out``
@@ -196,7 +192,7 @@ The block builds its own ``clk_core`` tree from the pin: a trunk along the
 north channel, a tap above each partition's clock pin, and a pad of buffers
 in front of each tap so that the partitions' port flops and the top's own
 groups meet (specification, Clock trees). The latencies below count from the
-``clk_core`` pin, all at the slow corner.
+``clk_core`` pin, all at the slow corner, on release 1.0's top.
 
 .. list-table::
    :header-rows: 1
@@ -285,30 +281,29 @@ stage.
      - 1, from ``scan_ring_in`` to ``scan_ring_out``, through the top's 473 ring-clock flops
      - run 04
    * - flops on the nine chains of the top
-     - 50,484, with the signed-off partitions
-     - run 18
+     - 52,828, with the partitions
+     - run 27
    * - chains and flops of a slice
-     - 8 chains, 9,558 flops
-     - run 10
+     - 8 chains, 9,517 flops (9,518 in revision 2)
+     - runs 25 and 26
    * - chains and flops of the reorder partition
      - 8 chains, 1,431 flops
-     - runs 07 and 11b
+     - run 27
    * - shift rate
      - 10 ns on both clocks
      - interface note, Test modes
    * - length of the longest chain at the top
-     - 6,255 flops
-     - run 21 (25,069 shift cycles, which the scan-shift bench sets to four times the longest chain plus 49)
+     - 6,549 flops
+     - run 27 (26,245 shift cycles, which the scan-shift bench sets to four times the longest chain plus 49)
 
-A flush and a pattern shift through every chain of the final netlists in
-simulation (the slice in run 10, the reorder partition in run 11b, and the
-top with the signed-off partitions in run 18).
+A flush and a pattern shift pass through every chain of each level's final
+netlist in simulation (run 27, and the revision-2 slice in run 26).
 
 The SDC covers functional and shift mode only. No file constrains a capture
 cycle with ``scan_mode`` at 1 and ``scan_en`` at 0. Note also that OpenSTA
 leaves the registers behind clock gates untimed in shift mode, since no
-rising edge passes a gate whose test enable is held at 1 (2,696 endpoints in
-the first synthesized top, constraints note, Checks). Sign-off times them.
+rising edge passes a gate whose test enable is held at 1 (constraints note,
+Checks). Sign-off times them.
 
 Supply and IR drop
 ------------------
@@ -341,18 +336,18 @@ top 2.5% from the bumps.
    * - ``sjf_slice``
      - 0.5%
      - 0.390% / 0.431%
-     - 94.8 mW
-     - run 09 (drop), run 10 (power, drop unchanged)
+     - 95.1 mW
+     - drop run 09, power run 25
    * - ``sjf_reorder``
      - 0.5%
-     - 0.26% / 0.29% (1.49% / 1.53% in run 09)
-     - 43.24 mW
-     - run 11b
+     - 0.26% / 0.29%
+     - 43.26 mW
+     - drop run 11b, power run 23
    * - ``sjf_top``, from the bumps
      - 2.5%
      - 1.44% / 2.05%
-     - 437.5 mW
-     - run 18
+     - 440.7 mW with the revision-2 slice
+     - drop run 18, power run 27
 
 Hand-off
 --------
@@ -416,8 +411,8 @@ Some of this needs care:
   Flat timing reads every partition copy with its own SPEF.
 
 The top's GDS holds the partitions' layout as it was when the top was
-streamed. The latest routed top is run 18's, streamed with the signed-off
-partitions of runs 12e and 18, which are the ones handed off. The targets
+streamed. The routed top of run 27 was streamed with the slice of run 25
+and the reorder partition of run 23, which are the ones handed off. The targets
 compare the partition GDS and abstracts that the top's stream read with the
 ones they hand off, and stop on any difference.
 ``HANDOFF_ACCEPT_STALE_TOP=1`` hands off anyway and adds ``stale_top.txt``,
@@ -496,14 +491,12 @@ revisions apart by writing 1 to MODE.older_first, with the other MODE fields
 written back unchanged and MODE.clear at 0, and reading MODE back.
 
 The project's targets keep 90 ps of slack on the arbiter loop after routing
-for this change. The signed-off slice has 73.1 ps (run 12d). Revision 2
+for this change. The signed-off slice has 82.9 ps (run 25). Revision 2
 compares the two heads' sequence numbers straight from the window flops and
 uses the result in place of the rotating bit, so the compare runs beside the
-busy-bank terms. Routed into the signed-off slice and repaired, it leaves the
-loop at +61.3 ps, so the change uses 11.8 ps of it (run 19,
-``runs/19-eco-head-compare.rst``). The first design, eight registered age
-flags, used 58.4 ps and missed setup by 448.6 ps in the flags' own next
-state (run 17).
+busy-bank terms. Routed into the signed-off slice and repaired, with the
+patch's own sizing of the loop's cells, it leaves the loop at +146.9 ps
+(run 26).
 
 Open misses
 -----------
@@ -516,15 +509,15 @@ Open misses
      - limit
      - run
    * - ``sjf_top``
-     - the partitions' views read paths into a partition up to 62.7 ps (setup) better than flat timing in the top of the RTL after release 1.0 (run 27), and up to 48.8 ps (setup) and 26.4 ps (hold) in release 1.0's (run 18)
+     - the partitions' views read paths into a partition up to 62.7 ps (setup) better than flat timing, in 148 of 236 port groups over the limit
      - within 6 ps
-     - runs 18, 27
+     - run 27
    * - ``sjf_slice``
-     - arbiter loop slack 73.1 ps
+     - arbiter loop slack 82.9 ps
      - 90 ps
-     - run 12d
-   * - all
-     - the top of the RTL after release 1.0 has no sign-off verdict
+     - run 25
+   * - ``sjf_top``
+     - no sign-off verdict for the base revision
      - SIGNOFF PASS at every level
      - run 27
    * - all
@@ -532,7 +525,7 @@ Open misses
      - the estimates
      - run 23
 
-The thinnest passing figures are hold at FF, +2.8 ps at the top's sign-off
-(run 18) and +0.6 ps in flat timing, or +0.7 ps with the revision-2 slice
-(run 19). The revision-2 slice signs off with setup +11.1 ps and
-hold +10.0 ps at FF (run 19).
+The thinnest passing figures are hold at FF, +9.4 ps at the revision-2 top's
+sign-off and in flat timing with either slice, and setup at SS, +6.3 ps in
+flat timing (run 27). The revision-2 slice signs off with setup +16.0 ps and
+hold +10.0 ps at FF (run 26).
