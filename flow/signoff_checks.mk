@@ -154,12 +154,15 @@ SIGNOFF_AFTER_four-state := views-vs-flat
 SIGNOFF_AFTER_vt-mix-sjf_top := four-state
 SIGNOFF_LOGS := build/signoff/steps
 # The command that runs one step; a test of the order sets it to a stand-in.
-# Each step's make picks the top's partition views itself: make signoff
-# starts before the routed views exist and exports the placed choice, which
-# the top's steps would otherwise inherit (run 21).
-SIGNOFF_STEP_RUN ?= env -u PARTITION_VIEWS $(MAKE) --no-print-directory -j1 VT_MIX_DB=final
+# Every step builds the top on the partitions' routed views. A routed view
+# that is still missing when the top's step starts is built by that step, or
+# stops it, so the top is never built on placed views here while its
+# sign-off reads the routed ones.
+SIGNOFF_STEP_RUN ?= $(MAKE) --no-print-directory -j1 VT_MIX_DB=final PARTITION_VIEWS=final
 
-top-signoff: top-final
+# The sign-off reads every routed view of both partitions, the typical ones
+# too, which the top's build does not need.
+top-signoff: top-final slice-final-views reorder-final-views
 	$(SIGNOFF_RUN) signoff/sjf_top.toml -j 6 --out build/signoff/sjf_top_full
 
 # A step's verdict file is written whatever the step gives; the step's make
@@ -189,3 +192,44 @@ signoff:
 	test $$failed -eq 0
 
 .PHONY: signoff top-signoff
+
+# ORDER OF MAKE SIGNOFF
+# make signoff on a copy of the tracked files, with stand-ins for the layout
+# tools and the sign-off command (tests/cases/signoff_order), over the steps
+# that lead to the top's sign-off. The slice's first routed-view stage fails:
+# once, and the top must then be built on routed views that its own step
+# writes, with every file that its configuration names; always, and the top's
+# build must stop there without a database.
+ORDER_DIR := $(CHECKS_OUT)/signoff_order
+ORDER_TOOLS := $(abspath tests/cases/signoff_order)
+ORDER_STEPS := slice-final slice-final-views reorder-final reorder-final-views \
+  slice-signoff reorder-signoff top-final top-signoff
+
+signoff-order:
+	@failed=0; \
+	for case in once always; do \
+	  tree=$(abspath $(ORDER_DIR))/$$case; \
+	  rm -rf $$tree; mkdir -p $$tree; \
+	  git ls-files | tar -cf - -T - | tar -xf - -C $$tree || exit 1; \
+	  ( cd $$tree && PATH=$(ORDER_TOOLS)/bin:$$PATH SIGNOFF_ORDER_FAIL=$$case SIGNOFF_ORDER_MARK=$$tree/failed \
+	    $(MAKE) --no-print-directory signoff SIGNOFF_STEPS="$(ORDER_STEPS)" SIGNOFF_RUN=$(ORDER_TOOLS)/signoff_run ) \
+	    > $$tree.log 2>&1; \
+	  verdict() { cat $$tree/build/signoff/steps/$$1.verdict 2>/dev/null || echo "NONE $$1"; }; \
+	  echo "signoff-order $$case: $$(verdict slice-final-views), $$(verdict top-final), $$(verdict top-signoff)"; \
+	  if [ $$case = once ]; then \
+	    grep -q '^PASS' $$tree/build/signoff/steps/top-signoff.verdict 2>/dev/null \
+	      || { echo "signoff-order once: the top's sign-off did not pass"; failed=1; }; \
+	    grep -q 'partition_views=final' $$tree/build/sjf_top/floorplan.odb 2>/dev/null \
+	      || { echo "signoff-order once: the top was not built on routed views"; failed=1; }; \
+	    grep -qx 'signoff/sjf_top.toml: missing 0' $$tree/build/signoff/order_runs.txt 2>/dev/null \
+	      || { echo "signoff-order once: the top's sign-off missed a file"; failed=1; }; \
+	  else \
+	    grep -q '^FAIL' $$tree/build/signoff/steps/top-final.verdict 2>/dev/null \
+	      || { echo "signoff-order always: the top's build did not stop"; failed=1; }; \
+	    test ! -e $$tree/build/sjf_top/floorplan.odb \
+	      || { echo "signoff-order always: the top was built without routed views"; failed=1; }; \
+	  fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "signoff-order: PASS"; else echo "signoff-order: FAIL, see $(ORDER_DIR)"; exit 1; fi
+
+.PHONY: signoff-order
