@@ -63,3 +63,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# in_ready of both lanes around resets, at the slice's own ports
+[[extra_bench]]
+top = "sjf_slice_tb"
+files = ["tb/sjf_slice_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]

@@ -88,3 +88,10 @@ reason = "the new mode register joins a leaf of the base's tree"
 figure = "eco_cells_added_or_moved"
 value = "cells_added + cells_moved"
 max = 400
+
+# in_ready of both lanes around resets, at the slice's own ports. The ECO
+# patches leave this bench alone, so it is read from tb/ and needs no copy.
+[[extra_bench]]
+top = "sjf_slice_tb"
+files = ["tb/sjf_slice_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]

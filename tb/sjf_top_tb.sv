@@ -2628,7 +2628,84 @@ module sjf_top_tb;
     send(end_marker(0));
   endtask
 
+  // RESET VALUES
+  function automatic string slice_register(input int address);
+    case (address)
+      MODE:            return "MODE";
+      BLOOM_SEED0:     return "BLOOM_SEED0";
+      BLOOM_SEED1:     return "BLOOM_SEED1";
+      KEYSET_SEED:     return "KEYSET_SEED";
+      ROWS_PROBED:     return "ROWS_PROBED";
+      ROWS_DROPPED:    return "ROWS_DROPPED";
+      CONFLICT_CYCLES: return "CONFLICT_CYCLES";
+      default:         return $sformatf("DISP%0d", address - DISP0);
+    endcase
+  endfunction
+
+  // Every slice register that has a reset value, which is 0 for all of them.
+  task automatic reset_value_addresses(output int addresses [$]);
+    addresses = '{MODE, BLOOM_SEED0, BLOOM_SEED1, KEYSET_SEED, ROWS_PROBED, ROWS_DROPPED, CONFLICT_CYCLES};
+    for (int word = 0; word < 16; word++)
+      addresses.push_back(DISP0 + word);
+  endtask
+
+  // Run with the core quiet and every clear over. STATUS has no reset value and is compared with the model.
+  task automatic check_reset_values(input string after);
+    int addresses [$];
+    int ids [4][$];
+    int id;
+
+    reset_value_addresses(addresses);
+    for (int slice = 0; slice < 4; slice++) begin
+      reg_read(slice + 1, STATUS);
+      foreach (addresses[index]) begin
+        ring_request({1'b0, 1'b0, 3'(slice + 1), 11'(addresses[index]), 32'b0}, 1'b0, 32'b0, 32'b0, 1'b1, id);
+        ids[slice].push_back(id);
+      end
+    end
+    ring_drain(1000);
+
+    for (int slice = 0; slice < 4; slice++) begin
+      foreach (addresses[index]) begin
+        id = ids[slice][index];
+        if (!ring_result.exists(id)) begin
+          fail($sformatf("no answer to the read of slice %0d %s after %s", slice, slice_register(addresses[index]),
+                         after));
+        end else begin
+          if (ring_result[id] != 32'b0)
+            fail($sformatf("slice %0d %s reads %08x after %s, reset value 0", slice,
+                           slice_register(addresses[index]), ring_result[id], after));
+          ring_result.delete(id);
+        end
+      end
+    end
+    $display("reset values of %0d registers in each slice read after %s", addresses.size(), after);
+  endtask
+
+  // MODE keeps its clear bit low, so that no clear is running when the reset comes.
+  task automatic load_nonzero_registers();
+    int addresses [$];
+
+    reset_value_addresses(addresses);
+    for (int slice = 0; slice < 4; slice++) begin
+      foreach (addresses[index]) begin
+        if (addresses[index] == MODE)
+          set_mode(slice, 2'(slice), BLOOM_EN | KEYSET_EN);
+        else
+          reg_write(slice + 1, addresses[index], $urandom() | 32'h0000_0001);
+      end
+    end
+    ring_drain();
+
+    for (int slice = 0; slice < 4; slice++)
+      foreach (addresses[index])
+        reg_read(slice + 1, addresses[index]);
+    ring_drain(1000);
+  endtask
+
   task automatic test_reset();
+    check_reset_values("the power-up reset");
+
     for (int dim = 0; dim < 4; dim++)
       fill_pool(dim, 32);
     set_seeds(1, $urandom(), $urandom(), $urandom());
@@ -2711,6 +2788,21 @@ module sjf_top_tb;
     ring_drain();
     scan_mode_pin = 1'b0;
     $display("ring words %0d out, %0d lost in resets", ring_words_out, ring_words_lost);
+
+    // CORE RESET OVER WRITTEN REGISTERS
+    load_nonzero_registers();
+
+    // The pin falls away from every clock edge, where the port checks could run before the bench has
+    // noted the fall.
+    @(negedge clk_core);
+    #(period_ns / 4.0);
+    rst_core_n = 1'b0;
+    #(CORE_RESET_MIN_NS);
+    rst_core_n = 1'b1;
+    wait (aligned);
+    wait (ring_ready_seen);
+    wait_clears();
+    check_reset_values("a core reset");
   endtask
 
   // A core reset whose pin falls in each core cycle of a ring read's journey, from before the word is

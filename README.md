@@ -123,7 +123,7 @@ timing rests on the kit's typical-only fakeram views, so these are estimates.
 | size | about 118,000 placed cells, 44 macros | RTL of this commit: 193,300 synthesized cells (4 x 38,133 + 10,611 + 30,157), 44 macros (run 23). Release 1.0: 189,400 (4 x 38,495 + 10,607 + 24,813) | 02, 09, 23 |
 | cycle-exact model | every port cycle equal to the model, RTL and netlists | bench passes on the RTL of this commit at every level and on its ECO RTL (run 23); gate simulation passes on release 1.0's final netlists of every level (top run 18) and of the ECO slice (run 19), and on this commit's final slice netlist at sign-off (run 25), its revision-2 slice's (run 26), and its top's and revision-2 top's, 24 of 24 in each sign-off run (run 27) | CI, 12, 18, 19, 23, 25, 26, 27 |
 | coverage | 90% of lines and branches at every level | 100% of lines and branches at every level | CI from run 06 |
-| mutants | 26 of 30 and 14 of 20 caught | RTL of this commit: slice 30 of 30 and 18 of 20, top 30 of 30 and 20 of 20, and the reorder partition passes (run 23). Every survivor of the insert buffer, the write-back and the back stores is caught by a bench run; the slice's two left are of the drop-tag and in-ready kinds that `make proofs` proves equivalent at the ports the top reads. Release 1.0: pass at every level and in both revision-2 configurations (runs 18, 19) | CI, 18, 19, 23 |
+| mutants | 26 of 30 and 14 of 20 caught | RTL of this commit: slice 30 of 30 and 19 of 20, with the slice bench (`tb/sjf_slice_tb.sv`) catching the in-ready survivor at the slice's own ports, in both revisions; top 30 of 30 and 20 of 20 and the reorder partition pass (run 23). Every survivor of the insert buffer, the write-back and the back stores is caught by a bench run; the slice's one left is of the drop-tag kind that `make proofs` proves equivalent at the ports the top reads. Release 1.0: pass at every level and in both revision-2 configurations (runs 18, 19) | CI, 18, 19, 23 |
 | scan shift | every chain flushes and shifts a pattern | final netlists of this commit: slice 8 chains and 9,517 flops, reorder 8 and 1,431, top 9 chains and 52,828 flops (run 27), revision-2 slice 8 chains and 9,518 flops (run 26). Release 1.0: slice 8 chains and 9,558 flops (run 10), reorder 8 and 1,431 (run 11c), top 9 chains and 50,484 flops through the signed-off partitions (run 18), ECO slice 8 chains and 9,559 flops (run 19) | 10, 11c, 18, 19, 26, 27 |
 | sign-off | SIGNOFF PASS at every level, both revisions | RTL of this commit: slice PASS, 28 checks (run 25); reorder PASS, 28 checks (runs 23 and 25); revision-2 slice PASS, 29 checks (run 26); revision-2 top PASS, 29 checks (run 27); top: 26 checks passed and 3 not applicable when its run was stopped in drc, no verdict (run 27). Release 1.0: base: slice PASS, 28 checks (run 12e); reorder PASS, 28 checks (run 18); top PASS, 29 checks (run 18); `--release` passes on all three (run 18). Revision 2: slice PASS, 29 checks, and `--release` PASS, 30 checks (run 19); top PASS, 29 checks, and `--release` PASS, 30 checks (run 19). Run 21 rebuilt all of them from an empty build folder, file for file equal, and each gave SIGNOFF PASS again | 12, 18, 19, 21, 23, 25, 26, 27 |
 
@@ -224,8 +224,9 @@ Details in `runs/18-bar-landings-ring-leaves-skew.rst`,
   below the locked ceilings.
 - Mutant survivors: the drop-tag, slice-ready and verdict-space survivors
   are proved equivalent at the ports the top reads (`make proofs`, part of
-  `make check`); the status-table window hit and the test-mode read side are
-  caught by the filter and reset runs. Under heavy machine load the
+  `make check`), and the slice-ready one is also caught by the slice bench
+  at the slice's own ports; the status-table window hit and the test-mode
+  read side are caught by the filter and reset runs. Under heavy machine load the
   sign-off's own proof of a survivor can stay undecided, which leaves it a
   survivor in that run.
 - The corner loading (`flow/load_corners.tcl`), the chain walk
@@ -260,7 +261,7 @@ Each check that the project writes was seen to fail once on a bad input.
 
 | check | holds | seen to fail on |
 |---|---|---|
-| testbench (`tb/`) | every core-clock port equal to the model each cycle, ring words by content and order, resets, ring latency across a test-mode ring reset | a flipped slot bit, a dropped beat, a ready high in reset, corrupted ring data, a missing key-set file (planted in a stand-in top); release 1.0's RTL in `build_long` (239 cycles without a transfer, run 23); the mutants |
+| testbench (`tb/`) | every core-clock port equal to the model each cycle, ring words by content and order, resets, ring latency across a test-mode ring reset, every slice register's reset value after the power-up reset and after a core reset over written values; at the slice's own ports (`tb/sjf_slice_tb.sv`, a sign-off extra bench of both slice revisions), both lanes' in_ready low after every reset cycle until the clear ends and high at cycle 65 | a flipped slot bit, a dropped beat, a ready high in reset, corrupted ring data, a missing key-set file (planted in a stand-in top); release 1.0's RTL in `build_long` (239 cycles without a transfer, run 23); the displacement words reset to all ones, a counter without its reset, the lane front's in_ready without its reset (slice bench); the mutants |
 | equivalence proofs (`proofs/`) | mutant survivors equal to the RTL at the ports the top reads, under stated assumptions | a control mutant per proof in every run, a survivor replaced by a control, an assumption left out, a time-out |
 | model assertions | at most 256 in flight, no queue overflow, each sequence number retired once | broken copies of the model |
 | flow checks through global placement | no unconstrained endpoint, no constraint that matches nothing, legal macros, every supply pin connected | the real SDC before the scan-enable fix (9,587 endpoints), a misspelled port, a macro off its tracks and one overlapping |
@@ -287,7 +288,7 @@ Each check that the project writes was seen to fail once on a bad input.
 | `doc/` | the plan (specification with floorplan, clocking and derivations), the interface note, the design review, the constraints note |
 | `rtl/` | SystemVerilog, one module per file: `common/` (package, queues, SRAM, clock-gate and synchronizer wrappers), `slice/`, `reorder/`, `top/` |
 | `model/` | the cycle-exact reference model (SystemVerilog, used by the testbench), the hash and key-set tools and the queue model (Python), behavioural models of the three SRAM macros |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench and the slice's reset bench |
 | `tests/` | test inputs the project writes (`cases/`) and the four-state reset bench |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with per-level settings and floorplans |
