@@ -123,7 +123,7 @@ timing rests on the kit's typical-only fakeram views, so these are estimates.
 | size | about 118,000 placed cells, 44 macros | RTL of this commit: 193,300 synthesized cells (4 x 38,133 + 10,611 + 30,157), 44 macros (run 23). Release 1.0: 189,400 (4 x 38,495 + 10,607 + 24,813) | 02, 09, 23 |
 | cycle-exact model | every port cycle equal to the model, RTL and netlists | bench passes on the RTL of this commit at every level and on its ECO RTL (run 23); gate simulation passes on release 1.0's final netlists of every level (top run 18) and of the ECO slice (run 19), and on this commit's final slice netlist at sign-off (run 25), its revision-2 slice's (run 26), and its top's and revision-2 top's, 24 of 24 in each sign-off run (run 27) | CI, 12, 18, 19, 23, 25, 26, 27 |
 | coverage | 90% of lines and branches at every level | 100% of lines and branches at every level | CI from run 06 |
-| mutants | 26 of 30 and 14 of 20 caught | RTL of this commit: slice 30 of 30 and 19 of 20, with the slice bench (`tb/sjf_slice_tb.sv`) catching the in-ready survivor at the slice's own ports, in both revisions; top 30 of 30 and 20 of 20 and the reorder partition pass (run 23). Every survivor of the insert buffer, the write-back and the back stores is caught by a bench run; the slice's one left is of the drop-tag kind that `make proofs` proves equivalent at the ports the top reads. Release 1.0: pass at every level and in both revision-2 configurations (runs 18, 19) | CI, 18, 19, 23 |
+| mutants | 26 of 30 and 14 of 20 caught | RTL of this commit: slice 30 of 30 and 19 of 20, with the slice bench (`tb/sjf_slice_tb.sv`) catching the in-ready survivor at the slice's own ports, in both revisions; the reorder partition passes (run 23). Top: 30 of 30 and 20 of 20 in run 23, 30 of 30 and 19 of 20 in `make check` on commit bc53829, whose longer reset run moves the later resets to other cycles, so that survivor 99 (`sjf_lane_verdict.sv:166`, the space copy loaded with 1 in reset, in `u_slice3`) is no longer caught by chance. Every survivor of the insert buffer, the write-back and the back stores is caught by a bench run; the slice's one left (103) and the top's 99 are of the drop-tag and space-copy kinds that `make proofs` proves equivalent at the ports the top reads. Release 1.0: pass at every level and in both revision-2 configurations (runs 18, 19) | CI, 18, 19, 23 |
 | scan shift | every chain flushes and shifts a pattern | final netlists of this commit: slice 8 chains and 9,517 flops, reorder 8 and 1,431, top 9 chains and 52,828 flops (run 27), revision-2 slice 8 chains and 9,518 flops (run 26). Release 1.0: slice 8 chains and 9,558 flops (run 10), reorder 8 and 1,431 (run 11c), top 9 chains and 50,484 flops through the signed-off partitions (run 18), ECO slice 8 chains and 9,559 flops (run 19) | 10, 11c, 18, 19, 26, 27 |
 | sign-off | SIGNOFF PASS at every level, both revisions | RTL of this commit: slice PASS, 28 checks (run 25); reorder PASS, 28 checks (runs 23 and 25); revision-2 slice PASS, 29 checks (run 26); revision-2 top PASS, 29 checks (run 27); top: 26 checks passed and 3 not applicable when its run was stopped in drc, no verdict (run 27). Release 1.0: base: slice PASS, 28 checks (run 12e); reorder PASS, 28 checks (run 18); top PASS, 29 checks (run 18); `--release` passes on all three (run 18). Revision 2: slice PASS, 29 checks, and `--release` PASS, 30 checks (run 19); top PASS, 29 checks, and `--release` PASS, 30 checks (run 19). Run 21 rebuilt all of them from an empty build folder, file for file equal, and each gave SIGNOFF PASS again | 12, 18, 19, 21, 23, 25, 26, 27 |
 
