@@ -60,21 +60,21 @@ build/$(2)/route.odb: build/$(2)/stamps/route.sha256
 
 # REPAIR ON THE ROUTED DATABASE
 build/$(2)/stamps/eco.sha256: build/$(2)/route.odb FORCE
-	$$(call stamp,$$@,build/$(2)/route.odb flow/extract.tcl flow/eco.tcl $$(BACKEND_$(2)),$$(BACKEND_RUN_$(2)))
+	$$(call stamp,$$@,build/$(2)/route.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl $$(BACKEND_$(2)),$$(BACKEND_RUN_$(2)))
 
 build/$(2)/eco.odb: build/$(2)/stamps/eco.sha256
 	$$(call run_stage,$(2),extract,EXTRACT_INPUT=route $(call openroad_for,$(2)) flow/extract.tcl)
 	$$(call run_stage,$(2),eco,ECO_ROUND=1 SDC_FILE=$$(SDC_$(2)) $(call openroad_for,$(2)) flow/eco.tcl)
 
 build/$(2)/stamps/eco2.sha256: build/$(2)/eco.odb FORCE
-	$$(call stamp,$$@,build/$(2)/eco.odb flow/extract.tcl flow/eco.tcl $$(BACKEND_$(2)),$$(BACKEND_RUN_$(2)))
+	$$(call stamp,$$@,build/$(2)/eco.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl $$(BACKEND_$(2)),$$(BACKEND_RUN_$(2)))
 
 build/$(2)/eco2.odb: build/$(2)/stamps/eco2.sha256
 	$$(call run_stage,$(2),extract2,EXTRACT_INPUT=eco $(call openroad_for,$(2)) flow/extract.tcl)
 	$$(call run_stage,$(2),eco2,ECO_ROUND=2 SDC_FILE=$$(SDC_$(2)) $(call openroad_for,$(2)) flow/eco.tcl)
 
 build/$(2)/stamps/eco3.sha256: build/$(2)/eco2.odb FORCE
-	$$(call stamp,$$@,build/$(2)/eco2.odb flow/extract.tcl flow/eco.tcl $$(BACKEND_$(2)),$$(BACKEND_RUN_$(2)))
+	$$(call stamp,$$@,build/$(2)/eco2.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl $$(BACKEND_$(2)),$$(BACKEND_RUN_$(2)))
 
 build/$(2)/eco3.odb: build/$(2)/stamps/eco3.sha256
 	$$(call run_stage,$(2),extract3,EXTRACT_INPUT=eco2 $(call openroad_for,$(2)) flow/extract.tcl)

@@ -83,7 +83,7 @@ $(ECO_SLICE)/route.odb: $(ECO_SLICE)/stamps/route.sha256
 # The routed ECO therefore gets one round of the base's own repair stage on
 # its extracted parasitics (flow/eco_repair.tcl).
 $(ECO_SLICE)/stamps/repair.sha256: $(ECO_SLICE)/route.odb FORCE
-	$(call stamp,$@,$(ECO_SLICE)/route.odb flow/extract.tcl flow/eco_repair.tcl flow/eco.tcl $(ECO_FLOW), \
+	$(call stamp,$@,$(ECO_SLICE)/route.odb flow/extract.tcl flow/eco_repair.tcl flow/eco.tcl flow/eco_route.tcl $(ECO_FLOW), \
 	  threads $(ECO_THREADS) scan_free $(SJF_SCAN_FREE))
 
 $(ECO_SLICE)/eco.odb: $(ECO_SLICE)/stamps/repair.sha256

@@ -151,6 +151,8 @@ global_route -end_incremental -congestion_report_file $reports/${output}_congest
 global_connect
 
 # DETAILED ROUTE
+# Retried on pins without access points (flow/eco_route.tcl).
+source flow/eco_route.tcl
 set route_args {}
 if {[info exists route_last_iteration]} {
   lappend route_args -droute_end_iter $route_last_iteration

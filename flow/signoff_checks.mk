@@ -118,7 +118,9 @@ views-vs-flat:
 # outside CI. Every step runs, and the summary lists each one.
 # Each step starts as soon as the steps it needs have a verdict, so that the
 # top's build does not wait for the ECO slice, nor the ECO chain for the top.
-# A step runs after a failed step too, so that every step has a verdict.
+# A step whose needed steps did not all pass is not run: its verdict is FAIL
+# and its log names them, so that every step has a verdict, and no later step
+# builds a failed step's files again beside another one.
 # SIGNOFF_AFTER_step lists what a step needs. Steps that would write one
 # folder, or that load much memory together, are put in line: the own checks
 # wait for the ECO slice's repair round (24 GB), the ECO checks run in turn
@@ -154,10 +156,8 @@ SIGNOFF_AFTER_four-state := views-vs-flat
 SIGNOFF_AFTER_vt-mix-sjf_top := four-state
 SIGNOFF_LOGS := build/signoff/steps
 # The command that runs one step; a test of the order sets it to a stand-in.
-# Every step builds the top on the partitions' routed views. A routed view
-# that is still missing when the top's step starts is built by that step, or
-# stops it, so the top is never built on placed views here while its
-# sign-off reads the routed ones.
+# Every step builds the top on the partitions' routed views, so the top is
+# never built on placed views here while its sign-off reads the routed ones.
 SIGNOFF_STEP_RUN ?= $(MAKE) --no-print-directory -j1 VT_MIX_DB=final PARTITION_VIEWS=final
 
 # The sign-off reads every routed view of both partitions, the typical ones
@@ -171,8 +171,13 @@ $(foreach step,$(SIGNOFF_STEPS),$(eval $(SIGNOFF_LOGS)/$(step).verdict: \
   $(foreach after,$(SIGNOFF_AFTER_$(step)),$(SIGNOFF_LOGS)/$(after).verdict)))
 
 $(SIGNOFF_LOGS)/%.verdict:
-	@echo "$$(date +%H:%M:%S) start $*"
-	@if $(SIGNOFF_STEP_RUN) $* > $(SIGNOFF_LOGS)/$*.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	@unmet=$$(for after in $^; do grep -q '^PASS' $$after || basename $$after .verdict; done); \
+	  if [ -n "$$unmet" ]; then \
+	    echo "not run, since these steps did not pass: "$$unmet > $(SIGNOFF_LOGS)/$*.log; verdict=FAIL; \
+	  else \
+	    echo "$$(date +%H:%M:%S) start $*"; \
+	    if $(SIGNOFF_STEP_RUN) $* > $(SIGNOFF_LOGS)/$*.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  fi; \
 	  echo "$$verdict $*" > $@; \
 	  echo "$$(date +%H:%M:%S) $$verdict $*"
 

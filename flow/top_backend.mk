@@ -39,9 +39,9 @@ build/sjf_top/route.odb: build/sjf_top/stamps/route.sha256
 	$(call run_stage,sjf_top,route,$(TOP_STAGE) flow/sjf_top/detail_route.tcl)
 
 # REPAIR ON THE ROUTED DATABASE
-# The partitions' repair stage, with the top's detailed route retried on
-# pins without access points (flow/sjf_top/eco.tcl).
-TOP_ECO := flow/extract.tcl flow/eco.tcl flow/sjf_top/eco.tcl
+# The partitions' repair stage, with the top's own changes
+# (flow/sjf_top/eco.tcl).
+TOP_ECO := flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/sjf_top/eco.tcl
 
 build/sjf_top/stamps/eco.sha256: build/sjf_top/route.odb FORCE
 	$(call stamp,$@,build/sjf_top/route.odb $(TOP_ECO) $(TOP_BACKEND),$(TOP_RUN))
