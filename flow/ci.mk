@@ -33,7 +33,7 @@ ci-eco-proofs:
 	$(MAKE) --no-print-directory eco-equiv-off eco-older-first-grant ECO_DIR=$(CI_OUT)/eco
 
 # Each group runs its steps in order, and the groups run side by side.
-CI_GROUPS := "ci-lock ci-hash signoff-order" \
+CI_GROUPS := "ci-lock ci-hash signoff-order route-retry" \
              "ci-function-sjf_top" \
              "ci-function-sjf_slice" \
              "ci-function-sjf_reorder" \

@@ -201,14 +201,19 @@ signoff:
 # ORDER OF MAKE SIGNOFF
 # make signoff on a copy of the tracked files, with stand-ins for the layout
 # tools and the sign-off command (tests/cases/signoff_order), over the steps
-# that lead to the top's sign-off. The slice's first routed-view stage fails:
-# once, and the top must then be built on routed views that its own step
-# writes, with every file that its configuration names; always, and the top's
-# build must stop there without a database.
+# that lead to the top's sign-off. The slice's first repair round fails once
+# or always. Its failure must stop every step after it, the top's build
+# included, with no stage run twice at once in one folder; after a single
+# failure, make signoff again in the same folder must build the top on the
+# routed views and pass the top's sign-off with every file that its
+# configuration names.
 ORDER_DIR := $(CHECKS_OUT)/signoff_order
 ORDER_TOOLS := $(abspath tests/cases/signoff_order)
 ORDER_STEPS := slice-final slice-final-views reorder-final reorder-final-views \
   slice-signoff reorder-signoff top-final top-signoff
+ORDER_MAKE = ( cd $$tree && PATH=$(ORDER_TOOLS)/bin:$$PATH SIGNOFF_ORDER_FAIL=$$case \
+  SIGNOFF_ORDER_MARK=$$tree/failed $(MAKE) --no-print-directory signoff SIGNOFF_STEPS="$(ORDER_STEPS)" \
+  SIGNOFF_RUN=$(ORDER_TOOLS)/signoff_run )
 
 signoff-order:
 	@failed=0; \
@@ -216,25 +221,39 @@ signoff-order:
 	  tree=$(abspath $(ORDER_DIR))/$$case; \
 	  rm -rf $$tree; mkdir -p $$tree; \
 	  git ls-files | tar -cf - -T - | tar -xf - -C $$tree || exit 1; \
-	  ( cd $$tree && PATH=$(ORDER_TOOLS)/bin:$$PATH SIGNOFF_ORDER_FAIL=$$case SIGNOFF_ORDER_MARK=$$tree/failed \
-	    $(MAKE) --no-print-directory signoff SIGNOFF_STEPS="$(ORDER_STEPS)" SIGNOFF_RUN=$(ORDER_TOOLS)/signoff_run ) \
-	    > $$tree.log 2>&1; \
 	  verdict() { cat $$tree/build/signoff/steps/$$1.verdict 2>/dev/null || echo "NONE $$1"; }; \
-	  echo "signoff-order $$case: $$(verdict slice-final-views), $$(verdict top-final), $$(verdict top-signoff)"; \
+	  $(ORDER_MAKE) > $$tree.first.log 2>&1; \
+	  echo "signoff-order $$case, first run: $$(verdict slice-final), $$(verdict slice-final-views), $$(verdict top-final), $$(verdict top-signoff)"; \
+	  grep -q '^FAIL' $$tree/build/signoff/steps/slice-final.verdict 2>/dev/null \
+	    || { echo "signoff-order $$case: the slice's failed round gave no failed step"; failed=1; }; \
+	  for step in slice-final-views slice-signoff top-final top-signoff; do \
+	    grep -q '^not run' $$tree/build/signoff/steps/$$step.log 2>/dev/null \
+	      || { echo "signoff-order $$case: $$step ran after the slice's failed round"; failed=1; }; \
+	  done; \
+	  test ! -e $$tree/build/sjf_top/floorplan.odb \
+	    || { echo "signoff-order $$case: the top was built after the slice's failed round"; failed=1; }; \
 	  if [ $$case = once ]; then \
+	    $(ORDER_MAKE) > $$tree.again.log 2>&1; \
+	    echo "signoff-order $$case, run again: $$(verdict slice-final), $$(verdict top-final), $$(verdict top-signoff)"; \
 	    grep -q '^PASS' $$tree/build/signoff/steps/top-signoff.verdict 2>/dev/null \
-	      || { echo "signoff-order once: the top's sign-off did not pass"; failed=1; }; \
+	      || { echo "signoff-order $$case: the top's sign-off did not pass when run again"; failed=1; }; \
 	    grep -q 'partition_views=final' $$tree/build/sjf_top/floorplan.odb 2>/dev/null \
-	      || { echo "signoff-order once: the top was not built on routed views"; failed=1; }; \
+	      || { echo "signoff-order $$case: the top was not built on routed views"; failed=1; }; \
 	    grep -qx 'signoff/sjf_top.toml: missing 0' $$tree/build/signoff/order_runs.txt 2>/dev/null \
-	      || { echo "signoff-order once: the top's sign-off missed a file"; failed=1; }; \
-	  else \
-	    grep -q '^FAIL' $$tree/build/signoff/steps/top-final.verdict 2>/dev/null \
-	      || { echo "signoff-order always: the top's build did not stop"; failed=1; }; \
-	    test ! -e $$tree/build/sjf_top/floorplan.odb \
-	      || { echo "signoff-order always: the top was built without routed views"; failed=1; }; \
+	      || { echo "signoff-order $$case: the top's sign-off missed a file"; failed=1; }; \
+	  fi; \
+	  if [ -e $$tree/failed.clash ]; then \
+	    echo "signoff-order $$case: stages run twice at once:"; cat $$tree/failed.clash; failed=1; \
 	  fi; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "signoff-order: PASS"; else echo "signoff-order: FAIL, see $(ORDER_DIR)"; exit 1; fi
 
 .PHONY: signoff-order
+
+# RETRY OF THE REPAIR ROUNDS' DETAILED ROUTE
+# flow/eco_route.tcl on a three-cell layout, with a stand-in for the router
+# that stops on pins without access points (tests/cases/route_retry).
+route-retry:
+	FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -threads 1 tests/cases/route_retry/check.tcl
+
+.PHONY: route-retry
