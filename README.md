@@ -167,15 +167,20 @@ Details in `runs/18-bar-landings-ring-leaves-skew.rst`,
 - Slice: the arbiter loop keeps 73.1 ps against the plan's 90 ps reserve
   in release 1.0 (run 12d), and revision 2 takes 11.8 ps of it (run 19). The
   signed-off slice of this commit keeps 82.9 ps (run 25).
-- A `make signoff` of commit c69e2bf from a clean checkout, on two other
-  machines, built the top on the placed partition views because the
-  slice's routed views were missing when the top's step started, and the
-  top's sign-off then failed on every check that reads them. Every step now
-  builds the top on the routed views only (`make signoff-order` shows the
-  old and new behaviour with stand-in tools). Why the slice's routed views
-  were missing there was not found: the make rules with stand-in tools and
-  no injected fault write them, and the `make signoff` from an empty build
-  folder started on this machine did not reach them.
+- The slice's routed views were missing in `make signoff` because the
+  slice's first repair round stopped in its detailed route with DRT-1231,
+  on the scan enable pin of a flop whose net the round had not touched
+  (run 28, at c69e2bf from an empty build folder). Its later steps then
+  built the top on the placed views, the pattern of the reported runs of
+  c69e2bf on two other machines, whose logs were not seen here.
+  Every repair round now retries its route on such stops
+  (`flow/eco_route.tcl`, `make route-retry`), and `make signoff` runs no
+  step after a failed one (`make signoff-order`). The slice rebuilt in run
+  28 from the RTL and slice flow of run 25 differs from run 25's from
+  global placement on (627 placer iterations against 542; at global route
+  +2.8 ps setup at SS and +1.8 ps hold at FF against +10.6 and +7.3;
+  624,275 vias against 646,641). The cause was not found: the layout
+  stages were equal at a fixed thread count in runs 21 and 22.
 - The base top's record check is listed in `signoff/pending`:
   `runs/signoff.csv` holds release 1.0's top figures until the base top's
   sign-off of this RTL runs to its end with `--record`.
@@ -278,7 +283,8 @@ Each check that the project writes was seen to fail once on a bad input.
 | `scripts/bump_sources.tcl` | writes the top's bump feed points from its grid (`signoff/sjf_top.bumps.toml`) | a database with no supply grid |
 | `scripts/pin_density_map.tcl` | a report with no verdict: signal pins per um2 in 5 um bins of a placed database, the bins of 20 and more, and the banks' write-data drivers and read-data loads in them (run 24) | a missing database |
 | `scripts/marker_map.py` | a report with no verdict: the detailed route's markers (its `-output_drc` report) in 5 um bins and by layer (run 24) | a missing report, a report without a marker, a marker line that does not parse |
-| `make signoff-order` (`tests/cases/signoff_order`) | `make signoff` over the steps up to the top's sign-off, with stand-ins for the layout tools and the sign-off command and the slice's first routed-view stage failing: once, the top is built on routed views and its sign-off finds every file; always, the top's build stops without a database | the step command of commit c69e2bf (the top built on placed views in both cases, and the slice's routed views missing at its sign-off) |
+| `make signoff-order` (`tests/cases/signoff_order`) | `make signoff` over the steps up to the top's sign-off, with stand-ins for the layout tools and the sign-off command and the slice's first repair round failing: once or always, no step after it runs, the top is not built and no stage runs twice at once in one folder; after one failure, `make signoff` again in the same folder builds the top on routed views and its sign-off finds every file | the step rule of commit a79350b (steps ran after the failed round, the top was built, and the slice's round ran twice at once) |
+| `make route-retry` (`tests/cases/route_retry`) | the repair rounds' detailed route (`flow/eco_route.tcl`, sourced by `flow/eco.tcl` ahead of its route) on a three-cell layout with a stand-in router: a stop on a pin without access point (DRT-1231) takes only that pin's net off and routes again, another error ends the route, nine stops end it | `flow/eco.tcl` of commit a17363c (no retry); the retry without its wire removal |
 | `make handoff`, `make handoff-eco` (`flow/handoff.mk`) | every hand-off file of a revision present and copied unchanged, with its sha256 in a manifest, and the top's GDS streamed with the partition GDS and abstracts handed off beside it | an empty build folder (all 17 build files named), a build folder without one timing view, the ECO revision with no slice files, a top GDS stamp without the slice GDS and one newer than the GDS, a build folder whose top GDS merged older partition GDS and abstracts, a file that grew while it was copied |
 
 ## Layout of the repository
@@ -314,8 +320,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. No kit file is copied into the repository
 | `make slice-final`, `make reorder-final`, `make top-final` | scan chains, clock tree, routing and GDS of a level |
 | `make slice-final-views`, `make reorder-final-views` | the abstract and the slow, typical and fast timing views of a routed partition, one corner a session |
 | `make sjf_slice-final-picture` (and `sjf_reorder`, `sjf_top`) | the layout picture of a finished level from its final DEF |
-| `make signoff` | every level to GDS, the sign-off command on each, both revisions and the own checks; each step starts once the steps it needs have a verdict, and every step gets one (`build/signoff/steps/`) |
+| `make signoff` | every level to GDS, the sign-off command on each, both revisions and the own checks; each step starts once the steps it needs have passed, a step after a failed one is not run and fails, and every step gets a verdict (`build/signoff/steps/`) |
 | `make signoff-order` | the order of `make signoff` with stand-in tools, in `build/checks/signoff_order` (part of `make check`) |
+| `make route-retry` | the repair rounds' route retry on a three-cell layout (part of `make check`) |
 | `make scan-shift`, `make flat-timing` | the scan shift simulation and flat timing across the levels |
 | `make four-state` | the four-state reset simulation in Icarus |
 | `make proofs` | the equivalence proofs of mutant survivors |
