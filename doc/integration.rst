@@ -18,8 +18,12 @@ repaired, finished and streamed to GDS, and passes flat timing at both
 corners in both modes (run 27), but it has no sign-off verdict. The clock
 latencies of the top and the IR drop of every level were measured only on
 the layouts of release 1.0 (tag ``v1.0``, runs 09, 11b and 18), and the
-tables below give them with those runs. The misses listed at the end stay
-open. Every figure below comes with the run that measured it.
+tables below give them with those runs. A rebuild of every level from an
+empty build folder (run 28) has signed off the reorder partition again with
+the same figures; its slice and top are not finished, and until they are,
+the slice and top figures below are those of runs 25 to 27. The misses
+listed at the end stay open. Every figure below comes with the run that
+measured it.
 
 Levels
 ------

@@ -513,3 +513,14 @@ OCV. Figures before routing are estimates.
      - repair round's route clean after 6 passes (416 nets)
      - as run 25
      - slew splits at their load pins and routed cells held while the resizer adds cells: round 1 routes 416 nets in place of 2,318, -58.1 to +1.6 ps, where run 26's round ended at -117.8 ps with 110 markers; rounds 2 to 4 leave the build; a Vt stage (8 SLVT swaps) takes flat timing from -3.0 to +6.3 ps (run 27 record)
+   * - 28
+     - c69e2bf, 3ae3b0c
+     - all (make signoff from an empty build folder)
+     - reorder partition SIGNOFF PASS (28 checks, figures unchanged); slice in repair round 2
+     - +8.4 (slice, after repair round 1)
+     - 0
+     - +8.1 fast (slice, after repair round 1)
+     - none at global route
+     - slice route clean in 10,554 s; repair round 1 ended with 801 markers after two route retries
+     - 59% routed slice
+     - the slice's first repair round stopped on DRT-1231, so its routed views were never written; every repair round now retries its route, and make signoff runs no step after a failed one (run 28 record)
