@@ -129,10 +129,18 @@ database. It added 32 cells, chose 78 nets to route again (its design
 repair stopped on RSZ-0074, as the round allows), and its route read 389
 markers after its first pass.
 
+Round 2's route read 389 and 175 markers after its first two passes,
+stopped on DRT-1231 (scan input of ``g_front[0].u_front.s2_row[206]``, net
+``_09707_``), and the retried route read 564, 350, 344, then 175 in each of
+its last 63 passes. The round ended at 02:15 with 175 markers (166 metal
+spacing) and::
+
+    [INFO FLW-0071] ECO2 sjf_slice: slow setup 11.0 / 0.0, hold 24.8 / 0.0; fast setup 74.0 / 0.0, hold 9.7 / 0.0
+
 State when this record was written
 ----------------------------------
 
-At 01:00 on 2026-12-31 round 2 of the slice was routing. Nothing after the
+At 02:20 on 2026-12-31 round 3 of the slice had started. Nothing after the
 slice's repair rounds has run in this attempt: the slice's finish, views
 and sign-off, the top's build and sign-off, revision 2 and the own checks.
 ``make signoff`` in the same build folder goes on from the stamps.

@@ -516,11 +516,11 @@ OCV. Figures before routing are estimates.
    * - 28
      - c69e2bf, 3ae3b0c
      - all (make signoff from an empty build folder)
-     - reorder partition SIGNOFF PASS (28 checks, figures unchanged); slice in repair round 2
-     - +8.4 (slice, after repair round 1)
+     - reorder partition SIGNOFF PASS (28 checks, figures unchanged); slice in repair round 3
+     - +11.0 (slice, after repair round 2)
      - 0
-     - +8.1 fast (slice, after repair round 1)
+     - +9.7 fast (slice, after repair round 2)
      - none at global route
-     - slice route clean in 10,554 s; repair round 1 ended with 801 markers after two route retries
+     - slice route clean in 10,554 s; repair rounds 1 and 2 ended with 801 and 175 markers after route retries
      - 59% routed slice
      - the slice's first repair round stopped on DRT-1231, so its routed views were never written; every repair round now retries its route, and make signoff runs no step after a failed one (run 28 record)

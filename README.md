@@ -29,7 +29,7 @@ commit's RTL, routed and signed off, is in `runs/slice_final_25.png` (run
 round, before fill, is in `runs/top_eco_27.png` (run 27, `flow/picture.py`
 on a DEF of `build/sjf_top/eco.odb`).
 
-**Status: the design of this commit is not yet signed off at the top. Its RTL adds an insert buffer to each slice and six-entry queues between the slices, so that a build stream loads one key per cycle per slice: 8,000 build beats of random keys pass in 8,000 cycles, against 8,239 in release 1.0 (run 23, `runs/23-insert-buffer.rst`). SIGNOFF PASS, with the figures recorded in `runs/signoff.csv`: the slice, 28 checks, setup +23.2 ps, hold +10.0 ps (run 25, `runs/25-write-back-fences.rst`); the reorder partition, whose RTL did not change, 28 checks, +28.6 ps and +10.2 ps (runs 23 and 25); the revision-2 slice, 29 checks, +16.0 ps and +10.0 ps, 131 cells added or moved against 400 (run 26, `runs/26-reset-feeds-eco-words.rst`). The top and the revision-2 top are repaired, finished and streamed to GDS (run 27, `runs/27-top-repair-held-cells.rst`, flow commit 5308958): one repair round on the routed top and a Vt stage leave +10.8 ps setup at SS and +9.4 ps hold at FF in the flow, with no pin over the slew or capacitance limit. The revision-2 top signs off: SIGNOFF PASS, 29 checks, setup +10.8 ps, hold +9.4 ps, figures recorded (run 27). The top's sign-off run had passed 26 checks, with 3 not applicable, when it was stopped in drc after 95 of 370 windows, so that the revision-2 top's could end sooner; the top has no verdict yet. The own checks pass on this commit's finished levels: flat timing at both corners in both modes, with the base and with the revision-2 slice (+6.3 ps setup at SS and +9.4 ps hold at FF in func mode), scan shift (top 9 chains, 52,828 flops), four-state reset and the Vt mix (top 1.85% SLVT); views against flat timing stays a listed miss (148 of 236 port groups over 6 ps, worst +62.7 ps, run 27). The slice's arbiter loop keeps 82.9 ps, below the plan's 90 ps. Release 1.0 (tag `v1.0`, RTL of tag `rtl-freeze`) is the signed-off design before this RTL, and every layout and sign-off figure below that names runs 01 to 22 is its own. No `make signoff` from an empty build folder has run to its end on any commit after `v1.0`: the levels of this commit were built stage by stage in runs 25 to 27. Run 28 (`runs/28-repair-route-retry.rst`) is such a `make signoff`, started at c69e2bf and resumed at 3ae3b0c with `--record`, whose build folder the next resumption goes on from: the reorder partition signs off again (SIGNOFF PASS, 28 checks, the same figures); the slice, rebuilt to a layout that differs from run 25's, had finished its first repair round with 801 router markers left and was in its second when this commit was made; nothing after the slice's views has run. Outlines fixed.**
+**Status: the design of this commit is not yet signed off at the top. Its RTL adds an insert buffer to each slice and six-entry queues between the slices, so that a build stream loads one key per cycle per slice: 8,000 build beats of random keys pass in 8,000 cycles, against 8,239 in release 1.0 (run 23, `runs/23-insert-buffer.rst`). SIGNOFF PASS, with the figures recorded in `runs/signoff.csv`: the slice, 28 checks, setup +23.2 ps, hold +10.0 ps (run 25, `runs/25-write-back-fences.rst`); the reorder partition, whose RTL did not change, 28 checks, +28.6 ps and +10.2 ps (runs 23 and 25); the revision-2 slice, 29 checks, +16.0 ps and +10.0 ps, 131 cells added or moved against 400 (run 26, `runs/26-reset-feeds-eco-words.rst`). The top and the revision-2 top are repaired, finished and streamed to GDS (run 27, `runs/27-top-repair-held-cells.rst`, flow commit 5308958): one repair round on the routed top and a Vt stage leave +10.8 ps setup at SS and +9.4 ps hold at FF in the flow, with no pin over the slew or capacitance limit. The revision-2 top signs off: SIGNOFF PASS, 29 checks, setup +10.8 ps, hold +9.4 ps, figures recorded (run 27). The top's sign-off run had passed 26 checks, with 3 not applicable, when it was stopped in drc after 95 of 370 windows, so that the revision-2 top's could end sooner; the top has no verdict yet. The own checks pass on this commit's finished levels: flat timing at both corners in both modes, with the base and with the revision-2 slice (+6.3 ps setup at SS and +9.4 ps hold at FF in func mode), scan shift (top 9 chains, 52,828 flops), four-state reset and the Vt mix (top 1.85% SLVT); views against flat timing stays a listed miss (148 of 236 port groups over 6 ps, worst +62.7 ps, run 27). The slice's arbiter loop keeps 82.9 ps, below the plan's 90 ps. Release 1.0 (tag `v1.0`, RTL of tag `rtl-freeze`) is the signed-off design before this RTL, and every layout and sign-off figure below that names runs 01 to 22 is its own. No `make signoff` from an empty build folder has run to its end on any commit after `v1.0`: the levels of this commit were built stage by stage in runs 25 to 27. Run 28 (`runs/28-repair-route-retry.rst`) is such a `make signoff`, started at c69e2bf and resumed at 3ae3b0c with `--record`, whose build folder the next resumption goes on from: the reorder partition signs off again (SIGNOFF PASS, 28 checks, the same figures); the slice, rebuilt to a layout that differs from run 25's, had finished its first two repair rounds with 801 and then 175 router markers left and was in its third when this commit was made; nothing after the slice's views has run. Outlines fixed.**
 
 In release 1.0, the top is signed off: SIGNOFF PASS, 29 checks (run 18, flow of commit
 8318fde), setup +28.7 ps and hold +2.8 ps, port skew 33.1 ps against
@@ -181,8 +181,9 @@ Details in `runs/18-bar-landings-ring-leaves-skew.rst`,
   the round ended with 801 router markers (599 metal spacing, most of them
   clock-gate and signal nets against the M1 and M2 rails, west of the
   slice's middle), unchanged over its last 60 passes. The round checks only
-  that every net is routed, so the next round started on them (389 markers
-  after its first pass). Whether the rounds end clean is not yet known; a
+  that every net is routed, so the next round started on them; round 2
+  stopped once more, was routed again and ended with 175 markers, unchanged
+  over its last 63 passes. Whether round 3 ends clean is not yet known; a
   retry in a new router session was not tried. The slice rebuilt in run
   28 from the RTL and slice flow of run 25 differs from run 25's from
   global placement on (627 placer iterations against 542; at global route
